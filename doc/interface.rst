@@ -1,0 +1,205 @@
+Dublino-BMD decoder cluster: interface
+======================================
+
+This document lists what is seen at the ports and registers of ``dbmd_cluster`` and
+of its lane partition ``dbmd_lane``. The behaviour behind them is in the
+specification (doc/spec.rst).
+
+Top ports
+---------
+
+===========================  ====  =====  =========================================
+port                         bits  dir    meaning
+===========================  ====  =====  =========================================
+``clk``                      1     in     core clock, 850 MHz
+``rst_n``                    1     in     core reset, active low, asynchronous assert
+``pclk``                     1     in     APB clock, 100 MHz, asynchronous to clk
+``presetn``                  1     in     APB reset, active low, asynchronous assert
+``s_axis_doc_tdata``         256   in     document bytes, byte 0 in bits 7:0
+``s_axis_doc_tkeep``         32    in     byte enables, used on the last beat only
+``s_axis_doc_tlast``         1     in     last beat of a document
+``s_axis_doc_tvalid``        1     in     beat valid
+``s_axis_doc_tready``        1     out    beat accepted when valid and ready are high
+``m_axis_row_tdata``         256   out    row beat
+``m_axis_row_tuser``         1     out    high on a row's header beat
+``m_axis_row_tlast``         1     out    last beat of a row
+``m_axis_row_tvalid``        1     out    beat valid
+``m_axis_row_tready``        1     in     beat taken when valid and ready are high
+``apb_paddr``                12    in     APB3 address, byte address of a 32-bit word
+``apb_psel``                 1     in     APB3 select
+``apb_penable``              1     in     APB3 enable
+``apb_pwrite``               1     in     APB3 write
+``apb_pwdata``               32    in     APB3 write data
+``apb_prdata``               32    out    APB3 read data
+``apb_pready``               1     out    APB3 ready
+``apb_pslverr``              1     out    APB3 error
+``apb_irq``                  1     out    interrupt, level, active high
+``mbist_mode``               1     in     memory BIST mode, static
+``mbist_done``               1     out    BIST run finished
+``mbist_fail``               1     out    some macro failed BIST
+``test_mode``                1     in     scan test mode, static
+``scan_en``                  1     in     scan shift enable
+``scan_in``                  36    in     scan chain inputs
+``scan_out``                 36    out    scan chain outputs
+===========================  ====  =====  =========================================
+
+Document stream
+~~~~~~~~~~~~~~~
+
+A document is one packet. On the last beat the byte count of the beat is the index
+of the highest set bit of ``tkeep`` plus one, or 0 when ``tkeep`` is zero. Other
+beats carry 32 bytes whatever ``tkeep`` says. Bytes past the count are ignored. A
+packet of one beat with ``tkeep`` zero is an empty document, and its row has every
+column missing.
+
+Row stream
+~~~~~~~~~~
+
+Each document gives one row of 1 + ceil(N/4) beats, N being the committed column
+count. ``tvalid`` is never dropped within a row once raised, and the data of a beat
+holds while ``tready`` is low. Rows leave in document order.
+
+Modes
+~~~~~
+
+=========  =============  ==========  =============  ==================================
+mode       ``test_mode``  ``scan_en``  ``mbist_mode``  what runs
+=========  =============  ==========  =============  ==================================
+func       0              0           0              decoding
+bist       0              0           1              memory BIST at the core clock
+capture    1              0           0              at-speed capture
+shift      1              1           0              staggered shift
+=========  =============  ==========  =============  ==================================
+
+``mbist_mode`` and ``test_mode`` change only while the cluster is idle or in reset.
+
+Registers
+---------
+
+Registers are 32 bits on word addresses. A read of an address not listed returns 0
+with PSLVERR, and a write there is ignored with PSLVERR. Unused bits read 0. Every
+APB transfer completes in its second cycle (PREADY is always high).
+
+=======  ============  ====  =======================================================
+address  name          type  fields
+=======  ============  ====  =======================================================
+0x000    ID            RO    0xDB3D0001
+0x004    HWCFG         RO    7:0 KEY_WIDTH, 11:8 lanes (8), 19:12 trie nodes (64),
+                             25:20 columns (32)
+0x008    STATUS        RO    0 idle, 1 loading, 2 busy, 3 cmd_error, 4 core_reset,
+                             5 bist_busy, 6 bist_done, 7 bist_fail, 8 trie_error,
+                             23:16 epoch, 29:24 ncols (committed)
+0x00C    QUERY_CFG     RW    5:0 ncols, 0 to 32, taken at commit
+0x010    NODE_ADDR     RW    5:0 node index for the next write command
+0x020    NODE_DATA0-7  RW    node word bits 32w+31:32w at 0x020 + 4w; word 7 is
+         (0x020-0x03C)       ignored and reads back what was written
+0x040    QUERY_CMD     WO    0 begin, 1 write, 2 commit; one bit a write, reads 0
+0x044    ECC_CORR      RO    15:0 corrected errors since the last clear, saturating
+0x048    ECC_UNCORR    RO    15:0 uncorrectable errors since the last clear, saturating
+0x04C    ECC_CLEAR     WO    0 clears both counters
+0x050    INJECT        RW    0 bank single, 1 bank double, 2 trie single, 3 trie double;
+                             each bit clears when applied
+0x060    BIST_CTRL     WO    0 start (bist mode only, else PSLVERR)
+0x064    BIST_FAIL0    RO    fail bits 31:0
+0x068    BIST_FAIL1    RO    fail bits 63:32
+0x06C    BIST_FAIL2    RO    fail bits 71:64
+0x070    IRQ_STATUS    RW1C  0 uncorrectable error, 1 BIST done, 2 command done
+0x074    IRQ_ENABLE    RW    same bits; ``apb_irq`` is the OR of status and enable
+=======  ============  ====  =======================================================
+
+BIST fail bit 9l+m belongs to lane l and macro m: 0 and 1 bank 0 low and high data,
+2 and 3 bank 1 low and high data, 4 and 5 bank 0 and bank 1 check, 6 the trie, 7 and
+8 the even and odd column buffers.
+
+``STATUS.idle`` is high when no document is held and every row has left.
+``STATUS.busy`` is high from a QUERY_CMD write until the core has finished it.
+``STATUS.cmd_error`` is set when a command is abandoned by a core reset and cleared by
+the next accepted command. ``STATUS.core_reset`` is high while the core is in reset,
+as seen through the APB block's synchronizer. The counters and the epoch are core
+registers, copied into the APB block by a handshake, so a read shows them up to 20
+pclk cycles late.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+========================================  =============================================
+case                                      outcome
+========================================  =============================================
+QUERY_CMD write while ``busy``            refused with PSLVERR, no effect
+write or commit outside ``loading``       refused with PSLVERR, no effect
+begin while ``loading``                   refused with PSLVERR, no effect
+APB write of NODE_DATA during a write     takes effect; the command in progress uses
+command                                   the data staged when it was issued
+QUERY_CFG written before begin            only the value at commit counts
+documents arriving during a begin         the document in progress is accepted whole;
+                                          the next waits with ``tready`` low until the
+                                          commit
+a real bank error on the injected word    the word decodes as the sum of both; a
+                                          single plus a single in other bits is
+                                          uncorrectable
+INJECT bank and trie bits together        each applies at its own next event
+ECC_CLEAR and an error in one cycle       the clear wins; that error is not counted
+IRQ_STATUS clear and a new event in one   the new event sets the bit
+cycle
+BIST_CTRL.start during a run              ignored (no error)
+``m_axis_row_tready`` low at reset         ``tvalid`` is low from reset; no beat is lost
+                                          since none is held
+``rst_n`` during an APB command           the command is abandoned with cmd_error; it
+                                          may or may not have taken effect in the core,
+                                          which is reset anyway
+``presetn`` during an APB command         a command that has reached the core
+                                          completes; one that has not is lost
+========================================  =============================================
+
+Lane ports
+----------
+
+Every lane input is registered at the port, and every output comes from a register
+at the port. Relays between hub and lane add latency only.
+
+=====================  ====  =====  =================================================
+port                   bits  dir    meaning
+=====================  ====  =====  =================================================
+``clk``                1     in     core clock (``clk_shift`` in shift)
+``rst_n``              1     in     synchronous reset, active low
+``doc_valid``          1     in     broadcast beat valid
+``doc_sel``            1     in     the beat is for this lane
+``doc_data``           256   in     beat data; in a trie write, the code word
+``doc_last``           1     in     last beat of the document
+``doc_bytes``          6     in     bytes in the last beat, 0 to 32
+``doc_inject``         2     in     with the first beat: flip bit 0, or bits 0 and 1,
+                                    of the low word after encoding
+``doc_credit``         1     out    one-cycle pulse when a bank is freed
+``cfg_trie_we``        1     in     write ``doc_data`` into the trie at ``cfg_trie_addr``
+``cfg_trie_addr``      6     in     trie address
+``cfg_ncols``          6     in     committed column count, static while documents
+                                    are held
+``row_done``           1     out    one-cycle pulse when a row is finished and stored
+``row_req``            1     in     one-cycle pulse: send the oldest finished row
+``row_valid``          1     out    row transfer valid, never stalled
+``row_data``           128   out    row transfer
+``row_last``           1     out    last transfer of the row
+``stat_idle``          1     out    both banks free and no row held
+``stat_ecc_corr``      1     out    one-cycle pulse for each corrected error
+``stat_ecc_uncorr``    1     out    one-cycle pulse for each uncorrectable error
+``stat_trie_err``      1     out    the lane is stopped by a trie error
+``bist_mode``          1     in     macros under BIST control
+``bist_valid``         1     in     a BIST operation this cycle
+``bist_we``            1     in     write (else read and compare)
+``bist_addr``          8     in     address; macros ignore addresses past their depth
+``bist_data``          1     in     background bit, written to or expected in every bit
+``bist_clear``         1     in     clears the fail bits, at the start of a run
+``bist_fail``          9     out    sticky fail bit per macro
+``test_mode``          1     in     scan test mode
+``scan_en``            1     in     scan shift enable, from the top's test controller
+``scan_in``            8     in     chain inputs
+``scan_out``           8     out    chain outputs, each from a lockup latch
+=====================  ====  =====  =================================================
+
+A row goes out as 2 + 2 x ceil(N/4) transfers on consecutive cycles from the lane's
+register after it sees ``row_req``: the low and high halves of the header, then the
+columns in pairs, low column in bits 63:0. The lane leaves the header's sequence and
+epoch bits (231:192) zero and the collector fills them. A lane holds up to 16 finished
+rows of up to 16 columns, or 8 of up to 32, and stops walking when it has no free
+row slot. It starts with two free banks and returns a credit for a bank once the row
+of the document in it is finished.
