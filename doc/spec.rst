@@ -265,7 +265,10 @@ A query is loaded in three steps, with documents still arriving:
 
 1. ``QUERY_CMD.begin`` stops dispatch at the next document boundary. The cluster
    finishes every document it holds and sends every row, then reports
-   ``STATUS.loading``.
+   ``STATUS.loading``. The drain is complete when the order FIFO is empty, no row
+   request is outstanding, every lane is idle and the last beat of the last row has
+   been taken on ``m_axis_row``, because the collector stamps the epoch as a row
+   leaves.
 2. For each node, software writes NODE_DATA and NODE_ADDR, then ``QUERY_CMD.write``,
    which writes the staged node into all eight tries.
 3. ``QUERY_CMD.commit`` takes QUERY_CFG.ncols, raises the epoch by one and resumes
@@ -416,7 +419,9 @@ costs about 0.1 ns per 100 um, so a hop of 350 um uses about 0.35 ns plus a regi
 clock-to-output and setup. The broadcast and each lane's row port therefore get one
 relay register for each 350 um or so, two on the longest paths, and every lane
 interface is latency-insensitive (a credit or a request per document and row), so a
-relay stage changes only latency. Each lane's inputs and outputs are registered at
+relay stage changes only latency. The trie write and column count go through the
+same relay stages as the document beats, so a lane never sees a document ahead of the
+configuration that was committed before it. Each lane's inputs and outputs are registered at
 its port. Its port budget is 0.70 ns of the period outside the lane, which leaves
 0.48 ns inside for the pin-to-register wire and the uncertainty.
 
