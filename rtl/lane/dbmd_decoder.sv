@@ -1,0 +1,879 @@
+// Lane decoder: walks the document in the current bank and builds its row.
+// The cursor loop takes two cycles an element. ELEMENT selects the header and
+// first key chunk at the cursor, decodes the size and compares the key with the
+// head of the trie list, then RESOLVE checks the bounds and skips, matches or
+// descends. A key greater than the node only steps the list, in one cycle, and
+// long keys and far values go through the slower CHUNK and VALUE states.
+module dbmd_decoder #(
+  parameter int KEY_WIDTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [5:0]   cfg_ncols,
+  // loaded banks
+  input  logic [1:0]   bank_full,
+  input  logic [13:0]  bank0_bytes,
+  input  logic [13:0]  bank1_bytes,
+  input  logic [1:0]   bank_oversize,
+  output logic         bank_release,
+  output logic         bank_release_id,
+  // bank read port
+  output logic         rd_valid,
+  output logic         rd_bank,
+  output logic [7:0]   rd_row,
+  output logic [1:0]   rd_word_live,
+  input  logic         rd_data_valid,
+  input  logic [255:0] rd_data,
+  input  logic         rd_corrected,
+  input  logic         rd_uncorrectable,
+  // trie read port
+  output logic         tr_valid,
+  output logic [5:0]   tr_addr,
+  input  logic         tr_data_valid,
+  input  logic [246:0] tr_data,
+  input  logic         tr_uncorrectable,
+  input  logic         trie_stopped,
+  output logic         trie_error,
+  // row building
+  input  logic         slot_available,
+  output logic         row_start,
+  output logic         col_we,
+  output logic [4:0]   col_index,
+  output logic [63:0]  col_data,
+  output logic         row_finish,
+  output logic [31:0]  row_null,
+  output logic [159:0] row_code,
+  output logic [7:0]   row_flags,
+  output logic [13:0]  row_bytes,
+  output logic         busy
+);
+
+  localparam int KEY_WINDOW_BYTES = KEY_WIDTH + 4;
+
+  localparam logic [3:0] TYPE_DOUBLE = 4'd1;
+  localparam logic [3:0] TYPE_STRING = 4'd2;
+  localparam logic [3:0] TYPE_MAP    = 4'd3;
+  localparam logic [3:0] TYPE_BINARY = 4'd5;
+  localparam logic [3:0] TYPE_BOOL   = 4'd6;
+  localparam logic [3:0] TYPE_INT32  = 4'd8;
+  localparam logic [3:0] TYPE_INT64  = 4'd9;
+
+  localparam logic [1:0] STEP_SAME  = 2'd0;
+  localparam logic [1:0] STEP_ONE   = 2'd1;
+  localparam logic [1:0] STEP_TWO   = 2'd2;
+  localparam logic [1:0] STEP_OTHER = 2'd3;
+
+  localparam logic [1:0] COMPARE_LESS    = 2'd0;
+  localparam logic [1:0] COMPARE_EQUAL   = 2'd1;
+  localparam logic [1:0] COMPARE_GREATER = 2'd2;
+  localparam logic [1:0] COMPARE_MORE    = 2'd3;
+
+  // Window move for a distance in rows
+  function automatic logic [1:0] window_step(input logic [8:0] distance);
+    if (distance == 9'd0) begin
+      return STEP_SAME;
+    end else if (distance == 9'd1) begin
+      return STEP_ONE;
+    end else if (distance == 9'd2) begin
+      return STEP_TWO;
+    end
+    return STEP_OTHER;
+  endfunction
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ELEMENT,
+    RESOLVE,
+    CHUNK,
+    VALUE,
+    FINISH
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+  logic   walking;
+
+  // Document
+  logic        next_bank;
+  logic [13:0] doc_bytes;
+  logic        flag_bad_type;
+  logic        flag_bad_length;
+  logic        flag_bad_depth;
+  logic        flag_oversize;
+  logic        flag_bank_uncorrectable;
+  logic        flag_trie_error;
+  logic        flag_corrected;
+  logic        start;
+  logic        prime;
+  logic        prime_allowed;
+  logic        primed;
+  logic        early_corrected;
+  logic        early_uncorrectable;
+  logic        window_start;
+  logic        window_start_bank;
+  logic        stop_walk;
+  logic        finish;
+  logic        set_bad_type;
+  logic        set_bad_length;
+  logic        set_bad_depth;
+  logic        set_trie_error;
+
+  // Cursor and current level
+  logic [13:0] cursor;
+  logic [13:0] cursor_next;
+  logic [2:0]  depth;
+  logic [2:0]  depth_next;
+  logic [13:0] level_end;
+  logic [13:0] level_end_next;
+  logic        level_exhausted;
+  logic        level_exhausted_next;
+  logic        at_end;
+
+  // Element held between ELEMENT and RESOLVE
+  logic        capture;
+  logic [1:0]  held_compare;
+  logic [3:0]  held_type;
+  logic        held_type_good;
+  logic        held_header_fits;
+  logic        held_pair_fits;
+  logic [14:0] held_key_start;
+  logic [14:0] held_value_start;
+  logic [14:0] held_element_end;
+  logic        held_value_huge;
+  logic [7:0]  held_key_length;
+  logic [13:0] held_value_length;
+  logic [8:0]  held_value_offset;
+  logic        held_node_uncorrectable;
+  logic        held_from_chunk;
+  logic        held_value_done;
+  logic [1:0]  held_end_step;
+  logic [1:0]  held_value_step;
+  logic        value_done_set;
+
+  // Long key chunk
+  logic        chunk_capture;
+  logic        chunk_step;
+  logic [14:0] chunk_select;
+  logic        chunk_mode;
+  logic [8:0]  chunk_key_remaining;
+  logic [8:0]  chunk_node_remaining;
+
+  // Window
+  logic         window_move;
+  logic [8:0]   window_move_base;
+  logic [1:0]   window_move_step;
+  logic [511:0] window;
+  logic [8:0]   window_base;
+  logic         window_low_valid;
+  logic         window_high_valid;
+  logic         window_pending;
+  logic         window_corrected;
+  logic         window_uncorrectable;
+
+  dbmd_window u_window (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (window_start),
+    .start_bank       (window_start_bank),
+    .start_bytes      (window_start_bank ? bank1_bytes : bank0_bytes),
+    .enable           (walking || primed),
+    .move             (window_move),
+    .move_base        (window_move_base),
+    .move_step        (window_move_step),
+    .rd_valid         (rd_valid),
+    .rd_bank          (rd_bank),
+    .rd_row           (rd_row),
+    .rd_word_live     (rd_word_live),
+    .rd_data_valid    (rd_data_valid),
+    .rd_data          (rd_data),
+    .rd_corrected     (rd_corrected),
+    .rd_uncorrectable (rd_uncorrectable),
+    .window           (window),
+    .base             (window_base),
+    .low_valid        (window_low_valid),
+    .high_valid       (window_high_valid),
+    .pending          (window_pending),
+    .corrected        (window_corrected),
+    .uncorrectable    (window_uncorrectable)
+  );
+
+  // Trie read-ahead
+  logic                   fetch_restart;
+  logic [5:0]             fetch_restart_address;
+  logic                   fetch_chunk_read;
+  logic [5:0]             fetch_chunk_address;
+  logic                   fetch_pop;
+  logic                   head_valid;
+  logic [5:0]             head_address;
+  logic [8*KEY_WIDTH-1:0] head_chunk;
+  logic [7:0]             head_key_length;
+  logic [5:0]             head_child;
+  logic [5:0]             head_cont;
+  logic                   head_last;
+  logic                   head_leaf;
+  logic                   head_kids;
+  logic [4:0]             head_column;
+  logic                   head_uncorrectable;
+  logic                   chunk_valid;
+  logic [8*KEY_WIDTH-1:0] chunk_bytes;
+  logic [5:0]             chunk_cont;
+  logic                   chunk_uncorrectable;
+
+  dbmd_match_fetch #(
+    .KEY_WIDTH (KEY_WIDTH)
+  ) u_fetch (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .enable              (walking),
+    .restart             (fetch_restart),
+    .restart_address     (fetch_restart_address),
+    .chunk_read          (fetch_chunk_read),
+    .chunk_address       (fetch_chunk_address),
+    .pop                 (fetch_pop),
+    .tr_valid            (tr_valid),
+    .tr_addr             (tr_addr),
+    .tr_data_valid       (tr_data_valid),
+    .tr_data             (tr_data),
+    .tr_uncorrectable    (tr_uncorrectable),
+    .head_valid          (head_valid),
+    .head_address        (head_address),
+    .head_chunk          (head_chunk),
+    .head_key_length     (head_key_length),
+    .head_child          (head_child),
+    .head_cont           (head_cont),
+    .head_last           (head_last),
+    .head_leaf           (head_leaf),
+    .head_kids           (head_kids),
+    .head_column         (head_column),
+    .head_uncorrectable  (head_uncorrectable),
+    .chunk_valid         (chunk_valid),
+    .chunk_bytes         (chunk_bytes),
+    .chunk_cont          (chunk_cont),
+    .chunk_uncorrectable (chunk_uncorrectable)
+  );
+
+  // Nesting stack
+  logic        stack_push;
+  logic [13:0] stack_top_end;
+  logic [5:0]  stack_top_position;
+  logic        stack_top_exhausted;
+
+  dbmd_walk_stack u_stack (
+    .clk            (clk),
+    .push           (stack_push),
+    .push_index     (depth),
+    .push_end       (level_end),
+    .push_position  (head_address + 6'd1),
+    .push_exhausted (head_last),
+    .top_index      (depth - 3'd1),
+    .top_end        (stack_top_end),
+    .top_position   (stack_top_position),
+    .top_exhausted  (stack_top_exhausted)
+  );
+
+  // Header at the cursor
+  logic [4:0]  cursor_offset;
+  logic [47:0] header;
+  logic [3:0]  header_type;
+  logic        header_type_good;
+  logic        header_long;
+  logic [7:0]  header_key_length;
+  logic [13:0] header_value_length;
+  logic [13:0] header_value_size;
+  logic        header_value_huge;
+
+  assign cursor_offset = cursor[4:0];
+
+  dbmd_window_select #(
+    .IN_BYTES     (37),
+    .OUT_BYTES    (6),
+    .OFFSET_WIDTH (5)
+  ) u_header_select (
+    .window (window[8*37-1:0]),
+    .offset (cursor_offset),
+    .bytes  (header)
+  );
+
+  dbmd_walk_header u_header (
+    .header       (header),
+    .type_code    (header_type),
+    .type_good    (header_type_good),
+    .long_header  (header_long),
+    .key_length   (header_key_length),
+    .value_length (header_value_length),
+    .value_size   (header_value_size),
+    .value_huge   (header_value_huge)
+  );
+
+  // Size decode and bounds
+  logic [2:0]  header_length;
+  logic [14:0] key_start;
+  logic [14:0] value_start;
+  logic [14:0] element_end;
+  logic        header_fits;
+  logic        pair_fits;
+  logic        key_fits;
+  logic [8:0]  value_offset;
+  logic [8:0]  end_rows;
+  logic        need_high_row;
+  logic        element_ready;
+
+  assign header_length = header_long ? 3'd6 : 3'd2;
+  assign key_start     = {1'b0, cursor} + 15'(header_length);
+  assign value_start   = key_start + 15'(header_key_length);
+  assign element_end   = value_start + 15'(header_value_size);
+  assign header_fits   = key_start <= {1'b0, level_end};
+  assign pair_fits     = cursor + 14'd2 <= level_end;
+  assign key_fits      = header_fits && (value_start <= {1'b0, level_end});
+  assign value_offset  = 9'(cursor_offset) + 9'(header_length) + 9'(header_key_length);
+  assign end_rows      = 9'((14'(value_offset) + header_value_size) >> 5);
+  assign need_high_row = 7'(cursor_offset) + 7'(6 + KEY_WIDTH) > 7'd32;
+  assign element_ready = (window_base == cursor[13:5]) && window_low_valid
+                         && (window_high_valid || !need_high_row);
+
+  // Long key chunks are selected two bytes early, so that a chunk appears
+  // where the key of a short header would and the compare needs no extra mux
+  logic [15:0] chunk_distance;
+  logic        chunk_in_window;
+  logic        chunk_covered;
+
+  assign chunk_distance  = {1'b0, chunk_select} - {2'b00, window_base, 5'd0};
+  assign chunk_in_window = !chunk_distance[15] && (chunk_distance <= 16'(62 - KEY_WIDTH));
+  assign chunk_covered   = chunk_in_window && window_low_valid
+                           && (window_high_valid || chunk_distance <= 16'(30 - KEY_WIDTH));
+
+  // Key chunk select and compare
+  logic [5:0]                  key_select_offset;
+  logic [8*KEY_WINDOW_BYTES-1:0] key_window;
+  logic [8:0]                  key_remaining;
+  logic [8*KEY_WIDTH-1:0]      node_bytes;
+  logic [8:0]                  node_remaining;
+  logic                        compare_less;
+  logic                        compare_greater;
+  logic                        compare_equal;
+  logic                        compare_more;
+  logic [1:0]                  compare_code;
+  logic                        in_chunk;
+
+  // Only the low six bits of a distance in the window are needed here, and for
+  // a base counted in rows they are a bit flip away from the position
+  assign in_chunk          = chunk_mode;
+  assign key_select_offset = in_chunk ? {chunk_select[5] ^ window_base[0], chunk_select[4:0]}
+                                      : {1'b0, cursor_offset};
+
+  dbmd_window_select #(
+    .IN_BYTES     (64),
+    .OUT_BYTES    (KEY_WINDOW_BYTES),
+    .OFFSET_WIDTH (6)
+  ) u_key_select (
+    .window ({16'd0, window[511:16]}),
+    .offset (key_select_offset),
+    .bytes  (key_window)
+  );
+
+  // Both header lengths are compared at once, so that the type decode only
+  // picks a result and never steers the key bytes
+  logic [8*KEY_WIDTH-1:0] key_bytes_short;
+  logic [8*KEY_WIDTH-1:0] key_bytes_long;
+  logic [3:0]             result_short;
+  logic [3:0]             result_long;
+  logic                   use_long;
+
+  assign key_bytes_short = key_window[8*KEY_WIDTH-1:0];
+  assign key_bytes_long  = key_window[32 +: 8*KEY_WIDTH];
+  assign key_remaining   = in_chunk ? chunk_key_remaining : {1'b0, header_key_length};
+  assign node_bytes      = in_chunk ? chunk_bytes : head_chunk;
+  assign node_remaining  = in_chunk ? chunk_node_remaining : {1'b0, head_key_length};
+
+  dbmd_match_compare #(
+    .KEY_WIDTH (KEY_WIDTH)
+  ) u_compare_short (
+    .key_bytes      (key_bytes_short),
+    .key_remaining  (key_remaining),
+    .node_bytes     (node_bytes),
+    .node_remaining (node_remaining),
+    .less           (result_short[0]),
+    .greater        (result_short[1]),
+    .equal          (result_short[2]),
+    .more           (result_short[3])
+  );
+
+  dbmd_match_compare #(
+    .KEY_WIDTH (KEY_WIDTH)
+  ) u_compare_long (
+    .key_bytes      (key_bytes_long),
+    .key_remaining  (key_remaining),
+    .node_bytes     (node_bytes),
+    .node_remaining (node_remaining),
+    .less           (result_long[0]),
+    .greater        (result_long[1]),
+    .equal          (result_long[2]),
+    .more           (result_long[3])
+  );
+
+  assign use_long = header_long && !in_chunk;
+  assign {compare_more, compare_equal, compare_greater, compare_less} = use_long ? result_long : result_short;
+
+  always_comb begin
+    if (compare_more) begin
+      compare_code = COMPARE_MORE;
+    end else if (compare_less) begin
+      compare_code = COMPARE_LESS;
+    end else if (compare_equal) begin
+      compare_code = COMPARE_EQUAL;
+    end else begin
+      compare_code = COMPARE_GREATER;
+    end
+  end
+
+  // One-cycle trie step: the element stays, the list moves on. Only taken for
+  // a checked key, because bytes past the parent's end may be stale.
+  logic step;
+
+  assign step = compare_greater && header_type_good && key_fits
+                && !head_uncorrectable && !head_last;
+
+  // Value position in the window
+  logic [15:0] value_distance;
+  logic        value_in_window;
+  logic        value_covered;
+  logic        value_fast;
+  logic        value_inline;
+  logic [5:0]  value_select_offset;
+  logic [63:0] value_bytes;
+
+  assign value_distance  = {1'b0, held_value_start} - {2'b00, window_base, 5'd0};
+  assign value_in_window = !value_distance[15] && (value_distance <= 16'd56);
+  assign value_covered   = value_in_window && window_low_valid
+                           && (window_high_valid || value_distance <= 16'd24);
+  assign value_fast      = (window_base == cursor[13:5]) && (held_value_offset <= 9'd56)
+                           && window_low_valid && (window_high_valid || held_value_offset <= 9'd24);
+
+  always_comb begin
+    unique case (held_type)
+      TYPE_DOUBLE, TYPE_BOOL, TYPE_INT32, TYPE_INT64: value_inline = 1'b1;
+      TYPE_STRING, TYPE_BINARY: value_inline = held_value_length <= 14'd8;
+      default: value_inline = 1'b0;
+    endcase
+  end
+
+  assign value_select_offset = (state == VALUE) ? {held_value_start[5] ^ window_base[0], held_value_start[4:0]}
+                                                : held_value_offset[5:0];
+
+  dbmd_window_select #(
+    .IN_BYTES     (64),
+    .OUT_BYTES    (8),
+    .OFFSET_WIDTH (6)
+  ) u_value_select (
+    .window (window),
+    .offset (value_select_offset),
+    .bytes  (value_bytes)
+  );
+
+  // Window steps of RESOLVE, worked out in ELEMENT. After a long key or a far
+  // value the window may sit elsewhere, and the step is then counted here.
+  logic       window_at_cursor;
+  logic [1:0] resolve_end_step;
+  logic [1:0] resolve_value_step;
+
+  assign window_at_cursor   = window_base == cursor[13:5];
+  assign resolve_end_step   = window_at_cursor ? held_end_step
+                                                : window_step(held_element_end[13:5] - window_base);
+  assign resolve_value_step = window_at_cursor ? held_value_step
+                                                : window_step(held_value_start[13:5] - window_base);
+
+  // Decisions of RESOLVE
+  logic bad_length;
+  logic column_wanted;
+  logic descend;
+  logic document_end;
+
+  assign bad_length    = !held_header_fits || held_value_huge || (held_element_end > {1'b0, level_end});
+  assign column_wanted = head_leaf && ({1'b0, head_column} < cfg_ncols);
+  assign descend       = head_kids && (held_type == TYPE_MAP);
+  assign document_end  = (depth == 3'd0) && (held_element_end[13:0] == level_end);
+
+  // Extractor
+  logic extract_fire;
+  logic extract_busy;
+  logic row_mask;
+
+  dbmd_extract_column u_extract (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .row_clear   (start),
+    .ncols       (cfg_ncols),
+    .row_mask    (row_mask),
+    .fire        (extract_fire),
+    .fire_column (head_column),
+    .fire_type   (held_type),
+    .fire_length (held_value_length),
+    .fire_offset (held_value_start[13:0]),
+    .fire_value  (value_bytes),
+    .col_we      (col_we),
+    .col_index   (col_index),
+    .col_data    (col_data),
+    .row_null    (row_null),
+    .row_code    (row_code),
+    .busy        (extract_busy)
+  );
+
+  // The element registers load in every ELEMENT cycle, so that their enable
+  // does not wait for the compare. The last load before RESOLVE is the one used.
+  assign capture = state == ELEMENT;
+
+  // Walk control
+  assign walking   = (state == ELEMENT) || (state == RESOLVE) || (state == CHUNK) || (state == VALUE);
+  assign stop_walk = flag_bank_uncorrectable || window_uncorrectable;
+
+  // The next document's first rows and trie nodes are read while the row
+  // before it is finished, unless it is not going to be walked
+  assign window_start_bank = (state == FINISH) ? !next_bank : next_bank;
+  assign prime_allowed     = bank_full[!next_bank] && !bank_oversize[!next_bank]
+                             && !trie_stopped && !flag_trie_error;
+  assign prime             = finish && prime_allowed;
+  assign window_start      = prime || (start && !primed && !bank_oversize[next_bank] && !trie_stopped);
+  assign at_end  = cursor == level_end;
+
+  always_comb begin
+    state_next            = state;
+    cursor_next           = cursor;
+    depth_next            = depth;
+    level_end_next        = level_end;
+    level_exhausted_next  = level_exhausted;
+    window_move           = 1'b0;
+    window_move_base      = window_base;
+    window_move_step      = STEP_SAME;
+    fetch_restart         = 1'b0;
+    fetch_restart_address = 6'd0;
+    fetch_chunk_read      = 1'b0;
+    fetch_chunk_address   = in_chunk ? chunk_cont : head_cont;
+    fetch_pop             = 1'b0;
+    stack_push            = 1'b0;
+    extract_fire          = 1'b0;
+    chunk_capture         = 1'b0;
+    chunk_step            = 1'b0;
+    value_done_set        = 1'b0;
+    start                 = 1'b0;
+    finish                = 1'b0;
+    set_bad_type          = 1'b0;
+    set_bad_length        = 1'b0;
+    set_bad_depth         = 1'b0;
+    set_trie_error        = 1'b0;
+
+    unique case (state)
+      IDLE: begin
+        if (bank_full[next_bank] && slot_available) begin
+          start = 1'b1;
+          if (bank_oversize[next_bank] || trie_stopped) begin
+            state_next = FINISH;
+          end else begin
+            fetch_restart = !primed;
+            state_next    = ELEMENT;
+          end
+        end
+      end
+
+      // With the list exhausted we still visit every element up to the map's
+      // end rather than jump there, since a malformed one must flag the row
+      ELEMENT: begin
+        if (at_end) begin
+          if (depth == 3'd0) begin
+            state_next = FINISH;
+          end else begin
+            depth_next            = depth - 3'd1;
+            level_end_next        = stack_top_end;
+            level_exhausted_next  = stack_top_exhausted;
+            fetch_restart         = 1'b1;
+            fetch_restart_address = stack_top_position;
+          end
+        end else if (window_base != cursor[13:5]) begin
+          window_move      = 1'b1;
+          window_move_base = cursor[13:5];
+          window_move_step = window_step(cursor[13:5] - window_base);
+        end else if (element_ready && (head_valid || level_exhausted)) begin
+          // Read the second chunk of a long node key now, in case it is needed.
+          // The read does not wait for the compare, which keeps the compare off
+          // the trie address path.
+          fetch_chunk_read = head_key_length > 8'(KEY_WIDTH);
+          if (step && !level_exhausted) begin
+            fetch_pop = 1'b1;
+          end else begin
+            state_next = RESOLVE;
+          end
+        end
+      end
+
+      // The actions do not wait for the checks. A failed check ends the walk
+      // and masks the row, so whatever else was done here is never seen.
+      RESOLVE: begin
+        state_next = ELEMENT;
+        unique case (held_compare)
+          COMPARE_LESS: begin
+            cursor_next      = held_element_end[13:0];
+            window_move      = resolve_end_step != STEP_SAME;
+            window_move_base = held_element_end[13:5];
+            window_move_step = resolve_end_step;
+            if (document_end) begin
+              state_next = FINISH;
+            end
+          end
+          COMPARE_GREATER: begin
+            fetch_pop = 1'b1;
+            if (head_last) begin
+              level_exhausted_next = 1'b1;
+              cursor_next          = held_element_end[13:0];
+              window_move          = resolve_end_step != STEP_SAME;
+              window_move_base     = held_element_end[13:5];
+              window_move_step     = resolve_end_step;
+              if (document_end) begin
+                state_next = FINISH;
+              end
+            end
+          end
+          COMPARE_MORE: begin
+            chunk_step = 1'b1;
+            state_next = CHUNK;
+          end
+          default: begin
+            if (column_wanted && value_inline && !held_value_done && !value_fast) begin
+              state_next = VALUE;
+            end else begin
+              extract_fire = column_wanted && !held_value_done;
+              fetch_pop    = 1'b1;
+              if (descend) begin
+                stack_push            = 1'b1;
+                depth_next            = depth + 3'd1;
+                level_end_next        = held_element_end[13:0];
+                level_exhausted_next  = 1'b0;
+                cursor_next           = held_value_start[13:0];
+                fetch_restart         = 1'b1;
+                fetch_restart_address = head_child;
+                window_move           = resolve_value_step != STEP_SAME;
+                window_move_base      = held_value_start[13:5];
+                window_move_step      = resolve_value_step;
+              end else begin
+                level_exhausted_next = head_last;
+                cursor_next          = held_element_end[13:0];
+                window_move          = resolve_end_step != STEP_SAME;
+                window_move_base     = held_element_end[13:5];
+                window_move_step     = resolve_end_step;
+                if (document_end) begin
+                  state_next = FINISH;
+                end
+              end
+            end
+          end
+        endcase
+
+        // Checks in order. A last byte too short for any header is a length
+        // error, whatever its type code.
+        if (!held_pair_fits) begin
+          set_bad_length = 1'b1;
+        end else if (!held_type_good) begin
+          set_bad_type = 1'b1;
+        end else if (bad_length) begin
+          set_bad_length = 1'b1;
+        end else if (held_node_uncorrectable) begin
+          set_trie_error = 1'b1;
+        end else if (held_compare == COMPARE_EQUAL && descend && depth == 3'd7
+                     && !(column_wanted && value_inline && !held_value_done && !value_fast)) begin
+          set_bad_depth = 1'b1;
+        end
+        if (set_bad_length || set_bad_type || set_trie_error || set_bad_depth) begin
+          state_next = FINISH;
+        end
+      end
+
+      // The following chunk node is read at once, the chain costs two cycles a hop
+      CHUNK: begin
+        if (chunk_covered && chunk_valid) begin
+          chunk_capture    = 1'b1;
+          fetch_chunk_read = 1'b1;
+          state_next       = RESOLVE;
+        end else if (!chunk_in_window) begin
+          window_move      = 1'b1;
+          window_move_base = chunk_select[13:5];
+          window_move_step = window_step(chunk_select[13:5] - window_base);
+        end
+      end
+
+      VALUE: begin
+        if (value_covered) begin
+          extract_fire   = 1'b1;
+          value_done_set = 1'b1;
+          state_next     = RESOLVE;
+        end else if (!value_in_window) begin
+          window_move      = 1'b1;
+          window_move_base = held_value_start[13:5];
+          window_move_step = window_step(held_value_start[13:5] - window_base);
+        end
+      end
+
+      FINISH: begin
+        if (!window_pending && !extract_busy) begin
+          finish        = 1'b1;
+          fetch_restart = prime_allowed;
+          state_next    = IDLE;
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+
+    // An uncorrectable bank word ends the walk wherever it is
+    if (walking && stop_walk) begin
+      state_next = FINISH;
+    end
+  end
+
+  assign row_mask = finish && (flag_bad_type || flag_bad_length || flag_bad_depth || flag_oversize
+                               || flag_bank_uncorrectable || flag_trie_error);
+
+  // State and cursor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      chunk_mode <= 1'b0;
+      next_bank  <= 1'b0;
+    end else begin
+      state      <= state_next;
+      chunk_mode <= state_next == CHUNK;
+      if (finish) begin
+        next_bank <= !next_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      doc_bytes       <= bank_oversize[next_bank] ? 14'd8192 : (next_bank ? bank1_bytes : bank0_bytes);
+      cursor          <= 14'd0;
+      depth           <= 3'd0;
+      level_end       <= next_bank ? bank1_bytes : bank0_bytes;
+      level_exhausted <= cfg_ncols == 6'd0;
+    end else begin
+      cursor          <= cursor_next;
+      depth           <= depth_next;
+      level_end       <= level_end_next;
+      level_exhausted <= level_exhausted_next;
+    end
+  end
+
+  // Row flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_bad_type           <= 1'b0;
+      flag_bad_length         <= 1'b0;
+      flag_bad_depth          <= 1'b0;
+      flag_oversize           <= 1'b0;
+      flag_bank_uncorrectable <= 1'b0;
+      flag_trie_error         <= 1'b0;
+      flag_corrected          <= 1'b0;
+    end else if (start) begin
+      flag_bad_type           <= 1'b0;
+      flag_bad_length         <= 1'b0;
+      flag_bad_depth          <= 1'b0;
+      flag_oversize           <= bank_oversize[next_bank];
+      flag_bank_uncorrectable <= primed && (early_uncorrectable || window_uncorrectable);
+      flag_trie_error         <= trie_stopped;
+      flag_corrected          <= primed && (early_corrected || window_corrected);
+    end else if (state != IDLE) begin
+      flag_bad_type           <= flag_bad_type || set_bad_type;
+      flag_bad_length         <= flag_bad_length || set_bad_length;
+      flag_bad_depth          <= flag_bad_depth || set_bad_depth;
+      flag_bank_uncorrectable <= flag_bank_uncorrectable || window_uncorrectable;
+      flag_trie_error         <= flag_trie_error || set_trie_error;
+      flag_corrected          <= flag_corrected || window_corrected;
+    end
+  end
+
+  // Reads of the next document before its row starts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      primed              <= 1'b0;
+      early_corrected     <= 1'b0;
+      early_uncorrectable <= 1'b0;
+    end else if (prime) begin
+      primed              <= 1'b1;
+      early_corrected     <= 1'b0;
+      early_uncorrectable <= 1'b0;
+    end else if (start) begin
+      primed <= 1'b0;
+    end else begin
+      early_corrected     <= early_corrected || window_corrected;
+      early_uncorrectable <= early_uncorrectable || window_uncorrectable;
+    end
+  end
+
+  // Element fields for RESOLVE
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_compare            <= level_exhausted ? COMPARE_LESS : compare_code;
+      held_type               <= header_type;
+      held_type_good          <= header_type_good;
+      held_header_fits        <= header_fits;
+      held_pair_fits          <= pair_fits;
+      held_key_start          <= key_start;
+      held_value_start        <= value_start;
+      held_element_end        <= element_end;
+      held_value_huge         <= header_value_huge;
+      held_key_length         <= header_key_length;
+      held_value_length       <= header_value_length;
+      held_value_offset       <= value_offset;
+      held_end_step           <= window_step(end_rows);
+      held_value_step         <= window_step({5'd0, value_offset[8:5]});
+      held_node_uncorrectable <= head_uncorrectable && !level_exhausted;
+      held_from_chunk         <= 1'b0;
+      held_value_done         <= 1'b0;
+    end else if (chunk_capture) begin
+      held_compare            <= compare_code;
+      held_node_uncorrectable <= chunk_uncorrectable;
+      held_from_chunk         <= 1'b1;
+    end else if (value_done_set) begin
+      held_value_done <= 1'b1;
+    end
+  end
+
+  // Chunk position and remaining lengths
+  always_ff @(posedge clk) begin
+    if (chunk_step) begin
+      if (held_from_chunk) begin
+        chunk_select         <= chunk_select + 15'(KEY_WIDTH);
+        chunk_key_remaining  <= chunk_key_remaining - 9'(KEY_WIDTH);
+        chunk_node_remaining <= chunk_node_remaining - 9'(KEY_WIDTH);
+      end else begin
+        chunk_select         <= held_key_start + 15'(KEY_WIDTH - 2);
+        chunk_key_remaining  <= 9'(held_key_length) - 9'(KEY_WIDTH);
+        chunk_node_remaining <= 9'(head_key_length) - 9'(KEY_WIDTH);
+      end
+    end
+  end
+
+  // Pulses and row fields
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_start       <= 1'b0;
+      row_finish      <= 1'b0;
+      bank_release    <= 1'b0;
+      bank_release_id <= 1'b0;
+      trie_error      <= 1'b0;
+    end else begin
+      row_start    <= start;
+      row_finish   <= finish;
+      bank_release <= finish;
+      trie_error   <= set_trie_error;
+      if (finish) begin
+        bank_release_id <= next_bank;
+      end
+    end
+  end
+
+  assign row_flags = {1'b0, flag_corrected, flag_trie_error, flag_bank_uncorrectable,
+                      flag_oversize, flag_bad_depth, flag_bad_length, flag_bad_type};
+  assign row_bytes = doc_bytes;
+  assign busy      = state != IDLE;
+
+endmodule

@@ -1,0 +1,183 @@
+// Document window: bank rows base and base+1, with row base+2 read ahead.
+// A row lands in the slot given by its distance from the base, so a read issued
+// before a short move still lands. The walker hands over each move as a step
+// worked out a cycle early (one or two rows on, or elsewhere), which keeps the
+// slot muxes clear of a subtraction. Rows past the document's end are never read.
+module dbmd_window (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic         start_bank,
+  input  logic [13:0]  start_bytes,
+  input  logic         enable,
+  input  logic         move,
+  input  logic [8:0]   move_base,
+  input  logic [1:0]   move_step,
+  // bank read port
+  output logic         rd_valid,
+  output logic         rd_bank,
+  output logic [7:0]   rd_row,
+  output logic [1:0]   rd_word_live,
+  input  logic         rd_data_valid,
+  input  logic [255:0] rd_data,
+  input  logic         rd_corrected,
+  input  logic         rd_uncorrectable,
+  // window
+  output logic [511:0] window,
+  output logic [8:0]   base,
+  output logic         low_valid,
+  output logic         high_valid,
+  output logic         pending,
+  output logic         corrected,
+  output logic         uncorrectable
+);
+
+  localparam logic [1:0] STEP_SAME  = 2'd0;
+  localparam logic [1:0] STEP_ONE   = 2'd1;
+  localparam logic [1:0] STEP_TWO   = 2'd2;
+  localparam logic [1:0] STEP_OTHER = 2'd3;
+
+  logic [255:0] slot [3];
+  logic [2:0]   slot_valid;
+  logic [2:0]   past_end;
+  logic [8:0]   base_q;
+  logic         bank_q;
+  logic [13:0]  bytes_q;
+  logic [8:0]   rows_q;
+
+  logic         stage1_valid;
+  logic [8:0]   stage1_row;
+  logic         stage2_valid;
+  logic [8:0]   stage2_row;
+  logic         landing;
+  logic [8:0]   land_distance;
+
+  // Slots past the document's end
+  for (genvar k = 0; k < 3; k++) begin : g_past_end
+    assign past_end[k] = base_q + 9'(k) >= rows_q;
+  end
+
+  // Read issue, nearest missing row first
+  logic [2:0] missing;
+  logic [8:0] issue_row;
+
+  for (genvar k = 0; k < 3; k++) begin : g_missing
+    logic [8:0] row;
+    assign row = base_q + 9'(k);
+    assign missing[k] = !slot_valid[k] && !past_end[k]
+                        && !(stage1_valid && stage1_row == row)
+                        && !(stage2_valid && stage2_row == row);
+  end
+
+  always_comb begin
+    if (missing[0]) begin
+      issue_row = base_q;
+    end else if (missing[1]) begin
+      issue_row = base_q + 9'd1;
+    end else begin
+      issue_row = base_q + 9'd2;
+    end
+  end
+
+  // A start reads row 0 of the new document at once
+  logic [8:0]  read_row;
+  logic [13:0] read_bytes;
+
+  assign read_row        = start ? 9'd0 : issue_row;
+  assign read_bytes      = start ? start_bytes : bytes_q;
+  assign rd_valid        = start ? (start_bytes != 14'd0) : (enable && (|missing));
+  assign rd_bank         = start ? start_bank : bank_q;
+  assign rd_row          = read_row[7:0];
+  assign rd_word_live[0] = 1'b1;
+  assign rd_word_live[1] = {read_row, 5'd16} < read_bytes;
+
+  // Slot update. A landing row keeps its place across a step of one or two
+  // rows, and is dropped on any other move, to be read again.
+  logic [1:0]   step;
+  logic [2:0]   land_here;
+  logic [2:0]   shifted;
+  logic [2:0]   source_valid;
+  logic [255:0] slot_source [3];
+
+  assign step          = move ? move_step : STEP_SAME;
+  assign landing       = stage2_valid && rd_data_valid;
+  assign land_distance = stage2_row - base_q;
+
+  always_comb begin
+    shifted        = 3'b000;
+    slot_source[0] = slot[1];
+    slot_source[1] = slot[2];
+    slot_source[2] = slot[2];
+    source_valid   = slot_valid;
+    for (int k = 0; k < 3; k++) begin
+      land_here[k] = landing && (land_distance == 9'(k));
+    end
+    unique case (step)
+      STEP_ONE: begin
+        shifted      = 3'b011;
+        source_valid = {1'b0, slot_valid[2:1]};
+        land_here    = landing ? {1'b0, (land_distance == 9'd2), (land_distance == 9'd1)} : 3'b000;
+      end
+      STEP_TWO: begin
+        shifted        = 3'b001;
+        slot_source[0] = slot[2];
+        source_valid   = {2'b00, slot_valid[2]};
+        land_here      = {2'b00, landing && (land_distance == 9'd2)};
+      end
+      STEP_OTHER: begin
+        source_valid = 3'b000;
+        land_here    = 3'b000;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_q       <= 9'd0;
+      rows_q       <= 9'd0;
+      slot_valid   <= 3'b000;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= rd_valid;
+      stage2_valid <= stage1_valid && !start;
+      if (start) begin
+        base_q     <= 9'd0;
+        rows_q     <= 9'((15'(start_bytes) + 15'd31) >> 5);
+        slot_valid <= 3'b000;
+      end else begin
+        if (move) begin
+          base_q <= move_base;
+        end
+        slot_valid <= source_valid | land_here;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      bank_q  <= start_bank;
+      bytes_q <= start_bytes;
+    end
+    stage1_row <= read_row;
+    stage2_row <= stage1_row;
+    for (int k = 0; k < 3; k++) begin
+      if (land_here[k]) begin
+        slot[k] <= rd_data;
+      end else if (shifted[k]) begin
+        slot[k] <= slot_source[k];
+      end
+    end
+  end
+
+  assign window        = {slot[1], slot[0]};
+  assign base          = base_q;
+  assign low_valid     = slot_valid[0] || past_end[0];
+  assign high_valid    = slot_valid[1] || past_end[1];
+  assign pending       = stage1_valid || stage2_valid;
+  assign corrected     = landing && rd_corrected;
+  assign uncorrectable = landing && rd_uncorrectable;
+
+endmodule
