@@ -1,0 +1,104 @@
+include = "signoff/dbmd_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/dbmd_cluster/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dbmd_cluster/base/6_final.odb"
+gds = "build/flow/results/asap7/dbmd_cluster/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dbmd_cluster/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dbmd_cluster/bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dbmd_cluster/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbmd_cluster/shift.sdc"]
+
+# Lane partition, hardened once and placed eight times
+[[macro]]
+name = "dbmd_lane"
+lef = "build/flow/results/asap7/dbmd_lane/base/dbmd_lane.lef"
+gds = "build/flow/results/asap7/dbmd_lane/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/dbmd_lane/base/dbmd_lane_slow.lib", typical = "build/flow/results/asap7/dbmd_lane/base/dbmd_lane_typical.lib", fast = "build/flow/results/asap7/dbmd_lane/base/dbmd_lane_fast.lib" }
+
+# Memories inside the lanes
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "both resets assert asynchronously and are released by a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["capture", "shift"]
+reason = "in test modes the synchronizers are bypassed and the tester drives both resets as synchronous inputs"
+
+# APB and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers*u_command_send*req", "u_apb_registers*u_control_send*req", "u_apb_registers*u_inject_send*req",
+        "u_apb_registers*u_status_receive*ack", "u_core_control*u_command_receive*ack", "u_core_control*u_control_receive*ack",
+        "u_core_control*u_inject_receive*ack", "u_core_control*u_status_send*req"]
+modes = ["func", "bist"]
+reason = "four-phase request and acknowledge, each side sampled by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers*u_command_send*data_held", "u_apb_registers*u_control_send*data_held",
+        "u_apb_registers*u_inject_send*data_held", "u_core_control*u_status_send*data_held"]
+modes = ["func", "bist"]
+reason = "held by the sender from request to acknowledge and read only once the receiver has synchronized the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync*stage2"]
+modes = ["func", "bist"]
+reason = "the released core reset, sampled in the APB domain for STATUS.core_reset"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["*u_lockup*u_latch"]
+reason = "lockup latches at the ends of the top's own chains, open while the clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "every APB transfer completes in its second cycle, so PREADY is tied high"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
