@@ -94,10 +94,12 @@ trie of at most 64 nodes, and every lane holds a copy in its trie macro.
 Keys at one map level form a sibling list: the nodes of a list sit at consecutive
 trie addresses, in ascending key order, and the last one is marked. A key longer than
 KEY_WIDTH bytes is held as a chain of chunk nodes. The first chunk node stands in the
-sibling list and carries the key length, and each further chunk node holds the next
-KEY_WIDTH bytes and is reached by the ``cont`` index. Chunk nodes are never shared
-between keys, so two keys with a long common prefix each have their own chain. The
-last node of a key's chain carries nothing special; the key length says where it ends.
+sibling list and carries the key length. Its ``cont`` index points to the node with
+the next KEY_WIDTH bytes, and any further chunk nodes of the key follow that one at
+consecutive addresses, so the walker can read them ahead like siblings. The ``cont``
+field of the later chunk nodes is not used. Chunk nodes are never shared between
+keys, so two keys with a long common prefix each have their own chain. The key
+length says where the chain ends.
 
 A node is one 247-bit word:
 
@@ -201,7 +203,8 @@ cycle. The collector pops the FIFO, waits for that lane's oldest row, and sends 
 
 Each lane walks one element every two cycles while keys fit KEY_WIDTH. A trie step
 that consumes no element (step 4 of the merge) takes one cycle, and each further key
-chunk one more. Once a level's list is exhausted the walker jumps to the map's end.
+chunk one more. Every element of a visited map is checked, so the walker goes on to
+the map's end even once the level's list is exhausted.
 
 A 512-byte document is 16 beats, so with eight lanes each lane receives one document
 every 128 cycles. With 10-byte elements it holds 51 elements, which take 102 cycles,
@@ -243,13 +246,15 @@ because a bank row that this document did not write holds stale or power-up cont
 Row addresses never wrap. A single-bit error is corrected and counted, and sets the
 row's ``corrected`` flag. A double-bit error is counted and sets
 ``bank_uncorrectable``. An error is counted each time its word is read, so a count
-depends on how often the window reads that row, and is at least one.
+depends on how often the window reads that row, and is at least one. The walk reads
+every row that holds part of a visited element, together with rows read ahead, so a
+word that lies wholly inside a skipped value may go unread and unflagged.
 
 The trie word uses the same code lengthened to (256,247): 247 data bits in bits
 246:0 and 9 check bits in bits 255:247, with all 247 entries of the list as its data
 columns. The top encodes a node once and writes the code word into all eight tries.
-A single-bit error in a trie read is corrected and counted, and leaves the row's
-flags alone. A double-bit error in a node that the merge uses is counted and stops the
+A single-bit error in a node that the merge uses is corrected and counted, and
+leaves the row's flags alone. A double-bit error in a node that the merge uses is counted and stops the
 lane: the row being decoded and every row the lane produces after it have
 ``trie_error`` set, until the next node write. A node that is read ahead but not used
 by the merge raises nothing.

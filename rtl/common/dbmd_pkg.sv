@@ -3,6 +3,9 @@ package dbmd_pkg;
 
   localparam int SECDED_MAX_DATA = 247;
 
+  // Key compare width, set from the first synthesis of the lane (runs record)
+  localparam int LANE_KEY_WIDTH = 8;
+
   function automatic int popcount9(input logic [8:0] value);
     int count;
     count = 0;

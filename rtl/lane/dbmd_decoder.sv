@@ -5,7 +5,7 @@
 // descends. A key greater than the node only steps the list, in one cycle, and
 // long keys and far values go through the slower CHUNK and VALUE states.
 module dbmd_decoder #(
-  parameter int KEY_WIDTH = 16
+  parameter int KEY_WIDTH = dbmd_pkg::LANE_KEY_WIDTH
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -685,7 +685,8 @@ module dbmd_decoder #(
         end
       end
 
-      // The following chunk node is read at once, the chain costs two cycles a hop
+      // The next chunk node is read as soon as this one is used, so the chain
+      // costs two cycles a hop
       CHUNK: begin
         if (chunk_covered && chunk_valid) begin
           chunk_capture    = 1'b1;

@@ -4,7 +4,7 @@
 // The decoder walks the banks in loading order and fills rows in the column
 // buffers, from where the row reader sends them on request.
 module dbmd_lane #(
-  parameter int KEY_WIDTH = 16
+  parameter int KEY_WIDTH = dbmd_pkg::LANE_KEY_WIDTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Key chunk compare: unsigned bytes in order, a proper prefix ordered first
 module dbmd_match_compare #(
-  parameter int KEY_WIDTH = 16
+  parameter int KEY_WIDTH = dbmd_pkg::LANE_KEY_WIDTH
 ) (
   input  logic [8*KEY_WIDTH-1:0] key_bytes,
   input  logic [8:0]             key_remaining,
@@ -29,7 +29,7 @@ module dbmd_match_compare #(
   assign bytes_greater = !bytes_less && (key_order != node_order);
   assign final_chunk   = (key_remaining <= 9'(KEY_WIDTH)) || (node_remaining <= 9'(KEY_WIDTH));
 
-  // Equal bytes in the last chunk of either key: the lengths decide
+  // On equal bytes in the last chunk of either key the lengths decide
   always_comb begin
     less    = 1'b0;
     greater = 1'b0;

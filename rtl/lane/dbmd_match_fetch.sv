@@ -4,7 +4,7 @@
 // address bits. A chunk read fetches one continuation node of a long key and
 // passes it straight to the compare as it lands.
 module dbmd_match_fetch #(
-  parameter int KEY_WIDTH = 16
+  parameter int KEY_WIDTH = dbmd_pkg::LANE_KEY_WIDTH
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

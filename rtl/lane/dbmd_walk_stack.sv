@@ -12,7 +12,7 @@ module dbmd_walk_stack (
   output logic        top_exhausted
 );
 
-  // Seven entries: the current level is held by the walker itself
+  // Seven entries, since the walker holds the current level itself
   logic [13:0] level_end       [7];
   logic [5:0]  level_position  [7];
   logic        level_exhausted [7];

@@ -1,9 +1,9 @@
 // Constants and crossing formats of the cluster top
 package dbmd_cluster_pkg;
 
-  // Must equal the KEY_WIDTH default of dbmd_lane, which the top instantiates
-  // without override. HWCFG reports this value.
-  localparam int LANE_KEY_WIDTH = 16;
+  // The lane's own default, which the top instantiates without override.
+  // HWCFG reports this value.
+  localparam int LANE_KEY_WIDTH = dbmd_pkg::LANE_KEY_WIDTH;
 
   localparam int LANES = 8;
   localparam int TRIE_NODES = 64;

@@ -165,7 +165,9 @@ module dbmd_dispatcher #(
     doc_last <= s_axis_doc_tlast;
     doc_bytes <= s_axis_doc_tlast ? last_bytes : 6'd32;
     doc_inject <= start ? inject_armed : 2'd0;
-    cfg_trie_addr <= trie_address;
+    if (trie_write) begin
+      cfg_trie_addr <= trie_address;
+    end
   end
 
   // Stopped at a boundary, with no start possible in the next cycle
