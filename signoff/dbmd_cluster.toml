@@ -1,5 +1,11 @@
-include = "signoff/dbmd_cluster.limits.toml"
+include = ["signoff/dbmd_cluster.limits.toml", "signoff/dbmd_cluster_$lane_views.toml"]
+
 design = "design.json"
+
+# The lane's views: "built" from its placed or routed database, "none" for an
+# early check on the top's netlist before the lane has any
+[vars]
+lane_views = "built"
 
 [files]
 synth = "build/flow/results/asap7/dbmd_cluster/base/1_2_yosys.v"
@@ -22,13 +28,6 @@ sdc = ["constraints/dbmd_cluster/capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dbmd_cluster/shift.sdc"]
-
-# Lane partition, hardened once and placed eight times
-[[macro]]
-name = "dbmd_lane"
-lef = "build/flow/results/asap7/dbmd_lane/base/dbmd_lane.lef"
-gds = "build/flow/results/asap7/dbmd_lane/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/dbmd_lane/base/dbmd_lane_slow.lib", typical = "build/flow/results/asap7/dbmd_lane/base/dbmd_lane_typical.lib", fast = "build/flow/results/asap7/dbmd_lane/base/dbmd_lane_fast.lib" }
 
 # Memories inside the lanes
 [[macro]]
@@ -87,11 +86,6 @@ reason = "the released core reset, sampled in the APB domain for STATUS.core_res
 what = "latch"
 names = ["*u_lockup*u_latch"]
 reason = "lockup latches at the ends of the top's own chains, open while the clock is low"
-
-[[allow]]
-what = "constant_output"
-names = ["apb_pready"]
-reason = "every APB transfer completes in its second cycle, so PREADY is tied high"
 
 # Scan
 [[inserted]]

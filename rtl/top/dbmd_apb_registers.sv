@@ -397,11 +397,11 @@ module dbmd_apb_registers
     endcase
   end
 
-  // Read data and the error are decoded in the access cycle itself. A
-  // transfer that starts as soon as presetn rises then still completes,
-  // because the reset synchronizer has released by its access cycle.
+  // Read data and the error are decoded in the access cycle itself
   assign apb_prdata = (access && !apb_pwrite && rst_n) ? read_value : 32'd0;
   assign apb_pslverr = access && rst_n && (apb_pwrite ? write_error : read_error);
-  assign apb_pready = 1'b1;
+  // A transfer that starts while the reset synchronizer is still releasing
+  // waits here, so no write lands in a block that is still in reset.
+  assign apb_pready = rst_n;
 
 endmodule

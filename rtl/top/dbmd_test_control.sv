@@ -32,7 +32,9 @@ module dbmd_test_control (
   assign hold_reset = !(test_mode && rst_n);
 
   assign sample = test_mode && scan_en;
-  assign rise = sample && !scan_enable;
+  // Shift held from before the reset counts as a rise, so the stagger starts
+  // at phase 0 once the tester releases rst_n with scan_en already high.
+  assign rise = sample && (!scan_enable || state == FREE);
   assign fall = !sample && scan_enable;
 
   always_ff @(posedge clk) begin

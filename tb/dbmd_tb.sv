@@ -1,0 +1,1697 @@
+// Self-checking top-level testbench of dbmd_cluster
+`timescale 1ns/1ps
+
+module dbmd_tb;
+  import dbmd_model_pkg::*;
+  import dbmd_stim_pkg::*;
+
+  // Register map
+  localparam bit [11:0] A_ID = 12'h000;
+  localparam bit [11:0] A_HWCFG = 12'h004;
+  localparam bit [11:0] A_STATUS = 12'h008;
+  localparam bit [11:0] A_QUERY_CFG = 12'h00C;
+  localparam bit [11:0] A_NODE_ADDR = 12'h010;
+  localparam bit [11:0] A_NODE_DATA = 12'h020;
+  localparam bit [11:0] A_QUERY_CMD = 12'h040;
+  localparam bit [11:0] A_ECC_CORR = 12'h044;
+  localparam bit [11:0] A_ECC_UNCORR = 12'h048;
+  localparam bit [11:0] A_ECC_CLEAR = 12'h04C;
+  localparam bit [11:0] A_INJECT = 12'h050;
+  localparam bit [11:0] A_BIST_CTRL = 12'h060;
+  localparam bit [11:0] A_BIST_FAIL0 = 12'h064;
+  localparam bit [11:0] A_BIST_FAIL1 = 12'h068;
+  localparam bit [11:0] A_BIST_FAIL2 = 12'h06C;
+  localparam bit [11:0] A_IRQ_STATUS = 12'h070;
+  localparam bit [11:0] A_IRQ_ENABLE = 12'h074;
+
+  localparam int S_IDLE = 0;
+  localparam int S_LOADING = 1;
+  localparam int S_BUSY = 2;
+  localparam int S_CMD_ERROR = 3;
+  localparam int S_CORE_RESET = 4;
+  localparam int S_BIST_BUSY = 5;
+  localparam int S_BIST_DONE = 6;
+  localparam int S_BIST_FAIL = 7;
+  localparam int S_TRIE_ERROR = 8;
+
+  localparam int CMD_BEGIN = 0;
+  localparam int CMD_WRITE = 1;
+  localparam int CMD_COMMIT = 2;
+
+  localparam bit [31:0] CHIP_ID = 32'hDB3D0001;
+  localparam real PCLK_NS = 10.0;
+  localparam real EDGE_MARGIN_NS = 0.1;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+  logic [255:0] s_axis_doc_tdata;
+  logic [31:0] s_axis_doc_tkeep;
+  logic s_axis_doc_tlast;
+  logic s_axis_doc_tvalid;
+  logic s_axis_doc_tready;
+  logic [255:0] m_axis_row_tdata;
+  logic m_axis_row_tuser;
+  logic m_axis_row_tlast;
+  logic m_axis_row_tvalid;
+  logic m_axis_row_tready;
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic mbist_mode;
+  logic mbist_done;
+  logic mbist_fail;
+  logic test_mode;
+  logic scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  // The DUT inputs that test sequences set are copied over by a module process: the
+  // simulator does not wake logic that reads a module variable written by a class method.
+  logic pin_rst_n;
+  logic pin_presetn;
+  logic [11:0] pin_apb_paddr;
+  logic pin_apb_psel;
+  logic pin_apb_penable;
+  logic pin_apb_pwrite;
+  logic [31:0] pin_apb_pwdata;
+  logic pin_mbist_mode;
+  logic pin_test_mode;
+  logic pin_scan_en;
+  logic [35:0] pin_scan_in;
+  event pins_changed;
+
+  always @(pins_changed) begin
+    pin_rst_n = rst_n;
+    pin_presetn = presetn;
+    pin_apb_paddr = apb_paddr;
+    pin_apb_psel = apb_psel;
+    pin_apb_penable = apb_penable;
+    pin_apb_pwrite = apb_pwrite;
+    pin_apb_pwdata = apb_pwdata;
+    pin_mbist_mode = mbist_mode;
+    pin_test_mode = test_mode;
+    pin_scan_en = scan_en;
+    pin_scan_in = scan_in;
+  end
+
+  dbmd_cluster dut (
+    .clk(clk),
+    .rst_n(pin_rst_n),
+    .pclk(pclk),
+    .presetn(pin_presetn),
+    .s_axis_doc_tdata(s_axis_doc_tdata),
+    .s_axis_doc_tkeep(s_axis_doc_tkeep),
+    .s_axis_doc_tlast(s_axis_doc_tlast),
+    .s_axis_doc_tvalid(s_axis_doc_tvalid),
+    .s_axis_doc_tready(s_axis_doc_tready),
+    .m_axis_row_tdata(m_axis_row_tdata),
+    .m_axis_row_tuser(m_axis_row_tuser),
+    .m_axis_row_tlast(m_axis_row_tlast),
+    .m_axis_row_tvalid(m_axis_row_tvalid),
+    .m_axis_row_tready(m_axis_row_tready),
+    .apb_paddr(pin_apb_paddr),
+    .apb_psel(pin_apb_psel),
+    .apb_penable(pin_apb_penable),
+    .apb_pwrite(pin_apb_pwrite),
+    .apb_pwdata(pin_apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .mbist_mode(pin_mbist_mode),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .test_mode(pin_test_mode),
+    .scan_en(pin_scan_en),
+    .scan_in(pin_scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Failures
+
+  int errors = 0;
+  int error_limit = 30;
+  string first_error = "";
+
+  function automatic void fail(string msg);
+    if (errors == 0) first_error = msg;
+    errors++;
+    if (errors <= error_limit) $display("[%0.3f ns] BENCH ERROR: %s", $realtime, msg);
+  endfunction
+
+  // Clocks. Outputs are sampled just before each rising edge and inputs are
+  // driven just after it, so the bench never races the design.
+
+  real period_ns = 1.176;
+  event core_sample;
+  event core_drive;
+  event apb_sample;
+  event apb_drive;
+  longint cycle = 0;
+  longint pcycle = 0;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0 - EDGE_MARGIN_NS);
+      ->core_sample;
+      #(EDGE_MARGIN_NS);
+      clk = 1'b1;
+      cycle++;
+      #(EDGE_MARGIN_NS);
+      ->core_drive;
+      #(period_ns / 2.0 - EDGE_MARGIN_NS);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.3;
+    forever begin
+      #(PCLK_NS / 2.0 - EDGE_MARGIN_NS);
+      ->apb_sample;
+      #(EDGE_MARGIN_NS);
+      pclk = 1'b1;
+      pcycle++;
+      #(EDGE_MARGIN_NS);
+      ->apb_drive;
+      #(PCLK_NS / 2.0 - EDGE_MARGIN_NS);
+      pclk = 1'b0;
+    end
+  end
+
+  // Bench state
+
+  string test_name = "workload";
+  bit checks_on = 0;
+  bit bist_run = 0;
+  int core_reset_cycles = 0;
+  int core_release_age = 1000;
+  int bist_mode_age = 0;
+  int apb_release_age = 1000;
+
+  dbmd_query cur_query;
+  dbmd_query unloaded_query;
+  int cur_epoch = 0;
+  node_t dut_trie[MAX_NODES];
+  bit [31:0] staged[8];
+  bit [5:0] staged_addr;
+  bit [2:0] irq_enable;
+
+  // Source
+
+  class packet;
+    bytes_t doc;
+    int bytes;
+    beat_t data[$];
+    bit [31:0] keep_last;
+    int gap_pct;
+    bit [7:0] extra;
+    string label;
+  endclass
+
+  packet src_q[$];
+  packet src_cur;
+  int src_beat;
+  int src_seq;
+  int src_epoch;
+  dbmd_query src_query;
+  bit src_fire;
+  bit no_dispatch = 0;
+  string no_dispatch_why = "";
+  int seq_next = 0;
+  longint beats_accepted = 0;
+  longint first_beat_cycle = -1;
+  longint last_beat_cycle = -1;
+  int docs_accepted = 0;
+  int stall_cycles = 0;
+
+  // Expected rows
+
+  class expected;
+    beat_t beats[$];
+    beat_t care;
+    string label;
+    int seq;
+  endclass
+
+  expected exp_q[$];
+  int row_beat = 0;
+  bit row_stalled = 0;
+  beat_t row_prev_data;
+  bit row_prev_user;
+  bit row_prev_last;
+  int rows_received = 0;
+  int row_ready_mode = 0;
+  int row_ready_pct = 100;
+  bit [31:0] codes_seen = 0;
+  bit [7:0] flags_seen = 0;
+
+  function automatic void finish_doc(packet p, int seq, int epoch, dbmd_query q);
+    dbmd_row r;
+    visit_t v[$];
+    expected e;
+    r = decode(p.doc, p.bytes, q, v);
+    r.sequence_number = seq;
+    r.epoch = 8'(epoch);
+    apply_hardware_flags(r, p.extra | q.forced_flags);
+    e = new();
+    for (int b = 0; b < r.beat_count(); b++) e.beats.push_back(r.beat(b));
+    e.care = '1;
+    if (q.unloaded) begin
+      e.care[232 + F_TRIE_ERROR] = 1'b0;
+      e.care[232 + F_CORRECTED] = 1'b0;
+    end
+    e.label = p.label;
+    e.seq = seq;
+    exp_q.push_back(e);
+    if (seq == show_seq) show_document(p, q, r);
+    flags_seen |= r.flags;
+    if ((r.flags & FLAGS_KILL) == 0)
+      for (int c = 0; c < r.ncols; c++) codes_seen[r.code[c]] = 1'b1;
+  endfunction
+
+  int show_seq = -1;
+
+  // Debug print of one document, its query and its expected row (+show_seq=N)
+  function automatic void show_document(packet p, dbmd_query q, dbmd_row r);
+    string line;
+    $display("document %s, %0d bytes, N = %0d", p.label, p.bytes, q.ncols);
+    for (int i = 0; i < p.doc.size(); i += 32) begin
+      line = $sformatf("  %04h:", i);
+      for (int j = i; j < i + 32 && j < p.doc.size(); j++) line = {line, $sformatf(" %02h", p.doc[j])};
+      $display("%s", line);
+    end
+    for (int n = 0; n < q.node_count; n++)
+      $display("  node %2d: key %s last %0d leaf %0d kids %0d col %0d child %0d cont %0d", n, show_key(q.node_key(n)),
+               q.node[n][N_LAST], q.node[n][N_LEAF], q.node[n][N_KIDS], q.node[n][N_COL +: 5], q.node[n][N_CHILD +: 6],
+               q.node[n][N_CONT +: 6]);
+    for (int c = 0; c < q.ncols; c++) $display("  column %2d: code %2d data %016h", c, r.code[c], r.data[c]);
+  endfunction
+
+  function automatic string beat_difference(expected e, int b);
+    beat_t want;
+    string s;
+    want = e.beats[b];
+    if (b == 0) begin
+      s = $sformatf("header of %s (seq %0d): expected %s, got %s", e.label, e.seq, show_header(want),
+                    show_header(m_axis_row_tdata));
+      for (int c = 0; c < MAX_COLUMNS; c++)
+        if (want[32 + 5 * c +: 5] != m_axis_row_tdata[32 + 5 * c +: 5]) begin
+          s = {s, $sformatf(", code of column %0d expected %0d got %0d", c, want[32 + 5 * c +: 5],
+                            m_axis_row_tdata[32 + 5 * c +: 5])};
+          break;
+        end
+    end else begin
+      s = $sformatf("beat %0d of %s (seq %0d)", b, e.label, e.seq);
+      for (int i = 0; i < 4; i++)
+        if (want[64 * i +: 64] != m_axis_row_tdata[64 * i +: 64])
+          s = {s, $sformatf(", column %0d expected %016h got %016h", 4 * (b - 1) + i, want[64 * i +: 64],
+                            m_axis_row_tdata[64 * i +: 64])};
+    end
+    return s;
+  endfunction
+
+  // Core-side sampling and checks
+  always @(core_sample) begin
+    expected e;
+    beat_t mask;
+    src_fire = s_axis_doc_tvalid && s_axis_doc_tready;
+
+    if (!rst_n) core_reset_cycles++;
+    else core_reset_cycles = 0;
+    if (!rst_n) core_release_age = 0;
+    else if (core_release_age < 1000) core_release_age++;
+    if (!mbist_mode) bist_mode_age = 0;
+    else if (bist_mode_age < 1000) bist_mode_age++;
+
+    if (checks_on) begin
+      if (core_reset_cycles >= 4 && s_axis_doc_tready) fail("s_axis_doc_tready high while rst_n is low");
+      if (core_reset_cycles >= 4 && m_axis_row_tvalid) fail("m_axis_row_tvalid high while rst_n is low");
+      if (rst_n && core_release_age <= 10 && s_axis_doc_tready)
+        fail($sformatf("s_axis_doc_tready high %0d cycles after rst_n release", core_release_age));
+      if (bist_mode_age > 4 && s_axis_doc_tready) fail("s_axis_doc_tready high in bist mode");
+      if (!bist_run && (mbist_done || mbist_fail)) fail("mbist_done or mbist_fail high outside a BIST run");
+      if (bist_run && mbist_fail) fail("mbist_fail high");
+      if (src_fire && no_dispatch) fail($sformatf("document beat accepted %s", no_dispatch_why));
+      if (s_axis_doc_tvalid && !s_axis_doc_tready) stall_cycles++;
+      else stall_cycles = 0;
+
+      // Row stream
+      if (rst_n) begin
+        if (m_axis_row_tvalid) begin
+          if (row_stalled && (m_axis_row_tdata != row_prev_data || m_axis_row_tuser != row_prev_user ||
+                              m_axis_row_tlast != row_prev_last))
+            fail("row beat changed while m_axis_row_tready was low");
+          if (exp_q.size() == 0) begin
+            if (!row_stalled) fail($sformatf("row beat with no document pending (%s)", show_header(m_axis_row_tdata)));
+          end else if (m_axis_row_tready) begin
+            e = exp_q[0];
+            if (row_beat < e.beats.size()) begin
+              mask = (row_beat == 0) ? e.care : '1;
+              if (((m_axis_row_tdata ^ e.beats[row_beat]) & mask) != 0) begin
+                fail(beat_difference(e, row_beat));
+              end
+              if (m_axis_row_tuser != (row_beat == 0))
+                fail($sformatf("tuser %0d on beat %0d of %s", m_axis_row_tuser, row_beat, e.label));
+              if (m_axis_row_tlast != (row_beat == e.beats.size() - 1))
+                fail($sformatf("tlast %0d on beat %0d of %0d of %s", m_axis_row_tlast, row_beat, e.beats.size(), e.label));
+            end
+            row_beat++;
+            if (m_axis_row_tlast || row_beat > e.beats.size() + 8) begin
+              void'(exp_q.pop_front());
+              row_beat = 0;
+              rows_received++;
+            end
+          end
+          row_stalled = !m_axis_row_tready;
+          row_prev_data = m_axis_row_tdata;
+          row_prev_user = m_axis_row_tuser;
+          row_prev_last = m_axis_row_tlast;
+        end else begin
+          if (row_stalled) fail("m_axis_row_tvalid dropped before the beat was taken");
+          if (row_beat != 0) fail("m_axis_row_tvalid dropped within a row");
+          row_stalled = 0;
+        end
+      end
+    end
+  end
+
+  // Core-side drivers
+  bit src_presented = 0;
+
+  always @(core_drive) begin
+    bit taken;
+    taken = src_fire && src_cur != null && src_presented;
+    if (taken) begin
+      if (src_beat == 0) begin
+        src_seq = seq_next;
+        seq_next++;
+        src_epoch = cur_epoch;
+        src_query = cur_query;
+      end
+      beats_accepted++;
+      if (first_beat_cycle < 0) first_beat_cycle = cycle;
+      last_beat_cycle = cycle;
+      if (src_beat == src_cur.data.size() - 1) begin
+        finish_doc(src_cur, src_seq, src_epoch, src_query);
+        docs_accepted++;
+        src_cur = null;
+      end else begin
+        src_beat++;
+      end
+    end
+    src_fire = 0;
+    if (taken) src_presented = 0;
+
+    if (src_cur == null && src_q.size() > 0) begin
+      src_cur = src_q.pop_front();
+      src_beat = 0;
+      src_presented = 0;
+    end
+
+    // a presented beat stays until taken, and gaps fall only between beats
+    if (src_cur == null) begin
+      s_axis_doc_tvalid = 1'b0;
+      s_axis_doc_tlast = 1'b0;
+    end else if (!src_presented) begin
+      if (chance(src_cur.gap_pct)) begin
+        s_axis_doc_tvalid = 1'b0;
+      end else begin
+        s_axis_doc_tvalid = 1'b1;
+        s_axis_doc_tdata = src_cur.data[src_beat];
+        s_axis_doc_tlast = (src_beat == src_cur.data.size() - 1);
+        s_axis_doc_tkeep = (src_beat == src_cur.data.size() - 1) ? src_cur.keep_last : 32'(rand32());
+        src_presented = 1;
+      end
+    end
+
+    case (row_ready_mode)
+      0: m_axis_row_tready = 1'b1;
+      1: m_axis_row_tready = chance(row_ready_pct);
+      default: m_axis_row_tready = 1'b0;
+    endcase
+  end
+
+  // APB sampling
+
+  real apb_end_time = -1.0;
+  bit [2:0] irq_enable_seen = 0;
+  int irq_enable_age = 0;
+  bit apb_trace = 0;
+
+  always @(apb_sample) begin
+    if (apb_trace && (apb_psel || apb_prdata != 0 || apb_pslverr))
+      $display("[%0.3f ns] APB port psel %0d penable %0d pwrite %0d paddr %03h pready %0d prdata %08h pslverr %0d",
+               $realtime, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pready, apb_prdata, apb_pslverr);
+    if (!presetn) apb_release_age = 0;
+    else if (apb_release_age < 1000) apb_release_age++;
+    // apb_irq may come from a register, so it is judged two cycles after an enable change
+    if (irq_enable != irq_enable_seen) irq_enable_age = 0;
+    else if (irq_enable_age < 1000) irq_enable_age++;
+    irq_enable_seen = irq_enable;
+    if (checks_on && presetn && apb_release_age > 4 && irq_enable_age >= 2 && irq_enable == 0 && apb_irq)
+      fail("apb_irq high with IRQ_ENABLE zero");
+  end
+
+  // Scan shift records, one bit a group and cycle
+  bit [3:0] pulses[$];
+  int shift_count[4] = '{0, 0, 0, 0};
+
+  // Watchdog
+  initial begin
+    real limit_ns;
+    if (!$value$plusargs("watchdog_ns=%f", limit_ns)) limit_ns = 400000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
+    $display("BENCH FAIL: %s", first_error);
+    $error("bench failed");
+    $finish;
+  end
+
+  // Test sequences run as class methods, which the simulator compiles once each
+  // instead of copying them into every caller.
+  class dbmd_bench;
+
+    task automatic core_cycles(int n);
+      repeat (n) @(core_drive);
+    endtask
+
+    task automatic apb_cycles(int n);
+      repeat (n) @(apb_drive);
+    endtask
+
+    function automatic packet make_packet(bytes_t d, string label, int gap_pct = 0, bit odd_keep = 1, int length = -1);
+      packet p;
+      int beats;
+      int last_count;
+      beat_t w;
+      p = new();
+      p.bytes = (length >= 0) ? length : d.size();
+      p.doc = d;
+      p.gap_pct = gap_pct;
+      p.label = label;
+      p.extra = 0;
+      beats = (p.bytes + 31) / 32;
+      if (beats == 0) beats = 1;
+      // a whole last beat may also be sent as a further beat with tkeep zero
+      if (odd_keep && p.bytes > 0 && p.bytes % 32 == 0 && chance(10)) beats++;
+      for (int b = 0; b < beats; b++) begin
+        for (int i = 0; i < 8; i++) w[32 * i +: 32] = rand32();
+        for (int i = 0; i < 32; i++) if (32 * b + i < p.bytes && 32 * b + i < d.size()) w[8 * i +: 8] = d[32 * b + i];
+        p.data.push_back(w);
+      end
+      last_count = p.bytes - 32 * (beats - 1);
+      if (last_count <= 0) p.keep_last = 0;
+      else begin
+        p.keep_last = 32'h1 << (last_count - 1);
+        if (odd_keep) p.keep_last |= rand32() & ((32'h1 << (last_count - 1)) - 1);
+        else p.keep_last |= (32'h1 << (last_count - 1)) - 1;
+      end
+      return p;
+    endfunction
+
+    function automatic void send(packet p);
+      src_q.push_back(p);
+    endfunction
+
+    task automatic wait_rows(int max_cycles, string what);
+      int waited;
+      waited = 0;
+      while ((src_q.size() > 0 || src_cur != null || exp_q.size() > 0) && waited < max_cycles) begin
+        @(core_drive);
+        waited++;
+      end
+      if (waited >= max_cycles)
+        fail($sformatf("%s: %0d documents unsent, %0d rows missing after %0d cycles", what, src_q.size(),
+                       exp_q.size(), max_cycles));
+    endtask
+
+    // APB master
+
+    task automatic apb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit err,
+                                input bit now = 0);
+      int waits;
+      int age;
+      if (!now && $realtime != apb_end_time) @(apb_drive);
+      apb_paddr = addr;
+      apb_pwrite = write;
+      apb_pwdata = wdata;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      ->pins_changed;
+      @(apb_drive);
+      apb_penable = 1'b1;
+      ->pins_changed;
+      age = apb_release_age;
+      waits = 0;
+      forever begin
+        @(apb_sample);
+        if (apb_pready) break;
+        waits++;
+        if (waits > 8) break;
+      end
+      if (waits > 8) fail($sformatf("APB transfer to %03h not answered", addr));
+      else if (waits > 0 && age > 4) fail($sformatf("PREADY low for %0d cycles on %03h", waits, addr));
+      rdata = apb_prdata;
+      if (apb_trace)
+        $display("[%0.3f ns] APB %s %03h wdata %08h rdata %08h pslverr %0d waits %0d", $realtime, write ? "write" : "read",
+                 addr, wdata, apb_prdata, apb_pslverr, waits);
+      err = apb_pslverr;
+      @(apb_drive);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      ->pins_changed;
+      apb_end_time = $realtime;
+    endtask
+
+    function automatic bit listed(bit [11:0] a);
+      if (a <= 12'h010 && a[1:0] == 0) return 1;
+      if (a >= 12'h020 && a <= 12'h050 && a[1:0] == 0) return 1;
+      if (a >= 12'h060 && a <= 12'h074 && a[1:0] == 0 && a != 12'h05C) return 1;
+      return 0;
+    endfunction
+
+    function automatic bit [31:0] read_mask(bit [11:0] a);
+      case (a)
+        A_HWCFG: return 32'h03FF_FFFF;
+        A_STATUS: return 32'h3FFF_01FF;
+        A_QUERY_CFG, A_NODE_ADDR: return 32'h3F;
+        A_QUERY_CMD, A_ECC_CLEAR, A_BIST_CTRL: return 32'h0;
+        A_ECC_CORR, A_ECC_UNCORR: return 32'hFFFF;
+        A_INJECT: return 32'hF;
+        A_BIST_FAIL2: return 32'hFF;
+        A_IRQ_STATUS, A_IRQ_ENABLE: return 32'h7;
+        default: return 32'hFFFF_FFFF;
+      endcase
+    endfunction
+
+    task automatic apb_read(bit [11:0] addr, output bit [31:0] data, input bit now = 0);
+      bit err;
+      apb_transfer(0, addr, 0, data, err, now);
+      if (err != !listed(addr)) fail($sformatf("read of %03h gives PSLVERR %0d", addr, err));
+      if ((data & ~read_mask(addr)) != 0) fail($sformatf("read of %03h sets unused bits: %08h", addr, data));
+    endtask
+
+    task automatic apb_write(bit [11:0] addr, bit [31:0] data, bit expect_error = 0, input bit now = 0);
+      bit [31:0] unused;
+      bit err;
+      apb_transfer(1, addr, data, unused, err, now);
+      if (err != expect_error) fail($sformatf("write of %08h to %03h gives PSLVERR %0d, expected %0d", data, addr, err, expect_error));
+      if (!err) begin
+        if (addr >= A_NODE_DATA && addr < A_NODE_DATA + 32) staged[(addr - A_NODE_DATA) / 4] = data;
+        if (addr == A_NODE_ADDR) staged_addr = data[5:0];
+        if (addr == A_IRQ_ENABLE) irq_enable = data[2:0];
+      end
+    endtask
+
+    task automatic expect_reg(bit [11:0] addr, bit [31:0] want, bit [31:0] mask, string what);
+      bit [31:0] got;
+      apb_read(addr, got);
+      if ((got & mask) != (want & mask)) fail($sformatf("%s: %03h reads %08h, expected %08h under mask %08h", what, addr, got, want, mask));
+    endtask
+
+    task automatic read_status(output bit [31:0] s);
+      apb_read(A_STATUS, s);
+    endtask
+
+    // Polls STATUS until (status & mask) == want.
+    task automatic wait_status(bit [31:0] mask, bit [31:0] want, int max_reads, string what, output bit [31:0] s);
+      int reads;
+      reads = 0;
+      forever begin
+        read_status(s);
+        reads++;
+        if ((s & mask) == want) break;
+        if (reads >= max_reads) begin
+          fail($sformatf("%s: STATUS %08h after %0d reads, waiting for %08h under %08h", what, s, reads, want, mask));
+          break;
+        end
+      end
+    endtask
+
+    task automatic command(int which, bit expect_refused = 0, bit now = 0);
+      apb_write(A_QUERY_CMD, 32'h1 << which, expect_refused, now);
+    endtask
+
+    task automatic reset_apb_shadow();
+      foreach (staged[i]) staged[i] = 0;
+      staged_addr = 0;
+      irq_enable = 0;
+    endtask
+
+    // Query load
+
+    task automatic stage_node(node_t n, int addr);
+      bit [31:0] word;
+      for (int w = 0; w < 8; w++) begin
+        word = (w < 7) ? n[32 * w +: 32] : 32'(n[246:224]);
+        if (word != staged[w]) apb_write(A_NODE_DATA + 12'(4 * w), word);
+      end
+      if (staged_addr != 6'(addr)) apb_write(A_NODE_ADDR, 32'(addr));
+    endtask
+
+    function automatic node_t staged_node();
+      node_t n;
+      n = 0;
+      for (int w = 0; w < 7; w++) n[32 * w +: 32] = staged[w];
+      return n;
+    endfunction
+
+    task automatic write_node(node_t n, int addr);
+      bit [31:0] s;
+      stage_node(n, addr);
+      wait_status(32'h1 << S_BUSY, 0, 40, "node write", s);
+      command(CMD_WRITE);
+      dut_trie[addr] = staged_node();
+    endtask
+
+    task automatic begin_load(int max_reads = 2000);
+      bit [31:0] s;
+      command(CMD_BEGIN);
+      wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, max_reads, "begin", s);
+      no_dispatch = 1;
+      no_dispatch_why = "while loading";
+    endtask
+
+    task automatic commit_load(dbmd_query q, int ncols);
+      bit [31:0] s;
+      dbmd_query live;
+      wait_status(32'h1 << S_BUSY, 0, 40, "commit", s);
+      apb_write(A_QUERY_CFG, 32'(ncols));
+      command(CMD_COMMIT);
+      live = new();
+      live.width = q.width;
+      live.ncols = ncols;
+      live.node_count = q.node_count;
+      live.forced_flags = q.forced_flags;
+      foreach (dut_trie[i]) live.node[i] = dut_trie[i];
+      cur_query = live;
+      cur_epoch = (cur_epoch + 1) % 256;
+      no_dispatch = 0;
+      wait_status((32'h1 << S_BUSY) | (32'h1 << S_LOADING) | 32'h3FFF_0000, {2'b0, 6'(ncols), 8'(cur_epoch), 16'h0}, 40,
+                  "commit result", s);
+    endtask
+
+    task automatic load_query(dbmd_query q, int max_reads = 2000);
+      if (q.refusal != "") fail($sformatf("query refused by the builder: %s", q.refusal));
+      begin_load(max_reads);
+      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      commit_load(q, q.ncols);
+    endtask
+
+    // Resets and start-up
+
+    task automatic core_reset_begin();
+      rst_n = 1'b0;
+      ->pins_changed;
+      exp_q.delete();
+      src_cur = null;
+      src_fire = 0;
+      src_presented = 0;
+      row_beat = 0;
+      row_stalled = 0;
+      seq_next = 0;
+      cur_epoch = 0;
+      cur_query = unloaded_query;
+      no_dispatch = 0;
+    endtask
+
+    task automatic core_reset_end();
+      rst_n = 1'b1;
+      ->pins_changed;
+    endtask
+
+    task automatic apb_reset_begin();
+      presetn = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      ->pins_changed;
+      reset_apb_shadow();
+    endtask
+
+    task automatic power_up();
+      bit [31:0] d;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      ->pins_changed;
+      s_axis_doc_tvalid = 1'b0;
+      s_axis_doc_tdata = '0;
+      s_axis_doc_tkeep = '0;
+      s_axis_doc_tlast = 1'b0;
+      m_axis_row_tready = 1'b1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = '0;
+      apb_pwdata = '0;
+      mbist_mode = 1'b0;
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      ->pins_changed;
+      reset_apb_shadow();
+      core_cycles(20);
+      checks_on = 1;
+      core_cycles(60);
+      @(apb_drive);
+      presetn = 1'b1;
+      ->pins_changed;
+      @(core_drive);
+      core_reset_end();
+      apb_cycles(30);
+      expect_reg(A_ID, CHIP_ID, '1, "ID");
+      apb_read(A_HWCFG, d);
+      if (d[11:8] != 8 || d[19:12] != 64 || d[25:20] != 32 || d[7:0] < 8 || d[7:0] > 24)
+        fail($sformatf("HWCFG reads %08h", d));
+      key_width = (d[7:0] >= 8 && d[7:0] <= 24) ? d[7:0] : 16;
+      $display("HWCFG %08h: KEY_WIDTH %0d", d, key_width);
+      expect_reg(A_STATUS, 32'h1, 32'h3FFF_01FF, "STATUS after reset");
+    endtask
+
+    // Beat figures
+
+    task automatic start_figure();
+      beats_accepted = 0;
+      first_beat_cycle = -1;
+      last_beat_cycle = -1;
+    endtask
+
+    function automatic real beat_pct();
+      if (first_beat_cycle < 0) return 0.0;
+      return 100.0 * real'(beats_accepted) / real'(last_beat_cycle - first_beat_cycle + 1);
+    endfunction
+
+    // Documents
+
+    function automatic bytes_t random_flat_doc(int max_elements);
+      bytes_t d;
+      int count;
+      count = range(0, max_elements);
+      for (int i = 0; i < count; i++) begin
+        case (range(0, 3))
+          0: put_element(d, T_INT32, number_key(2 * i), random_bytes(4));
+          1: put_element(d, T_STRING, number_key(2 * i), random_bytes(range(0, 20)));
+          2: put_element(d, T_BOOL, number_key(2 * i), random_bytes(1));
+          default: put_element(d, T_INT64, number_key(2 * i), random_bytes(8));
+        endcase
+      end
+      return d;
+    endfunction
+
+    function automatic dbmd_query flat_query(int keys, int ncols);
+      dbmd_key root;
+      root = new(text(""));
+      for (int i = 0; i < keys; i++) void'(root.add_path($sformatf("k%03d", 2 * range(3 * i, 3 * i + 2)), i % 32));
+      return build_query(root, ncols, key_width);
+    endfunction
+
+    task automatic send_flat(int count, int max_elements, int gap_pct, string label);
+      for (int i = 0; i < count; i++) send(make_packet(random_flat_doc(max_elements), $sformatf("%s %0d", label, i), gap_pct));
+    endtask
+
+    function automatic bytes_t example_doc(int user_len);
+      bytes_t d;
+      bytes_t content;
+      put_element(d, T_INT32, text("id"), le_bytes(42, 4));
+      put_element(content, T_STRING, text("nm"), text("Bob"));
+      if (user_len > 11) content.push_back(8'h00);
+      put_element(d, T_MAP, text("user"), content);
+      return d;
+    endfunction
+
+    // Throughput runs
+
+    task automatic run_workload();
+      dbmd_query q;
+      q = workload_query(key_width);
+      load_query(q);
+      for (int i = 0; i < 1250; i++) send(make_packet(flat_doc(50), $sformatf("workload document %0d", i), 0, 0));
+      start_figure();
+      wait_rows(60000, "workload");
+      $display("FIGURE input_beat_pct %0.2f", beat_pct());
+      $display("workload: %0d beats, %0d rows, cycles %0d to %0d", beats_accepted, rows_received, first_beat_cycle, last_beat_cycle);
+    endtask
+
+    task automatic run_mixed();
+      dbmd_query q;
+      int small_count;
+      q = workload_query(key_width);
+      load_query(q);
+      small_count = 0;
+      // 8 KB documents followed by more short ones than the other lanes and the order
+      // FIFO can hold while they are walked: twice one long document, then eight in a row
+      for (int group = 0; group < 3; group++) begin
+        for (int big = 0; big < ((group == 2) ? 8 : 1); big++)
+          send(make_packet(flat_doc(818), $sformatf("8 KB document %0d.%0d", group, big), 0, 0));
+        for (int i = 0; i < 150; i++) begin
+          send(make_packet(flat_doc(50), $sformatf("512-byte document %0d", small_count), 0, 0));
+          small_count++;
+        end
+      end
+      start_figure();
+      wait_rows(40000, "mixed");
+      $display("FIGURE mixed_beat_pct %0.2f", beat_pct());
+      $display("mixed: %0d beats, %0d rows", beats_accepted, rows_received);
+    endtask
+
+    task automatic run_absent();
+      dbmd_query q;
+      q = absent_query(key_width);
+      load_query(q);
+      for (int i = 0; i < 300; i++) send(make_packet(flat_doc(50), $sformatf("absent-key document %0d", i), 0, 0));
+      start_figure();
+      wait_rows(30000, "absent");
+      $display("FIGURE absent_beat_pct %0.2f", beat_pct());
+      $display("absent: %0d beats, %0d rows", beats_accepted, rows_received);
+    endtask
+
+    // Random documents
+
+    task automatic send_random_docs(dbmd_query q, dbmd_key tree, int count, int damaged_pct, int gap_pct, string label);
+      dbmd_elem root[$];
+      bytes_t stray;
+      bytes_t d;
+      string kind;
+      for (int i = 0; i < count; i++) begin
+        root.delete();
+        stray.delete();
+        dbmd_gen::random_map(tree, key_width, root, 1);
+        kind = "";
+        if (chance(damaged_pct)) kind = damage(root, stray, q);
+        d = encode_doc(root, stray);
+        if (d.size() > MAX_DOC_BYTES) begin
+          i--;
+          continue;
+        end
+        if (chance(4)) begin
+          d.delete();
+          kind = "empty";
+        end
+        send(make_packet(d, $sformatf("%s %0d%s", label, i, (kind == "") ? "" : {" (", kind, ")"}), gap_pct));
+      end
+    endtask
+
+    task automatic run_random();
+      dbmd_query q;
+      dbmd_key tree;
+      dbmd_key root;
+      bytes_t d;
+      bytes_t content;
+      int seed;
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      seed_rng(longint'(seed));
+      row_ready_mode = 1;
+      row_ready_pct = 70;
+
+      // the 30-byte example document, with and without its stray byte
+      root = new(text(""));
+      void'(root.add_path("id", 0));
+      load_query(build_query(root, 1, key_width));
+      send(make_packet(example_doc(12), "example document under id", 20));
+      send(make_packet(example_doc(11), "example document, L = 11, under id", 20));
+      root = new(text(""));
+      void'(root.add_path("user.nm", 0));
+      load_query(build_query(root, 1, key_width));
+      send(make_packet(example_doc(12), "example document under user.nm", 20));
+      send(make_packet(example_doc(11), "example document, L = 11, under user.nm", 20));
+      wait_rows(5000, "example documents");
+
+      // random queries and documents
+      for (int round = 0; round < 4; round++) begin
+        q = random_query(key_width, tree);
+        $display("random query %0d: %0d nodes, %0d columns", round, q.node_count, q.ncols);
+        load_query(q);
+        send_random_docs(q, tree, 45, 20, 20, $sformatf("random document %0d.", round));
+        if (round == 1) begin
+          d = random_bytes(8193 + range(0, 200));
+          send(make_packet(d, "oversized packet", 10));
+          d = random_bytes(MAX_DOC_BYTES);
+          d[0] = T_BINARY;
+          d[1] = 1;
+          d[2] = 8'((MAX_DOC_BYTES - 7) & 255);
+          d[3] = 8'((MAX_DOC_BYTES - 7) >> 8);
+          d[4] = 0;
+          d[5] = 0;
+          send(make_packet(d, "8192-byte document", 10));
+        end
+        wait_rows(60000, $sformatf("random round %0d", round));
+      end
+
+      // wide rows: more than 16 columns, so a lane holds eight rows in split slots
+      q = flat_query(30, 30);
+      load_query(q);
+      row_ready_pct = 50;
+      send_flat(80, 90, 20, "wide-row document");
+      wait_rows(40000, "wide rows");
+      row_ready_pct = 70;
+
+      // no columns
+      q = random_query(key_width, tree);
+      q.ncols = 0;
+      load_query(q);
+      send_random_docs(q, tree, 12, 0, 20, "document under N = 0");
+      wait_rows(20000, "N = 0");
+
+      // a nine-level trie, which only a bad query has
+      root = new(text(""));
+      void'(root.add_path("a.b.c.d.e.f.g.h.i", 0));
+      void'(root.add_path("a.b.c.d.e.f.g.h.j", 1));
+      q = build_query(root, 2, key_width, 1);
+      load_query(q);
+      content.delete();
+      put_element(content, T_INT32, text("i"), le_bytes(7, 4));
+      for (int level = 0; level < 8; level++) begin
+        d = content;
+        content.delete();
+        put_element(content, T_MAP, text($sformatf("%c", 8'h68 - 8'(level))), d);
+      end
+      send(make_packet(content, "nine-level document", 0));
+      d = content;
+      d[0] = T_STRING;
+      send(make_packet(d, "nine-level query, string at the root", 0));
+      wait_rows(5000, "nine levels");
+
+      $display("random: %0d rows, flags seen %08b, codes seen %08h", rows_received, flags_seen, codes_seen);
+      if (codes_seen != 32'hFF87_FFFF) fail($sformatf("random run left column codes unseen: %08h", ~codes_seen & 32'hFF87_FFFF));
+      if (flags_seen[3:0] != 4'hF) fail($sformatf("random run left malformed flags unseen: %04b", flags_seen[3:0]));
+    endtask
+
+    // Stale bank rows
+
+    task automatic run_stale();
+      dbmd_query q;
+      q = workload_query(key_width);
+      load_query(q);
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 16; i++) send(make_packet(flat_doc(range(150, 205)), $sformatf("long document %0d.%0d", round, i), 0));
+        for (int i = 0; i < 20; i++) begin
+          send(make_packet(flat_doc(range(0, 7)), $sformatf("short document %0d.%0d", round, i), 10));
+        end
+      end
+      wait_rows(40000, "stale");
+      $display("stale: %0d rows", rows_received);
+    endtask
+
+    // Error injection
+
+    task automatic inject_bank(bit [3:0] bits, bit [7:0] flag, string label);
+      packet p;
+      wait_rows(20000, {label, " drain"});
+      apb_write(A_INJECT, 32'(bits));
+      expect_reg(A_INJECT, 32'(bits), 32'hF, {label, " armed"});
+      apb_cycles(10);
+      p = make_packet(flat_doc(20), label, 0);
+      p.extra = flag;
+      send(p);
+      wait_rows(5000, label);
+      expect_reg(A_INJECT, 0, 32'hF, {label, " applied"});
+      send_flat(3, 6, 0, {label, ", then clean"});
+      wait_rows(5000, label);
+    endtask
+
+    task automatic check_counter(bit [11:0] addr, int at_least, int at_most, string what);
+      bit [31:0] d;
+      apb_cycles(25);
+      apb_read(addr, d);
+      if (d < at_least || d > at_most) fail($sformatf("%s reads %0d, expected %0d to %0d", what, d, at_least, at_most));
+      else $display("%s reads %0d", what, d);
+    endtask
+
+    task automatic check_irq(bit [2:0] want, string what, bit [2:0] mask = 3'b111);
+      bit [31:0] d;
+      apb_read(A_IRQ_STATUS, d);
+      if ((d[2:0] & mask) != want) fail($sformatf("%s: IRQ_STATUS %0h, expected %0h", what, d[2:0], want));
+      if (apb_irq != |(d[2:0] & irq_enable)) fail($sformatf("%s: apb_irq %0d with IRQ_STATUS %0h and IRQ_ENABLE %0h", what, apb_irq, d[2:0], irq_enable));
+    endtask
+
+    task automatic run_ecc();
+      dbmd_query q;
+      q = workload_query(key_width);
+      load_query(q);
+      apb_write(A_IRQ_STATUS, 32'h7);
+      apb_write(A_IRQ_ENABLE, 32'h1);
+      apb_write(A_ECC_CLEAR, 32'h1);
+      send_flat(4, 6, 0, "document before injection");
+      check_counter(A_ECC_CORR, 0, 0, "ECC_CORR before injection");
+      check_counter(A_ECC_UNCORR, 0, 0, "ECC_UNCORR before injection");
+
+      inject_bank(4'b0001, 8'h1 << F_CORRECTED, "bank single-bit injection");
+      check_counter(A_ECC_CORR, 1, 65535, "ECC_CORR after bank single");
+      check_counter(A_ECC_UNCORR, 0, 0, "ECC_UNCORR after bank single");
+      check_irq(3'b000, "bank single", 3'b011);
+
+      inject_bank(4'b0010, 8'h1 << F_BANK_UNCORR, "bank double-bit injection");
+      check_counter(A_ECC_UNCORR, 1, 65535, "ECC_UNCORR after bank double");
+      check_irq(3'b001, "bank double", 3'b011);
+      apb_write(A_IRQ_STATUS, 32'h1);
+      apb_cycles(3);
+      check_irq(3'b000, "uncorrectable cleared", 3'b011);
+      apb_write(A_ECC_CLEAR, 32'h1);
+      check_counter(A_ECC_CORR, 0, 0, "ECC_CORR after clear");
+      check_counter(A_ECC_UNCORR, 0, 0, "ECC_UNCORR after clear");
+
+      // trie single: node 0 is used by every document
+      // bank and trie bits armed together each apply at their own next event
+      begin_load();
+      apb_write(A_INJECT, 32'h5);
+      apb_cycles(10);
+      write_node(q.node[0], 0);
+      apb_cycles(10);
+      expect_reg(A_INJECT, 32'h1, 32'hF, "trie single applied at the node write, bank single still armed");
+      commit_load(q, q.ncols);
+      begin
+        packet p;
+        p = make_packet(flat_doc(12), "document after bank and trie single", 0);
+        p.extra = 8'h1 << F_CORRECTED;
+        send(p);
+        wait_rows(5000, "bank single after the load");
+      end
+      expect_reg(A_INJECT, 0, 32'hF, "bank single applied");
+      send_flat(6, 6, 0, "document after trie single");
+      wait_rows(5000, "trie single");
+      check_counter(A_ECC_CORR, 1, 65535, "ECC_CORR after trie single");
+      check_counter(A_ECC_UNCORR, 0, 0, "ECC_UNCORR after trie single");
+      expect_reg(A_STATUS, 0, 32'h1 << S_TRIE_ERROR, "STATUS.trie_error after trie single");
+
+      // trie double on node 0 stops every lane until the next node write
+      begin_load();
+      apb_write(A_INJECT, 32'h8);
+      apb_cycles(10);
+      write_node(q.node[0], 0);
+      q.forced_flags = 8'h1 << F_TRIE_ERROR;
+      commit_load(q, q.ncols);
+      expect_reg(A_INJECT, 0, 32'hF, "trie double applied");
+      for (int i = 0; i < 24; i++) send(make_packet(flat_doc(range(1, 50)), $sformatf("document after trie double %0d", i), 10));
+      wait_rows(20000, "trie double");
+      check_counter(A_ECC_UNCORR, 1, 65535, "ECC_UNCORR after trie double");
+      expect_reg(A_STATUS, 32'h1 << S_TRIE_ERROR, 32'h1 << S_TRIE_ERROR, "STATUS.trie_error after trie double");
+      check_irq(3'b001, "trie double", 3'b011);
+      apb_write(A_IRQ_STATUS, 32'h1);
+
+      begin_load();
+      write_node(q.node[0], 0);
+      q.forced_flags = 0;
+      commit_load(q, q.ncols);
+      expect_reg(A_STATUS, 0, 32'h1 << S_TRIE_ERROR, "STATUS.trie_error after the node is rewritten");
+      for (int i = 0; i < 16; i++) send(make_packet(flat_doc(range(1, 50)), $sformatf("document after rewrite %0d", i), 10));
+      wait_rows(20000, "trie rewritten");
+      apb_cycles(5);
+      check_irq(3'b000, "after rewrite", 3'b011);
+    endtask
+
+    // Row back-pressure
+
+    task automatic hold_until_stall(int quiet, int max_cycles, string what, output int accepted);
+      int waited;
+      waited = 0;
+      while (stall_cycles < quiet && waited < max_cycles) begin
+        @(core_drive);
+        waited++;
+      end
+      accepted = docs_accepted;
+      if (waited >= max_cycles) fail($sformatf("%s: s_axis_doc_tready never stayed low", what));
+    endtask
+
+    task automatic run_backpressure();
+      dbmd_query q;
+      int accepted;
+      int base;
+
+      q = flat_query(8, 8);
+      load_query(q);
+      row_ready_mode = 2;
+      base = docs_accepted;
+      for (int i = 0; i < 170; i++) send(make_packet(random_flat_doc(3), $sformatf("held document %0d", i), 0));
+      hold_until_stall(400, 20000, "up to 16 columns", accepted);
+      accepted -= base;
+      $display("backpressure: %0d documents held with 8 columns", accepted);
+      if (accepted < 128 || accepted > 144) fail($sformatf("%0d documents held with 8 columns, expected 128 to 144", accepted));
+      expect_reg(A_STATUS, 0, 32'h1 << S_IDLE, "STATUS.idle while rows are held");
+      if (rows_received != 0) fail("rows left while m_axis_row_tready was low");
+      row_ready_mode = 0;
+      wait_rows(40000, "release after 8 columns");
+
+      q = flat_query(20, 20);
+      load_query(q);
+      row_ready_mode = 2;
+      base = docs_accepted;
+      for (int i = 0; i < 120; i++) send(make_packet(random_flat_doc(3), $sformatf("held document with 20 columns %0d", i), 0));
+      hold_until_stall(400, 20000, "20 columns", accepted);
+      accepted -= base;
+      $display("backpressure: %0d documents held with 20 columns", accepted);
+      if (accepted < 80 || accepted > 96) fail($sformatf("%0d documents held with 20 columns, expected 80 to 96", accepted));
+      row_ready_mode = 1;
+      row_ready_pct = 30;
+      wait_rows(40000, "release after 20 columns");
+      apb_cycles(5);
+      expect_reg(A_STATUS, 32'h1 << S_IDLE, 32'h1 << S_IDLE, "STATUS.idle after the rows left");
+    endtask
+
+    // Query reload
+
+    task automatic run_reload();
+      bit [11:0] unlisted[6] = '{12'h014, 12'h018, 12'h054, 12'h05C, 12'h078, 12'hFFC};
+      bit [31:0] d;
+      dbmd_query q;
+      dbmd_query next;
+      dbmd_key tree;
+      dbmd_key next_tree;
+      bit [31:0] s;
+      row_ready_mode = 1;
+      row_ready_pct = 80;
+      q = random_query(key_width, tree);
+      load_query(q);
+
+      // address map: unlisted addresses, write-only registers, NODE_DATA7
+      foreach (unlisted[i]) begin
+        apb_read(unlisted[i], d);
+        if (d != 0) fail($sformatf("unlisted address %03h reads %08h", unlisted[i], d));
+        apb_write(unlisted[i], rand32(), 1);
+      end
+      expect_reg(A_QUERY_CMD, 0, '1, "QUERY_CMD read");
+      expect_reg(A_ECC_CLEAR, 0, '1, "ECC_CLEAR read");
+      expect_reg(A_BIST_CTRL, 0, '1, "BIST_CTRL read");
+      d = rand32();
+      apb_write(A_NODE_DATA + 12'h1C, d);
+      expect_reg(A_NODE_DATA + 12'h1C, d, '1, "NODE_DATA7 read-back");
+      apb_write(A_NODE_ADDR, 32'h2A);
+      expect_reg(A_NODE_ADDR, 32'h2A, '1, "NODE_ADDR read-back");
+      apb_write(A_IRQ_ENABLE, 32'h5);
+      expect_reg(A_IRQ_ENABLE, 32'h5, '1, "IRQ_ENABLE read-back");
+      apb_write(A_IRQ_ENABLE, 32'h0);
+
+      // refused outside loading
+      command(CMD_WRITE, 1);
+      command(CMD_COMMIT, 1);
+      expect_reg(A_STATUS, {2'b0, 6'(q.ncols), 8'(cur_epoch), 16'h0}, (32'h1 << S_LOADING) | 32'h3FFF_0000, "STATUS after refused commands");
+      apb_write(A_IRQ_ENABLE, 32'h4);
+      apb_write(A_IRQ_STATUS, 32'h7);
+
+      for (int round = 0; round < 3; round++) begin
+        send_random_docs(q, tree, 60, 0, 10, $sformatf("document before reload %0d", round));
+        core_cycles(100 + 100 * round);
+        next = random_query(key_width, next_tree);
+        // only the value at commit counts
+        apb_write(A_QUERY_CFG, 32'(range(0, 32)));
+        command(CMD_BEGIN);
+        command(CMD_BEGIN, 1);
+        wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, 3000, "begin", s);
+        no_dispatch = 1;
+        no_dispatch_why = "while loading";
+        command(CMD_BEGIN, 1);
+        for (int n = 0; n < next.node_count; n++) begin
+          write_node(next.node[n], n);
+          if (n == 0) begin
+            // the command in progress keeps the data staged when it was issued
+            command(CMD_COMMIT, 1);
+            apb_write(A_NODE_DATA, ~staged[0]);
+          end
+        end
+        apb_write(A_QUERY_CFG, 32'(range(0, 32)));
+        if (src_q.size() == 0) fail("reload: the source ran dry during the load");
+        commit_load(next, next.ncols);
+        check_irq(3'b100, "command done");
+        apb_write(A_IRQ_STATUS, 32'h4);
+        send_random_docs(next, next_tree, 20, 0, 10, $sformatf("document after reload %0d", round));
+        q = next;
+        tree = next_tree;
+      end
+      wait_rows(60000, "reload");
+      $display("reload: %0d rows, epoch %0d", rows_received, cur_epoch);
+    endtask
+
+    // Each reset alone
+
+    task automatic run_resets();
+      dbmd_query q;
+      bit [31:0] s;
+      bit [31:0] d;
+      bit refused;
+      q = flat_query(10, 10);
+      load_query(q);
+      row_ready_mode = 1;
+      row_ready_pct = 80;
+
+      // core reset alone in mid-traffic
+      send_flat(200, 12, 10, "document around rst_n");
+      core_cycles(400);
+      @(core_drive);
+      core_reset_begin();
+      wait_status(32'h1 << S_CORE_RESET, 32'h1 << S_CORE_RESET, 6, "STATUS.core_reset", s);
+      command(CMD_BEGIN, 1);
+      expect_reg(A_STATUS, 0, (32'h1 << S_BUSY) | (32'h1 << S_LOADING), "STATUS during core reset");
+      @(apb_drive);
+      core_reset_end();
+      apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_BEGIN, d, refused, 1);
+      $display("resets: begin in the first cycle after rst_n %s", refused ? "refused" : "accepted");
+      if (refused) begin
+        wait_status(32'h1 << S_CORE_RESET, 0, 20, "core out of reset", s);
+        begin_load();
+      end else begin
+        wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, 2000, "begin after rst_n", s);
+        no_dispatch = 1;
+        no_dispatch_why = "while loading";
+      end
+      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      commit_load(q, q.ncols);
+      core_cycles(300);
+      wait_rows(40000, "after rst_n");
+
+      // core reset during a command: held rows keep the begin in progress
+      row_ready_mode = 2;
+      send_flat(12, 12, 0, "document held at rst_n");
+      core_cycles(200);
+      command(CMD_BEGIN);
+      apb_cycles(20);
+      expect_reg(A_STATUS, 32'h1 << S_BUSY, 32'h1 << S_BUSY, "begin held by rows");
+      @(core_drive);
+      core_reset_begin();
+      row_ready_mode = 0;
+      core_cycles(90);
+      core_reset_end();
+      apb_cycles(30);
+      expect_reg(A_STATUS, 32'h1 << S_CMD_ERROR, 32'h3FFF_001E, "STATUS after rst_n abandoned a command");
+      begin_load();
+      expect_reg(A_STATUS, 0, 32'h1 << S_CMD_ERROR, "cmd_error after the next command");
+      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      commit_load(q, q.ncols);
+
+      // APB reset alone in mid-traffic: the core decodes on
+      apb_write(A_IRQ_ENABLE, 32'h7);
+      apb_write(A_QUERY_CFG, 32'h5);
+      apb_write(A_NODE_ADDR, 32'h9);
+      apb_write(A_NODE_DATA + 12'h1C, 32'h1234_5678);
+      apb_write(A_IRQ_ENABLE, 32'h0);
+      send_flat(150, 12, 10, "document around presetn");
+      core_cycles(300);
+      @(apb_drive);
+      apb_reset_begin();
+      apb_cycles(6);
+      presetn = 1'b1;
+      ->pins_changed;
+      apb_write(A_IRQ_ENABLE, 32'h2, 0, 1);
+      expect_reg(A_IRQ_ENABLE, 32'h2, '1, "IRQ_ENABLE written in the first cycle after presetn");
+      expect_reg(A_ID, CHIP_ID, '1, "ID after presetn");
+      expect_reg(A_QUERY_CFG, 0, '1, "QUERY_CFG after presetn");
+      expect_reg(A_NODE_ADDR, 0, '1, "NODE_ADDR after presetn");
+      expect_reg(A_NODE_DATA + 12'h1C, 0, '1, "NODE_DATA7 after presetn");
+      expect_reg(A_INJECT, 0, '1, "INJECT after presetn");
+      expect_reg(A_IRQ_STATUS, 0, '1, "IRQ_STATUS after presetn");
+      apb_write(A_IRQ_ENABLE, 32'h0);
+      apb_cycles(25);
+      expect_reg(A_STATUS, {2'b0, 6'(q.ncols), 8'(cur_epoch), 16'h0}, 32'h3FFF_001E, "STATUS after presetn");
+      wait_rows(40000, "after presetn");
+
+      // APB reset after the core took a command: the command completes
+      row_ready_mode = 2;
+      send_flat(12, 12, 0, "document held at presetn");
+      core_cycles(200);
+      command(CMD_BEGIN);
+      apb_cycles(20);
+      @(apb_drive);
+      apb_reset_begin();
+      apb_cycles(6);
+      presetn = 1'b1;
+      ->pins_changed;
+      row_ready_mode = 0;
+      wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, 400, "begin completed across presetn", s);
+      no_dispatch = 1;
+      no_dispatch_why = "while loading after presetn";
+      q = flat_query(6, 7);
+      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      commit_load(q, q.ncols);
+      send_flat(40, 12, 10, "document after the load across presetn");
+      wait_rows(40000, "after the load across presetn");
+    endtask
+
+    // Pulses rst_n, presetn or both at the minimum length from the current time.
+    task automatic pulse_resets(bit core, bit apb);
+      fork
+        if (core) begin
+          core_reset_begin();
+          #(43.0 * period_ns);
+          core_reset_end();
+        end
+        if (apb) begin
+          apb_reset_begin();
+          #(50.0);
+          presetn = 1'b1;
+          ->pins_changed;
+        end
+      join
+    endtask
+
+    // Brings the cluster back after a reset of either domain and decodes a few documents.
+    task automatic recover(string what, int docs);
+      bit [31:0] s;
+      dbmd_query q;
+      apb_cycles(30);
+      wait_status((32'h1 << S_BUSY) | (32'h1 << S_CORE_RESET), 0, 40, {what, ": recovery"}, s);
+      if (!s[S_LOADING]) begin
+        command(CMD_BEGIN);
+        wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, 3000, {what, ": begin"}, s);
+      end
+      no_dispatch = 1;
+      no_dispatch_why = {"while loading after ", what};
+      q = flat_query(2, range(1, 3));
+      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      commit_load(q, q.ncols);
+      send_flat(docs, 8, 0, {"document after ", what});
+      wait_rows(20000, what);
+    endtask
+
+    task automatic random_apb_activity(int count);
+      bit [31:0] d;
+      bit [11:0] a;
+      for (int i = 0; i < count; i++) begin
+        case (range(0, 5))
+          0: apb_write(A_NODE_DATA + 12'(4 * range(0, 7)), rand32());
+          1: apb_write(A_QUERY_CFG, 32'(range(0, 32)));
+          2: apb_write(A_NODE_ADDR, 32'(range(0, 63)));
+          3: apb_write(A_IRQ_STATUS, 32'h7);
+          4: begin
+            a = 12'(4 * range(0, 29));
+            if (a != A_QUERY_CMD && a != A_ECC_CLEAR && a != A_BIST_CTRL && a != A_INJECT) apb_read(a, d);
+          end
+          default: apb_read(A_STATUS, d);
+        endcase
+      end
+    endtask
+
+    task automatic run_reset_min();
+      dbmd_query q;
+      int step;
+      int offsets;
+      bit [31:0] d;
+      bit err;
+      string kinds[3];
+      kinds[0] = "rst_n";
+      kinds[1] = "presetn";
+      kinds[2] = "both resets";
+      if (!$value$plusargs("offsets=%d", offsets)) offsets = 64;
+      if (!$value$plusargs("step=%d", step)) step = 1;
+      q = flat_query(4, 4);
+      load_query(q);
+
+      // from a random state: traffic and APB activity, then a reset at a random moment
+      for (int round = 0; round < 6; round++) begin
+        row_ready_mode = 1;
+        row_ready_pct = range(20, 100);
+        send_flat(range(20, 60), 10, range(0, 40), $sformatf("random traffic %0d", round));
+        random_apb_activity(range(3, 12));
+        core_cycles(range(0, 300));
+        pulse_resets(round % 3 != 1, round % 3 != 0);
+        if (round % 3 == 1) wait_rows(20000, "traffic across presetn");
+        else src_q.delete();
+        row_ready_mode = 0;
+        recover($sformatf("%s at minimum length, round %0d", kinds[round % 3], round), 3);
+      end
+
+      // each core cycle of a begin's handshake; the cluster is idle, so only the crossing counts
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < offsets; offset += step) begin
+          wait_rows(20000, "before a command reset");
+          @(apb_drive);
+          apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_BEGIN, d, err);
+          if (err) fail("begin refused before a command reset");
+          core_cycles(offset);
+          pulse_resets(kind != 1, kind != 0);
+          recover($sformatf("%s %0d core cycles into a begin", kinds[kind], offset), 1);
+        end
+      end
+    endtask
+
+    // Memory BIST
+
+    task automatic wait_bist_done(int max_cycles, string what, output int took);
+      took = 0;
+      while (!mbist_done && took < max_cycles) begin
+        @(core_drive);
+        took++;
+      end
+      if (!mbist_done) fail($sformatf("%s: mbist_done not high after %0d cycles", what, max_cycles));
+    endtask
+
+    task automatic run_bist();
+      dbmd_query q;
+      bit [31:0] s;
+      int took;
+      int rerun;
+      int first_run;
+      longint start_cycle;
+      q = flat_query(6, 6);
+      load_query(q);
+      send_flat(20, 8, 0, "document before BIST");
+      wait_rows(20000, "before BIST");
+      apb_write(A_BIST_CTRL, 32'h1, 1);
+      apb_write(A_IRQ_ENABLE, 32'h2);
+      apb_cycles(5);
+
+      bist_run = 1;
+      @(core_drive);
+      mbist_mode = 1'b1;
+      ->pins_changed;
+      // mbist_mode is static, so documents are offered only once it has settled
+      core_cycles(10);
+      send_flat(4, 8, 0, "document offered in bist mode");
+      core_cycles(30);
+      wait_status((32'h1 << S_BIST_BUSY) | (32'h1 << S_BIST_DONE), 32'h1 << S_BIST_BUSY, 12, "STATUS during BIST", s);
+      wait_bist_done(20000, "BIST", took);
+      $display("bist: first run done after %0d cycles", took + 40);
+      wait_status((32'h1 << S_BIST_BUSY) | (32'h1 << S_BIST_DONE) | (32'h1 << S_BIST_FAIL), 32'h1 << S_BIST_DONE, 12,
+                  "STATUS after BIST", s);
+      expect_reg(A_BIST_FAIL0, 0, '1, "BIST_FAIL0");
+      expect_reg(A_BIST_FAIL1, 0, '1, "BIST_FAIL1");
+      expect_reg(A_BIST_FAIL2, 0, '1, "BIST_FAIL2");
+      check_irq(3'b010, "BIST done", 3'b011);
+      apb_write(A_IRQ_STATUS, 32'h2);
+
+      apb_write(A_BIST_CTRL, 32'h1);
+      rerun = 0;
+      while (mbist_done && rerun < 200) begin
+        @(core_drive);
+        rerun++;
+      end
+      if (mbist_done) fail("mbist_done stays high after BIST_CTRL.start");
+      first_run = took + 40;
+      start_cycle = cycle - rerun;
+      core_cycles(1000);
+      apb_write(A_BIST_CTRL, 32'h1);
+      wait_bist_done(20000, "BIST rerun", took);
+      rerun = int'(cycle - start_cycle);
+      $display("bist: rerun done %0d cycles after it started", rerun);
+      if (rerun > first_run + 300) fail($sformatf("BIST_CTRL.start during a run restarted it (%0d cycles against %0d)", rerun, first_run));
+      wait_status((32'h1 << S_BIST_BUSY) | (32'h1 << S_BIST_DONE) | (32'h1 << S_BIST_FAIL), 32'h1 << S_BIST_DONE, 12,
+                  "STATUS after the rerun", s);
+      check_irq(3'b010, "BIST rerun done", 3'b011);
+      apb_write(A_IRQ_STATUS, 32'h2);
+      if (docs_accepted != 20) fail("documents accepted in bist mode");
+
+      // withdraw the offered documents before the mode changes
+      @(core_drive);
+      src_q.delete();
+      src_cur = null;
+      src_presented = 0;
+      core_cycles(3);
+      mbist_mode = 1'b0;
+      ->pins_changed;
+      core_cycles(20);
+      foreach (dut_trie[i]) dut_trie[i] = 0;
+      load_query(q);
+      send_flat(20, 8, 10, "document after BIST");
+      wait_rows(20000, "after BIST");
+      $display("bist: %0d rows", rows_received);
+    endtask
+
+    // Scan shift. Each group's clock is seen through the lockup latches: while it is
+    // high they hold scan_in from the rising edge, while it is low they follow it.
+
+    // Runs n core cycles and sets scan_en to scan_en_after in the low phase of the last one.
+    task automatic shift_cycles(int n, bit record, bit scan_en_after);
+      bit [35:0] held;
+      bit [35:0] fresh;
+      bit [3:0] pulse;
+      bit [7:0] group_out;
+      for (int c = 0; c < n; c++) begin
+        @(core_drive);
+        held = scan_in;
+        #(0.05);
+        fresh = ~held;
+        scan_in = fresh;
+        ->pins_changed;
+        #(period_ns / 2.0 - EDGE_MARGIN_NS - 0.1);
+        for (int g = 0; g < 4; g++) begin
+          group_out = scan_out[8 * g +: 8];
+          if (group_out == held[8 * g +: 8]) pulse[g] = 1'b1;
+          else if (group_out == fresh[8 * g +: 8]) pulse[g] = 1'b0;
+          else begin
+            pulse[g] = 1'b0;
+            fail($sformatf("scan_out of group %0d reads %02h, neither %02h nor %02h", g, group_out,
+                           held[8 * g +: 8], fresh[8 * g +: 8]));
+          end
+        end
+        if (scan_out[35:32] != (pulse[0] ? held[35:32] : fresh[35:32]))
+          fail($sformatf("scan_out[35:32] reads %0h against group 0 pulse %0d", scan_out[35:32], pulse[0]));
+
+        // clock low: every latch open
+        #(0.2);
+        fresh = {4'(rand32()), rand32()};
+        scan_in = fresh;
+        if (c == n - 1) scan_en = scan_en_after;
+        ->pins_changed;
+        #(period_ns / 2.0 - 0.3);
+        if (scan_out != fresh) fail($sformatf("scan_out %09h does not follow scan_in %09h while clk is low", scan_out, fresh));
+        if (record) pulses.push_back(pulse);
+      end
+    endtask
+
+    function automatic string pulse_text(int from, int count);
+      string s;
+      s = "";
+      for (int i = from; i < from + count && i < pulses.size(); i++) s = {s, $sformatf(" %04b", pulses[i])};
+      return s;
+    endfunction
+
+    function automatic void count_shift_pulses(int from, int to);
+      for (int i = from; i < to && i < pulses.size(); i++)
+        for (int g = 0; g < 4; g++) shift_count[g] += pulses[i][g];
+    endfunction
+
+    task automatic run_shift();
+      int i;
+      int first;
+      int high_cycles;
+      checks_on = 0;
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      rst_n = 1'b0;
+      ->pins_changed;
+      core_cycles(20);
+      rst_n = 1'b1;
+      ->pins_changed;
+      shift_cycles(24, 0, 1);
+
+      // steady shift: one group a cycle in the order 0, 1, 2, 3
+      pulses.delete();
+      shift_cycles(64, 1, 0);
+      first = -1;
+      for (i = 0; i < 4; i++)
+        if (pulses[i] == 4'b0001) begin
+          first = i;
+          break;
+        end
+      if (first < 0) fail($sformatf("shift: group 0 never pulses:%s", pulse_text(0, 8)));
+      else
+        for (i = first; i < pulses.size(); i++)
+          if (pulses[i] != 4'b0001 << ((i - first) % 4)) begin
+            fail($sformatf("shift: stagger broken at cycle %0d:%s", i, pulse_text(first, 12)));
+            break;
+          end
+
+      high_cycles = 0;
+      for (int round = 0; round < 4; round++) begin
+        // capture: the stagger runs out, one closed cycle, two pulses on every group, then closed
+        pulses.delete();
+        shift_cycles(40, 1, 1);
+        i = 0;
+        while (i < 4 && pulses[i] != 4'b0000) begin
+          if (!$onehot(pulses[i])) fail($sformatf("capture: cycle %0d after scan_en fell is %04b", i, pulses[i]));
+          i++;
+        end
+        count_shift_pulses(0, i);
+        if (pulses[i] != 4'b0000 || pulses[i + 1] != 4'b1111 || pulses[i + 2] != 4'b1111)
+          fail($sformatf("capture: expected one closed cycle and two pulses on every group:%s", pulse_text(0, 8)));
+        for (int j = i + 3; j < pulses.size(); j++)
+          if (pulses[j] != 0) begin
+            fail($sformatf("capture: gate open %0d cycles after scan_en fell:%s", j, pulse_text(0, 12)));
+            break;
+          end
+        if (round > 0)
+          for (int g = 0; g < 4; g++)
+            if (shift_count[g] != (high_cycles - 1) / 4)
+              fail($sformatf("shift: group %0d got %0d pulses while scan_en was high for %0d cycles, expected %0d",
+                             g, shift_count[g], high_cycles, (high_cycles - 1) / 4));
+        if (round == 3) break;
+
+        // shift again: one closed cycle, then group 0 first. With scan_en high for 4m + 1
+        // controller cycles every group gets m pulses.
+        pulses.delete();
+        high_cycles = 4 * (5 + round) + 1;
+        shift_cycles(high_cycles, 1, 0);
+        first = -1;
+        for (i = 0; i < pulses.size(); i++)
+          if (pulses[i] != 0) begin
+            first = i;
+            break;
+          end
+        if (first < 0 || first > 4 || pulses[first] != 4'b0001)
+          fail($sformatf("shift: after scan_en rose:%s", pulse_text(0, 8)));
+        shift_count = '{0, 0, 0, 0};
+        count_shift_pulses(0, pulses.size());
+      end
+      $display("shift: stagger, three capture sequences and pulse counts checked");
+    endtask
+  endclass
+
+  // Main
+  initial begin
+    int model_errors;
+    dbmd_bench bench;
+    bench = new();
+    unloaded_query = new();
+    unloaded_query.unloaded = 1;
+    cur_query = unloaded_query;
+    foreach (dut_trie[i]) dut_trie[i] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    apb_trace = $test$plusargs("apb_trace");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("show_seq=%d", show_seq));
+    model_errors = self_test();
+    if (model_errors != 0) fail($sformatf("reference model self-test: %0d cases wrong", model_errors));
+    seed_rng(64'd7);
+
+    if (test_name == "shift") begin
+      bench.power_up();
+      bench.run_shift();
+    end else begin
+      bench.power_up();
+      case (test_name)
+        "workload": bench.run_workload();
+        "mixed": bench.run_mixed();
+        "absent": bench.run_absent();
+        "random": bench.run_random();
+        "stale": bench.run_stale();
+        "ecc": bench.run_ecc();
+        "backpressure": bench.run_backpressure();
+        "reload": bench.run_reload();
+        "resets": bench.run_resets();
+        "reset_min": bench.run_reset_min();
+        "bist": bench.run_bist();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      bench.core_cycles(50);
+      if (exp_q.size() != 0) fail($sformatf("%0d rows never arrived", exp_q.size()));
+    end
+
+    $display("%s: %0d rows checked, %0d errors, %0.1f ns simulated", test_name, rows_received, errors, $realtime);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %s", first_error);
+      $error("bench failed with %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
