@@ -56,7 +56,7 @@ module dbmd_collector #(
   // every lane has the same round trip, so transfers of two rows never meet.
   // A lane is asked again only after its previous row has arrived.
   assign request = head_valid && finished[head_lane] != 5'd0 && !in_flight[head_lane] &&
-                   gap == 5'd0 && committed + FILL_BITS'(row_beats) <= FILL_BITS'(CAPACITY);
+                   gap == 5'd0 && committed <= FILL_BITS'(CAPACITY) - FILL_BITS'(row_beats);
   assign pop = request;
 
   logic beat_out;
