@@ -2,8 +2,9 @@
 // The cursor loop takes two cycles an element. ELEMENT selects the header and
 // first key chunk at the cursor, decodes the size and compares the key with the
 // head of the trie list, then RESOLVE checks the bounds and skips, matches or
-// descends. A key greater than the node only steps the list, in one cycle, and
-// long keys and far values go through the slower CHUNK and VALUE states.
+// descends. A key greater than the node only steps the list, in one cycle. A
+// key that needs a further chunk goes through CHUNK, one cycle a chunk, and a
+// value beyond the window through VALUE.
 module dbmd_decoder #(
   parameter int KEY_WIDTH = dbmd_pkg::LANE_KEY_WIDTH
 ) (
@@ -31,9 +32,11 @@ module dbmd_decoder #(
   output logic [5:0]   tr_addr,
   input  logic         tr_data_valid,
   input  logic [246:0] tr_data,
+  input  logic         tr_corrected,
   input  logic         tr_uncorrectable,
   input  logic         trie_stopped,
   output logic         trie_error,
+  output logic         trie_corrected,
   // row building
   input  logic         slot_available,
   output logic         row_start,
@@ -136,15 +139,13 @@ module dbmd_decoder #(
   logic        held_type_good;
   logic        held_header_fits;
   logic        held_pair_fits;
-  logic [14:0] held_key_start;
   logic [14:0] held_value_start;
   logic [14:0] held_element_end;
   logic        held_value_huge;
-  logic [7:0]  held_key_length;
   logic [13:0] held_value_length;
   logic [8:0]  held_value_offset;
   logic        held_node_uncorrectable;
-  logic        held_from_chunk;
+  logic        held_key_fits;
   logic        held_value_done;
   logic [1:0]  held_end_step;
   logic [1:0]  held_value_step;
@@ -152,6 +153,7 @@ module dbmd_decoder #(
 
   // Long key chunk
   logic        chunk_capture;
+  logic        chunk_advance;
   logic        chunk_step;
   logic [14:0] chunk_select;
   logic        chunk_mode;
@@ -200,23 +202,22 @@ module dbmd_decoder #(
   // Trie read-ahead
   logic                   fetch_restart;
   logic [5:0]             fetch_restart_address;
-  logic                   fetch_chunk_read;
-  logic [5:0]             fetch_chunk_address;
   logic                   fetch_pop;
+  logic                   head_used;
   logic                   head_valid;
   logic [5:0]             head_address;
   logic [8*KEY_WIDTH-1:0] head_chunk;
   logic [7:0]             head_key_length;
   logic [5:0]             head_child;
-  logic [5:0]             head_cont;
   logic                   head_last;
   logic                   head_leaf;
   logic                   head_kids;
   logic [4:0]             head_column;
+  logic                   head_corrected;
   logic                   head_uncorrectable;
   logic                   chunk_valid;
   logic [8*KEY_WIDTH-1:0] chunk_bytes;
-  logic [5:0]             chunk_cont;
+  logic                   chunk_corrected;
   logic                   chunk_uncorrectable;
 
   dbmd_match_fetch #(
@@ -227,28 +228,30 @@ module dbmd_decoder #(
     .enable              (walking),
     .restart             (fetch_restart),
     .restart_address     (fetch_restart_address),
-    .chunk_read          (fetch_chunk_read),
-    .chunk_address       (fetch_chunk_address),
     .pop                 (fetch_pop),
+    .head_used           (head_used),
+    .chunk_used          (chunk_capture),
+    .chunk_walk          (state_next == CHUNK),
     .tr_valid            (tr_valid),
     .tr_addr             (tr_addr),
     .tr_data_valid       (tr_data_valid),
     .tr_data             (tr_data),
+    .tr_corrected        (tr_corrected),
     .tr_uncorrectable    (tr_uncorrectable),
     .head_valid          (head_valid),
     .head_address        (head_address),
     .head_chunk          (head_chunk),
     .head_key_length     (head_key_length),
     .head_child          (head_child),
-    .head_cont           (head_cont),
     .head_last           (head_last),
     .head_leaf           (head_leaf),
     .head_kids           (head_kids),
     .head_column         (head_column),
+    .head_corrected      (head_corrected),
     .head_uncorrectable  (head_uncorrectable),
     .chunk_valid         (chunk_valid),
     .chunk_bytes         (chunk_bytes),
-    .chunk_cont          (chunk_cont),
+    .chunk_corrected     (chunk_corrected),
     .chunk_uncorrectable (chunk_uncorrectable)
   );
 
@@ -433,6 +436,16 @@ module dbmd_decoder #(
   assign step = compare_greater && header_type_good && key_fits
                 && !head_uncorrectable && !head_last;
 
+  // A key goes on to its further chunks only when it lies within its parent,
+  // for the same reason, so a chunk compare never reads stale bytes
+  logic chunk_start;
+
+  assign chunk_start = compare_more && header_type_good && key_fits
+                       && !head_uncorrectable && !level_exhausted;
+
+  // The same step from a chunk compare, with the checks made in ELEMENT
+  assign chunk_step = compare_greater && held_key_fits && !chunk_uncorrectable && !head_last;
+
   // Value position in the window
   logic [15:0] value_distance;
   logic        value_in_window;
@@ -535,6 +548,12 @@ module dbmd_decoder #(
   assign window_start      = prime || (start && !primed && !bank_oversize[next_bank] && !trie_stopped);
   assign at_end  = cursor == level_end;
 
+  // The head node is used when ELEMENT compares it, whether the trie then
+  // steps or RESOLVE acts on the result. A compare in the cycle that a bank
+  // error ends the walk is dropped, so it reports nothing.
+  assign head_used = (state == ELEMENT) && !at_end && (window_base == cursor[13:5])
+                     && element_ready && head_valid && !level_exhausted;
+
   always_comb begin
     state_next            = state;
     cursor_next           = cursor;
@@ -546,13 +565,11 @@ module dbmd_decoder #(
     window_move_step      = STEP_SAME;
     fetch_restart         = 1'b0;
     fetch_restart_address = 6'd0;
-    fetch_chunk_read      = 1'b0;
-    fetch_chunk_address   = in_chunk ? chunk_cont : head_cont;
     fetch_pop             = 1'b0;
     stack_push            = 1'b0;
     extract_fire          = 1'b0;
     chunk_capture         = 1'b0;
-    chunk_step            = 1'b0;
+    chunk_advance         = 1'b0;
     value_done_set        = 1'b0;
     start                 = 1'b0;
     finish                = 1'b0;
@@ -592,12 +609,10 @@ module dbmd_decoder #(
           window_move_base = cursor[13:5];
           window_move_step = window_step(cursor[13:5] - window_base);
         end else if (element_ready && (head_valid || level_exhausted)) begin
-          // Read the second chunk of a long node key now, in case it is needed.
-          // The read does not wait for the compare, which keeps the compare off
-          // the trie address path.
-          fetch_chunk_read = head_key_length > 8'(KEY_WIDTH);
           if (step && !level_exhausted) begin
             fetch_pop = 1'b1;
+          end else if (chunk_start) begin
+            state_next = CHUNK;
           end else begin
             state_next = RESOLVE;
           end
@@ -630,10 +645,6 @@ module dbmd_decoder #(
                 state_next = FINISH;
               end
             end
-          end
-          COMPARE_MORE: begin
-            chunk_step = 1'b1;
-            state_next = CHUNK;
           end
           default: begin
             if (column_wanted && value_inline && !held_value_done && !value_fast) begin
@@ -685,13 +696,19 @@ module dbmd_decoder #(
         end
       end
 
-      // The next chunk node is read as soon as this one is used, so the chain
-      // costs two cycles a hop
+      // Equal chunks go on to the next one. A greater key steps the list at
+      // once, as in ELEMENT, and any other result is acted on by RESOLVE.
       CHUNK: begin
         if (chunk_covered && chunk_valid) begin
-          chunk_capture    = 1'b1;
-          fetch_chunk_read = 1'b1;
-          state_next       = RESOLVE;
+          chunk_capture = 1'b1;
+          if (compare_more && !chunk_uncorrectable) begin
+            chunk_advance = 1'b1;
+          end else if (chunk_step) begin
+            fetch_pop  = 1'b1;
+            state_next = ELEMENT;
+          end else begin
+            state_next = RESOLVE;
+          end
         end else if (!chunk_in_window) begin
           window_move      = 1'b1;
           window_move_base = chunk_select[13:5];
@@ -817,39 +834,35 @@ module dbmd_decoder #(
       held_type_good          <= header_type_good;
       held_header_fits        <= header_fits;
       held_pair_fits          <= pair_fits;
-      held_key_start          <= key_start;
       held_value_start        <= value_start;
       held_element_end        <= element_end;
       held_value_huge         <= header_value_huge;
-      held_key_length         <= header_key_length;
       held_value_length       <= header_value_length;
       held_value_offset       <= value_offset;
       held_end_step           <= window_step(end_rows);
       held_value_step         <= window_step({5'd0, value_offset[8:5]});
       held_node_uncorrectable <= head_uncorrectable && !level_exhausted;
-      held_from_chunk         <= 1'b0;
+      held_key_fits           <= header_type_good && key_fits;
       held_value_done         <= 1'b0;
     end else if (chunk_capture) begin
       held_compare            <= compare_code;
       held_node_uncorrectable <= chunk_uncorrectable;
-      held_from_chunk         <= 1'b1;
     end else if (value_done_set) begin
       held_value_done <= 1'b1;
     end
   end
 
-  // Chunk position and remaining lengths
+  // Chunk position and remaining lengths, loaded in every ELEMENT cycle
+  // like the element registers
   always_ff @(posedge clk) begin
-    if (chunk_step) begin
-      if (held_from_chunk) begin
-        chunk_select         <= chunk_select + 15'(KEY_WIDTH);
-        chunk_key_remaining  <= chunk_key_remaining - 9'(KEY_WIDTH);
-        chunk_node_remaining <= chunk_node_remaining - 9'(KEY_WIDTH);
-      end else begin
-        chunk_select         <= held_key_start + 15'(KEY_WIDTH - 2);
-        chunk_key_remaining  <= 9'(held_key_length) - 9'(KEY_WIDTH);
-        chunk_node_remaining <= 9'(head_key_length) - 9'(KEY_WIDTH);
-      end
+    if (capture) begin
+      chunk_select         <= {1'b0, cursor} + (header_long ? 15'(KEY_WIDTH + 4) : 15'(KEY_WIDTH));
+      chunk_key_remaining  <= 9'(header_key_length) - 9'(KEY_WIDTH);
+      chunk_node_remaining <= 9'(head_key_length) - 9'(KEY_WIDTH);
+    end else if (chunk_advance) begin
+      chunk_select         <= chunk_select + 15'(KEY_WIDTH);
+      chunk_key_remaining  <= chunk_key_remaining - 9'(KEY_WIDTH);
+      chunk_node_remaining <= chunk_node_remaining - 9'(KEY_WIDTH);
     end
   end
 
@@ -861,11 +874,13 @@ module dbmd_decoder #(
       bank_release    <= 1'b0;
       bank_release_id <= 1'b0;
       trie_error      <= 1'b0;
+      trie_corrected  <= 1'b0;
     end else begin
-      row_start    <= start;
-      row_finish   <= finish;
-      bank_release <= finish;
-      trie_error   <= set_trie_error;
+      row_start      <= start;
+      row_finish     <= finish;
+      bank_release   <= finish;
+      trie_error     <= set_trie_error;
+      trie_corrected <= ((head_used && head_corrected) || (chunk_capture && chunk_corrected)) && !stop_walk;
       if (finish) begin
         bank_release_id <= next_bank;
       end

@@ -125,6 +125,7 @@ module dbmd_lane #(
   logic         tr_uncorrectable;
   logic         trie_stopped;
   logic         trie_error;
+  logic         trie_corrected;
   logic         slot_available;
   logic         row_start;
   logic         col_we;
@@ -269,9 +270,11 @@ module dbmd_lane #(
     .tr_addr          (tr_addr),
     .tr_data_valid    (tr_data_valid),
     .tr_data          (tr_data),
+    .tr_corrected     (tr_corrected),
     .tr_uncorrectable (tr_uncorrectable),
     .trie_stopped     (trie_stopped),
     .trie_error       (trie_error),
+    .trie_corrected   (trie_corrected),
     .slot_available   (slot_available),
     .row_start        (row_start),
     .col_we           (col_we),
@@ -364,13 +367,14 @@ module dbmd_lane #(
 
   // ECC events
   // A bank read and a trie event can land in one cycle, so each kind keeps a
-  // small backlog and sends one pulse a cycle until it is empty.
+  // small backlog and sends one pulse a cycle until it is empty. Trie errors
+  // come from the decoder, which reports only the nodes that the merge uses.
   logic [2:0] corr_backlog;
   logic [2:0] uncorr_backlog;
   logic [3:0] corr_total;
   logic [3:0] uncorr_total;
 
-  assign corr_total = 4'(corr_backlog) + 4'(rd_corrected) + 4'(tr_corrected);
+  assign corr_total = 4'(corr_backlog) + 4'(rd_corrected) + 4'(trie_corrected);
   assign uncorr_total = 4'(uncorr_backlog) + 4'(rd_uncorrectable) + 4'(trie_error);
 
   always_ff @(posedge clk) begin

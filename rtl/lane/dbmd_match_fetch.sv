@@ -1,8 +1,10 @@
-// Trie read-ahead for the sibling list being merged. The nodes of a list sit
-// at consecutive addresses, so we keep reading the next one while fewer than
-// four are held or in flight, and each lands in the entry named by its low
-// address bits. A chunk read fetches one continuation node of a long key and
-// passes it straight to the compare as it lands.
+// Trie read-ahead for the sibling list being merged and for the chunk nodes of
+// long keys. The nodes of a list sit at consecutive addresses, so we keep reading
+// the next one while fewer than four are held or in flight, and each lands in the
+// entry named by its low address bits. The first chunk node of a long key is read
+// as soon as its node is the head or the one after it, and lands in one of two
+// slots picked by the node's address parity. The later chunk nodes follow it at
+// consecutive addresses and are read while a key is matched, two compares ahead.
 module dbmd_match_fetch #(
   parameter int KEY_WIDTH = dbmd_pkg::LANE_KEY_WIDTH
 ) (
@@ -11,9 +13,10 @@ module dbmd_match_fetch #(
   input  logic                   enable,
   input  logic                   restart,
   input  logic [5:0]             restart_address,
-  input  logic                   chunk_read,
-  input  logic [5:0]             chunk_address,
   input  logic                   pop,
+  input  logic                   head_used,
+  input  logic                   chunk_used,
+  input  logic                   chunk_walk,
   // trie read port
   output logic                   tr_valid,
   output logic [5:0]             tr_addr,
@@ -21,6 +24,7 @@ module dbmd_match_fetch #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [246:0]           tr_data,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   tr_corrected,
   input  logic                   tr_uncorrectable,
   // head of the list
   output logic                   head_valid,
@@ -28,22 +32,28 @@ module dbmd_match_fetch #(
   output logic [8*KEY_WIDTH-1:0] head_chunk,
   output logic [7:0]             head_key_length,
   output logic [5:0]             head_child,
-  output logic [5:0]             head_cont,
   output logic                   head_last,
   output logic                   head_leaf,
   output logic                   head_kids,
   output logic [4:0]             head_column,
+  output logic                   head_corrected,
   output logic                   head_uncorrectable,
-  // continuation node
+  // chunk node being compared
   output logic                   chunk_valid,
   output logic [8*KEY_WIDTH-1:0] chunk_bytes,
-  output logic [5:0]             chunk_cont,
+  output logic                   chunk_corrected,
   output logic                   chunk_uncorrectable
 );
+
+  localparam logic [1:0] READ_LIST  = 2'd0;
+  localparam logic [1:0] READ_FIRST = 2'd1;
+  localparam logic [1:0] READ_LATER = 2'd2;
 
   typedef struct packed {
     logic [8*KEY_WIDTH-1:0] chunk;
     logic [7:0]             key_length;
+    logic                   long_key;
+    logic                   longer_key;
     logic [5:0]             child;
     logic [5:0]             cont;
     logic                   last;
@@ -53,29 +63,29 @@ module dbmd_match_fetch #(
     logic                   uncorrectable;
   } node_t;
 
+  typedef struct packed {
+    logic [8*KEY_WIDTH-1:0] chunk;
+    logic                   uncorrectable;
+  } chunk_t;
+
   node_t      entry [4];
   logic [3:0] entry_valid;
+  logic [3:0] entry_corrected;
   logic [5:0] head_q;
   logic [5:0] next_q;
   node_t      arriving;
+  chunk_t     arriving_chunk;
   node_t      head_node;
-  logic       read_ahead;
+  logic [1:0] after_entry;
+  logic       after_long;
+  logic [5:0] after_cont;
   logic [5:0] held;
-
-  // In-flight reads, stage 1 issued last cycle, stage 2 landing now
-  logic       stage1_valid;
-  logic       stage1_chunk;
-  logic [1:0] stage1_entry;
-  logic       stage2_valid;
-  logic       stage2_chunk;
-  logic [1:0] stage2_entry;
-  logic       stage2_drop;
-  logic       land_list;
-  logic       land_chunk;
 
   // Node word fields
   assign arriving.chunk         = tr_data[8*KEY_WIDTH-1:0];
   assign arriving.key_length    = tr_data[199:192];
+  assign arriving.long_key      = tr_data[199:192] > 8'(KEY_WIDTH);
+  assign arriving.longer_key    = tr_data[199:192] > 8'(2 * KEY_WIDTH);
   assign arriving.child         = tr_data[205:200];
   assign arriving.cont          = tr_data[211:206];
   assign arriving.last          = tr_data[212];
@@ -84,24 +94,116 @@ module dbmd_match_fetch #(
   assign arriving.column        = tr_data[219:215];
   assign arriving.uncorrectable = tr_uncorrectable;
 
-  // Read issue
-  assign held       = next_q - head_q;
-  assign read_ahead = enable && (held < 6'd4);
-  assign tr_valid   = restart || chunk_read || read_ahead;
+  assign arriving_chunk.chunk         = tr_data[8*KEY_WIDTH-1:0];
+  assign arriving_chunk.uncorrectable = tr_uncorrectable;
+
+  assign head_node   = entry[head_q[1:0]];
+  assign after_entry = head_q[1:0] + 2'd1;
+  assign after_long  = entry[after_entry].long_key;
+  assign after_cont  = entry[after_entry].cont;
+
+  // First chunk nodes, one slot for each address parity
+  chunk_t     first [2];
+  logic [1:0] first_valid;
+  logic [1:0] first_pending;
+  logic [1:0] first_corrected;
+  logic       head_parity;
+  logic       want_head_first;
+  logic       want_after_first;
+
+  assign head_parity      = head_q[0];
+  assign want_head_first  = entry_valid[head_q[1:0]] && head_node.long_key
+                            && !first_valid[head_parity] && !first_pending[head_parity];
+  assign want_after_first = entry_valid[after_entry] && after_long
+                            && !first_valid[!head_parity] && !first_pending[!head_parity];
+
+  // Later chunk nodes of the key being matched, two slots by chunk index parity.
+  // The read of chunk node k is issued when node k-2 is compared, so it lands
+  // just in time for its own compare and never overwrites an unused slot.
+  chunk_t     later [2];
+  logic [1:0] later_valid;
+  logic [1:0] later_corrected;
+  logic [7:0] chunk_index;
+  logic [5:0] later_address;
+  logic [9:0] later_left;
+  logic       later_read;
+  logic       later_parity;
+  logic       later_first;
+
+  assign later_first = head_used && head_node.longer_key;
+  assign later_read  = later_first || (chunk_used && !later_left[9] && later_left != 10'd0);
 
   always_comb begin
+    if (later_first) begin
+      later_parity = 1'b1;
+    end else begin
+      later_parity = chunk_index[0];
+    end
+  end
+
+  // Read issue: restart, later chunk, first chunk, then the list
+  logic       first_read;
+  logic       first_parity;
+  logic       list_read;
+  logic [1:0] read_kind;
+  logic       read_parity;
+
+  assign held       = next_q - head_q;
+  assign first_read = enable && !restart && !later_read && (want_head_first || want_after_first);
+  assign first_parity = want_head_first ? head_parity : !head_parity;
+  assign list_read  = enable && !restart && !later_read && !first_read && (held < 6'd4);
+  assign tr_valid   = restart || later_read || first_read || list_read;
+
+  always_comb begin
+    read_kind   = READ_LIST;
+    read_parity = 1'b0;
     if (restart) begin
       tr_addr = restart_address;
-    end else if (chunk_read) begin
-      tr_addr = chunk_address;
+    end else if (later_read) begin
+      tr_addr     = later_first ? head_node.cont + 6'd1 : later_address;
+      read_kind   = READ_LATER;
+      read_parity = later_parity;
+    end else if (first_read) begin
+      tr_addr     = want_head_first ? head_node.cont : after_cont;
+      read_kind   = READ_FIRST;
+      read_parity = first_parity;
     end else begin
       tr_addr = next_q;
     end
   end
 
-  // Landing
-  assign land_list  = stage2_valid && tr_data_valid && !stage2_chunk;
-  assign land_chunk = stage2_valid && tr_data_valid && stage2_chunk && !stage2_drop;
+  // In-flight reads, stage 1 issued last cycle, stage 2 landing now. A chunk
+  // read is dropped when its node leaves the head, or its key match ends. The
+  // drop decided in the landing cycle itself only clears the slot afterwards,
+  // since the compare that decides it reads the landing node.
+  logic       stage1_valid;
+  logic [1:0] stage1_kind;
+  logic       stage1_parity;
+  logic [1:0] stage1_entry;
+  logic       stage1_drop;
+  logic       stage2_valid;
+  logic [1:0] stage2_kind;
+  logic       stage2_parity;
+  logic [1:0] stage2_entry;
+  logic       stage2_drop;
+  logic       issue_drop;
+  logic       stage1_drop_now;
+  logic       land_list;
+  logic       land_first;
+  logic       land_later;
+
+  function automatic logic chunk_drop(input logic [1:0] kind, input logic parity, input logic pop_now,
+                                      input logic head_now, input logic walk_now);
+    return (kind == READ_FIRST && pop_now && parity == head_now)
+           || (kind == READ_LATER && !walk_now);
+  endfunction
+
+  assign issue_drop      = chunk_drop(read_kind, read_parity, pop, head_parity, chunk_walk);
+  assign stage1_drop_now = stage1_drop || chunk_drop(stage1_kind, stage1_parity, pop, head_parity, chunk_walk);
+
+  assign land_list  = stage2_valid && tr_data_valid && stage2_kind == READ_LIST;
+  assign land_first = stage2_valid && tr_data_valid && stage2_kind == READ_FIRST && !stage2_drop;
+  assign land_later = stage2_valid && tr_data_valid && stage2_kind == READ_LATER && !stage2_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,11 +216,14 @@ module dbmd_match_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    stage1_chunk   <= chunk_read && !restart;
-    stage1_entry   <= tr_addr[1:0];
-    stage2_chunk   <= stage1_chunk;
-    stage2_drop    <= stage1_chunk && chunk_read;
-    stage2_entry   <= stage1_entry;
+    stage1_kind   <= read_kind;
+    stage1_parity <= read_parity;
+    stage1_entry  <= tr_addr[1:0];
+    stage1_drop   <= issue_drop;
+    stage2_kind   <= stage1_kind;
+    stage2_parity <= stage1_parity;
+    stage2_entry  <= stage1_entry;
+    stage2_drop   <= stage1_drop_now;
   end
 
   // List state
@@ -132,7 +237,7 @@ module dbmd_match_fetch #(
       head_q      <= restart_address;
       next_q      <= restart_address + 6'd1;
     end else begin
-      if (read_ahead && !chunk_read) begin
+      if (list_read) begin
         next_q <= next_q + 6'd1;
       end
       if (pop) begin
@@ -154,47 +259,130 @@ module dbmd_match_fetch #(
     end
   end
 
-  // Continuation node
-  logic                   chunk_held;
-  logic [8*KEY_WIDTH-1:0] chunk_node_bytes;
-  logic [5:0]             chunk_node_cont;
-  logic                   chunk_node_uncorrectable;
+  // A corrected error is reported once for each read of a node, the first
+  // time the merge uses it, so the flag clears on that use. Nodes read ahead
+  // past the list's end never reach the merge and are never reported.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (land_list && stage2_entry == 2'(i)) begin
+        entry_corrected[i] <= tr_corrected;
+      end else if (head_used && head_q[1:0] == 2'(i)) begin
+        entry_corrected[i] <= 1'b0;
+      end
+    end
+  end
+
+  // First chunk slots. A pop frees the old head's slot for the node that is
+  // now two ahead, which has the same parity.
+  logic first_used;
+
+  assign first_used = chunk_used && chunk_index == 8'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chunk_held <= 1'b0;
-    end else if (chunk_read) begin
-      chunk_held <= 1'b0;
-    end else if (land_chunk) begin
-      chunk_held <= 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      if (!rst_n || restart) begin
+        first_valid[p]   <= 1'b0;
+        first_pending[p] <= 1'b0;
+      end else if (pop && head_parity == 1'(p)) begin
+        first_valid[p]   <= 1'b0;
+        first_pending[p] <= 1'b0;
+      end else if (land_first && stage2_parity == 1'(p)) begin
+        first_valid[p]   <= 1'b1;
+        first_pending[p] <= 1'b0;
+      end else if (first_read && first_parity == 1'(p)) begin
+        first_pending[p] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (land_chunk) begin
-      chunk_node_bytes         <= arriving.chunk;
-      chunk_node_cont          <= arriving.cont;
-      chunk_node_uncorrectable <= arriving.uncorrectable;
+    for (int p = 0; p < 2; p++) begin
+      if (land_first && stage2_parity == 1'(p)) begin
+        first[p]           <= arriving_chunk;
+        first_corrected[p] <= tr_corrected && !(first_used && head_parity == 1'(p));
+      end else if (first_used && head_parity == 1'(p)) begin
+        first_corrected[p] <= 1'b0;
+      end
+    end
+  end
+
+  // Later chunk slots and the chunk position
+  always_ff @(posedge clk) begin
+    if (!rst_n || !chunk_walk) begin
+      later_valid <= 2'b00;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (land_later && stage2_parity == 1'(p)) begin
+          later_valid[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (land_later && stage2_parity == 1'(p)) begin
+        later[p]           <= arriving_chunk;
+        later_corrected[p] <= tr_corrected;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_used) begin
+      chunk_index   <= 8'd0;
+      later_address <= head_node.cont + 6'd2;
+      later_left    <= 10'(head_node.key_length) - 10'(3 * KEY_WIDTH);
+    end else if (chunk_used) begin
+      chunk_index   <= chunk_index + 8'd1;
+      later_address <= later_address + 6'd1;
+      later_left    <= later_left - 10'(KEY_WIDTH);
     end
   end
 
   // Outputs
-  assign head_node          = entry[head_q[1:0]];
   assign head_valid         = entry_valid[head_q[1:0]];
   assign head_address       = head_q;
   assign head_chunk         = head_node.chunk;
   assign head_key_length    = head_node.key_length;
   assign head_child         = head_node.child;
-  assign head_cont          = head_node.cont;
   assign head_last          = head_node.last;
   assign head_leaf          = head_node.leaf;
   assign head_kids          = head_node.kids;
   assign head_column        = head_node.column;
+  assign head_corrected     = entry_corrected[head_q[1:0]];
   assign head_uncorrectable = head_node.uncorrectable;
 
-  assign chunk_valid         = chunk_held || land_chunk;
-  assign chunk_bytes         = land_chunk ? arriving.chunk : chunk_node_bytes;
-  assign chunk_cont          = land_chunk ? arriving.cont : chunk_node_cont;
-  assign chunk_uncorrectable = land_chunk ? arriving.uncorrectable : chunk_node_uncorrectable;
+  // The node for this compare may be landing now, so it bypasses its slot
+  logic   chunk_first_now;
+  logic   chunk_later_now;
+  logic   chunk_from_first;
+  logic   chunk_landing;
+  chunk_t chunk_node;
+  logic   chunk_node_corrected;
+
+  assign chunk_from_first = chunk_index == 8'd0;
+  assign chunk_first_now  = land_first && stage2_parity == head_parity;
+  assign chunk_later_now  = land_later && stage2_parity == chunk_index[0];
+  assign chunk_landing    = chunk_from_first ? chunk_first_now : chunk_later_now;
+
+  always_comb begin
+    if (chunk_landing) begin
+      chunk_node           = arriving_chunk;
+      chunk_node_corrected = tr_corrected;
+    end else if (chunk_from_first) begin
+      chunk_node           = first[head_parity];
+      chunk_node_corrected = first_corrected[head_parity];
+    end else begin
+      chunk_node           = later[chunk_index[0]];
+      chunk_node_corrected = later_corrected[chunk_index[0]];
+    end
+  end
+
+  assign chunk_valid         = chunk_landing
+                               || (chunk_from_first ? first_valid[head_parity] : later_valid[chunk_index[0]]);
+  assign chunk_bytes         = chunk_node.chunk;
+  assign chunk_corrected     = chunk_node_corrected;
+  assign chunk_uncorrectable = chunk_node.uncorrectable;
 
 endmodule
