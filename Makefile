@@ -1,0 +1,149 @@
+# Implementation flow of dbmd_lane and dbmd_cluster on OpenROAD-flow-scripts
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD  := $(PROJECT_ROOT)/build/flow
+STAMPS := $(BUILD)/stamps
+export FLOW_STATUS := $(BUILD)/STATUS.txt
+
+LANE_RESULTS = $(BUILD)/results/asap7/dbmd_lane/base
+TOP_RESULTS  = $(BUILD)/results/asap7/dbmd_cluster/base
+
+# The platform sets its own DONT_USE_CELLS after the design's, so only the
+# command line can extend it. DFFHQx4 has no scan twin and must never be mapped.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Sources
+LANE_SOURCES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/lane/*.sv))
+LANE_SDC     ?= $(PROJECT_ROOT)/constraints/dbmd_lane/flow.sdc
+TOP_SOURCES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/top/*.sv))
+TOP_SDC      ?= $(PROJECT_ROOT)/constraints/dbmd_cluster/flow.sdc
+
+ORFS = mkdir -p $(BUILD) && cd $(BUILD) && $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/config.mk \
+	LANE_SOURCES='$(LANE_SOURCES)' LANE_SDC=$(LANE_SDC)
+TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_cluster/config.mk \
+	TOP_SOURCES='$(TOP_SOURCES)' TOP_SDC=$(TOP_SDC)
+
+# Layout pictures colour the cells of these instance patterns, first match wins
+LANE_PICTURE_GROUPS = u_decoder/u_window* u_decoder/* u_columns/* u_bank_read/* u_bank_write/* u_trie/* u_row_reader/* *
+TOP_PICTURE_GROUPS  = u_dispatcher/* u_relay_group* u_relay_lane* u_collector/* u_order_fifo/* u_apb_registers/* u_bist_controller/* *
+
+# Stage inputs
+COMMON_TCL  = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
+LANE_CONFIG = $(PROJECT_ROOT)/flow/dbmd_lane/config.mk
+TOP_CONFIG  = $(PROJECT_ROOT)/flow/dbmd_cluster/config.mk
+LANE_RTL    = $(LANE_SOURCES) $(LANE_SDC)
+TOP_RTL     = $(TOP_SOURCES) $(TOP_SDC)
+LANE_HOOKS  = $(wildcard $(PROJECT_ROOT)/flow/dbmd_lane/*.tcl)
+TOP_HOOKS   = $(wildcard $(PROJECT_ROOT)/flow/dbmd_cluster/*.tcl)
+SETTINGS    = $(NUM_CORES) $(DONT_USE) $(FLOW_HOME)
+LANE_VIEWS  = $(LANE_RESULTS)/dbmd_lane.lef $(LANE_RESULTS)/dbmd_lane_slow.lib $(LANE_RESULTS)/dbmd_lane_fast.lib
+
+.PHONY: all lane top synth-lane floorplan-lane gplace-lane place-lane abstract-lane \
+	synth-top floorplan-top place-top ci-flow check-floorplan-lane clean clean-lane clean-top FORCE
+
+all: place-top
+
+lane: place-lane
+top: place-top
+
+# A stage runs again when the content of its inputs changes. Each key file
+# holds a hash of the stage's inputs and of the key before it, and is only
+# rewritten when that hash differs, so file dates alone never start a stage.
+# Synthesis reads only the part of a block's config.mk above its floorplan
+# section, so that a later setting does not start it again.
+define stage_key
+$(STAMPS)/$(1)/$(2).key: FORCE $(if $(4),$(STAMPS)/$(1)/$(4).key)
+	@mkdir -p $$(@D)
+	@{ cat $(3) /dev/null $(if $(4),$(STAMPS)/$(1)/$(4).key,| sed '/^# Floorplan/,$$$$d'); echo '$(SETTINGS)'; } | sha256sum >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_key,dbmd_lane,synth,$(LANE_RTL) $(LANE_CONFIG)))
+$(eval $(call stage_key,dbmd_lane,floorplan,$(LANE_CONFIG) $(LANE_HOOKS) $(COMMON_TCL),synth))
+$(eval $(call stage_key,dbmd_lane,gplace,$(LANE_CONFIG) $(LANE_HOOKS) $(COMMON_TCL),floorplan))
+$(eval $(call stage_key,dbmd_lane,place,$(COMMON_TCL),gplace))
+$(eval $(call stage_key,dbmd_lane,abstract,$(COMMON_TCL),place))
+$(eval $(call stage_key,dbmd_cluster,synth,$(TOP_RTL) $(TOP_CONFIG) $(LANE_VIEWS),))
+$(STAMPS)/dbmd_cluster/synth.key: $(STAMPS)/dbmd_lane/abstract.done
+$(eval $(call stage_key,dbmd_cluster,floorplan,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL),synth))
+$(eval $(call stage_key,dbmd_cluster,place,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL),floorplan))
+
+# Cell count and area of a synthesized block, for the status file
+synth_status = awk -v block=$(1) '/cells$$/ {cells = $$1} /Chip area for top module/ {area = $$NF} \
+	END {printf "%s %s synthesized: %d cells, %.0f um2 with macros\n", strftime("%H:%M"), block, cells, area}' \
+	$(BUILD)/reports/asap7/$(1)/base/synth_stat.txt >>$(FLOW_STATUS)
+
+# Lane
+synth-lane: $(STAMPS)/dbmd_lane/synth.done
+$(STAMPS)/dbmd_lane/synth.done: $(STAMPS)/dbmd_lane/synth.key
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@$(call synth_status,dbmd_lane)
+	@touch $@
+
+floorplan-lane: $(STAMPS)/dbmd_lane/floorplan.done
+$(STAMPS)/dbmd_lane/floorplan.done: $(STAMPS)/dbmd_lane/floorplan.key $(STAMPS)/dbmd_lane/synth.done
+	$(LANE_ORFS) do-floorplan
+	@touch $@
+
+gplace-lane: $(STAMPS)/dbmd_lane/gplace.done
+$(STAMPS)/dbmd_lane/gplace.done: $(STAMPS)/dbmd_lane/gplace.key $(STAMPS)/dbmd_lane/floorplan.done
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+place-lane: $(STAMPS)/dbmd_lane/place.done
+$(STAMPS)/dbmd_lane/place.done: $(STAMPS)/dbmd_lane/place.key $(STAMPS)/dbmd_lane/gplace.done
+	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(LANE_ORFS) PICTURE_GROUPS='$(LANE_PICTURE_GROUPS)' run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/placed_report.tcl RUN_LOG_NAME_STEM=placed_report
+	@touch $@
+
+# The lane's timing views are written from the placed database, one corner a
+# session, from a copy of the constraints without set_driving_cell.
+abstract-lane: $(STAMPS)/dbmd_lane/abstract.done
+$(STAMPS)/dbmd_lane/abstract.done: $(STAMPS)/dbmd_lane/abstract.key $(STAMPS)/dbmd_lane/place.done
+	$(LANE_ORFS) run CORNER=WC VIEW_NAME=slow RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
+	$(LANE_ORFS) run CORNER=BC VIEW_NAME=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
+	@touch $@
+
+# Top
+synth-top: $(STAMPS)/dbmd_cluster/synth.done
+$(STAMPS)/dbmd_cluster/synth.done: $(STAMPS)/dbmd_lane/abstract.done $(STAMPS)/dbmd_cluster/synth.key
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@$(call synth_status,dbmd_cluster)
+	@touch $@
+
+floorplan-top: $(STAMPS)/dbmd_cluster/floorplan.done
+$(STAMPS)/dbmd_cluster/floorplan.done: $(STAMPS)/dbmd_cluster/floorplan.key $(STAMPS)/dbmd_cluster/synth.done
+	$(TOP_ORFS) do-floorplan
+	@touch $@
+
+place-top: $(STAMPS)/dbmd_cluster/place.done
+$(STAMPS)/dbmd_cluster/place.done: $(STAMPS)/dbmd_cluster/place.key $(STAMPS)/dbmd_cluster/floorplan.done
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS) PICTURE_GROUPS='$(TOP_PICTURE_GROUPS)' run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/placed_report.tcl RUN_LOG_NAME_STEM=placed_report
+	@touch $@
+
+# CI: the lane through global placement, then the floorplan and scan check
+ci-flow: $(STAMPS)/dbmd_lane/gplace.done
+	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+clean-lane:
+	rm -rf $(STAMPS)/dbmd_lane $(BUILD)/*/asap7/dbmd_lane $(BUILD)/reports/dbmd_lane
+
+clean-top:
+	rm -rf $(STAMPS)/dbmd_cluster $(BUILD)/*/asap7/dbmd_cluster $(BUILD)/reports/dbmd_cluster
+
+clean: clean-lane clean-top
+	rm -f $(FLOW_STATUS)
+
+FORCE:
+
+include ci.mk
+include model/model.mk
