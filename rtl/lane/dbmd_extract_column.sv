@@ -159,8 +159,14 @@ module dbmd_extract_column (
       row_null <= requested;
       row_code <= '0;
     end else if (held) begin
-      row_null[column]        <= code <= 5'd1;
-      row_code[5*column +: 5] <= code;
+      row_null[column] <= code <= 5'd1;
+      // Constant part-selects, because Yosys's reader got the variable
+      // index 5*column wrong and lost the codes of most columns
+      for (int c = 0; c < 32; c++) begin
+        if (column == 5'(c)) begin
+          row_code[5*c +: 5] <= code;
+        end
+      end
     end
   end
 
