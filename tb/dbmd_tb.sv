@@ -151,11 +151,14 @@ module dbmd_tb;
   // Clocks. Outputs are sampled just before each rising edge and inputs are
   // driven just after it, so the bench never races the design.
 
+  // The sample and drive points are counters, not named events. Verilator keeps a named
+  // event triggered for a waiter in class code when it fired while that waiter was not
+  // yet waiting, so a later @ on it returned at once, at the wrong point of the cycle.
   real period_ns = 1.176;
-  event core_sample;
-  event core_drive;
-  event apb_sample;
-  event apb_drive;
+  int core_sample = 0;
+  int core_drive = 0;
+  int apb_sample = 0;
+  int apb_drive = 0;
   longint cycle = 0;
   longint pcycle = 0;
 
@@ -164,12 +167,12 @@ module dbmd_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
     forever begin
       #(period_ns / 2.0 - EDGE_MARGIN_NS);
-      ->core_sample;
+      core_sample++;
       #(EDGE_MARGIN_NS);
       clk = 1'b1;
       cycle++;
       #(EDGE_MARGIN_NS);
-      ->core_drive;
+      core_drive++;
       #(period_ns / 2.0 - EDGE_MARGIN_NS);
       clk = 1'b0;
     end
@@ -180,12 +183,12 @@ module dbmd_tb;
     #3.3;
     forever begin
       #(PCLK_NS / 2.0 - EDGE_MARGIN_NS);
-      ->apb_sample;
+      apb_sample++;
       #(EDGE_MARGIN_NS);
       pclk = 1'b1;
       pcycle++;
       #(EDGE_MARGIN_NS);
-      ->apb_drive;
+      apb_drive++;
       #(PCLK_NS / 2.0 - EDGE_MARGIN_NS);
       pclk = 1'b0;
     end
@@ -821,6 +824,48 @@ module dbmd_tb;
       for (int i = 0; i < count; i++) send(make_packet(random_flat_doc(max_elements), $sformatf("%s %0d", label, i), gap_pct));
     endtask
 
+    // One element of each column code, the codes rotated over the columns. Code 0 is
+    // a requested key left out, and an unrequested key may follow any element.
+    function automatic bytes_t code_doc(int rotation);
+      int codes[$];
+      bytes_t d;
+      bytes_t key;
+      bytes_t none;
+      int code;
+      for (int c = 0; c < 32; c++) if (c < 19 || c > 22) codes.push_back(c);
+      for (int column = 0; column < codes.size(); column++) begin
+        code = codes[(column + rotation) % codes.size()];
+        key = number_key(column);
+        case (code)
+          0: ;
+          1: put_element(d, T_NULL, key, none);
+          2: put_element(d, T_BOOL, key, random_bytes(1));
+          3: put_element(d, T_INT32, key, random_bytes(4));
+          4: put_element(d, T_INT64, key, random_bytes(8));
+          5: put_element(d, T_DOUBLE, key, random_bytes(8));
+          6: put_element(d, T_MAP, key, random_bytes(range(0, 30)));
+          7: put_element(d, T_ARRAY, key, random_bytes(range(0, 40)));
+          8: put_element(d, T_STRING, key, random_bytes(range(9, 40)));
+          9: put_element(d, T_BINARY, key, random_bytes(range(9, 40)));
+          default:
+            if (code >= 23) put_element(d, T_STRING, key, random_bytes(code - 23));
+            else put_element(d, T_BINARY, key, random_bytes(code - 10));
+        endcase
+        if (chance(30)) begin
+          key.push_back(8'h7A);
+          put_element(d, T_INT32, key, random_bytes(4));
+        end
+      end
+      return d;
+    endfunction
+
+    function automatic dbmd_query code_query();
+      dbmd_key root;
+      root = new(text(""));
+      for (int column = 0; column < 28; column++) void'(root.add_path($sformatf("k%03d", column), column));
+      return build_query(root, 28, key_width);
+    endfunction
+
     function automatic bytes_t example_doc(int user_len);
       bytes_t d;
       bytes_t content;
@@ -948,6 +993,11 @@ module dbmd_tb;
         end
         wait_rows(60000, $sformatf("random round %0d", round));
       end
+
+      // every column code, whatever the seed
+      load_query(code_query());
+      for (int i = 0; i < 8; i++) send(make_packet(code_doc(range(0, 27)), $sformatf("code sweep document %0d", i), 20));
+      wait_rows(20000, "code sweep");
 
       // wide rows: more than 16 columns, so a lane holds eight rows in split slots
       q = flat_query(30, 30);
