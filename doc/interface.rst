@@ -78,8 +78,8 @@ Registers
 
 Registers are 32 bits on word addresses. A read of an address not listed returns 0
 with PSLVERR, and a write there is ignored with PSLVERR. Unused bits read 0. Every
-APB transfer completes in its second cycle, except one that starts within two pclk
-cycles of ``presetn`` rising, which PREADY holds until the block's reset
+APB transfer completes in its second cycle, except one that starts within three
+pclk cycles of ``presetn`` rising, which PREADY holds until the block's reset
 synchronizer has released. PREADY is low while ``presetn`` is low.
 
 =======  ============  ====  =======================================================

@@ -126,6 +126,7 @@ module dbmd_apb_registers
   // APB phases
   logic access;
   logic write_access;
+  logic ready;
   logic read_error;
   logic write_error;
   logic [31:0] read_value;
@@ -135,7 +136,7 @@ module dbmd_apb_registers
   logic        bist_refused;
 
   assign access = apb_psel && apb_penable;
-  assign write_access = access && apb_pwrite && !write_error;
+  assign write_access = access && apb_pwrite && ready && !write_error;
 
   // Query command state: send, then wait for a fresh status copy
   typedef enum logic [1:0] {
@@ -397,11 +398,17 @@ module dbmd_apb_registers
     endcase
   end
 
-  // Read data and the error are decoded in the access cycle itself
-  assign apb_prdata = (access && !apb_pwrite && rst_n) ? read_value : 32'd0;
-  assign apb_pslverr = access && rst_n && (apb_pwrite ? write_error : read_error);
   // A transfer that starts while the reset synchronizer is still releasing
-  // waits here, so no write lands in a block that is still in reset.
-  assign apb_pready = rst_n;
+  // waits for this register, so no write lands in a block still in reset.
+  // It is a register so that no path runs from presetn to the APB outputs
+  // when test mode bypasses the synchronizer.
+  always_ff @(posedge clk) begin
+    ready <= rst_n;
+  end
+
+  // Read data and the error are decoded in the access cycle itself
+  assign apb_prdata = (access && !apb_pwrite) ? read_value : 32'd0;
+  assign apb_pslverr = access && ready && (apb_pwrite ? write_error : read_error);
+  assign apb_pready = ready;
 
 endmodule
