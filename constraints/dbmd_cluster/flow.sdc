@@ -19,3 +19,7 @@ source [file join $sdc_dir crossings.sdc]
 # against pclk here and against clk only in capture, so their pairing with the clk leg is cut for the flow.
 set_false_path -from [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+
+# The mode straps change only while the cluster is idle or in reset, and each sign-off mode fixes them by
+# case analysis. Left free here, they would be timed as data against 600 um of wire from the bottom edge.
+set_false_path -from [get_ports {test_mode mbist_mode}]
