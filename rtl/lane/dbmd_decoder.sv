@@ -146,12 +146,20 @@ module dbmd_decoder #(
   logic [8:0]  held_value_offset;
   logic        held_node_uncorrectable;
   logic        held_key_fits;
+  logic        held_column_wanted;
+  logic        held_descend;
+  logic        held_head_last;
+  logic [5:0]  held_head_child;
+  logic [4:0]  held_head_column;
   logic        held_value_done;
   logic [1:0]  held_end_step;
   logic [1:0]  held_value_step;
   logic        value_done_set;
 
   // Long key chunk
+  logic [14:0] chunk_select_next;
+  logic [5:0]  chunk_offset;
+  logic        window_parity_next;
   logic        chunk_capture;
   logic        chunk_advance;
   logic        chunk_step;
@@ -229,6 +237,7 @@ module dbmd_decoder #(
     .restart             (fetch_restart),
     .restart_address     (fetch_restart_address),
     .pop                 (fetch_pop),
+    .pop_resolved        (fetch_pop && state == RESOLVE),
     .head_used           (head_used),
     .chunk_used          (chunk_capture),
     .chunk_walk          (state_next == CHUNK),
@@ -358,11 +367,8 @@ module dbmd_decoder #(
   logic [1:0]                  compare_code;
   logic                        in_chunk;
 
-  // Only the low six bits of a distance in the window are needed here, and for
-  // a base counted in rows they are a bit flip away from the position
   assign in_chunk          = chunk_mode;
-  assign key_select_offset = in_chunk ? {chunk_select[5] ^ window_base[0], chunk_select[4:0]}
-                                      : {1'b0, cursor_offset};
+  assign key_select_offset = in_chunk ? chunk_offset : {1'b0, cursor_offset};
 
   dbmd_window_select #(
     .IN_BYTES     (64),
@@ -502,8 +508,8 @@ module dbmd_decoder #(
   logic document_end;
 
   assign bad_length    = !held_header_fits || held_value_huge || (held_element_end > {1'b0, level_end});
-  assign column_wanted = head_leaf && ({1'b0, head_column} < cfg_ncols);
-  assign descend       = head_kids && (held_type == TYPE_MAP);
+  assign column_wanted = held_column_wanted;
+  assign descend       = held_descend;
   assign document_end  = (depth == 3'd0) && (held_element_end[13:0] == level_end);
 
   // Extractor
@@ -518,7 +524,7 @@ module dbmd_decoder #(
     .ncols       (cfg_ncols),
     .row_mask    (row_mask),
     .fire        (extract_fire),
-    .fire_column (head_column),
+    .fire_column (held_head_column),
     .fire_type   (held_type),
     .fire_length (held_value_length),
     .fire_offset (held_value_start[13:0]),
@@ -532,7 +538,9 @@ module dbmd_decoder #(
   );
 
   // The element registers load in every ELEMENT cycle, so that their enable
-  // does not wait for the compare. The last load before RESOLVE is the one used.
+  // does not wait for the compare. The last load before RESOLVE is the one used,
+  // and the head fields taken with it stay right, since the head only moves
+  // on the way back to ELEMENT.
   assign capture = state == ELEMENT;
 
   // Walk control
@@ -635,7 +643,7 @@ module dbmd_decoder #(
           end
           COMPARE_GREATER: begin
             fetch_pop = 1'b1;
-            if (head_last) begin
+            if (held_head_last) begin
               level_exhausted_next = 1'b1;
               cursor_next          = held_element_end[13:0];
               window_move          = resolve_end_step != STEP_SAME;
@@ -646,32 +654,34 @@ module dbmd_decoder #(
               end
             end
           end
+          // A map value is never inline, so a descent never waits in VALUE and
+          // the trie restart below depends on registers alone
           default: begin
-            if (column_wanted && value_inline && !held_value_done && !value_fast) begin
+            if (descend) begin
+              extract_fire          = column_wanted;
+              fetch_pop             = 1'b1;
+              stack_push            = 1'b1;
+              depth_next            = depth + 3'd1;
+              level_end_next        = held_element_end[13:0];
+              level_exhausted_next  = 1'b0;
+              cursor_next           = held_value_start[13:0];
+              fetch_restart         = 1'b1;
+              fetch_restart_address = held_head_child;
+              window_move           = resolve_value_step != STEP_SAME;
+              window_move_base      = held_value_start[13:5];
+              window_move_step      = resolve_value_step;
+            end else if (column_wanted && value_inline && !held_value_done && !value_fast) begin
               state_next = VALUE;
             end else begin
-              extract_fire = column_wanted && !held_value_done;
-              fetch_pop    = 1'b1;
-              if (descend) begin
-                stack_push            = 1'b1;
-                depth_next            = depth + 3'd1;
-                level_end_next        = held_element_end[13:0];
-                level_exhausted_next  = 1'b0;
-                cursor_next           = held_value_start[13:0];
-                fetch_restart         = 1'b1;
-                fetch_restart_address = head_child;
-                window_move           = resolve_value_step != STEP_SAME;
-                window_move_base      = held_value_start[13:5];
-                window_move_step      = resolve_value_step;
-              end else begin
-                level_exhausted_next = head_last;
-                cursor_next          = held_element_end[13:0];
-                window_move          = resolve_end_step != STEP_SAME;
-                window_move_base     = held_element_end[13:5];
-                window_move_step     = resolve_end_step;
-                if (document_end) begin
-                  state_next = FINISH;
-                end
+              extract_fire         = column_wanted && !held_value_done;
+              fetch_pop            = 1'b1;
+              level_exhausted_next = held_head_last;
+              cursor_next          = held_element_end[13:0];
+              window_move          = resolve_end_step != STEP_SAME;
+              window_move_base     = held_element_end[13:5];
+              window_move_step     = resolve_end_step;
+              if (document_end) begin
+                state_next = FINISH;
               end
             end
           end
@@ -687,8 +697,7 @@ module dbmd_decoder #(
           set_bad_length = 1'b1;
         end else if (held_node_uncorrectable) begin
           set_trie_error = 1'b1;
-        end else if (held_compare == COMPARE_EQUAL && descend && depth == 3'd7
-                     && !(column_wanted && value_inline && !held_value_done && !value_fast)) begin
+        end else if (held_compare == COMPARE_EQUAL && descend && depth == 3'd7) begin
           set_bad_depth = 1'b1;
         end
         if (set_bad_length || set_bad_type || set_trie_error || set_bad_depth) begin
@@ -843,6 +852,11 @@ module dbmd_decoder #(
       held_value_step         <= window_step({5'd0, value_offset[8:5]});
       held_node_uncorrectable <= head_uncorrectable && !level_exhausted;
       held_key_fits           <= header_type_good && key_fits;
+      held_column_wanted      <= head_leaf && ({1'b0, head_column} < cfg_ncols);
+      held_descend            <= head_kids && (header_type == TYPE_MAP);
+      held_head_last          <= head_last;
+      held_head_child         <= head_child;
+      held_head_column        <= head_column;
       held_value_done         <= 1'b0;
     end else if (chunk_capture) begin
       held_compare            <= compare_code;
@@ -854,16 +868,35 @@ module dbmd_decoder #(
 
   // Chunk position and remaining lengths, loaded in every ELEMENT cycle
   // like the element registers
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (capture) begin
-      chunk_select         <= {1'b0, cursor} + (header_long ? 15'(KEY_WIDTH + 4) : 15'(KEY_WIDTH));
+      chunk_select_next = {1'b0, cursor} + (header_long ? 15'(KEY_WIDTH + 4) : 15'(KEY_WIDTH));
+    end else if (chunk_advance) begin
+      chunk_select_next = chunk_select + 15'(KEY_WIDTH);
+    end else begin
+      chunk_select_next = chunk_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_select <= chunk_select_next;
+    if (capture) begin
       chunk_key_remaining  <= 9'(header_key_length) - 9'(KEY_WIDTH);
       chunk_node_remaining <= 9'(head_key_length) - 9'(KEY_WIDTH);
     end else if (chunk_advance) begin
-      chunk_select         <= chunk_select + 15'(KEY_WIDTH);
       chunk_key_remaining  <= chunk_key_remaining - 9'(KEY_WIDTH);
       chunk_node_remaining <= chunk_node_remaining - 9'(KEY_WIDTH);
     end
+  end
+
+  // Chunk offset in the window for the key select, kept in its own register
+  // so that the select starts straight from a flop. Only the low six bits of
+  // the distance from the window base are needed, and for a base counted in
+  // rows they are a bit flip away from the position.
+  assign window_parity_next = !window_start && (window_move ? window_move_base[0] : window_base[0]);
+
+  always_ff @(posedge clk) begin
+    chunk_offset <= {chunk_select_next[5] ^ window_parity_next, chunk_select_next[4:0]};
   end
 
   // Pulses and row fields

@@ -14,6 +14,7 @@ module dbmd_match_fetch #(
   input  logic                   restart,
   input  logic [5:0]             restart_address,
   input  logic                   pop,
+  input  logic                   pop_resolved,
   input  logic                   head_used,
   input  logic                   chunk_used,
   input  logic                   chunk_walk,
@@ -53,7 +54,6 @@ module dbmd_match_fetch #(
     logic [8*KEY_WIDTH-1:0] chunk;
     logic [7:0]             key_length;
     logic                   long_key;
-    logic                   longer_key;
     logic [5:0]             child;
     logic [5:0]             cont;
     logic                   last;
@@ -72,6 +72,7 @@ module dbmd_match_fetch #(
   logic [3:0] entry_valid;
   logic [3:0] entry_corrected;
   logic [5:0] head_q;
+  logic [5:0] head_next_q;
   logic [5:0] next_q;
   node_t      arriving;
   chunk_t     arriving_chunk;
@@ -85,7 +86,6 @@ module dbmd_match_fetch #(
   assign arriving.chunk         = tr_data[8*KEY_WIDTH-1:0];
   assign arriving.key_length    = tr_data[199:192];
   assign arriving.long_key      = tr_data[199:192] > 8'(KEY_WIDTH);
-  assign arriving.longer_key    = tr_data[199:192] > 8'(2 * KEY_WIDTH);
   assign arriving.child         = tr_data[205:200];
   assign arriving.cont          = tr_data[211:206];
   assign arriving.last          = tr_data[212];
@@ -98,7 +98,7 @@ module dbmd_match_fetch #(
   assign arriving_chunk.uncorrectable = tr_uncorrectable;
 
   assign head_node   = entry[head_q[1:0]];
-  assign after_entry = head_q[1:0] + 2'd1;
+  assign after_entry = head_next_q[1:0];
   assign after_long  = entry[after_entry].long_key;
   assign after_cont  = entry[after_entry].cont;
 
@@ -117,58 +117,62 @@ module dbmd_match_fetch #(
   assign want_after_first = entry_valid[after_entry] && after_long
                             && !first_valid[!head_parity] && !first_pending[!head_parity];
 
-  // Later chunk nodes of the key being matched, two slots by chunk index parity.
-  // The read of chunk node k is issued when node k-2 is compared, so it lands
-  // just in time for its own compare and never overwrites an unused slot.
-  chunk_t     later [2];
-  logic [1:0] later_valid;
-  logic [1:0] later_corrected;
+  // Later chunk nodes of the key being matched, in three slots by chunk index
+  // modulo 3. Node k is read once node k-2 is in use, so it is there for its
+  // own compare and never lands on a slot still in use. Every read choice
+  // below comes from registers, and only a restart overrides it.
+  chunk_t     later [3];
+  logic [2:0] later_valid;
+  logic [2:0] later_corrected;
   logic [7:0] chunk_index;
-  logic [5:0] later_address;
-  logic [9:0] later_left;
+  logic [1:0] chunk_slot;
+  logic [5:0] later_k;
+  logic [1:0] later_slot;
+  logic [9:0] later_limit;
   logic       later_read;
-  logic       later_parity;
-  logic       later_first;
+  logic       chunk_walking;
+  logic       later_reset;
+  logic       walk_end;
+  logic       walk_ended;
+  logic       popped;
+  logic       stepped;
+  logic [1:0] popped_entry;
 
-  assign later_first = head_used && head_node.longer_key;
-  assign later_read  = later_first || (chunk_used && !later_left[9] && later_left != 10'd0);
-
-  always_comb begin
-    if (later_first) begin
-      later_parity = 1'b1;
-    end else begin
-      later_parity = chunk_index[0];
-    end
-  end
+  assign later_read  = enable && head_valid && {2'b00, head_node.key_length} > later_limit
+                       && {2'b00, later_k} <= chunk_index + 8'd2;
+  assign walk_end    = chunk_walking && !chunk_walk && chunk_index != 8'd0;
+  assign later_reset = restart || pop_resolved || stepped || walk_ended;
 
   // Read issue: restart, later chunk, first chunk, then the list
   logic       first_read;
   logic       first_parity;
   logic       list_read;
   logic [1:0] read_kind;
-  logic       read_parity;
+  logic [1:0] read_slot;
 
-  assign held       = next_q - head_q;
-  assign first_read = enable && !restart && !later_read && (want_head_first || want_after_first);
+  assign held         = next_q - head_q;
+  assign first_read   = enable && !later_read && (want_head_first || want_after_first);
   assign first_parity = want_head_first ? head_parity : !head_parity;
-  assign list_read  = enable && !restart && !later_read && !first_read && (held < 6'd4);
-  assign tr_valid   = restart || later_read || first_read || list_read;
+  assign list_read    = enable && !later_read && !first_read && (held < 6'd4);
+  assign tr_valid     = restart || later_read || first_read || list_read;
 
   always_comb begin
-    read_kind   = READ_LIST;
-    read_parity = 1'b0;
-    if (restart) begin
-      tr_addr = restart_address;
-    end else if (later_read) begin
-      tr_addr     = later_first ? head_node.cont + 6'd1 : later_address;
-      read_kind   = READ_LATER;
-      read_parity = later_parity;
+    read_kind = READ_LIST;
+    read_slot = 2'd0;
+    if (later_read) begin
+      tr_addr   = head_node.cont + later_k;
+      read_kind = READ_LATER;
+      read_slot = later_slot;
     end else if (first_read) begin
-      tr_addr     = want_head_first ? head_node.cont : after_cont;
-      read_kind   = READ_FIRST;
-      read_parity = first_parity;
+      tr_addr   = want_head_first ? head_node.cont : after_cont;
+      read_kind = READ_FIRST;
+      read_slot = {1'b0, first_parity};
     end else begin
       tr_addr = next_q;
+    end
+    if (restart) begin
+      tr_addr   = restart_address;
+      read_kind = READ_LIST;
     end
   end
 
@@ -178,12 +182,12 @@ module dbmd_match_fetch #(
   // since the compare that decides it reads the landing node.
   logic       stage1_valid;
   logic [1:0] stage1_kind;
-  logic       stage1_parity;
+  logic [1:0] stage1_slot;
   logic [1:0] stage1_entry;
   logic       stage1_drop;
   logic       stage2_valid;
   logic [1:0] stage2_kind;
-  logic       stage2_parity;
+  logic [1:0] stage2_slot;
   logic [1:0] stage2_entry;
   logic       stage2_drop;
   logic       issue_drop;
@@ -193,13 +197,13 @@ module dbmd_match_fetch #(
   logic       land_later;
 
   function automatic logic chunk_drop(input logic [1:0] kind, input logic parity, input logic pop_now,
-                                      input logic head_now, input logic walk_now);
-    return (kind == READ_FIRST && pop_now && parity == head_now)
-           || (kind == READ_LATER && !walk_now);
+                                      input logic head_now, input logic reset_now);
+    return (kind == READ_FIRST && pop_now && parity != head_now)
+           || (kind == READ_LATER && reset_now);
   endfunction
 
-  assign issue_drop      = chunk_drop(read_kind, read_parity, pop, head_parity, chunk_walk);
-  assign stage1_drop_now = stage1_drop || chunk_drop(stage1_kind, stage1_parity, pop, head_parity, chunk_walk);
+  assign issue_drop      = chunk_drop(read_kind, read_slot[0], popped, head_parity, later_reset);
+  assign stage1_drop_now = stage1_drop || chunk_drop(stage1_kind, stage1_slot[0], popped, head_parity, later_reset);
 
   assign land_list  = stage2_valid && tr_data_valid && stage2_kind == READ_LIST;
   assign land_first = stage2_valid && tr_data_valid && stage2_kind == READ_FIRST && !stage2_drop;
@@ -216,37 +220,59 @@ module dbmd_match_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    stage1_kind   <= read_kind;
-    stage1_parity <= read_parity;
-    stage1_entry  <= tr_addr[1:0];
-    stage1_drop   <= issue_drop;
-    stage2_kind   <= stage1_kind;
-    stage2_parity <= stage1_parity;
-    stage2_entry  <= stage1_entry;
-    stage2_drop   <= stage1_drop_now;
+    stage1_kind  <= read_kind;
+    stage1_slot  <= read_slot;
+    stage1_entry <= tr_addr[1:0];
+    stage1_drop  <= issue_drop;
+    stage2_kind  <= stage1_kind;
+    stage2_slot  <= stage1_slot;
+    stage2_entry <= stage1_entry;
+    stage2_drop  <= stage1_drop_now;
   end
 
   // List state
+  // The head moves on a pop, which comes late from the key compare, so its
+  // next value is kept ready in head_next_q. Everything else that a pop
+  // clears is cleared a cycle later from the registered pop, which is early
+  // enough because the old head's entry and chunk slot are not used again
+  // before they are refilled. A pop that RESOLVE decides from registers
+  // restarts the later chunk stream at once, to save a cycle on long keys.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped     <= 1'b0;
+      stepped    <= 1'b0;
+      walk_ended <= 1'b0;
+    end else begin
+      popped     <= pop && !restart;
+      stepped    <= pop && !pop_resolved && !restart;
+      walk_ended <= walk_end && !restart;
+    end
+    popped_entry <= head_q[1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 4'b0000;
       head_q      <= 6'd0;
+      head_next_q <= 6'd1;
       next_q      <= 6'd0;
     end else if (restart) begin
       entry_valid <= 4'b0000;
       head_q      <= restart_address;
+      head_next_q <= restart_address + 6'd1;
       next_q      <= restart_address + 6'd1;
     end else begin
       if (list_read) begin
         next_q <= next_q + 6'd1;
       end
       if (pop) begin
-        head_q <= head_q + 6'd1;
+        head_q      <= head_next_q;
+        head_next_q <= head_next_q + 6'd1;
       end
       for (int i = 0; i < 4; i++) begin
         if (land_list && stage2_entry == 2'(i)) begin
           entry_valid[i] <= 1'b1;
-        end else if (pop && head_q[1:0] == 2'(i)) begin
+        end else if (popped && popped_entry == 2'(i)) begin
           entry_valid[i] <= 1'b0;
         end
       end
@@ -273,7 +299,8 @@ module dbmd_match_fetch #(
   end
 
   // First chunk slots. A pop frees the old head's slot for the node that is
-  // now two ahead, which has the same parity.
+  // now two ahead, which has the same parity, so it is the slot whose parity
+  // differs from the new head.
   logic first_used;
 
   assign first_used = chunk_used && chunk_index == 8'd0;
@@ -283,10 +310,10 @@ module dbmd_match_fetch #(
       if (!rst_n || restart) begin
         first_valid[p]   <= 1'b0;
         first_pending[p] <= 1'b0;
-      end else if (pop && head_parity == 1'(p)) begin
+      end else if (popped && head_parity != 1'(p)) begin
         first_valid[p]   <= 1'b0;
         first_pending[p] <= 1'b0;
-      end else if (land_first && stage2_parity == 1'(p)) begin
+      end else if (land_first && stage2_slot[0] == 1'(p)) begin
         first_valid[p]   <= 1'b1;
         first_pending[p] <= 1'b0;
       end else if (first_read && first_parity == 1'(p)) begin
@@ -297,7 +324,7 @@ module dbmd_match_fetch #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (land_first && stage2_parity == 1'(p)) begin
+      if (land_first && stage2_slot[0] == 1'(p)) begin
         first[p]           <= arriving_chunk;
         first_corrected[p] <= tr_corrected && !(first_used && head_parity == 1'(p));
       end else if (first_used && head_parity == 1'(p)) begin
@@ -308,35 +335,62 @@ module dbmd_match_fetch #(
 
   // Later chunk slots and the chunk position
   always_ff @(posedge clk) begin
-    if (!rst_n || !chunk_walk) begin
-      later_valid <= 2'b00;
+    if (!rst_n || later_reset) begin
+      later_valid <= 3'b000;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (land_later && stage2_parity == 1'(p)) begin
-          later_valid[p] <= 1'b1;
+      for (int q = 0; q < 3; q++) begin
+        if (land_later && stage2_slot == 2'(q)) begin
+          later_valid[q] <= 1'b1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (land_later && stage2_parity == 1'(p)) begin
-        later[p]           <= arriving_chunk;
-        later_corrected[p] <= tr_corrected;
+    for (int q = 0; q < 3; q++) begin
+      if (land_later && stage2_slot == 2'(q)) begin
+        later[q]           <= arriving_chunk;
+        later_corrected[q] <= tr_corrected;
       end
     end
   end
 
+  // The chunk position is cleared in the cycle after a match of chunks ends,
+  // from registers, since the end itself is decided by the key compare
+  logic chunk_walked;
+
   always_ff @(posedge clk) begin
-    if (head_used) begin
-      chunk_index   <= 8'd0;
-      later_address <= head_node.cont + 6'd2;
-      later_left    <= 10'(head_node.key_length) - 10'(3 * KEY_WIDTH);
+    if (!rst_n) begin
+      chunk_walking <= 1'b0;
+      chunk_walked  <= 1'b0;
+    end else begin
+      chunk_walking <= chunk_walk;
+      chunk_walked  <= chunk_walking;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || later_reset || (chunk_walked && !chunk_walking)) begin
+      chunk_index <= 8'd0;
+      chunk_slot  <= 2'd0;
     end else if (chunk_used) begin
-      chunk_index   <= chunk_index + 8'd1;
-      later_address <= later_address + 6'd1;
-      later_left    <= later_left - 10'(KEY_WIDTH);
+      chunk_index <= chunk_index + 8'd1;
+      chunk_slot  <= (chunk_slot == 2'd2) ? 2'd0 : chunk_slot + 2'd1;
+    end
+  end
+
+  // The later stream restarts from chunk node 1 of whatever node heads the
+  // list next, so the head's key length is checked at every read. Node k
+  // exists when the key is longer than (k + 1) chunks.
+  always_ff @(posedge clk) begin
+    if (!rst_n || later_reset) begin
+      later_k     <= 6'd1;
+      later_slot  <= 2'd1;
+      later_limit <= 10'(2 * KEY_WIDTH);
+    end else if (later_read) begin
+      later_k     <= later_k + 6'd1;
+      later_slot  <= (later_slot == 2'd2) ? 2'd0 : later_slot + 2'd1;
+      later_limit <= later_limit + 10'(KEY_WIDTH);
     end
   end
 
@@ -362,8 +416,8 @@ module dbmd_match_fetch #(
   logic   chunk_node_corrected;
 
   assign chunk_from_first = chunk_index == 8'd0;
-  assign chunk_first_now  = land_first && stage2_parity == head_parity;
-  assign chunk_later_now  = land_later && stage2_parity == chunk_index[0];
+  assign chunk_first_now  = land_first && stage2_slot[0] == head_parity;
+  assign chunk_later_now  = land_later && stage2_slot == chunk_slot;
   assign chunk_landing    = chunk_from_first ? chunk_first_now : chunk_later_now;
 
   always_comb begin
@@ -374,13 +428,13 @@ module dbmd_match_fetch #(
       chunk_node           = first[head_parity];
       chunk_node_corrected = first_corrected[head_parity];
     end else begin
-      chunk_node           = later[chunk_index[0]];
-      chunk_node_corrected = later_corrected[chunk_index[0]];
+      chunk_node           = later[chunk_slot];
+      chunk_node_corrected = later_corrected[chunk_slot];
     end
   end
 
   assign chunk_valid         = chunk_landing
-                               || (chunk_from_first ? first_valid[head_parity] : later_valid[chunk_index[0]]);
+                               || (chunk_from_first ? first_valid[head_parity] : later_valid[chunk_slot]);
   assign chunk_bytes         = chunk_node.chunk;
   assign chunk_corrected     = chunk_node_corrected;
   assign chunk_uncorrectable = chunk_node.uncorrectable;

@@ -42,8 +42,8 @@ module dbmd_window (
   logic [2:0]   past_end;
   logic [8:0]   base_q;
   logic         bank_q;
-  logic [13:0]  bytes_q;
   logic [8:0]   rows_q;
+  logic [8:0]   high_rows_q;
 
   logic         stage1_valid;
   logic [8:0]   stage1_row;
@@ -57,9 +57,13 @@ module dbmd_window (
     assign past_end[k] = base_q + 9'(k) >= rows_q;
   end
 
-  // Read issue, nearest missing row first
+  // Read issue, nearest missing row first. Whether a row's high word holds
+  // document bytes is known for each candidate before the choice, which keeps
+  // the bank address and word enables a few gates from the registers.
   logic [2:0] missing;
+  logic [2:0] high_live;
   logic [8:0] issue_row;
+  logic       issue_high;
 
   for (genvar k = 0; k < 3; k++) begin : g_missing
     logic [8:0] row;
@@ -67,29 +71,31 @@ module dbmd_window (
     assign missing[k] = !slot_valid[k] && !past_end[k]
                         && !(stage1_valid && stage1_row == row)
                         && !(stage2_valid && stage2_row == row);
+    assign high_live[k] = row < high_rows_q;
   end
 
   always_comb begin
     if (missing[0]) begin
-      issue_row = base_q;
+      issue_row  = base_q;
+      issue_high = high_live[0];
     end else if (missing[1]) begin
-      issue_row = base_q + 9'd1;
+      issue_row  = base_q + 9'd1;
+      issue_high = high_live[1];
     end else begin
-      issue_row = base_q + 9'd2;
+      issue_row  = base_q + 9'd2;
+      issue_high = high_live[2];
     end
   end
 
   // A start reads row 0 of the new document at once
-  logic [8:0]  read_row;
-  logic [13:0] read_bytes;
+  logic [8:0] read_row;
 
   assign read_row        = start ? 9'd0 : issue_row;
-  assign read_bytes      = start ? start_bytes : bytes_q;
   assign rd_valid        = start ? (start_bytes != 14'd0) : (enable && (|missing));
   assign rd_bank         = start ? start_bank : bank_q;
   assign rd_row          = read_row[7:0];
   assign rd_word_live[0] = 1'b1;
-  assign rd_word_live[1] = {read_row, 5'd16} < read_bytes;
+  assign rd_word_live[1] = start ? (start_bytes > 14'd16) : issue_high;
 
   // Slot update. A landing row keeps its place across a step of one or two
   // rows, and is dropped on any other move, to be read again.
@@ -137,6 +143,7 @@ module dbmd_window (
     if (!rst_n) begin
       base_q       <= 9'd0;
       rows_q       <= 9'd0;
+      high_rows_q  <= 9'd0;
       slot_valid   <= 3'b000;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
@@ -144,9 +151,10 @@ module dbmd_window (
       stage1_valid <= rd_valid;
       stage2_valid <= stage1_valid && !start;
       if (start) begin
-        base_q     <= 9'd0;
-        rows_q     <= 9'((15'(start_bytes) + 15'd31) >> 5);
-        slot_valid <= 3'b000;
+        base_q      <= 9'd0;
+        rows_q      <= 9'((15'(start_bytes) + 15'd31) >> 5);
+        high_rows_q <= 9'((15'(start_bytes) + 15'd15) >> 5);
+        slot_valid  <= 3'b000;
       end else begin
         if (move) begin
           base_q <= move_base;
@@ -158,8 +166,7 @@ module dbmd_window (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      bank_q  <= start_bank;
-      bytes_q <= start_bytes;
+      bank_q <= start_bank;
     end
     stage1_row <= read_row;
     stage2_row <= stage1_row;
