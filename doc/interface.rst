@@ -62,14 +62,14 @@ holds while ``tready`` is low. Rows leave in document order.
 Modes
 ~~~~~
 
-=========  =============  ==========  =============  ==================================
+=========  =============  ===========  ==============  ==============================
 mode       ``test_mode``  ``scan_en``  ``mbist_mode``  what runs
-=========  =============  ==========  =============  ==================================
-func       0              0           0              decoding
-bist       0              0           1              memory BIST at the core clock
-capture    1              0           0              at-speed capture
-shift      1              1           0              staggered shift
-=========  =============  ==========  =============  ==================================
+=========  =============  ===========  ==============  ==============================
+func       0              0            0               decoding
+bist       0              0            1               memory BIST at the core clock
+capture    1              0            0               at-speed capture
+shift      1              1            0               staggered shift
+=========  =============  ===========  ==============  ==============================
 
 ``mbist_mode`` and ``test_mode`` change only while the cluster is idle or in reset.
 
@@ -94,7 +94,7 @@ address  name          type  fields
 0x00C    QUERY_CFG     RW    5:0 ncols, 0 to 32, taken at commit
 0x010    NODE_ADDR     RW    5:0 node index for the next write command
 0x020    NODE_DATA0-7  RW    node word bits 32w+31:32w at 0x020 + 4w; word 7 is
-         (0x020-0x03C)       ignored and reads back what was written
+         (to 0x03C)          ignored and reads back what was written
 0x040    QUERY_CMD     WO    0 begin, 1 write, 2 commit; one bit a write, reads 0
 0x044    ECC_CORR      RO    15:0 corrected errors since the last clear, saturating
 0x048    ECC_UNCORR    RO    15:0 uncorrectable errors since the last clear, saturating
