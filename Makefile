@@ -45,7 +45,7 @@ SETTINGS    = $(NUM_CORES) $(DONT_USE) $(FLOW_HOME)
 LANE_VIEWS  = $(LANE_RESULTS)/dbmd_lane.lef $(LANE_RESULTS)/dbmd_lane_slow.lib $(LANE_RESULTS)/dbmd_lane_fast.lib
 
 .PHONY: all lane top synth-lane floorplan-lane gplace-lane place-lane abstract-lane \
-	synth-top floorplan-top place-top ci-flow check-floorplan-lane clean clean-lane clean-top FORCE
+	synth-top floorplan-top place-top ci-flow clean clean-lane clean-top FORCE
 
 all: place-top
 
@@ -104,7 +104,8 @@ $(STAMPS)/dbmd_lane/place.done: $(STAMPS)/dbmd_lane/place.key $(STAMPS)/dbmd_lan
 	@touch $@
 
 # The lane's timing views are written from the placed database, one corner a
-# session, from a copy of the constraints without set_driving_cell.
+# session, with the constraints' timing_view switch leaving the clock port
+# undriven.
 abstract-lane: $(STAMPS)/dbmd_lane/abstract.done
 $(STAMPS)/dbmd_lane/abstract.done: $(STAMPS)/dbmd_lane/abstract.key $(STAMPS)/dbmd_lane/place.done
 	$(LANE_ORFS) run CORNER=WC VIEW_NAME=slow RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
@@ -135,10 +136,10 @@ ci-flow: $(STAMPS)/dbmd_lane/gplace.done
 	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 clean-lane:
-	rm -rf $(STAMPS)/dbmd_lane $(BUILD)/*/asap7/dbmd_lane $(BUILD)/reports/dbmd_lane
+	rm -rf $(STAMPS)/dbmd_lane $(BUILD)/*/asap7/dbmd_lane
 
 clean-top:
-	rm -rf $(STAMPS)/dbmd_cluster $(BUILD)/*/asap7/dbmd_cluster $(BUILD)/reports/dbmd_cluster
+	rm -rf $(STAMPS)/dbmd_cluster $(BUILD)/*/asap7/dbmd_cluster
 
 clean: clean-lane clean-top
 	rm -f $(FLOW_STATUS)

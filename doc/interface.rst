@@ -144,7 +144,7 @@ ECC_CLEAR and an error in one cycle       the clear wins; that error is not coun
 IRQ_STATUS clear and a new event in one   the new event sets the bit
 cycle
 BIST_CTRL.start during a run              ignored (no error)
-``m_axis_row_tready`` low at reset         ``tvalid`` is low from reset; no beat is lost
+``m_axis_row_tready`` low at reset        ``tvalid`` is low from reset; no beat is lost
                                           since none is held
 ``rst_n`` during an APB command           the command is abandoned with cmd_error; it
                                           may or may not have taken effect in the core,

@@ -22,6 +22,7 @@ run    RTL and flow                       synth   outline (um)   placed  util  W
 3      decoder and trie fetch revised     39,561  133.9 x 213.1  38,363  49.4  -79.7   -18,000   35.1%
 4      as 3, no SLVT in synthesis         39,575  133.9 x 213.1  38,753  49.5  -113.1  -23,550   0.2%
 5      decoder and fetch pipelined        40,977  134.8 x 214.5  39,971  49.6  -55.2   -19,048   32.4%
+6      long-key chunks read ahead         41,744  135.2 x 215.2  41,121  49.6  -136.6  -6,364    31.1%
 =====  =================================  ======  =============  ======  ====  ======  ========  =====
 
 The utilization counts cells and macros over the core. Global placement took
@@ -58,7 +59,20 @@ short compare into that register, 30 cells and 1,168 ps::
                       -28.4 1112.6   library setup time
                              -55.2   slack (VIOLATED)
 
-The second class (-53 to -57 ps since run 3) runs from the trie fetch through the
+Run 6 reads the chunks of long keys ahead, and that opens a new worst path in
+the RTL: from a window slot through the header select, the short compare and the
+merge decision into the fetch's chunk index (``u_decoder/u_window/slot[0][210]``
+to ``u_decoder/u_fetch/chunk_index[4]``), 34 cells and 1,255 ps, of which the
+compare ends at 826 ps. The chunk index needs its own register stage after
+the compare, as the merge decision got in run 5::
+
+  Startpoint: u_decoder/u_window/slot[0][210]$_DFFE_PP_
+  Endpoint: u_decoder/u_fetch/chunk_index[4]$_SDFFE_PP0P_
+                            1255.3   data arrival time
+                      -22.3 1118.7   library setup time
+                            -136.6   slack (VIOLATED)
+
+The second class (-53 to -57 ps from run 3 to run 5) runs from the trie fetch through the
 refill decision into the write enables of the window slot flops. Its last stage is
 a buffer tree of 32 loads a branch spread over the central channel and the logic
 region, so both the RTL (the enable is decoded late) and the placement (the slots

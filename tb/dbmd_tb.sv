@@ -39,6 +39,7 @@ module dbmd_tb;
   localparam int CMD_COMMIT = 2;
 
   localparam bit [31:0] CHIP_ID = 32'hDB3D0001;
+  localparam bit [7:0] NEAR_TYPES[12] = '{8'h22, 8'h23, 8'h24, 8'h25, 8'h42, 8'h83, 8'h0A, 8'h12, 8'h21, 8'h28, 8'h29, 8'hA5};
   localparam real PCLK_NS = 10.0;
   localparam real EDGE_MARGIN_NS = 0.1;
 
@@ -791,6 +792,13 @@ module dbmd_tb;
       last_beat_cycle = -1;
     endtask
 
+    // 512-byte documents of 10-byte elements under 16 columns must go in at one beat a cycle
+    function automatic void check_every_cycle(string what);
+      if (first_beat_cycle < 0 || beats_accepted != last_beat_cycle - first_beat_cycle + 1)
+        fail($sformatf("%s: %0d beats accepted in %0d cycles, expected one every cycle", what, beats_accepted,
+                       last_beat_cycle - first_beat_cycle + 1));
+    endfunction
+
     function automatic real beat_pct();
       if (first_beat_cycle < 0) return 0.0;
       return 100.0 * real'(beats_accepted) / real'(last_beat_cycle - first_beat_cycle + 1);
@@ -866,6 +874,30 @@ module dbmd_tb;
       return build_query(root, 28, key_width);
     endfunction
 
+    // An 8192-byte document whose map m ends with the document. When nested is set, m
+    // ends with a map n that ends there too. With overrun, m's length is one byte too long.
+    function automatic bytes_t full_nested_doc(bit nested, bit overrun);
+      bytes_t d;
+      bytes_t inner;
+      bytes_t content;
+      int fill;
+      fill = MAX_DOC_BYTES - 21 - (nested ? 14 : 7);
+      put_element(content, T_BINARY, text("b"), random_bytes(fill));
+      if (nested) begin
+        put_element(inner, T_INT32, text("y"), le_bytes(64'h1234, 4));
+        put_element(content, T_MAP, text("n"), inner);
+      end else begin
+        put_element(content, T_INT32, text("z"), le_bytes(64'h5A5A, 4));
+      end
+      put_element(d, T_INT32, text("a"), le_bytes(64'hA, 4));
+      d.push_back(8'(T_MAP));
+      d.push_back(8'd1);
+      put_le32(d, content.size() + overrun);
+      d.push_back(8'h6D);
+      append(d, content);
+      return d;
+    endfunction
+
     function automatic bytes_t example_doc(int user_len);
       bytes_t d;
       bytes_t content;
@@ -886,6 +918,7 @@ module dbmd_tb;
       start_figure();
       wait_rows(60000, "workload");
       $display("FIGURE input_beat_pct %0.2f", beat_pct());
+      check_every_cycle("workload");
       $display("workload: %0d beats, %0d rows, cycles %0d to %0d", beats_accepted, rows_received, first_beat_cycle, last_beat_cycle);
     endtask
 
@@ -919,6 +952,7 @@ module dbmd_tb;
       start_figure();
       wait_rows(30000, "absent");
       $display("FIGURE absent_beat_pct %0.2f", beat_pct());
+      check_every_cycle("absent");
       $display("absent: %0d beats, %0d rows", beats_accepted, rows_received);
     endtask
 
@@ -998,6 +1032,36 @@ module dbmd_tb;
       load_query(code_query());
       for (int i = 0; i < 8; i++) send(make_packet(code_doc(range(0, 27)), $sformatf("code sweep document %0d", i), 20));
       wait_rows(20000, "code sweep");
+
+      // type codes one bit away from the variable-length types, with a huge length field
+      root = new(text(""));
+      void'(root.add_path("a", 0));
+      void'(root.add_path("t", 1));
+      load_query(build_query(root, 2, key_width));
+      foreach (NEAR_TYPES[i]) begin
+        d.delete();
+        put_element(d, T_INT32, text("a"), le_bytes(i, 4));
+        d.push_back(NEAR_TYPES[i]);
+        d.push_back(8'd1);
+        put_le32(d, 64'hFFFF_FFF0 + i);
+        d.push_back(8'h74);
+        append(d, random_bytes(range(0, 12)));
+        send(make_packet(d, $sformatf("type code %02h with a huge length", NEAR_TYPES[i]), 20));
+      end
+      wait_rows(5000, "near type codes");
+
+      // maps that end exactly at the 8192nd byte, at one and two levels
+      root = new(text(""));
+      void'(root.add_path("a", 0));
+      void'(root.add_path("m.b", 1));
+      void'(root.add_path("m.n.y", 2));
+      void'(root.add_path("m.z", 3));
+      load_query(build_query(root, 4, key_width));
+      for (int shape = 0; shape < 4; shape++) begin
+        d = full_nested_doc(shape >= 2, shape % 2);
+        send(make_packet(d, $sformatf("8192-byte document, map to the end, shape %0d", shape), 10));
+      end
+      wait_rows(10000, "maps to the document end");
 
       // wide rows: more than 16 columns, so a lane holds eight rows in split slots
       q = flat_query(30, 30);
@@ -1129,6 +1193,9 @@ module dbmd_tb;
         wait_rows(5000, "bank single after the load");
       end
       expect_reg(A_INJECT, 0, 32'hF, "bank single applied");
+      // clear the bank single's count, so the trie single is counted alone
+      apb_write(A_ECC_CLEAR, 32'h1);
+      check_counter(A_ECC_CORR, 0, 0, "ECC_CORR cleared before the trie single documents");
       send_flat(6, 6, 0, "document after trie single");
       wait_rows(5000, "trie single");
       check_counter(A_ECC_CORR, 1, 65535, "ECC_CORR after trie single");

@@ -1,19 +1,8 @@
-# Scan swap after the floorplan: every plain flop outside the keep-out list
-# becomes the scan flop of the same drive and flavour
-
-source $::env(COMMON_FLOW)/setup.tcl
+# Scan swap after the floorplan: every plain flop becomes the scan flop of the
+# same drive and flavour
 
 source $::env(COMMON_FLOW)/scan.tcl
 
-set keep_out [expr {[info exists ::env(SCAN_KEEP_OUT)] ? $::env(SCAN_KEEP_OUT) : {}}]
-
-# Flops straight on the ungated clock (the test controller, its phase
-# counter and the group gate enables) stay plain flops outside the chains
-set free_clock NULL
-if {[info exists ::env(SCAN_KEEP_OUT_CLOCK)]} {
-  set free_clock [[[ord::get_db_block] findBTerm $::env(SCAN_KEEP_OUT_CLOCK)] getNet]
-}
-set enable [scan_enable_net]
 # odb cannot swap masters with different pins, so each flop is rebuilt
 # under its own name with its nets carried over
 proc replace_flop {inst master enable} {
@@ -34,6 +23,14 @@ proc replace_flop {inst master enable} {
   [$flop findITerm SE] connect $enable
 }
 
+# Flops straight on the ungated clock (the test controller, its phase
+# counter and the group gate enables) stay plain flops outside the chains
+set free_clock NULL
+if {[info exists ::env(SCAN_KEEP_OUT_CLOCK)]} {
+  set free_clock [[[ord::get_db_block] findBTerm $::env(SCAN_KEEP_OUT_CLOCK)] getNet]
+}
+
+set enable [scan_enable_net]
 set db [ord::get_db]
 set swapped 0
 set kept 0
@@ -42,17 +39,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$twin eq ""} {
     continue
   }
-  set excluded [expr {$free_clock ne "NULL" && [[$inst findITerm CLK] getNet] eq $free_clock}]
-  foreach pattern $keep_out {
-    if {[string match $pattern [$inst getName]]} {
-      set excluded 1
-    }
-  }
-  if {$excluded} {
+  if {$free_clock ne "NULL" && [[$inst findITerm CLK] getNet] eq $free_clock} {
     incr kept
     continue
   }
   replace_flop $inst [$db findMaster $twin] $enable
   incr swapped
 }
+
 flow_status "$::env(DESIGN_NAME) scan swap: $swapped flops to SDFH, $kept kept out"

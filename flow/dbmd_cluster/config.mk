@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY         = 0.55
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/strip.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
 export SCAN_FIRST_CHAIN      = 32
 export SCAN_CHAINS           = 4

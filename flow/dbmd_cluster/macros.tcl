@@ -87,22 +87,4 @@ foreach row [$block getRows] {
   }
 }
 
-# Dispatcher input registers fenced into the strip above the upper row,
-# beside the document pins, so that the broadcast leaves from there. The
-# placer keeps only a group's cells to its region, and the fence stops 2 um
-# short of the notch so that the port buffers fit between it and the pins.
-set strip [odb::dbRegion_create $block dispatcher_strip]
-$strip setRegionType EXCLUSIVE
-odb::dbBox_create $strip [um $column_x(1)] [um [expr {$upper_y + $lane_height + 2.0}]] \
-  [um [expr {$mid_x - 2.0}]] [um $core_y1]
-set inputs [odb::dbGroup_create $strip dispatcher_inputs]
-set registers 0
-foreach inst [insts_named u_dispatcher/doc_*] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    $inputs addInst $inst
-    incr registers
-  }
-}
-
-flow_status [format "dbmd_cluster %d dispatcher input registers in the strip" $registers]
 flow_status [format "dbmd_cluster lanes placed, channels %.3f um, spine %.1f um" $channel $lower_y]

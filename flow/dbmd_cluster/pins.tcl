@@ -51,15 +51,43 @@ place_pin_row $doc_names {M4 M6} up [expr {$mid_x - 0.120}] [expr {$doc_y + 0.01
 # Row stream, just right of the inner corner
 set row_names [ports_in_order {m_axis_row_tvalid m_axis_row_tready m_axis_row_tlast m_axis_row_tuser m_axis_row_tdata*}]
 set row_x [snap_up [expr {$mid_x + 8.0}] 0.192]
-place_pin_row $row_names {M5 M7} right [expr {$row_x + 0.012}] [expr {$mid_y + 0.120}]
+place_pin_row $row_names {M5 M7} right [expr {$row_x + 0.012}] [expr {$mid_y - 0.120}]
 
-# Bottom edge: APB and BIST under the left half, test and clocks below the hub
+# Bottom edge: APB and BIST under the left half, test, the top's own chains
+# and the clocks below the hub
 set bottom_names [ports_in_order {pclk presetn apb_* mbist_*}]
 set x [snap_up [expr {$mid_x - 60.0 - [llength $bottom_names] * 0.096}] 0.192]
 place_pin_row $bottom_names {M5 M7} right [expr {$x + 0.012}] [expr {$die_y0 + 0.120}]
-set test_names [ports_in_order {test_mode scan_en scan_in* scan_out* rst_n clk}]
+set test_names {test_mode scan_en}
+foreach chain {32 33 34 35} {
+  lappend test_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend test_names rst_n clk
 set x [snap_up [expr {$mid_x + 10.0}] 0.192]
 place_pin_row $test_names {M5 M7} right [expr {$x + 0.012}] [expr {$die_y0 + 0.120}]
+
+# Scan ports of each lane group under its lanes: chain 8g+k enters lane 2g
+# and leaves lane 2g+1, whose columns are known from the lane's width
+lassign [core_box] core_x0 - core_x1
+set lane_width [dbu [[[ord::get_db] findMaster dbmd_lane] getWidth]]
+set pitch [expr {$lane_width + [snap_down $::env(LANE_CHANNEL) 0.192]}]
+set right_lanes [expr {$core_x1 - $lane_width - $pitch}]
+set group_columns [list \
+  0 [expr {$core_x0 + 10.0}] [expr {$core_x0 + $pitch + 10.0}] \
+  1 [expr {$core_x0 + 30.0}] [expr {$core_x0 + $pitch + 30.0}] \
+  2 [expr {$core_x0 + 2 * $pitch + 10.0}] [expr {$core_x0 + 2 * $pitch + 30.0}] \
+  3 [expr {$right_lanes + 10.0}] [expr {$right_lanes + $pitch + 10.0}]]
+foreach {group in_x out_x} $group_columns {
+  set first [expr {8 * $group}]
+  set ins {}
+  set outs {}
+  for {set chain $first} {$chain < $first + 8} {incr chain} {
+    lappend ins "scan_in\[$chain\]"
+    lappend outs "scan_out\[$chain\]"
+  }
+  place_pin_row $ins {M5 M7} right [expr {[snap_up $in_x 0.192] + 0.012}] [expr {$die_y0 + 0.120}]
+  place_pin_row $outs {M5 M7} right [expr {[snap_up $out_x 0.192] + 0.012}] [expr {$die_y0 + 0.120}]
+}
 
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -39,7 +39,9 @@ set column_width 8.36
 set column_height 33.6
 
 # Data macros: low words in the left column, mirrored so that both columns'
-# pins face the central channel; bank 0 above bank 1, flush with the top edge
+# pins face the central channel, bank 0 above bank 1, flush with the top edge.
+# The channel gets 24 nm over 30 um, which the snap of the right column to
+# the site grid takes back.
 set channel 30.024
 set bank_gap 8.64
 set left_x $core_x0
