@@ -1,0 +1,33 @@
+Runs
+====
+
+Every run that decided something, in order. The placed figures are setup slack at
+the slow corner (SS, 0.63 V, 100 C) in func, with ideal clocks and placement
+parasitics, from ``make place-lane`` and ``make place-top``. Hold, routing overflow
+and DRC are not judged before the clock tree and routing, so those columns stay
+empty until then. The records beside this file give the causes and fixes.
+
+======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
+level   run    what changed                                 stage       WNS      TNS (ps)    hold   overflow  DRC  cells
+                                                                        (ps)
+======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
+lane    1      first full RTL, KEY_WIDTH 16                 placed      -66.4    -2,757                            43,147
+lane    2      KEY_WIDTH 8 (sizing record)                  placed      -95.6    -2,231                            38,832
+lane    3      decoder and trie fetch revised               placed      -79.7    -18,000                           38,363
+lane    4      as 3, no SLVT in synthesis                   placed      -113.1   -23,550                           38,753
+lane    5      merge decision registered before the fetch   placed      -55.2    -19,048                           39,971
+lane    6      long-key chunks read ahead                   placed      -136.6   -6,364                            41,121
+lane    7      trie read choices from registers             placed      -123.9   -4,196                            40,818
+top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
+top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
+top     3      PREADY registered, mode straps cut in flow   placed      -63.0    -126.5                            31,377
+======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
+
+Records:
+
+- ``lane_key_width.rst``: the lane's size against KEY_WIDTH, and the choice of 8.
+- ``lane_placed.rst``: the lane's floorplan, placed runs, worst paths and picture.
+- ``lane_flow_check.rst``: the floorplan and scan check that CI runs, and the bad
+  inputs that were seen to fail it.
+- ``top_placed.rst``: the top's floorplan, placed runs, worst paths and picture.
+- ``bench.rst``: the testbench runs, their figures and the faults they found.
