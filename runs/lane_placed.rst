@@ -23,7 +23,12 @@ run    RTL and flow                       synth   outline (um)   placed  util  W
 4      as 3, no SLVT in synthesis         39,575  133.9 x 213.1  38,753  49.5  -113.1  -23,550   0.2%
 5      decoder and fetch pipelined        40,977  134.8 x 214.5  39,971  49.6  -55.2   -19,048   32.4%
 6      long-key chunks read ahead         41,744  135.2 x 215.2  41,121  49.6  -136.6  -6,364    31.1%
+7      decoder revised again              41,291  135.2 x 215.2  40,818  49.6  -123.9  -4,196    31.7%
 =====  =================================  ======  =============  ======  ====  ======  ========  =====
+
+Run 7 was placed twice, the second time after changes to comments and unused code
+in the flow scripts only, and gave the same cell count, WNS and TNS, so placement repeats
+exactly with NUM_CORES pinned at 4.
 
 The utilization counts cells and macros over the core. Global placement took
 about 2.6 minutes on 4 threads and reported 5.6% of its routing tiles over
@@ -71,6 +76,13 @@ the compare, as the merge decision got in run 5::
                             1255.3   data arrival time
                       -22.3 1118.7   library setup time
                             -136.6   slack (VIOLATED)
+
+In run 7 the worst path is back on the next trie address, now through the long
+compare: the cursor, the header select (442 ps), ``u_compare_long`` (870 ps),
+the merge decision (1,071 ps) and five cells of the fetch into
+``u_decoder/u_fetch/head_address[4]``, 32 cells and 1,241 ps for -123.9 ps. As in
+run 5, the fix is a register between the merge decision and the address, for the
+long compare as well as the short one.
 
 The second class (-53 to -57 ps from run 3 to run 5) runs from the trie fetch through the
 refill decision into the write enables of the window slot flops. Its last stage is

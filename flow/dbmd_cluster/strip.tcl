@@ -1,0 +1,74 @@
+# Dispatcher input registers placed by hand in the strip above the upper row,
+# in columns beside the document pins, and held there (FIRM) through global
+# placement. A fence around them made the placer diverge (GPL-0304).
+
+source $::env(COMMON_FLOW)/setup.tcl
+
+set block [ord::get_db_block]
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+set mid_x [expr {($die_x0 + $die_x1) / 2}]
+set strip_y0 [expr {$die_y1 - $::env(STRIP_HEIGHT)}]
+
+# Sites taken by taps and endcaps in the strip
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK"} {
+    set box [$inst getBBox]
+    if {[dbu [$box yMin]] >= $strip_y0 - 0.3} {
+      lappend taken [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+    }
+  }
+}
+proc site_free {x y width taken} {
+  foreach box $taken {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 - 1e-6 && $x0 < $x + $width - 1e-6 && abs($y - $y0) < 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Registers in bit order, in columns of 40 on every other row centred on the
+# pins, from the column nearest the pins leftwards
+set named {}
+foreach inst [insts_named u_dispatcher/doc_*] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend named [list [$inst getName] $inst]
+  }
+}
+set flops {}
+foreach entry [lsort -dictionary -index 0 $named] {
+  lappend flops [lindex $entry 1]
+}
+lassign [core_box] core_x0 core_y0
+set row_height 0.27
+set site_width 0.054
+set first_y [expr {$core_y0 + ceil(($strip_y0 + 24.2 - $core_y0) / $row_height) * $row_height}]
+set row_orient [dict create]
+foreach site_row [$block getRows] {
+  dict set row_orient [format %.3f [dbu [lindex [$site_row getOrigin] 1]]] [$site_row getOrient]
+}
+set column_x [expr {$mid_x - 6.0}]
+set row 0
+set placed 0
+foreach inst $flops {
+  set width [dbu [[$inst getMaster] getWidth]]
+  while 1 {
+    set y [expr {$first_y + 2 * $row * $row_height}]
+    set x [expr {$core_x0 + floor(($column_x - $width - $core_x0) / $site_width) * $site_width}]
+    incr row
+    if {$row >= 40} {
+      set row 0
+      set column_x [expr {$column_x - 3.0}]
+    }
+    if {[dict exists $row_orient [format %.3f $y]] && [site_free $x $y $width $taken]} {
+      break
+    }
+  }
+  $inst setOrient [dict get $row_orient [format %.3f $y]]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  incr placed
+}
+flow_status "dbmd_cluster $placed dispatcher input registers placed beside the document pins"
