@@ -119,11 +119,28 @@ module dbmd_core_control
     .check (node_check)
   );
 
-  assign trie_write = command_take && command.write && load_state == LOADING;
-  assign trie_word = {node_check, node_data[246:2],
-                      node_data[1] ^ command.trie_inject[1],
-                      node_data[0] ^ (command.trie_inject[0] | command.trie_inject[1])};
-  assign trie_address = command.address;
+  // The encoded node is registered here before the broadcast, so that the
+  // APB block can sit by its pins instead of beside the dispatcher.
+  logic node_take;
+
+  assign node_take = command_take && command.write && load_state == LOADING;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trie_write <= 1'b0;
+    end else begin
+      trie_write <= node_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_take) begin
+      trie_word <= {node_check, node_data[246:2],
+                    node_data[1] ^ command.trie_inject[1],
+                    node_data[0] ^ (command.trie_inject[0] | command.trie_inject[1])};
+      trie_address <= command.address;
+    end
+  end
 
   // Bank injection, armed until the next document starts
   logic inject_take;
