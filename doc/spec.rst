@@ -382,8 +382,11 @@ Lane
 
 At the estimate of 29,000 cells (about 4,800 um2 with scan flops) and 8,486 um2 of
 macros, 50% utilization needs 26,600 um2 of core, which at 1:1.6 is 129 um by 206 um.
-The first placed area sets the final figure. The lane stands upright with every port
-on its right long edge.
+The first synthesis set the final figure: 41,300 cells at KEY_WIDTH 8 (about 5,600
+um2 with scan flops) and the same macros give a core of 135.2 um by 215.2 um. The
+width 8 is the smallest accepted, chosen because no width reaches the estimate, and
+it keeps the header, a chunk and an 8-byte value inside the window. The lane stands
+upright with every port on its right long edge.
 
 ========================  ====  ===============  ==========
 macro                     each  size (um)        area (um2)
@@ -404,7 +407,8 @@ edge, with the column buffers next to the row pins.
 Top
 ~~~
 
-The top is a 3:2 rectangle less its upper-right quarter, about 842 um by 561 um. The
+The top is a 3:2 rectangle less its upper-right quarter, about 842 um by 561 um
+from the estimated lane and 870.9 um by 578.9 um from the built one. The
 left half holds two rows of three lanes (3 x 129 + 2 x 12 = 411 um wide, 2 x 206 +
 12 = 424 um tall). Under the lower row a spine about 65 um tall carries the APB, BIST
 and test logic beside their pins on the bottom edge, and above the upper row a strip

@@ -20,7 +20,21 @@ Figures are from commit STATUS_COMMIT unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-STATUS_TABLE
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane placed WNS LANE_WNS, top placed WNS TOP_WNS (func, ideal clocks) | runs/lane_placed.rst, runs/top_placed.rst |
+| input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
+| mixed sizes (8 KB among 512-byte documents) | reported | 95.72% | bench `+test=mixed` |
+| mostly absent query keys | reported | 100.00% | bench `+test=absent` |
+| cells per lane | about 29,000 | 41,291 synthesized at KEY_WIDTH 8 | runs/lane_key_width.rst |
+| cells at the top | about 16,000 | 26,745 synthesized (31,377 placed, with buffers) | runs/top_placed.rst |
+| lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 49.6% | runs/lane_placed.rst |
+| top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels | runs/top_placed.rst |
+| SLVT share | at most 35% of cells | lane 31.7%, top 15.5% (placed) | runs/lane_placed.rst |
+| setup and hold uncertainty | 35 ps and 8 ps | in every SDC; early checks pass | `make ci-early-lane`, `make ci-early-top` |
+| port budgets (470, 590 ps; APB 4.5, 4.0 ns) | as stated | in the SDC; early checks pass | `make ci-early-top` |
+| skew across the hierarchy | 100 ps | not measured (no clock tree yet) | |
+| hold buffers | under 10% lane, 8% top | not measured (no clock tree yet) | |
+| static IR at 1.25 times power | under 3% per rail | not measured (no routed grid yet) | |
+| shift-mode hold, chain flush, BIST on netlists | pass | not run yet | |
 
 ## Layout of the repository
 
@@ -56,4 +70,30 @@ Murphi model needs the Debian package `rumur`, which `make model` does not insta
 
 ## Closed and open
 
-STATUS_OPEN
+Closed:
+
+- The specification, interface and review table (doc/), and the Murphi model of
+  the ordering protocol and the query reload drain (`make model`: 7.4 million
+  states, no error or deadlock).
+- Full-size RTL of both levels with KEY_WIDTH set to 8 from the first synthesis.
+- The self-checking testbench: all twelve runs pass on the RTL, and the
+  workload keeps 100% of input beats.
+- Constraints of both levels in all four modes; `signoff run --early` passes at
+  both levels.
+- Both levels placed on their designed floorplans, with scan flops swapped in and
+  stitched into eight chains a lane and four at the top.
+
+Open (each stands in `signoff/pending` with its figure):
+
+- Placed timing at SS: OPEN_TIMING
+- Mutation testing in CI is below its bar (MUTANT_FIGURES); survivors are being
+  answered with better tests.
+- Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
+  one beat a cycle; the specification states the mixes that hold.
+- A trie with indices outside the loaded nodes can leave a lane walking forever.
+- Clock trees, routing, GDS, the hand-off views and the whole sign-off run at
+  both levels, and the project's own scripts (chain flush, BIST on the final
+  netlists, four-state check, flat timing, skew, hold-buffer area, SLVT share and
+  IR per workload) are not done yet.
+- The lane is 41,291 cells against the estimate of 29,000, at the smallest
+  accepted KEY_WIDTH.
