@@ -39,6 +39,7 @@ module dbmd_tb;
   localparam int CMD_COMMIT = 2;
 
   localparam bit [31:0] CHIP_ID = 32'hDB3D0001;
+  localparam int NARROW_COLUMNS[2] = '{8, 16};
   localparam bit [7:0] NEAR_TYPES[12] = '{8'h22, 8'h23, 8'h24, 8'h25, 8'h42, 8'h83, 8'h0A, 8'h12, 8'h21, 8'h28, 8'h29, 8'hA5};
   localparam real PCLK_NS = 10.0;
   localparam real EDGE_MARGIN_NS = 0.1;
@@ -875,20 +876,20 @@ module dbmd_tb;
     endfunction
 
     // An 8192-byte document whose map m ends with the document. When nested is set, m
-    // ends with a map n that ends there too. With overrun, m's length is one byte too long.
-    function automatic bytes_t full_nested_doc(bit nested, bit overrun);
+    // holds a map n, which ends there too unless tail puts z after it. With overrun, m's
+    // length is one byte too long.
+    function automatic bytes_t full_nested_doc(bit nested, bit overrun, bit tail = 0);
       bytes_t d;
       bytes_t inner;
       bytes_t content;
       int fill;
-      fill = MAX_DOC_BYTES - 21 - (nested ? 14 : 7);
+      fill = MAX_DOC_BYTES - 21 - (nested ? 14 : 0) - ((tail || !nested) ? 7 : 0);
       put_element(content, T_BINARY, text("b"), random_bytes(fill));
       if (nested) begin
         put_element(inner, T_INT32, text("y"), le_bytes(64'h1234, 4));
         put_element(content, T_MAP, text("n"), inner);
-      end else begin
-        put_element(content, T_INT32, text("z"), le_bytes(64'h5A5A, 4));
       end
+      if (tail || !nested) put_element(content, T_INT32, text("z"), le_bytes(64'h5A5A, 4));
       put_element(d, T_INT32, text("a"), le_bytes(64'hA, 4));
       d.push_back(8'(T_MAP));
       d.push_back(8'd1);
@@ -1050,6 +1051,19 @@ module dbmd_tb;
       end
       wait_rows(5000, "near type codes");
 
+      // variable-length values whose length field is over 8192 only in its high bits
+      for (int bit_index = 13; bit_index < 32; bit_index++) begin
+        d.delete();
+        put_element(d, T_INT32, text("a"), le_bytes(bit_index, 4));
+        d.push_back(8'(T_STRING + bit_index % 4));
+        d.push_back(8'd1);
+        put_le32(d, (64'h1 << bit_index) + 2);
+        d.push_back(8'h74);
+        append(d, random_bytes(2 + range(0, 6)));
+        send(make_packet(d, $sformatf("value length 2^%0d + 2", bit_index), 20));
+      end
+      wait_rows(5000, "huge value lengths");
+
       // maps that end exactly at the 8192nd byte, at one and two levels
       root = new(text(""));
       void'(root.add_path("a", 0));
@@ -1057,8 +1071,8 @@ module dbmd_tb;
       void'(root.add_path("m.n.y", 2));
       void'(root.add_path("m.z", 3));
       load_query(build_query(root, 4, key_width));
-      for (int shape = 0; shape < 4; shape++) begin
-        d = full_nested_doc(shape >= 2, shape % 2);
+      for (int shape = 0; shape < 6; shape++) begin
+        d = full_nested_doc(shape >= 2, shape % 2, shape >= 4);
         send(make_packet(d, $sformatf("8192-byte document, map to the end, shape %0d", shape), 10));
       end
       wait_rows(10000, "maps to the document end");
@@ -1226,6 +1240,36 @@ module dbmd_tb;
       wait_rows(20000, "trie rewritten");
       apb_cycles(5);
       check_irq(3'b000, "after rewrite", 3'b011);
+
+      // errors in a node that the merge never reaches raise nothing: the documents hold
+      // only k000, so k002 after it in the root list is at most read ahead
+      begin
+        dbmd_key root;
+        bytes_t d;
+        root = new(text(""));
+        void'(root.add_path("k000", 0));
+        void'(root.add_path("k002", 1));
+        q = build_query(root, 2, key_width);
+        load_query(q);
+        for (int kind = 0; kind < 2; kind++) begin
+          begin_load();
+          apb_write(A_INJECT, 32'h4 << kind);
+          apb_cycles(10);
+          write_node(q.node[1], 1);
+          commit_load(q, q.ncols);
+          expect_reg(A_INJECT, 0, 32'hF, "trie injection on the unused node applied");
+          apb_write(A_ECC_CLEAR, 32'h1);
+          for (int i = 0; i < 12; i++) begin
+            d.delete();
+            put_element(d, T_INT32, number_key(0), random_bytes(4));
+            send(make_packet(d, $sformatf("document past an unused %s node %0d", kind ? "double" : "single", i), 10));
+          end
+          wait_rows(10000, "unused node");
+          check_counter(A_ECC_CORR, 0, 0, "ECC_CORR with an error in an unused node");
+          check_counter(A_ECC_UNCORR, 0, 0, "ECC_UNCORR with an error in an unused node");
+          expect_reg(A_STATUS, 0, 32'h1 << S_TRIE_ERROR, "STATUS.trie_error with an error in an unused node");
+        end
+      end
     endtask
 
     // Row back-pressure
@@ -1246,19 +1290,24 @@ module dbmd_tb;
       int accepted;
       int base;
 
-      q = flat_query(8, 8);
-      load_query(q);
-      row_ready_mode = 2;
-      base = docs_accepted;
-      for (int i = 0; i < 170; i++) send(make_packet(random_flat_doc(3), $sformatf("held document %0d", i), 0));
-      hold_until_stall(400, 20000, "up to 16 columns", accepted);
-      accepted -= base;
-      $display("backpressure: %0d documents held with 8 columns", accepted);
-      if (accepted < 128 || accepted > 144) fail($sformatf("%0d documents held with 8 columns, expected 128 to 144", accepted));
-      expect_reg(A_STATUS, 0, 32'h1 << S_IDLE, "STATUS.idle while rows are held");
-      if (rows_received != 0) fail("rows left while m_axis_row_tready was low");
-      row_ready_mode = 0;
-      wait_rows(40000, "release after 8 columns");
+      // 8 columns, then exactly 16, the most that still gives 16 row slots a lane
+      foreach (NARROW_COLUMNS[n]) begin
+        q = flat_query(NARROW_COLUMNS[n], NARROW_COLUMNS[n]);
+        load_query(q);
+        row_ready_mode = 2;
+        base = docs_accepted;
+        for (int i = 0; i < 170; i++)
+          send(make_packet(random_flat_doc(3), $sformatf("held document with %0d columns %0d", NARROW_COLUMNS[n], i), 0));
+        hold_until_stall(400, 20000, "up to 16 columns", accepted);
+        accepted -= base;
+        $display("backpressure: %0d documents held with %0d columns", accepted, NARROW_COLUMNS[n]);
+        if (accepted < 128 || accepted > 144)
+          fail($sformatf("%0d documents held with %0d columns, expected 128 to 144", accepted, NARROW_COLUMNS[n]));
+        expect_reg(A_STATUS, 0, 32'h1 << S_IDLE, "STATUS.idle while rows are held");
+        if (rows_received != base) fail("rows left while m_axis_row_tready was low");
+        row_ready_mode = 0;
+        wait_rows(40000, $sformatf("release after %0d columns", NARROW_COLUMNS[n]));
+      end
 
       q = flat_query(20, 20);
       load_query(q);
