@@ -7,30 +7,43 @@ CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-function-lane ci-function-top ci-early-lane ci-early-top
 
-# Each step records its verdict, and the last line counts them, so one failed
-# step does not hide the others.
+# The steps run side by side, each with its own log, and the last line counts
+# their verdicts, so one failed step does not hide the others.
+CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top
+
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@for step in $(CI_STEPS); do \
+	  ( if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then echo passed; else echo FAILED; fi \
+	    > $(CI_OUT)/$$step.verdict ) & \
+	done; wait
 	@passed=0; failed=0; \
-	for step in ci-lock ci-function-lane ci-function-top ci-flow ci-early-lane ci-early-top; do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step: $$(cat $(CI_OUT)/$$step.verdict)"; \
+	  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF|^(PASS|FAIL) [a-z]' $(CI_OUT)/$$step.log | cut -c1-400; \
+	  if [ "$$(cat $(CI_OUT)/$$step.verdict)" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -n 40 $(CI_OUT)/$$step.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The lane through global placement, its floorplan and scan check, then the
+# early constraint check on that database
+ci-flow-checks: ci-flow
+	$(MAKE) --no-print-directory ci-early-lane
+
 ci-lock:
 	signoff lock
 
+CI_SIGNOFF_CORES ?= 5
+
 ci-function-lane:
-	signoff run $(LANE_TOML) --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/lane
+	signoff run $(LANE_TOML) --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/lane
 
 ci-function-top:
-	signoff run $(TOP_TOML) --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/cluster
+	signoff run $(TOP_TOML) --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/cluster
 
 # The lane's constraints and taps on the database that ci-flow placed
-ci-early-lane: ci-flow
+ci-early-lane:
 	signoff run $(LANE_TOML) --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(CI_OUT)/lane_early
 
 # The top is not placed in CI: its constraints are judged on its synthesized
