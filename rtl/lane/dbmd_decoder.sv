@@ -71,6 +71,20 @@ module dbmd_decoder #(
   localparam logic [1:0] COMPARE_GREATER = 2'd2;
   localparam logic [1:0] COMPARE_MORE    = 2'd3;
 
+  // Window move to a row, by equality with the base and the two rows after
+  // it, which come from registers, so no subtraction precedes the slot muxes
+  function automatic logic [1:0] row_step(input logic [8:0] row, input logic [8:0] base,
+                                          input logic [8:0] base_one, input logic [8:0] base_two);
+    if (row == base) begin
+      return STEP_SAME;
+    end else if (row == base_one) begin
+      return STEP_ONE;
+    end else if (row == base_two) begin
+      return STEP_TWO;
+    end
+    return STEP_OTHER;
+  endfunction
+
   // Window move for a distance in rows
   function automatic logic [1:0] window_step(input logic [8:0] distance);
     if (distance == 9'd0) begin
@@ -93,6 +107,7 @@ module dbmd_decoder #(
   } state_t;
 
   state_t state;
+  state_t state_early;
   state_t state_next;
   logic   walking;
 
@@ -158,11 +173,12 @@ module dbmd_decoder #(
 
   // Long key chunk
   logic [14:0] chunk_select_next;
-  logic [5:0]  chunk_offset;
+  logic [5:0]  chunk_offset_next;
+  logic        chunk_mode_next;
+  logic [13:0] cursor_load;
   logic        window_parity_next;
   logic        chunk_capture;
   logic        chunk_advance;
-  logic        chunk_step;
   logic [14:0] chunk_select;
   logic        chunk_mode;
   logic [8:0]  chunk_key_remaining;
@@ -207,10 +223,25 @@ module dbmd_decoder #(
     .uncorrectable    (window_uncorrectable)
   );
 
+  // The two rows after the window base, kept beside the window's own base
+  logic [9:0] window_next_row;
+  logic [8:0] window_after_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_start) begin
+      window_next_row  <= 10'd1;
+      window_after_row <= 9'd2;
+    end else if (window_move) begin
+      window_next_row  <= {1'b0, window_move_base} + 10'd1;
+      window_after_row <= window_move_base + 9'd2;
+    end
+  end
+
   // Trie read-ahead
   logic                   fetch_restart;
   logic [5:0]             fetch_restart_address;
   logic                   fetch_pop;
+  logic                   pop_early;
   logic                   head_used;
   logic                   head_valid;
   logic [5:0]             head_address;
@@ -240,7 +271,7 @@ module dbmd_decoder #(
     .pop_resolved        (fetch_pop && state == RESOLVE),
     .head_used           (head_used),
     .chunk_used          (chunk_capture),
-    .chunk_walk          (state_next == CHUNK),
+    .chunk_walk          (chunk_mode_next),
     .tr_valid            (tr_valid),
     .tr_addr             (tr_addr),
     .tr_data_valid       (tr_data_valid),
@@ -334,9 +365,23 @@ module dbmd_decoder #(
   assign key_start     = {1'b0, cursor} + 15'(header_length);
   assign value_start   = key_start + 15'(header_key_length);
   assign element_end   = value_start + 15'(header_value_size);
-  assign header_fits   = key_start <= {1'b0, level_end};
-  assign pair_fits     = cursor + 14'd2 <= level_end;
-  assign key_fits      = header_fits && (value_start <= {1'b0, level_end});
+
+  // Bounds are checked against the room left in the level, which comes
+  // from registers for both header lengths, so the header only selects
+  logic [14:0] level_room;
+  logic [14:0] room_short;
+  logic [14:0] room_long;
+  logic        key_fits_short;
+  logic        key_fits_long;
+
+  assign level_room     = {1'b0, level_end} - {1'b0, cursor};
+  assign room_short     = level_room - 15'd2;
+  assign room_long      = level_room - 15'd6;
+  assign key_fits_short = !room_short[14] && ((|room_short[13:8]) || room_short[7:0] >= header_key_length);
+  assign key_fits_long  = !room_long[14] && ((|room_long[13:8]) || room_long[7:0] >= header_key_length);
+  assign header_fits    = header_long ? !room_long[14] : !room_short[14];
+  assign pair_fits      = !room_short[14];
+  assign key_fits       = header_long ? key_fits_long : key_fits_short;
   assign value_offset  = 9'(cursor_offset) + 9'(header_length) + 9'(header_key_length);
   assign end_rows      = 9'((14'(value_offset) + header_value_size) >> 5);
   assign need_high_row = 7'(cursor_offset) + 7'(6 + KEY_WIDTH) > 7'd32;
@@ -345,17 +390,20 @@ module dbmd_decoder #(
 
   // Long key chunks are selected two bytes early, so that a chunk appears
   // where the key of a short header would and the compare needs no extra mux
-  logic [15:0] chunk_distance;
+  logic        chunk_at_base;
+  logic        chunk_at_next;
   logic        chunk_in_window;
   logic        chunk_covered;
 
-  assign chunk_distance  = {1'b0, chunk_select} - {2'b00, window_base, 5'd0};
-  assign chunk_in_window = !chunk_distance[15] && (chunk_distance <= 16'(62 - KEY_WIDTH));
+  assign chunk_at_base   = chunk_select[14:5] == {1'b0, window_base};
+  assign chunk_at_next   = chunk_select[14:5] == window_next_row;
+  assign chunk_in_window = (chunk_at_base && int'(chunk_select[4:0]) <= 62 - KEY_WIDTH)
+                           || (chunk_at_next && int'(chunk_select[4:0]) <= 30 - KEY_WIDTH);
   assign chunk_covered   = chunk_in_window && window_low_valid
-                           && (window_high_valid || chunk_distance <= 16'(30 - KEY_WIDTH));
+                           && (window_high_valid || (chunk_at_base && int'(chunk_select[4:0]) <= 30 - KEY_WIDTH));
 
   // Key chunk select and compare
-  logic [5:0]                  key_select_offset;
+  logic [5:0]                  key_offset;
   logic [8*KEY_WINDOW_BYTES-1:0] key_window;
   logic [8:0]                  key_remaining;
   logic [8*KEY_WIDTH-1:0]      node_bytes;
@@ -367,8 +415,7 @@ module dbmd_decoder #(
   logic [1:0]                  compare_code;
   logic                        in_chunk;
 
-  assign in_chunk          = chunk_mode;
-  assign key_select_offset = in_chunk ? chunk_offset : {1'b0, cursor_offset};
+  assign in_chunk = chunk_mode;
 
   dbmd_window_select #(
     .IN_BYTES     (64),
@@ -376,7 +423,7 @@ module dbmd_decoder #(
     .OFFSET_WIDTH (6)
   ) u_key_select (
     .window ({16'd0, window[511:16]}),
-    .offset (key_select_offset),
+    .offset (key_offset),
     .bytes  (key_window)
   );
 
@@ -436,24 +483,25 @@ module dbmd_decoder #(
   end
 
   // One-cycle trie step: the element stays, the list moves on. Only taken for
-  // a checked key, because bytes past the parent's end may be stale.
-  logic step;
+  // a checked key, because bytes past the parent's end may be stale. A key
+  // goes on to its further chunks only when it lies within its parent, for
+  // the same reason, so a chunk compare never reads stale bytes. In CHUNK the
+  // checks made in ELEMENT stand.
+  logic element_decide;
+  logic element_checked;
+  logic greater_ok;
+  logic more_ok;
+  logic to_element;
+  logic to_chunk;
 
-  assign step = compare_greater && header_type_good && key_fits
-                && !head_uncorrectable && !head_last;
-
-  // A key goes on to its further chunks only when it lies within its parent,
-  // for the same reason, so a chunk compare never reads stale bytes
-  logic chunk_start;
-
-  assign chunk_start = compare_more && header_type_good && key_fits
-                       && !head_uncorrectable && !level_exhausted;
-
-  // The same step from a chunk compare, with the checks made in ELEMENT
-  assign chunk_step = compare_greater && held_key_fits && !chunk_uncorrectable && !head_last;
+  assign element_checked = element_decide && header_type_good && key_fits
+                           && !head_uncorrectable && !level_exhausted;
+  assign greater_ok      = !head_last && (element_checked || (chunk_capture && held_key_fits && !chunk_uncorrectable));
+  assign more_ok         = element_checked || (chunk_capture && !chunk_uncorrectable);
 
   // Value position in the window
-  logic [15:0] value_distance;
+  logic        value_at_base;
+  logic        value_at_next;
   logic        value_in_window;
   logic        value_covered;
   logic        value_fast;
@@ -461,10 +509,11 @@ module dbmd_decoder #(
   logic [5:0]  value_select_offset;
   logic [63:0] value_bytes;
 
-  assign value_distance  = {1'b0, held_value_start} - {2'b00, window_base, 5'd0};
-  assign value_in_window = !value_distance[15] && (value_distance <= 16'd56);
+  assign value_at_base   = held_value_start[14:5] == {1'b0, window_base};
+  assign value_at_next   = held_value_start[14:5] == window_next_row;
+  assign value_in_window = value_at_base || (value_at_next && held_value_start[4:0] <= 5'd24);
   assign value_covered   = value_in_window && window_low_valid
-                           && (window_high_valid || value_distance <= 16'd24);
+                           && (window_high_valid || (value_at_base && held_value_start[4:0] <= 5'd24));
   assign value_fast      = (window_base == cursor[13:5]) && (held_value_offset <= 9'd56)
                            && window_low_valid && (window_high_valid || held_value_offset <= 9'd24);
 
@@ -497,9 +546,9 @@ module dbmd_decoder #(
 
   assign window_at_cursor   = window_base == cursor[13:5];
   assign resolve_end_step   = window_at_cursor ? held_end_step
-                                                : window_step(held_element_end[13:5] - window_base);
+                                                : row_step(held_element_end[13:5], window_base, window_next_row[8:0], window_after_row);
   assign resolve_value_step = window_at_cursor ? held_value_step
-                                                : window_step(held_value_start[13:5] - window_base);
+                                                : row_step(held_value_start[13:5], window_base, window_next_row[8:0], window_after_row);
 
   // Decisions of RESOLVE
   logic bad_length;
@@ -563,7 +612,7 @@ module dbmd_decoder #(
                      && element_ready && head_valid && !level_exhausted;
 
   always_comb begin
-    state_next            = state;
+    state_early           = state;
     cursor_next           = cursor;
     depth_next            = depth;
     level_end_next        = level_end;
@@ -573,11 +622,11 @@ module dbmd_decoder #(
     window_move_step      = STEP_SAME;
     fetch_restart         = 1'b0;
     fetch_restart_address = 6'd0;
-    fetch_pop             = 1'b0;
+    pop_early             = 1'b0;
+    element_decide        = 1'b0;
     stack_push            = 1'b0;
     extract_fire          = 1'b0;
     chunk_capture         = 1'b0;
-    chunk_advance         = 1'b0;
     value_done_set        = 1'b0;
     start                 = 1'b0;
     finish                = 1'b0;
@@ -591,10 +640,10 @@ module dbmd_decoder #(
         if (bank_full[next_bank] && slot_available) begin
           start = 1'b1;
           if (bank_oversize[next_bank] || trie_stopped) begin
-            state_next = FINISH;
+            state_early = FINISH;
           end else begin
             fetch_restart = !primed;
-            state_next    = ELEMENT;
+            state_early   = ELEMENT;
           end
         end
       end
@@ -604,7 +653,7 @@ module dbmd_decoder #(
       ELEMENT: begin
         if (at_end) begin
           if (depth == 3'd0) begin
-            state_next = FINISH;
+            state_early = FINISH;
           end else begin
             depth_next            = depth - 3'd1;
             level_end_next        = stack_top_end;
@@ -615,22 +664,17 @@ module dbmd_decoder #(
         end else if (window_base != cursor[13:5]) begin
           window_move      = 1'b1;
           window_move_base = cursor[13:5];
-          window_move_step = window_step(cursor[13:5] - window_base);
+          window_move_step = row_step(cursor[13:5], window_base, window_next_row[8:0], window_after_row);
         end else if (element_ready && (head_valid || level_exhausted)) begin
-          if (step && !level_exhausted) begin
-            fetch_pop = 1'b1;
-          end else if (chunk_start) begin
-            state_next = CHUNK;
-          end else begin
-            state_next = RESOLVE;
-          end
+          element_decide = 1'b1;
+          state_early    = RESOLVE;
         end
       end
 
       // The actions do not wait for the checks. A failed check ends the walk
       // and masks the row, so whatever else was done here is never seen.
       RESOLVE: begin
-        state_next = ELEMENT;
+        state_early = ELEMENT;
         unique case (held_compare)
           COMPARE_LESS: begin
             cursor_next      = held_element_end[13:0];
@@ -638,11 +682,11 @@ module dbmd_decoder #(
             window_move_base = held_element_end[13:5];
             window_move_step = resolve_end_step;
             if (document_end) begin
-              state_next = FINISH;
+              state_early = FINISH;
             end
           end
           COMPARE_GREATER: begin
-            fetch_pop = 1'b1;
+            pop_early = 1'b1;
             if (held_head_last) begin
               level_exhausted_next = 1'b1;
               cursor_next          = held_element_end[13:0];
@@ -650,7 +694,7 @@ module dbmd_decoder #(
               window_move_base     = held_element_end[13:5];
               window_move_step     = resolve_end_step;
               if (document_end) begin
-                state_next = FINISH;
+                state_early = FINISH;
               end
             end
           end
@@ -659,7 +703,7 @@ module dbmd_decoder #(
           default: begin
             if (descend) begin
               extract_fire          = column_wanted;
-              fetch_pop             = 1'b1;
+              pop_early             = 1'b1;
               stack_push            = 1'b1;
               depth_next            = depth + 3'd1;
               level_end_next        = held_element_end[13:0];
@@ -671,17 +715,17 @@ module dbmd_decoder #(
               window_move_base      = held_value_start[13:5];
               window_move_step      = resolve_value_step;
             end else if (column_wanted && value_inline && !held_value_done && !value_fast) begin
-              state_next = VALUE;
+              state_early = VALUE;
             end else begin
               extract_fire         = column_wanted && !held_value_done;
-              fetch_pop            = 1'b1;
+              pop_early            = 1'b1;
               level_exhausted_next = held_head_last;
               cursor_next          = held_element_end[13:0];
               window_move          = resolve_end_step != STEP_SAME;
               window_move_base     = held_element_end[13:5];
               window_move_step     = resolve_end_step;
               if (document_end) begin
-                state_next = FINISH;
+                state_early = FINISH;
               end
             end
           end
@@ -701,7 +745,7 @@ module dbmd_decoder #(
           set_bad_depth = 1'b1;
         end
         if (set_bad_length || set_bad_type || set_trie_error || set_bad_depth) begin
-          state_next = FINISH;
+          state_early = FINISH;
         end
       end
 
@@ -710,18 +754,11 @@ module dbmd_decoder #(
       CHUNK: begin
         if (chunk_covered && chunk_valid) begin
           chunk_capture = 1'b1;
-          if (compare_more && !chunk_uncorrectable) begin
-            chunk_advance = 1'b1;
-          end else if (chunk_step) begin
-            fetch_pop  = 1'b1;
-            state_next = ELEMENT;
-          end else begin
-            state_next = RESOLVE;
-          end
+          state_early   = RESOLVE;
         end else if (!chunk_in_window) begin
           window_move      = 1'b1;
           window_move_base = chunk_select[13:5];
-          window_move_step = window_step(chunk_select[13:5] - window_base);
+          window_move_step = row_step(chunk_select[13:5], window_base, window_next_row[8:0], window_after_row);
         end
       end
 
@@ -729,11 +766,11 @@ module dbmd_decoder #(
         if (value_covered) begin
           extract_fire   = 1'b1;
           value_done_set = 1'b1;
-          state_next     = RESOLVE;
+          state_early    = RESOLVE;
         end else if (!value_in_window) begin
           window_move      = 1'b1;
           window_move_base = held_value_start[13:5];
-          window_move_step = window_step(held_value_start[13:5] - window_base);
+          window_move_step = row_step(held_value_start[13:5], window_base, window_next_row[8:0], window_after_row);
         end
       end
 
@@ -741,18 +778,36 @@ module dbmd_decoder #(
         if (!window_pending && !extract_busy) begin
           finish        = 1'b1;
           fetch_restart = prime_allowed;
-          state_next    = IDLE;
+          state_early   = IDLE;
         end
       end
 
       default: begin
-        state_next = IDLE;
+        state_early = IDLE;
       end
     endcase
+  end
 
-    // An uncorrectable bank word ends the walk wherever it is
-    if (walking && stop_walk) begin
+  // Compare outcomes, applied after the case above so that the compare only
+  // picks between values worked out from the rest. An uncorrectable bank word
+  // ends the walk wherever it is.
+  logic stopping;
+
+  assign stopping      = walking && stop_walk;
+  assign to_element    = compare_greater && greater_ok;
+  assign to_chunk      = compare_more && more_ok;
+  assign fetch_pop     = pop_early || to_element;
+  assign chunk_advance = to_chunk && chunk_capture;
+
+  always_comb begin
+    if (stopping) begin
       state_next = FINISH;
+    end else if (to_element) begin
+      state_next = ELEMENT;
+    end else if (to_chunk) begin
+      state_next = CHUNK;
+    end else begin
+      state_next = state_early;
     end
   end
 
@@ -763,11 +818,9 @@ module dbmd_decoder #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
-      chunk_mode <= 1'b0;
       next_bank  <= 1'b0;
     end else begin
       state      <= state_next;
-      chunk_mode <= state_next == CHUNK;
       if (finish) begin
         next_bank <= !next_bank;
       end
@@ -775,14 +828,13 @@ module dbmd_decoder #(
   end
 
   always_ff @(posedge clk) begin
+    cursor <= cursor_load;
     if (start) begin
       doc_bytes       <= bank_oversize[next_bank] ? 14'd8192 : (next_bank ? bank1_bytes : bank0_bytes);
-      cursor          <= 14'd0;
       depth           <= 3'd0;
       level_end       <= next_bank ? bank1_bytes : bank0_bytes;
       level_exhausted <= cfg_ncols == 6'd0;
     end else begin
-      cursor          <= cursor_next;
       depth           <= depth_next;
       level_end       <= level_end_next;
       level_exhausted <= level_exhausted_next;
@@ -868,9 +920,15 @@ module dbmd_decoder #(
 
   // Chunk position and remaining lengths, loaded in every ELEMENT cycle
   // like the element registers
+  logic [14:0] chunk_first_short;
+  logic [14:0] chunk_first_long;
+
+  assign chunk_first_short = {1'b0, cursor} + 15'(KEY_WIDTH);
+  assign chunk_first_long  = {1'b0, cursor} + 15'(KEY_WIDTH + 4);
+
   always_comb begin
     if (capture) begin
-      chunk_select_next = {1'b0, cursor} + (header_long ? 15'(KEY_WIDTH + 4) : 15'(KEY_WIDTH));
+      chunk_select_next = header_long ? chunk_first_long : chunk_first_short;
     end else if (chunk_advance) begin
       chunk_select_next = chunk_select + 15'(KEY_WIDTH);
     end else begin
@@ -889,14 +947,19 @@ module dbmd_decoder #(
     end
   end
 
-  // Chunk offset in the window for the key select, kept in its own register
-  // so that the select starts straight from a flop. Only the low six bits of
-  // the distance from the window base are needed, and for a base counted in
-  // rows they are a bit flip away from the position.
+  // Offset of the key select, in its own register so that the select starts
+  // straight from a flop and the cursor's fanout stays off the compare path.
+  // In CHUNK it holds the chunk position, of which only the low six bits of
+  // the distance from the window base are needed. For a base counted in rows
+  // they are a bit flip away from the position.
   assign window_parity_next = !window_start && (window_move ? window_move_base[0] : window_base[0]);
+  assign chunk_offset_next  = {chunk_select_next[5] ^ window_parity_next, chunk_select_next[4:0]};
+  assign chunk_mode_next    = rst_n && (state_next == CHUNK);
+  assign cursor_load        = start ? 14'd0 : cursor_next;
 
   always_ff @(posedge clk) begin
-    chunk_offset <= {chunk_select_next[5] ^ window_parity_next, chunk_select_next[4:0]};
+    chunk_mode <= chunk_mode_next;
+    key_offset <= chunk_mode_next ? chunk_offset_next : {1'b0, cursor_load[4:0]};
   end
 
   // Pulses and row fields

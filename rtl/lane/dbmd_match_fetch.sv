@@ -73,6 +73,9 @@ module dbmd_match_fetch #(
   logic [3:0] entry_corrected;
   logic [5:0] head_q;
   logic [5:0] head_next_q;
+  logic [5:0] head_after_q;
+  logic [5:0] head;
+  logic [5:0] head_next;
   logic [5:0] next_q;
   node_t      arriving;
   chunk_t     arriving_chunk;
@@ -97,8 +100,8 @@ module dbmd_match_fetch #(
   assign arriving_chunk.chunk         = tr_data[8*KEY_WIDTH-1:0];
   assign arriving_chunk.uncorrectable = tr_uncorrectable;
 
-  assign head_node   = entry[head_q[1:0]];
-  assign after_entry = head_next_q[1:0];
+  assign head_node   = entry[head[1:0]];
+  assign after_entry = head_next[1:0];
   assign after_long  = entry[after_entry].long_key;
   assign after_cont  = entry[after_entry].cont;
 
@@ -111,8 +114,8 @@ module dbmd_match_fetch #(
   logic       want_head_first;
   logic       want_after_first;
 
-  assign head_parity      = head_q[0];
-  assign want_head_first  = entry_valid[head_q[1:0]] && head_node.long_key
+  assign head_parity      = head[0];
+  assign want_head_first  = entry_valid[head[1:0]] && head_node.long_key
                             && !first_valid[head_parity] && !first_pending[head_parity];
   assign want_after_first = entry_valid[after_entry] && after_long
                             && !first_valid[!head_parity] && !first_pending[!head_parity];
@@ -136,7 +139,6 @@ module dbmd_match_fetch #(
   logic       walk_ended;
   logic       popped;
   logic       stepped;
-  logic [1:0] popped_entry;
 
   assign later_read  = enable && head_valid && {2'b00, head_node.key_length} > later_limit
                        && {2'b00, later_k} <= chunk_index + 8'd2;
@@ -150,7 +152,7 @@ module dbmd_match_fetch #(
   logic [1:0] read_kind;
   logic [1:0] read_slot;
 
-  assign held         = next_q - head_q;
+  assign held         = next_q - head;
   assign first_read   = enable && !later_read && (want_head_first || want_after_first);
   assign first_parity = want_head_first ? head_parity : !head_parity;
   assign list_read    = enable && !later_read && !first_read && (held < 6'd4);
@@ -231,12 +233,17 @@ module dbmd_match_fetch #(
   end
 
   // List state
-  // The head moves on a pop, which comes late from the key compare, so its
-  // next value is kept ready in head_next_q. Everything else that a pop
-  // clears is cleared a cycle later from the registered pop, which is early
-  // enough because the old head's entry and chunk slot are not used again
-  // before they are refilled. A pop that RESOLVE decides from registers
+  // A pop comes late from the key compare, so it only sets the popped flag
+  // and the head registers catch up a cycle later. Until then the head is
+  // head_next_q, picked by the flag, so the list still moves one node a
+  // cycle. Everything else that a pop clears is cleared from the flag too,
+  // which is early enough because the old head's entry and chunk slot are
+  // not used again before they are refilled, and the old head's entry is
+  // the one head_q still names. A pop that RESOLVE decides from registers
   // restarts the later chunk stream at once, to save a cycle on long keys.
+  assign head      = popped ? head_next_q : head_q;
+  assign head_next = popped ? head_after_q : head_next_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       popped     <= 1'b0;
@@ -247,32 +254,32 @@ module dbmd_match_fetch #(
       stepped    <= pop && !pop_resolved && !restart;
       walk_ended <= walk_end && !restart;
     end
-    popped_entry <= head_q[1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= 4'b0000;
-      head_q      <= 6'd0;
-      head_next_q <= 6'd1;
-      next_q      <= 6'd0;
+      entry_valid  <= 4'b0000;
+      head_q       <= 6'd0;
+      head_next_q  <= 6'd1;
+      head_after_q <= 6'd2;
+      next_q       <= 6'd0;
     end else if (restart) begin
-      entry_valid <= 4'b0000;
-      head_q      <= restart_address;
-      head_next_q <= restart_address + 6'd1;
-      next_q      <= restart_address + 6'd1;
+      entry_valid  <= 4'b0000;
+      head_q       <= restart_address;
+      head_next_q  <= restart_address + 6'd1;
+      head_after_q <= restart_address + 6'd2;
+      next_q       <= restart_address + 6'd1;
     end else begin
       if (list_read) begin
         next_q <= next_q + 6'd1;
       end
-      if (pop) begin
-        head_q      <= head_next_q;
-        head_next_q <= head_next_q + 6'd1;
-      end
+      head_q       <= head;
+      head_next_q  <= head_next;
+      head_after_q <= head_next + 6'd1;
       for (int i = 0; i < 4; i++) begin
         if (land_list && stage2_entry == 2'(i)) begin
           entry_valid[i] <= 1'b1;
-        end else if (popped && popped_entry == 2'(i)) begin
+        end else if (popped && head_q[1:0] == 2'(i)) begin
           entry_valid[i] <= 1'b0;
         end
       end
@@ -292,7 +299,7 @@ module dbmd_match_fetch #(
     for (int i = 0; i < 4; i++) begin
       if (land_list && stage2_entry == 2'(i)) begin
         entry_corrected[i] <= tr_corrected;
-      end else if (head_used && head_q[1:0] == 2'(i)) begin
+      end else if (head_used && head[1:0] == 2'(i)) begin
         entry_corrected[i] <= 1'b0;
       end
     end
@@ -395,8 +402,8 @@ module dbmd_match_fetch #(
   end
 
   // Outputs
-  assign head_valid         = entry_valid[head_q[1:0]];
-  assign head_address       = head_q;
+  assign head_valid         = entry_valid[head[1:0]];
+  assign head_address       = head;
   assign head_chunk         = head_node.chunk;
   assign head_key_length    = head_node.key_length;
   assign head_child         = head_node.child;
@@ -404,7 +411,7 @@ module dbmd_match_fetch #(
   assign head_leaf          = head_node.leaf;
   assign head_kids          = head_node.kids;
   assign head_column        = head_node.column;
-  assign head_corrected     = entry_corrected[head_q[1:0]];
+  assign head_corrected     = entry_corrected[head[1:0]];
   assign head_uncorrectable = head_node.uncorrectable;
 
   // The node for this compare may be landing now, so it bypasses its slot
