@@ -18,6 +18,11 @@ lane    4      as 3, no SLVT in synthesis                   placed      -113.1  
 lane    5      merge decision registered before the fetch   placed      -55.2    -19,048                           39,971
 lane    6      long-key chunks read ahead                   placed      -136.6   -6,364                            41,121
 lane    7      trie read choices from registers             placed      -123.9   -4,196                            40,818
+lane    8      byte-wise compare, bounds from level room    placed      -75.5    -1,857                            40,795
+lane    9      deferred list head update                    placed      -89.7    -4,146                            40,468
+lane    10     window moves by row equality                 placed      -99.6    -3,039                            39,506
+lane    11     compare outcomes selected last (kept)        placed      +0.6     0                                 39,149
+lane    12     registered past-end flags (reverted)         placed      -13.8    -482                              39,151
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
 top     3      PREADY registered, mode straps cut in flow   placed      -63.0    -126.5                            31,377

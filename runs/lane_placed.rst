@@ -24,6 +24,16 @@ run    RTL and flow                       synth   outline (um)   placed  util  W
 5      decoder and fetch pipelined        40,977  134.8 x 214.5  39,971  49.6  -55.2   -19,048   32.4%
 6      long-key chunks read ahead         41,744  135.2 x 215.2  41,121  49.6  -136.6  -6,364    31.1%
 7      decoder revised again              41,291  135.2 x 215.2  40,818  49.6  -123.9  -4,196    31.7%
+8      byte-wise key compare, bounds      ..      135.2 x 215.2  40,795  ..    -75.5   -1,857    ..
+       from the level's room, key select
+       offset register
+9      8 plus deferred list head update   ..      135.2 x 215.2  40,468  ..    -89.7   -4,146    ..
+10     9 plus window moves by row         ..      135.2 x 215.2  39,506  ..    -99.6   -3,039    ..
+       equality
+11     10 plus compare outcomes applied   ..      135.2 x 215.2  39,149  ..    +0.6    0.0       ..
+       after the state case (kept)
+12     11 plus registered past-end flags  ..      135.2 x 215.2  39,151  ..    -13.8   -482      ..
+       in the window (reverted)
 =====  =================================  ======  =============  ======  ====  ======  ========  =====
 
 Run 7 was placed twice, the second time after changes to comments and unused code
@@ -83,6 +93,21 @@ the merge decision (1,071 ps) and five cells of the fetch into
 ``u_decoder/u_fetch/head_address[4]``, 32 cells and 1,241 ps for -123.9 ps. As in
 run 5, the fix is a register between the merge decision and the address, for the
 long compare as well as the short one.
+
+Runs 8 to 12 worked on that path in the RTL. The compare now works byte by byte,
+with the key length only choosing per byte between the byte compare and a zero test,
+so the length decode runs beside the compare. A pop from the compare only sets a
+flag, and for one cycle the list head is read as the next or the current head while
+its registers catch up. Bounds are checked against the room left in the level,
+which comes from registers. The key select has its own offset register. In run 11
+the state case computes only early outcomes, and the compare results select among
+them at the end, which closed timing. Its worst path is the chunk compare into the
+chunk position (``key_offset[5]`` through ``u_compare_long`` to
+``chunk_select[13]``), at +0.6 ps, with the scan enable port at +5.1 ps and the
+window slot enables at +19.9 ps. Run 12 changed only the window and came out 14 ps
+worse on the scan enable tree, so runs vary by about 15 ps, and it was reverted.
+The margin left for the clock tree and routing is thin. Cells marked ``..`` were
+not recorded for these runs.
 
 The second class (-53 to -57 ps from run 3 to run 5) runs from the trie fetch through the
 refill decision into the write enables of the window slot flops. Its last stage is
