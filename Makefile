@@ -148,3 +148,18 @@ FORCE:
 
 include ci.mk
 include model/model.mk
+
+# Placed setup timing in each sign-off mode, one session a mode
+MODES = func bist capture shift
+
+modes-lane: $(STAMPS)/dbmd_lane/place.done
+	for mode in $(MODES); do \
+	  $(LANE_ORFS) run MODE_SDC=$(PROJECT_ROOT)/constraints/dbmd_lane/$$mode.sdc \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/mode_timing.tcl RUN_LOG_NAME_STEM=mode_$$mode || exit 1; \
+	done
+
+modes-top: $(STAMPS)/dbmd_cluster/place.done
+	for mode in $(MODES); do \
+	  $(TOP_ORFS) run MODE_SDC=$(PROJECT_ROOT)/constraints/dbmd_cluster/$$mode.sdc \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/mode_timing.tcl RUN_LOG_NAME_STEM=mode_$$mode || exit 1; \
+	done

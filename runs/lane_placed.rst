@@ -116,6 +116,24 @@ region, so both the RTL (the enable is decoded late) and the placement (the slot
 are not held in the channel) contribute. TNS grew from run 3 on because several
 hundred slot flops share that enable.
 
+Modes
+-----
+
+``make modes-lane`` reads run 11's placed database once for each sign-off mode,
+with that mode's own constraints (case analysis on the mode pins), at the slow
+corner with placement parasitics and ideal clocks:
+
+=======  ========  ========
+mode     WNS (ps)  TNS (ps)
+=======  ========  ========
+func     +0.6      0.0
+bist     +0.6      0.0
+capture  +0.6      0.0
+shift    +349.2    0.0
+=======  ========  ========
+
+Hold is not judged until the clock tree is built.
+
 SLVT
 ----
 
