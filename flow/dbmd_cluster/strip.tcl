@@ -72,3 +72,6 @@ foreach inst $flops {
   incr placed
 }
 flow_status "dbmd_cluster $placed dispatcher input registers placed beside the document pins"
+
+# APB registers in the spine
+source $::env(PROJECT_ROOT)/flow/dbmd_cluster/spine.tcl
