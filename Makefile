@@ -163,3 +163,15 @@ modes-top: $(STAMPS)/dbmd_cluster/place.done
 	  $(TOP_ORFS) run MODE_SDC=$(PROJECT_ROOT)/constraints/dbmd_cluster/$$mode.sdc \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/mode_timing.tcl RUN_LOG_NAME_STEM=mode_$$mode || exit 1; \
 	done
+
+# Short excerpts of the placed reports for runs/, with the pictures
+runs-excerpts:
+	for level in dbmd_lane dbmd_cluster; do \
+	  dir=$(BUILD)/reports/asap7/$$level/base/placed; \
+	  { echo "Excerpt of the placed reports, written by make runs-excerpts"; echo; \
+	    cat $$dir/timing.txt $$dir/area.txt; echo; \
+	    echo "Worst paths (setup, slow corner, func, flow constraints):"; \
+	    awk '/^Startpoint/{s=$$2} /^Endpoint/{e=$$2} /slack \(/{print "  " $$1 "  " s " -> " e}' $$dir/worst_paths.txt | sort -n | head -8; \
+	    echo; echo "Per mode (sign-off constraints):"; cat $$dir/timing_*.txt; } > runs/$${level}_placed.txt; \
+	  cp $$dir/placed.png runs/$${level}_placed.png; \
+	done

@@ -25,7 +25,10 @@ lane    11     compare outcomes selected last (kept)        placed      +0.6    
 lane    12     registered past-end flags (reverted)         placed      -13.8    -482                              39,151
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
-top     3      PREADY registered, mode straps cut in flow   placed      -63.0    -126.5                            31,377
+top     3      static straps cut in the flow constraints    placed      -78.2    n/a                               31,615
+top     4      scan ports under their groups' lanes         placed      -63.0    -126.5                            31,377
+top     5      trie node registered at the core             placed      -359.2   n/a                               33,101
+top     6      APB registers placed in the spine            placed      -107.3   -3,792                            32,907
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

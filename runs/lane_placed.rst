@@ -141,13 +141,13 @@ Run 3 moved SLVT to 35.1% of the cells, just over the specification's 35%.
 Synthesis maps with all three flavours and uses SLVT wherever it is faster. Run 4
 kept SLVT out of synthesis only (it stayed allowed for the floorplan's timing
 repair), which left 0.2% SLVT and cost 33 ps of WNS. The flow keeps run 3's
-setting. Run 5 is at 32.4%, and timing repair after the clock tree will add more,
+setting. Run 5 is at 32.4% and run 11 at 33.6%, and timing repair after the clock tree will add more,
 so the share has to be watched there and cells with slack swapped back.
 
 Picture
 -------
 
-dbmd_lane_placed.png shows run 5, with the cells coloured by unit:
+dbmd_lane_placed.png shows run 11, with the cells coloured by unit:
 
 ===============  ==============
 colour           unit

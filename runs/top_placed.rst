@@ -40,7 +40,50 @@ run    flow and lane views             placed  util    SLVT   WNS, all   WNS, re
        edge
 4      scan ports of each group under  31,377  47.8%   15.5%  -63.0      -3.5
        its own lanes
+5      trie node registered at the     33,101  47.8%   ..     -359.2     ..
+       core before the broadcast
+6      APB registers placed by hand    32,907  47.8%   ..     -107.3     ..
+       in the spine
 =====  ==============================  ======  ======  =====  =========  ===========
+
+Runs 3 and 4 also had PREADY as a register of the synchronized APB reset, so no
+path runs from presetn to the APB outputs. The worst path of run 4 was the APB read decode from
+``apb_paddr`` through the read mux to ``apb_prdata`` (-63.0 ps), because the APB
+registers sat beside the dispatcher in the strip, 500 um from their pins on the
+bottom edge. Registering the trie node at the core (run 5) did not move them: they
+follow the wide command and status buses, and the read decode fell to -359.2 ps.
+Run 6 places the 683 APB registers by hand in the spine around their pins
+(flow/dbmd_cluster/spine.tcl), and the APB paths leave the worst list.
+
+The worst paths of run 6 run from ``s_axis_doc_tvalid`` on the notch's vertical
+edge, through the accept and start logic of the dispatcher, to the hub, 300 um
+away: the bank-injection arm in the core control (``inject_armed``, -107.3 ps)
+and the write enables of the order FIFO (-62.8 ps). The fix is in the RTL: push
+the FIFO and clear the injection arm from a registered start, one cycle later,
+with the FIFO's room and the injection counted for the start in flight.
+
+Modes
+~~~~~
+
+``make modes-top`` reads run 6's placed database once a mode with that mode's own
+constraints:
+
+=======  ========  =========  ===============================================
+mode     WNS (ps)  TNS (ps)   worst path
+=======  ========  =========  ===============================================
+func     -107.3    -3,792     ``s_axis_doc_tvalid`` to ``inject_armed``
+bist     -107.3    -3,792     the same
+capture  -624.7    -63,705    ``apb_paddr`` to ``apb_prdata``, in and out on
+                              clk with half a period each
+shift    -1,752.0  -22,137    ``rst_n`` through the reset bypass to
+                              ``s_axis_doc_tready``
+=======  ========  =========  ===============================================
+
+The test modes show combinational paths from port to port that the half-period
+budgets of test ports leave no time for: the APB read decode, and in shift the
+tester's reset through the synchronizer bypass into the stream handshakes. The
+constraints of the test modes need a decision on these paths, with a written
+reason, before sign-off.
 
 Utilization counts the lanes as macros. Global placement took 8 minutes on 4
 threads, and its routability estimate had 28% of the tiles over capacity, most
@@ -125,7 +168,7 @@ the ungated clock (test controller, phase counter, gate enables) stay out.
 Picture
 -------
 
-dbmd_cluster_placed.png shows run 4. Cells are coloured green for the
+dbmd_cluster_placed.png shows run 6. Cells are coloured green for the
 dispatcher, yellow for the broadcast relays, cyan for the row relays, magenta for
 the collector, red for the order FIFO, dark green for the APB registers, purple
 for the BIST controller and blue for the rest. The APB registers sit next to the

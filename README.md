@@ -16,19 +16,21 @@ run are still to come; every check not yet met stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit STATUS_COMMIT unless a row says otherwise.
+Figures are from runs on the tree of commit e87ab39 (RTL, constraints and flow), unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane placed WNS LANE_WNS, top placed WNS TOP_WNS (func, ideal clocks) | runs/lane_placed.rst, runs/top_placed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane placed WNS +0.6 ps (all functional modes), top placed WNS -107.3 ps (func); ideal clocks | runs/lane_placed.rst, runs/top_placed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
+| testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` at both levels |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 17, top 21 and 15 | `signoff run --only mutants` at both levels |
 | mixed sizes (8 KB among 512-byte documents) | reported | 95.72% | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
-| cells per lane | about 29,000 | 41,291 synthesized at KEY_WIDTH 8 | runs/lane_key_width.rst |
-| cells at the top | about 16,000 | 26,745 synthesized (31,377 placed, with buffers) | runs/top_placed.rst |
-| lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 49.6% | runs/lane_placed.rst |
+| cells per lane | about 29,000 | 41,425 synthesized, 39,149 placed, at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_placed.rst |
+| cells at the top | about 16,000 | 32,907 placed, with buffers and scan | runs/top_placed.rst |
+| lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 49.0% | runs/lane_placed.rst |
 | top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels | runs/top_placed.rst |
-| SLVT share | at most 35% of cells | lane 31.7%, top 15.5% (placed) | runs/lane_placed.rst |
+| SLVT share | at most 35% of cells | lane 33.6%, top 15.0% (placed) | runs/lane_placed.rst, runs/top_placed.rst |
 | setup and hold uncertainty | 35 ps and 8 ps | in every SDC; early checks pass | `make ci-early-lane`, `make ci-early-top` |
 | port budgets (470, 590 ps; APB 4.5, 4.0 ns) | as stated | in the SDC; early checks pass | `make ci-early-top` |
 | skew across the hierarchy | 100 ps | not measured (no clock tree yet) | |
@@ -85,9 +87,17 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Placed timing at SS: OPEN_TIMING
-- Mutation testing in CI is below its bar (MUTANT_FIGURES); survivors are being
-  answered with better tests.
+- Placed timing of the top at SS: -107.3 ps in func, on paths from
+  `s_axis_doc_tvalid` at the notch's vertical edge to the order FIFO and the
+  injection arm at the hub; the RTL fix (push and clear from a registered start)
+  is identified but not made. In the test modes, port-to-port paths (the APB read
+  decode, and the tester's reset through the synchronizer bypass into the stream
+  handshakes) cannot meet half-period test budgets and need a decision in the
+  constraints. The lane holds +0.6 ps in every functional mode, a thin margin.
+- Mutation testing: the lane passes (26 of 30, and control); the top catches 21
+  of 30 against a bar of 26. The remaining survivors need a macro fault, a bank
+  error on bits other than the two that INJECT flips, or a latency that the
+  specification does not fix.
 - Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
   one beat a cycle; the specification states the mixes that hold.
 - A trie with indices outside the loaded nodes can leave a lane walking forever.
