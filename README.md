@@ -105,5 +105,6 @@ Open (each stands in `signoff/pending` with its figure):
   both levels, and the project's own scripts (chain flush, BIST on the final
   netlists, four-state check, flat timing, skew, hold-buffer area, SLVT share and
   IR per workload) are not done yet.
-- The lane is 41,291 cells against the estimate of 29,000, at the smallest
-  accepted KEY_WIDTH.
+- The lane is 41,425 cells against the estimate of 29,000, at the smallest
+  accepted KEY_WIDTH. The locked planned sizes are twice the estimates, which is
+  listed for the lock.
