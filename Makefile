@@ -47,7 +47,7 @@ TOP_BACKEND_CONFIG = $(TOP_CONFIG) $(PROJECT_ROOT)/flow/dbmd_cluster/backend.mk
 LANE_RTL    = $(LANE_SOURCES) $(LANE_SDC)
 TOP_RTL     = $(TOP_SOURCES) $(TOP_SDC)
 LANE_HOOKS  = $(wildcard $(PROJECT_ROOT)/flow/dbmd_lane/*.tcl)
-TOP_HOOKS   = $(wildcard $(PROJECT_ROOT)/flow/dbmd_cluster/*.tcl)
+TOP_HOOKS   = $(filter-out %/bumps.tcl,$(wildcard $(PROJECT_ROOT)/flow/dbmd_cluster/*.tcl))
 SETTINGS    = $(NUM_CORES) $(DONT_USE) $(FLOW_HOME)
 LANE_LEF    = $(LANE_RESULTS)/dbmd_lane.lef
 LANE_LIBS   = $(LANE_RESULTS)/dbmd_lane_slow.lib $(LANE_RESULTS)/dbmd_lane_fast.lib
@@ -92,7 +92,7 @@ $(eval $(call stage_key,dbmd_cluster,synth,$(TOP_RTL) $(TOP_CONFIG),))
 $(STAMPS)/dbmd_cluster/synth.key: | $(STAMPS)/dbmd_lane/$(LANE_VIEWS_FROM).done
 $(eval $(call stage_key,dbmd_cluster,floorplan,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL) $(LANE_LEF),synth))
 $(eval $(call stage_key,dbmd_cluster,place,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL),floorplan))
-$(eval $(call stage_key,dbmd_cluster,cts,$(TOP_BACKEND_CONFIG) $(BACKEND)/clock_tree.tcl $(BACKEND)/clock_repair.tcl $(LANE_LIBS),place))
+$(eval $(call stage_key,dbmd_cluster,cts,$(TOP_BACKEND_CONFIG) $(BACKEND)/clock_tree.tcl $(BACKEND)/clock_repair.tcl $(BACKEND)/top_clock_trunk.tcl $(BACKEND)/top_clock_balance.tcl $(LANE_LIBS),place))
 $(eval $(call stage_key,dbmd_cluster,grt,$(TOP_BACKEND_CONFIG) $(BACKEND)/route_status.tcl,cts))
 $(eval $(call stage_key,dbmd_cluster,route,$(TOP_BACKEND_CONFIG) $(STAMPS)/route_cores,grt))
 $(eval $(call stage_key,dbmd_cluster,final,$(TOP_BACKEND_CONFIG) $(BACKEND)/final_report.tcl,route))

@@ -8,16 +8,22 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CORNERS = slow fast
 
 # Clock tree
-# The lanes' Liberty views carry their routed clock latency, which the tree
-# builder takes as each lane clock pin's insertion delay.
+# Regional taps and a trunk placed by script, leaf trees from the tree
+# builder, then pads on the trunk against the routed lane's clock latency
 export FLOW_SDC               = $(TOP_SDC)
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/backend/clock_tree.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/backend/clock_repair.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/backend/top_clock_trunk.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/backend/top_clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 25
+export HOLD_SLACK_MARGIN      = 0
 export SKIP_REPORT_METRICS    = 1
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/backend/route_status.tcl
+
+# Incremental routing during repair must not stop on a local hot spot; the
+# final overflow is reported and judged before detailed routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
