@@ -38,9 +38,10 @@ run                               what it checks                                
 ``+test=bist``                    March C- in bist mode, a rerun, start         2,561 cycles a run
                                   refused outside bist mode, documents held
                                   off
-``+test=shift``                   chain lengths measured three times, shift     36 chains, 33,483 cycles on the
+``+test=shift``                   chain lengths measured three times, shift     36 chains, 55,119 cycles on the
                                   data, capture out of reset, stagger, three    lane's final netlist
-                                  capture sequences, pulse counts
+                                  capture sequences, pulse counts, captured
+                                  data unloaded
 ================================  ============================================  ==================================
 
 Directed documents of the random run
@@ -212,14 +213,37 @@ capture out of reset and after the last capture sequence. A length or polarity
 that differs from the first measurement fails. The steady shift after each
 measurement checks the stagger and the data.
 
-A group whose chains all hold flops shows no capture pulse at the ports, since a
-capture loads functional data into the chain. The capture checks (capture out of
-reset, one closed cycle and two pulses, no pulse afterwards, shift pulse counts
-between captures) are therefore made on the groups that show their clock in
-every cycle of the sequence, and at least one group must show it. At lane level
-that is group 0, through the top's empty chains 32 to 35. The run prints which
-groups were judged. On the top's netlist no chain is empty, so those checks will
-fail there with "no group's clock can be seen at the ports".
+A group whose chains all hold flops shows no capture pulse at the ports, because
+a capture loads functional data into its chains, and it shows no shift pulse
+until that data has left. Such a group is therefore predicted rather than
+watched. From the edge where the controller sees scan_en change, the bench
+follows the specification's schedule for it: the run-out pulse, one closed
+cycle, two capture pulses, closed until scan_en rises, one closed cycle, then
+group g on every fourth edge from the second edge on. Every output of the group
+must hold in every cycle in which the schedule gives no pulse, and every bit
+that is known must read as expected. The bench keeps driving fresh random bits
+at the scheduled pulses, with alternating bits on the marker chain, so once the
+group has shifted a whole chain length its own data comes out. A pulse that is
+missing, extra, or on another group's edge anywhere since the capture then
+shows as wrong data, and from there the group is tracked cycle by cycle again.
+
+Two more checks stand in for the capture pulses that cannot be seen. The data
+that a group unloads after a capture must differ from its contents before the
+capture moved by -1 to 3 shift pulses, which is what closed gates or shift
+pulses in place of the capture would have left. And between captures scan_en
+now stays high for more pulses than the longest chain holds (4m + 1 cycles with
+m = longest chain + 5 + round), so that each group's captured data has left
+before the next capture and the pulse count is proved by the data. On the RTL
+every chain is empty and m is 5 to 7 as before. Groups with an empty chain (all
+of them on the RTL, group 0 at lane level through chains 32 to 35) are still
+judged from their empty chains as before, with the same capture, closed-cycle
+and pulse-count checks. The capture out of reset is followed by a rise of
+scan_en and an unload too, so its free-running capture is held to the same
+snapshot check.
+
+What stays unseen on a netlist is the exact number of capture pulses. One or
+three capture pulses replace the contents just as two do, and only the chains'
+data could tell them apart, which needs a model of the netlist's logic.
 
 Runs on the lane's final netlist (``build/flow/results/asap7/dbmd_lane/base/6_final.v``):
 
@@ -244,8 +268,59 @@ cannot be told from a correct one at the ports, and is left to the chain flush
 against the chain map (``make scan-flush``).
 
 On the RTL the shift run now simulates 1,770 ns (914 ns before) and takes well
-under a second. On the lane's netlist it simulates 39.9 us, mostly the three
-measurements of chains of 1,352 flops at four core cycles a pulse.
+under a second. On the lane's netlist it simulated 39.9 us. With the unloads
+after each capture for groups 1 to 3 it now simulates 65.4 us, 13.9 to 14.7 s a
+start in ``signoff run signoff/dbmd_lane.toml --only gatesim``, which passes all
+24 items (12 captures replaced their contents in each start).
+
+Shift run on a top netlist
+--------------------------
+
+No final top netlist exists yet, so we wrote one for simulation from the placed
+top (``3_place.odb``, OpenROAD ``write_verilog``) and ran it with the lane's final
+netlist in all eight places, the cell models that ``sim/cells.py`` writes from
+the Liberty functions and the project's macro models, built with Verilator as
+``sim/sim.mk`` does. Every group's chains then hold flops, and no group can show
+its clock at the ports.
+
+==========================  =================  ==========================
+chains                      flops              polarity
+==========================  =================  ==========================
+0, 8, 16, 24                1,350 (2 x 675)    not inverting
+other lane chains           1,352 (2 x 676)    not inverting
+32                          1,959              inverting
+33 to 35                    1,948              not inverting
+==========================  =================  ==========================
+
+These agree with the placed top's chain report (``scan_chains.txt``).
+
+=========================================  ==============================  ===========================================
+input                                      result                          first scan error
+=========================================  ==============================  ===========================================
+placed top with the lane's final netlist   BENCH PASS, 85.3 us simulated   none; 16 captures replaced the contents
+                                           in 190 s
+the same with scan_en of lanes 2 and 3     BENCH FAIL                      capture: group 1 unloads its contents from
+tied high                                                                  before the capture, moved by 2 pulses
+=========================================  ==============================  ===========================================
+
+The bench before this change was not run on the top netlist. It would stop at
+its first capture with "no group's clock can be seen at the ports", as the
+previous version of this record expected.
+
+In the failing copy lanes 2 and 3 shift where they should capture. The data
+check passes, since the pulses still come on the schedule, but the data that
+group 1 unloads after each of the three capture sequences is its earlier
+contents moved by two pulses. The same copy also fails at power-up with rows
+that no document asked for, because the lanes shift in the functional mode too,
+so the scan errors come later in its log. The capture out of reset is not caught
+there, since 36 shift pulses move the contents further than the check looks. A
+lane with an inverted scan_out, or a chain that loses the same bit in every pass,
+still cannot be told from a correct chain at the ports (see above).
+
+The shift run now takes 72,111 checked cycles on the top netlist, most of them
+in the three measurements and the three unloads after captures of chains up to
+1,959 flops. That is 190 s of simulation for each start, which the top's
+gatesim will have to allow for.
 
 Shift workload for static IR
 ----------------------------
@@ -254,8 +329,35 @@ Shift workload for static IR
 through every group for 20,000 ns of core time (17,007 cycles at 1.176 ns),
 checking the stagger and every scan_out bit in every cycle, and ends with BENCH
 PASS. The chains are tracked when it starts, so it runs on netlists too. It prints
-``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns`` around the continuous part,
-which can bound the power window. It is not one of the twelve runs.
+``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns`` around the continuous part.
+It is not one of the twelve runs.
+
+``+test=workload-shift`` is the same run with 20,000 ns unless ``+shift_ns`` says
+otherwise. It and ``+test=workload`` print ``FIGURE power_start_ns`` and
+``FIGURE power_end_ns``, the window that the power check counts: the continuous
+part for shift, and the whole run for decode, so that the decode figure is the
+one counted before the window was added. Both configurations select the shift
+workload with ``-D workload=-shift -D workload_mode=shift``, which runs
+``+test=workload-shift``, names the run ``dbmd_lane-shift`` or
+``dbmd_cluster-shift`` and takes the shift mode's constraints for power, since
+the lane's clock pin runs at 4.704 ns in that run. The power check refuses the
+func mode for it (``the workload +test=workload-shift runs clk at 4.704 ns, and
+the mode func signs it off at 1.176 ns``). A single variable cannot select
+both, because the decode run's name must stay without a suffix while its mode
+must be named.
+
+The lane's power from ``signoff run signoff/dbmd_lane.toml --only power`` on its
+final netlist, the decode figure from its last whole run:
+
+===================  ==========  ============  ==========  ===========
+workload             window      total (mW)    macros      clock
+===================  ==========  ============  ==========  ===========
+decode               27,487 ns   42.31         26.38       5.16
+shift                20,000 ns   16.01         7.45        1.29
+===================  ==========  ============  ==========  ===========
+
+The shift run's static IR was not run yet. Macro power is an estimate, as the
+kit states only typical Liberty for the macros.
 
 Faults found
 ------------
@@ -289,5 +391,6 @@ transfers with a PREADY wait ended one edge early   named events waited on from 
 
 Not exercised: ECC_CLEAR and an error in the same cycle, an IRQ clear with a new
 event in the same cycle, a real bank error on top of an injected one, and a failing
-macro in BIST (no port can break a macro). On a netlist, capture pulses are judged
-only on groups with an empty chain (see above).
+macro in BIST (no port can break a macro). On a netlist, a group whose chains all
+hold flops has its capture pulses judged by its schedule and by the data it
+unloads, not counted at the ports (see above).

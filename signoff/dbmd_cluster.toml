@@ -1,11 +1,17 @@
 include = ["signoff/dbmd_cluster.limits.toml", "signoff/dbmd_cluster_$lane_views.toml", "signoff/dbmd_cluster_bumps.toml", "signoff/coverage_cluster.toml"]
 
 design = "design.json"
+name = "dbmd_cluster$workload"
 
 # The lane's views: "built" from its placed or routed database, "none" for an
-# early check on the top's netlist before the lane has any
+# early check on the top's netlist before the lane has any. The IR workload is
+# the decode run by default, or continuous random scan shift with
+# -D workload=-shift -D workload_mode=shift, which names the run
+# dbmd_cluster-shift and times it in the shift mode.
 [vars]
 lane_views = "built"
+workload = ""
+workload_mode = "func"
 
 [files]
 synth = "build/flow/results/asap7/dbmd_cluster/base/1_2_yosys.v"
@@ -94,5 +100,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Both workload runs print the window to count, the whole run for decode
 [power]
-workload = "test=workload"
+mode = "$workload_mode"
+workload = "+test=workload$workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

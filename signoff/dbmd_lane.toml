@@ -1,5 +1,14 @@
 include = ["signoff/dbmd_lane.limits.toml", "signoff/coverage_lane.toml"]
 design = "designs/dbmd_lane.json"
+name = "dbmd_lane$workload"
+
+# The IR workload: the decode run by default, or continuous random scan shift
+# with -D workload=-shift -D workload_mode=shift, which names the run
+# dbmd_lane-shift. The shift workload needs the shift mode, because the lane's
+# clock pin then runs at the group clock's 4.704 ns.
+[vars]
+workload = ""
+workload_mode = "func"
 
 [files]
 synth = "build/flow/results/asap7/dbmd_lane/base/1_2_yosys.v"
@@ -73,5 +82,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Both workload runs print the window to count, the whole run for decode
 [power]
-workload = "test=workload"
+mode = "$workload_mode"
+workload = "+test=workload$workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

@@ -473,6 +473,7 @@ module dbmd_tb;
   // Scan shift records, one bit a group and cycle
   bit [3:0] pulses[$];
   bit [3:0] pulses_seen[$];
+  bit [3:0] pulses_judged[$];
   int shift_count[4] = '{0, 0, 0, 0};
 
   // Scan chains as seen from the ports. A length of -1 is not yet measured. The ring
@@ -507,6 +508,25 @@ module dbmd_tb;
   bit [3:0] group_measured = '0;
   bit visible_reported = 0;
   int alternate_windows[4];
+
+  // Power window of the IR workloads, the whole run unless a run narrows it
+  real power_start_ns = 0.0;
+  real power_end_ns = -1.0;
+
+  // Groups whose chains all hold flops cannot show their clock at the ports while
+  // their contents are unknown. Such a group follows the controller's schedule
+  // instead (predicted), and the data it unloads afterwards proves that schedule.
+  // unknown_bits counts the bits at the output end that a capture replaced.
+  bit [3:0] group_predicted = '0;
+  bit free_capture = 0;
+  longint shift_from = 0;
+  longint closed_from = 0;
+  bit shifting_before = 0;
+  int unknown_bits[CHAINS];
+  bit [3:0] has_snapshot = '0;
+  bit snapshot[CHAINS][RING];
+  bit captured[CHAINS][RING];
+  int replaced_checks = 0;
 
   // Watchdog
   initial begin
@@ -1840,6 +1860,8 @@ module dbmd_tb;
 
     function automatic void lose_contents(int g);
       group_tracked[g] = 1'b0;
+      group_predicted[g] = 1'b0;
+      has_snapshot[g] = 1'b0;
       group_measured[g] = 1'b0;
       group_windows[g] = 0;
       alternate_windows[g] = 0;
@@ -1857,7 +1879,36 @@ module dbmd_tb;
       for (int g = 0; g < 4; g++) lose_contents(g);
       last_low_valid = 1'b0;
       sampled_scan_en = test_mode && scan_en;
+      shifting_before = sampled_scan_en;
+      free_capture = 1'b0;
     endfunction
+
+    // A reset in capture mode leaves every gate open on every edge. The groups that
+    // were tracked before it are predicted from here, with all contents unknown.
+    function automatic void enter_free_capture();
+      bit [3:0] tracked;
+      tracked = group_tracked;
+      for (int g = 0; g < 4; g++)
+        if (tracked[g] && all_stitched(g)) enter_predicted(g);
+      for (int g = 0; g < 4; g++)
+        if (!group_predicted[g]) lose_contents(g);
+      for (int c = 0; c < CHAINS; c++) if (group_predicted[chain_group(c)]) unknown_bits[c] = chain_length[c];
+      last_low_valid = 1'b0;
+      sampled_scan_en = test_mode && scan_en;
+      shifting_before = sampled_scan_en;
+      free_capture = 1'b1;
+    endfunction
+
+    // Shifts until every predicted group has unloaded its captured data
+    task automatic unload_predicted(string what);
+      int windows;
+      windows = 0;
+      while (group_predicted != 0 && windows < MAX_WINDOWS) begin
+        shift_cycles(4, 0, 1);
+        windows++;
+      end
+      if (group_predicted != 0) fail($sformatf("%s: groups %04b never unloaded their captured data", what, group_predicted));
+    endtask
 
     function automatic void init_chains();
       foreach (chain_length[c]) begin
@@ -1922,6 +1973,98 @@ module dbmd_tb;
       return chain_ring[c][(chain_head[c] + k) % RING];
     endfunction
 
+    function automatic bit all_stitched(int g);
+      for (int c = 0; c < CHAINS; c++)
+        if (chain_group(c) == g && chain_length[c] <= 0) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function automatic int longest_chain();
+      int n;
+      n = 0;
+      foreach (chain_length[c]) if (chain_length[c] > n) n = chain_length[c];
+      return n;
+    endfunction
+
+    // A tracked group hands over to the schedule, keeping its contents as the
+    // snapshot that a capture must replace
+    function automatic void enter_predicted(int g);
+      group_tracked[g] = 1'b0;
+      group_predicted[g] = 1'b1;
+      has_snapshot[g] = 1'b1;
+      for (int c = 0; c < CHAINS; c++) begin
+        if (chain_group(c) != g) continue;
+        unknown_bits[c] = 0;
+        for (int k = 0; k < chain_length[c]; k++) snapshot[c][k] = chain_bit(c, k);
+      end
+    endfunction
+
+    // Pulses that the specification gives group g on this edge: two capture pulses
+    // after the closed cycle, every edge in the free capture out of reset, and in
+    // shift one edge in four, group 0 first after the closed cycle
+    function automatic bit scheduled_pulse(int g, longint tick, bit shifting);
+      if (shifting) return tick > shift_from && (tick - shift_from - 1) % 4 == g;
+      if (free_capture) return 1'b1;
+      return tick == closed_from + 1 || tick == closed_from + 2;
+    endfunction
+
+    // Once a predicted group has unloaded everything that the capture put in, its
+    // chains are known again and the marker chain alternates from end to end. The
+    // unloaded data must not be the snapshot moved by -1 to 3 shift pulses, which is
+    // what a capture without pulses, or with shift pulses, would have left.
+    function automatic void finish_predicted(int g);
+      int k;
+      bit same;
+      for (int c = 0; c < CHAINS; c++)
+        if (chain_group(c) == g && unknown_bits[c] > 0) return;
+      group_predicted[g] = 1'b0;
+      group_tracked[g] = 1'b1;
+      if (!has_snapshot[g]) return;
+      has_snapshot[g] = 1'b0;
+      replaced_checks++;
+      for (k = -1; k <= 3; k++) begin
+        same = 1'b1;
+        for (int c = 0; c < CHAINS && same; c++) begin
+          if (chain_group(c) != g) continue;
+          for (int j = 0; j < chain_length[c]; j++)
+            if (j + k >= 0 && j + k < chain_length[c] && captured[c][j] != snapshot[c][j + k]) begin
+              same = 1'b0;
+              break;
+            end
+        end
+        if (same) begin
+          fail($sformatf("capture: group %0d unloads its contents from before the capture, moved by %0d pulses", g, k));
+          return;
+        end
+      end
+    endfunction
+
+    // A predicted group pulses on its schedule. Its outputs may move only then, and
+    // every bit that is known must read as expected.
+    function automatic void judge_predicted(int g, bit [35:0] held, bit [35:0] high, bit [35:0] early, bit shifting,
+                                            output bit pulse);
+      int n;
+      int u;
+      bit want;
+      pulse = scheduled_pulse(g, shift_tick - 1, shifting);
+      for (int c = 0; c < CHAINS; c++) begin
+        n = chain_length[c];
+        u = unknown_bits[c];
+        if (chain_group(c) != g || !last_low_valid) continue;
+        if (high[c] != last_low[c])
+          fail($sformatf("scan_out[%0d] moved from %0d to %0d while group %0d's clock was high", c, last_low[c], high[c], g));
+        if (!pulse && early[c] != last_low[c])
+          fail($sformatf("scan_out[%0d] moved in a cycle where group %0d's gate is closed (%s)", c, g,
+                         shifting ? "shift" : "capture"));
+        if (pulse && !shifting) continue;
+        if (pulse ? u > 1 : u > 0) continue;
+        want = (pulse ? ((n == 1) ? held[c] : chain_bit(c, 1)) : chain_bit(c, 0)) ^ chain_invert[c];
+        if (early[c] != want)
+          fail($sformatf("scan_out[%0d] reads %0d after %s of group %0d, expected %0d from a chain of %0d flops",
+                         c, early[c], pulse ? "a scheduled shift pulse" : "a cycle without a pulse", g, want, n));
+      end
+    endfunction
+
     // Decides from the outputs whether group g's clock pulsed in this cycle. Empty
     // chains tell by their high phase, the marker chain by its output turning over,
     // and a stitched chain of unknown contents only when it moves.
@@ -1934,6 +2077,11 @@ module dbmd_tb;
       int n;
       vote_pulse = 1'b0;
       vote_still = 1'b0;
+      if (group_predicted[g]) begin
+        judge_predicted(g, held, high, early, shifting, pulse);
+        seen = 1'b0;
+        return;
+      end
       for (int c = 0; c < CHAINS; c++) begin
         n = chain_length[c];
         if (chain_group(c) != g || n < 0) continue;
@@ -2010,6 +2158,26 @@ module dbmd_tb;
       group_tracked[g] = 1'b1;
     endfunction
 
+    // A capture pulse replaces the whole chain. A shift pulse moves in the driven bit
+    // and unloads one bit of what the capture left, which is kept for the snapshot check.
+    function automatic void predicted_pulse(int g, bit [35:0] held, bit shifting, bit pulse);
+      int n;
+      if (!pulse) return;
+      for (int c = 0; c < CHAINS; c++) begin
+        n = chain_length[c];
+        if (chain_group(c) != g) continue;
+        if (!shifting) begin
+          unknown_bits[c] = n;
+          continue;
+        end
+        if (unknown_bits[c] > 0) captured[c][n - unknown_bits[c]] = last_low[c] ^ chain_invert[c];
+        chain_ring[c][(chain_head[c] + n) % RING] = held[c];
+        chain_head[c] = (chain_head[c] + 1) % RING;
+        if (unknown_bits[c] > 0) unknown_bits[c]--;
+      end
+      if (shifting) finish_predicted(g);
+    endfunction
+
     // Runs n core cycles and sets scan_en to scan_en_after in the low phase of the last
     // one. A tracked group's chains get fresh random bits every cycle. An untracked
     // group's chains hold each value for a window of four cycles, which takes exactly
@@ -2024,17 +2192,30 @@ module dbmd_tb;
       bit [3:0] seen;
       bit shifting;
       bit boundary;
+      bit [3:0] predicted_now;
       int marker;
       for (int cyc = 0; cyc < n; cyc++) begin
         @(core_drive);
 
-        // The flops shift on this edge only if the controller sampled scan_en high
-        // before it and still does, so an edge where the sample changes counts as a capture.
-        shifting = sampled_scan_en && test_mode && scan_en;
+        // The flops shift on this edge if the controller sampled scan_en high at the
+        // edge before, including the edge where it first sees scan_en low.
+        shifting = sampled_scan_en && test_mode;
         sampled_scan_en = test_mode && scan_en;
         if (shift_tick % 4 == 0) window_shifting = 1'b1;
-        window_shifting &= shifting;
+        window_shifting &= shifting && scan_en;
         boundary = (shift_tick % 4 == 3);
+
+        // schedule of the predicted groups
+        if (shifting && !shifting_before) begin
+          shift_from = shift_tick;
+          free_capture = 1'b0;
+        end
+        if (!shifting && shifting_before) begin
+          closed_from = shift_tick;
+          for (int g = 0; g < 4; g++)
+            if (group_tracked[g] && all_stitched(g)) enter_predicted(g);
+        end
+        shifting_before = shifting;
         shift_tick++;
 
         // clock high: a pulsed latch holds, an idle one follows the inverted input
@@ -2048,9 +2229,11 @@ module dbmd_tb;
         // clock low: decide the pulses before the inputs move
         #(0.2);
         early = scan_out;
+        predicted_now = group_predicted;
         for (int g = 0; g < 4; g++) begin
           judge_group(g, held, high, early, shifting, pulse[g], seen[g]);
-          if (!shifting && (pulse[g] || !seen[g])) lose_contents(g);
+          if (group_predicted[g]) predicted_pulse(g, held, shifting, pulse[g]);
+          else if (!shifting && (pulse[g] || !seen[g])) lose_contents(g);
           else if (pulse[g] && group_tracked[g])
             for (int c = 0; c < CHAINS; c++)
               if (chain_group(c) == g && chain_length[c] > 0) begin
@@ -2063,7 +2246,8 @@ module dbmd_tb;
         fresh = {4'(rand32()), rand32()};
         for (int c = 0; c < CHAINS; c++) begin
           marker = marker_chain(chain_group(c));
-          if (group_tracked[chain_group(c)]) chain_drive[c] = (c == marker) ? !chain_bit(c, chain_length[c] - 1) : fresh[c];
+          if (group_tracked[chain_group(c)] || group_predicted[chain_group(c)])
+            chain_drive[c] = (c == marker) ? !chain_bit(c, chain_length[c] - 1) : fresh[c];
           else if (boundary) chain_drive[c] = (c == marker && group_measured[chain_group(c)]) ? !chain_drive[c] : fresh[c];
         end
         scan_in = chain_drive;
@@ -2080,13 +2264,14 @@ module dbmd_tb;
 
         if (boundary)
           for (int g = 0; g < 4; g++)
-            if (!group_tracked[g]) close_window(g, late);
+            if (!group_tracked[g] && !group_predicted[g]) close_window(g, late);
         last_low = late;
         last_low_valid = 1'b1;
 
         if (record) begin
           pulses.push_back(pulse);
           pulses_seen.push_back(seen);
+          pulses_judged.push_back(seen | group_predicted | predicted_now);
         end
       end
     endtask
@@ -2107,19 +2292,25 @@ module dbmd_tb;
     function automatic void clear_pulses();
       pulses.delete();
       pulses_seen.delete();
+      pulses_judged.delete();
     endfunction
 
     // Groups whose clock showed at the ports in every recorded cycle. A group whose
-    // chains all hold flops shows no capture pulse, and no shift pulse until the
-    // chains are tracked again, so the capture checks judge the groups that show.
+    // chains all hold flops shows no capture pulse, and no shift pulse while its
+    // contents are unknown, so it is judged by its schedule and its data instead.
+    // Every group must be one or the other in every cycle.
     function automatic bit [3:0] visible_groups(string what);
       bit [3:0] visible;
+      bit [3:0] judged;
       visible = 4'b1111;
+      judged = 4'b1111;
       foreach (pulses_seen[i]) visible &= pulses_seen[i];
-      if (visible == 0) fail($sformatf("%s: no group's clock can be seen at the ports", what));
+      foreach (pulses_judged[i]) judged &= pulses_judged[i];
+      if (judged != 4'b1111) fail($sformatf("%s: groups %04b neither show their clock nor follow a schedule", what, ~judged));
       else if (visible != 4'b1111 && !visible_reported) begin
         visible_reported = 1'b1;
-        $display("shift: capture sequences judged on groups %04b, the others hold only stitched chains", visible);
+        $display("shift: capture sequences seen at the ports on groups %04b, the others judged by schedule and data",
+                 visible);
       end
       return visible;
     endfunction
@@ -2158,11 +2349,11 @@ module dbmd_tb;
 
     function automatic void count_shift_pulses(int from, int to);
       for (int i = from; i < to && i < pulses.size(); i++)
-        for (int g = 0; g < 4; g++) shift_count[g] += pulses[i][g] & pulses_seen[i][g];
+        for (int g = 0; g < 4; g++) shift_count[g] += pulses[i][g] & pulses_judged[i][g];
     endfunction
 
     task automatic run_shift();
-      int shift_ns;
+      int shift_ns = 0;
       int i;
       int first;
       int high_cycles;
@@ -2193,15 +2384,16 @@ module dbmd_tb;
       core_cycles(20);
       rst_n = 1'b1;
       ->pins_changed;
-      forget_chains();
+      enter_free_capture();
       clear_pulses();
-      shift_cycles(16, 1, 0);
+      shift_cycles(16, 1, 1);
       visible = visible_groups("capture from reset");
       foreach (pulses[c])
         if ((pulses[c] & visible) != visible) begin
           fail($sformatf("capture from reset: gates closed:%s", pulse_text(0, 16)));
           break;
         end
+      unload_predicted("capture from reset");
 
       scan_en = 1'b1;
       rst_n = 1'b0;
@@ -2225,7 +2417,10 @@ module dbmd_tb;
         shift_cycles(40, 1, 1);
         visible = visible_groups("capture");
         i = 0;
-        if (visible == 4'b1111)
+        if (visible == 4'b0000)
+          // the schedule puts the closed cycle right after the edge that sees scan_en low
+          i = 1;
+        else if (visible == 4'b1111)
           while (i < 4 && pulses[i] != 4'b0000) begin
             if (!$onehot(pulses[i])) fail($sformatf("capture: cycle %0d after scan_en fell is %04b", i, pulses[i]));
             i++;
@@ -2245,7 +2440,6 @@ module dbmd_tb;
             fail($sformatf("capture: gate open %0d cycles after scan_en fell:%s", j, pulse_text(0, 12)));
             break;
           end
-        counted &= visible;
         if (round > 0)
           for (int g = 0; g < 4; g++)
             if (counted[g] && shift_count[g] != (high_cycles - 1) / 4)
@@ -2254,26 +2448,32 @@ module dbmd_tb;
         if (round == 3) break;
 
         // shift again: one closed cycle, then group 0 first. With scan_en high for 4m + 1
-        // controller cycles every group gets m pulses.
+        // controller cycles every group gets m pulses. m is longer than every chain, so
+        // that each predicted group unloads its captured data and shows its known data
+        // again before the next capture.
         clear_pulses();
-        high_cycles = 4 * (5 + round) + 1;
+        high_cycles = 4 * (longest_chain() + 5 + round) + 1;
         shift_cycles(high_cycles, 1, 0);
         visible = visible_groups("shift after capture");
-        counted = visible;
+        if (group_predicted != 0)
+          fail($sformatf("shift after capture: groups %04b still hold captured data", group_predicted));
+        counted = 4'b1111;
         first = -1;
         for (i = 0; i < pulses.size(); i++)
           if ((pulses[i] & visible) != 0) begin
             first = i;
             break;
           end
-        if (!visible[0] || first < 0 || first > 4 || (pulses[first] & visible) != 4'b0001)
+        if (visible[0] && (first < 0 || first > 4 || (pulses[first] & visible) != 4'b0001))
           fail($sformatf("shift: after scan_en rose:%s", pulse_text(0, 8)));
         shift_count = '{0, 0, 0, 0};
         count_shift_pulses(0, pulses.size());
       end
-      $display("shift: stagger, three capture sequences and pulse counts checked");
+      $display("shift: stagger, three capture sequences and pulse counts checked, %0d captures replaced contents",
+               replaced_checks);
 
       // The last capture raised scan_en again. The chains must measure as before.
+      for (int g = 0; g < 4; g++) lose_contents(g);
       settle_chains("shift after capture");
       clear_pulses();
       shift_cycles(64, 1, 1);
@@ -2281,12 +2481,15 @@ module dbmd_tb;
       $display("shift: %0d chains measured three times, data checked over %0d cycles", CHAINS, shift_tick);
 
       // +shift_ns=T: random data shifted through every group for T ns, the power workload of shift
-      if ($value$plusargs("shift_ns=%d", shift_ns)) begin
+      if (!$value$plusargs("shift_ns=%d", shift_ns) && test_name == "workload-shift") shift_ns = 20000;
+      if (shift_ns > 0) begin
         int continuous;
         continuous = int'(real'(shift_ns) / period_ns);
         clear_pulses();
+        power_start_ns = $realtime;
         $display("FIGURE shift_start_ns %0.1f", $realtime);
         shift_cycles(continuous, 1, 1);
+        power_end_ns = $realtime;
         $display("FIGURE shift_end_ns %0.1f", $realtime);
         check_stagger("continuous shift");
         $display("shift: %0d cycles of continuous random shift", continuous);
@@ -2311,7 +2514,7 @@ module dbmd_tb;
     if (model_errors != 0) fail($sformatf("reference model self-test: %0d cases wrong", model_errors));
     seed_rng(64'd7);
 
-    if (test_name == "shift") begin
+    if (test_name == "shift" || test_name == "workload-shift") begin
       bench.power_up();
       bench.run_shift();
     end else begin
@@ -2334,6 +2537,10 @@ module dbmd_tb;
       if (exp_q.size() != 0) fail($sformatf("%0d rows never arrived", exp_q.size()));
     end
 
+    if (test_name == "workload" || test_name == "workload-shift") begin
+      $display("FIGURE power_start_ns %0.1f", power_start_ns);
+      $display("FIGURE power_end_ns %0.1f", (power_end_ns < 0.0) ? $realtime : power_end_ns);
+    end
     $display("%s: %0d rows checked, %0d errors, %0.1f ns simulated", test_name, rows_received, errors, $realtime);
     if (errors == 0) $display("BENCH PASS");
     else begin
