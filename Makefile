@@ -93,7 +93,7 @@ $(STAMPS)/dbmd_cluster/synth.key: | $(STAMPS)/dbmd_lane/$(LANE_VIEWS_FROM).done
 $(eval $(call stage_key,dbmd_cluster,floorplan,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL) $(LANE_LEF),synth))
 $(eval $(call stage_key,dbmd_cluster,place,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL),floorplan))
 $(eval $(call stage_key,dbmd_cluster,cts,$(TOP_BACKEND_CONFIG) $(BACKEND)/clock_tree.tcl $(BACKEND)/clock_repair.tcl $(BACKEND)/top_clock_trunk.tcl $(BACKEND)/top_clock_balance.tcl $(LANE_LIBS),place))
-$(eval $(call stage_key,dbmd_cluster,grt,$(TOP_BACKEND_CONFIG) $(BACKEND)/route_status.tcl,cts))
+$(eval $(call stage_key,dbmd_cluster,grt,$(TOP_BACKEND_CONFIG) $(BACKEND)/route_prepare.tcl $(BACKEND)/route_status.tcl $(BACKEND)/top_route_status.tcl,cts))
 $(eval $(call stage_key,dbmd_cluster,route,$(TOP_BACKEND_CONFIG) $(STAMPS)/route_cores,grt))
 $(eval $(call stage_key,dbmd_cluster,final,$(TOP_BACKEND_CONFIG) $(BACKEND)/final_report.tcl,route))
 
@@ -143,6 +143,7 @@ LANE_BACKEND = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/backend.mk
 $(STAMPS)/route_cores: FORCE
 	@mkdir -p $(@D)
 	@echo $(ROUTE_CORES) | cmp -s - $@ || echo $(ROUTE_CORES) >$@
+$(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_cluster/route.key: $(STAMPS)/route_cores
 
 cts-lane: $(STAMPS)/dbmd_lane/cts.done
 $(STAMPS)/dbmd_lane/cts.done: $(STAMPS)/dbmd_lane/cts.key $(STAMPS)/dbmd_lane/place.done

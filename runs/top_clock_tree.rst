@@ -1,5 +1,5 @@
-Top clock tree, first trials
-============================
+Top clock tree
+==============
 
 The top's tree runs from ``clk`` through the four group gates to the lanes' clock
 pins and the top's own registers, all of which sit behind gate 0 (``core_clk``),
@@ -46,7 +46,77 @@ document stream (``u_dispatcher/doc_last``, 1.04 ns) then lie 230 ps after the
 register that the port budgets count from (0.81 ns), and hold repair at the ports
 and between relay stages ran out of buffers.
 
-Next: a tree of gate 0 that is balanced by region (the strip, the spine and each
-channel's relays), from a trunk placed by hand, with the leaf wires routed on a
-real layer, and checked by ``make clock-skew`` against the 100 ps target before any
-repair.
+Trunk and gate copies
+---------------------
+
+The flow now builds the top's tree in three steps (flow/backend/top_clock_trunk.tcl
+and top_clock_balance.tcl), and the tree builder only builds leaf trees:
+
+1. Every group gate is copied next to its loads. Each lane's clock pin gets a copy
+   of its group's gate, and gate 0's registers are split into groups of at most 120
+   registers within 90 um (half perimeter), each behind a copy of gate 0 at the
+   register nearest the group's centre. The collector's clock gates and the test
+   clock mux each get a copy too. All copies share their group's enable, which
+   repair then buffers. The original gates serve as the first copies.
+2. An ungated trunk runs from ``clk`` to every copy along the shortest path through
+   the free cells of the core (a 4 um grid outside the lanes, their halos and the
+   notch). Repeaters (BUFx16f) are placed from the leaves up, so that no repeater
+   drives more than 130 um of wire, and a branch that leaves the path to the
+   farthest copy gets a repeater of its own.
+3. After the tree builder, the mean clock arrival of each unit's registers is
+   measured at SS, a lane counting its clock pin plus the middle of its clock
+   tree range (239 ps). Chains of BUFx2 pads go in front of the trunk's nodes,
+   as far up the trunk as every unit below still needs them, in three rounds short
+   of the need and a last one after legalization. The tree is then fixed in place,
+   so that repair's legalization cannot move it.
+
+The copies keep the lanes and the relays beside them on one trunk until close to
+both, which the single gates at the hub could not, since every branch there split
+at the gates. The shift constraints find each lane's gate by walking back from its
+clock pin, so each lane's copy gets its group's generated clock. The top's own
+registers behind other copies of gate 0 are timed on ``clk`` in shift, which is
+stricter than their group clock.
+
+=====  ===============================  =====  ======  ===========  ===========
+trial  settings                         pads   unit    setup after  hold after
+                                               spread  repair (ps)  repair (ps)
+=====  ===============================  =====  ======  ===========  ===========
+7      taps behind the hub's gates,     705    39.8    -264.0       -69.7,
+       BUFx12 every 80 um                                           9,613 hold
+                                                                    buffers
+8      gate copies, BUFx16f, 130 um,    1,013  68.0    stopped      stopped
+       enables unbuffered                                (ODB-0370)
+9      as 8, enables buffered, lanes    1,354  76.1    stopped      stopped,
+       120 ps early at SS                                           RSZ-0060
+10     lanes 40 ps early, hold margin   1,128  58.1    -343.7       -98.4,
+       0 at the top                                                 6,790 hold
+                                                                    buffers
+=====  ===============================  =====  ======  ===========  ===========
+
+The unit spread is the flow's own figure at SS with placement parasitics and
+clock wires at M5's resistance (set_wire_rc -clock -layer M5). Trial 10 is the
+flow's tree (commit 90e25ea), with units between 844 and 902 ps at SS.
+
+Trial 7 balanced every unit at SS, but the flow's repair then legalized 9,613
+hold buffers among the tree and moved it, which is why the tree is now fixed in
+place. In trial 8 every gate copy had its group's enable on one unbuffered net, and
+repair could not buffer it under dont_touch (ODB-0370). Trial 9 showed the corner
+problem: the lane's clock tree scales less from SS to FF (0.66) than pads and
+repeaters do here (0.5), so lanes that are balanced at SS arrive 40 to 90 ps late
+at FF, and the paths into them need hold buffers at FF. Aiming the lanes 120 ps
+early at SS moved the misses to the lanes' outputs at SS instead (-135 ps from
+``u_lane5/row_data`` into its row relay), and hold repair ran out of buffers. Trial
+10 aims the lanes 40 ps early and repairs hold to zero margin, which still takes
+6,790 hold buffers.
+
+The remaining setup misses after trial 10 are paths that only the flow's
+constraints have: the scan ports into the lanes and the lane-to-lane scan links at
+half the core period (sign-off times them on the group clock's 4.704 ns in shift),
+and the APB address against ``clk``'s budget. The hold figure is the scan input
+``scan_in[32]`` into an APB register, whose port budget counts from the mean clock
+arrival.
+
+Open: a balance that holds at both corners, for example by pads that scale like
+the lane's tree, or by balancing at FF as well, which would cut the hold buffers at
+the lane interfaces, and the long latency itself (about 0.87 ns at SS), of which
+the derates take 5% on each side of every path that splits early on the trunk.

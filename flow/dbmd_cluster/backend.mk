@@ -22,8 +22,15 @@ export SKIP_REPORT_METRICS    = 1
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/backend/route_status.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/backend/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/backend/top_route_status.tcl
 
 # Incremental routing during repair must not stop on a local hot spot; the
-# final overflow is reported and judged before detailed routing
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# final overflow is reported and judged before detailed routing. The top's
+# channels stay overflowed after five passes (runs/top_routed.rst), and
+# each later pass took over two minutes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# The channels overflow at global route (runs/top_routed.rst), so detailed
+# routing stops after its first pass and leaves its violations to the report
+export DETAILED_ROUTE_END_ITERATION = 1

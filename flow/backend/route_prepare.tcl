@@ -1,0 +1,24 @@
+# Before global routing: clock nets without their non-default rules
+
+# With the top's channels overflowed, the global router takes the rule off
+# two clock nets at a time and routes everything again, ten minutes a round.
+set count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr count
+  }
+}
+puts "Non-default rules taken off $count nets"
+
+# The clock gates were kept as built through the tree's repairs. Repair after
+# global routing must be able to buffer their enables, which reach over 100
+# gate copies at the top.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "Clock gates released for repair: $released"
