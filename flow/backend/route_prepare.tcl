@@ -22,3 +22,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock gates released for repair: $released"
+
+# With repair after global routing skipped, nothing changes between the
+# flow's incremental global routes, and they would stop on the overflow that
+# the main pass was allowed (GRT-0116), so they are skipped
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {$::env(SKIP_INCREMENTAL_REPAIR) && ("-start_incremental" in $args || "-end_incremental" in $args)} {
+      puts "global_route $args skipped"
+      return
+    }
+    uplevel 1 [list ::global_route_stock {*}$args]
+  }
+}

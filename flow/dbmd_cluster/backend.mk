@@ -31,6 +31,15 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/backend/top_route_status.tcl
 # each later pass took over two minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Repair after global routing reroutes each changed net in the overflowed
+# channels and managed about 1,000 nets a minute of the top's 44,000
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The kit has no antenna rules, and the repair's own reroute in the overflowed
+# channels dropped the global routes (EST-0005 right after it)
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # The channels overflow at global route (runs/top_routed.rst), so detailed
 # routing stops after its first pass and leaves its violations to the report
 export DETAILED_ROUTE_END_ITERATION = 1
