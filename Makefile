@@ -74,7 +74,7 @@ $(STAMPS)/$(1)/$(2).key: FORCE $(if $(4),$(STAMPS)/$(1)/$(4).key)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_key,dbmd_lane,synth,$(LANE_RTL) $(LANE_CONFIG)))
+$(eval $(call stage_key,dbmd_lane,synth,$(LANE_RTL) $(LANE_CONFIG) $(PROJECT_ROOT)/flow/dbmd_lane/synth_encoding.tcl))
 $(eval $(call stage_key,dbmd_lane,floorplan,$(LANE_CONFIG) $(LANE_HOOKS) $(COMMON_TCL),synth))
 $(eval $(call stage_key,dbmd_lane,gplace,$(LANE_CONFIG) $(LANE_HOOKS) $(COMMON_TCL),floorplan))
 $(eval $(call stage_key,dbmd_lane,place,$(COMMON_TCL),gplace))

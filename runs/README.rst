@@ -37,6 +37,7 @@ lane    14     trie flush with the port edge                detailed    +0.2    
                                                             stopped
 lane    15     every macro on the M4 track grid             routed      -9.6     -47.9       -6.0   0         0        43,340
 lane    16     repair margins, smaller clock leaf clusters  routed      +5.2     0           +17.2  0         0        49,604
+lane    17     no state machine recoding, hold margin 20    routed      +8.5     0           +11.1  0         0        46,392
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
 top     3      static straps cut in the flow constraints    placed      -78.2    n/a                               31,615
@@ -62,6 +63,10 @@ Records:
 - ``bench.rst``: the testbench runs, their figures and the faults they found.
 - ``lane_routed.rst``: the lane's clock tree, routing, GDS and first whole sign-off
   run.
-- ``top_clock_tree.rst``: the top's first clock tree trials, which did not pass.
+- ``lane_rtl_compare.rst``: why the lane's registers did not pair with the RTL,
+  and the synthesis setting that fixed it.
+- ``top_clock_tree.rst``: the top's clock tree, from the first trials to the gate
+  copies on a scripted trunk.
+- ``top_routed.rst``: the top's first routing pass and its congestion.
 - ``scan_chain_map.rst``: the scan chain map and the chain flush.
 - ``ir.rst``: static IR per workload.

@@ -136,3 +136,42 @@ Run 15's open items were the last setup and hold endpoints, the clock-pin slew,
 the slew on the encoder nets, the bench's shift checks on stitched chains (since
 fixed in the bench) and the register comparison with the RTL. The picture
 ``dbmd_lane_routed.png`` is of run 16.
+
+Run 17
+------
+
+Run 17 rebuilds the lane from synthesis with three changes: state machine
+recoding is switched off in synthesis (``flow/dbmd_lane/synth_encoding.tcl``,
+see ``lane_rtl_compare.rst``), the hold repair margin is 20 ps instead of 30, and
+the clock tree's leaf clusters are 10 sinks within 20 um instead of 12 within 25.
+It was built in a build folder of its own, beside the top's first routed pass,
+which stayed on run 16's views. Its whole sign-off run (``signoff run
+signoff/dbmd_lane.toml``) ended SIGNOFF FAIL with 23 checks passed:
+
+================================  ===============================================
+check                             run 17
+================================  ===============================================
+rtl                               every register and macro input paired and
+                                  proved, 403 of 17,603 points by 20,000 random
+                                  cycles; fails only on its pending row, which
+                                  now covers nothing
+slack                             72 of 72 items: setup +8.5 ps at SS, hold
+                                  +11.1 ps at FF, +328.1 ps setup in shift
+clocks                            clock-pin slew 69.8 ps at TT on 3 of 5,414 pins
+                                  (limit 60, row reader leaves); port skew 68.0 ps
+                                  at SS on 2 of 441 port registers (limit 58.8,
+                                  ``g_bank[1]`` compare ``fail``)
+electrical                        signal slew over 0.32 ns on 31 pins at SS and TT
+                                  and 52 at FF (worst 0.377 ns in the window's
+                                  select logic)
+gatesim, drc, lvs, equiv, power,  pass (power 42.8 mW in the decode workload,
+ir, mutants, coverage             IR 0.57%, 26 of 30 mutants)
+record                            open: ``runs/signoff.csv`` still holds run 15
+lock                              not compared, since the build folder had no lock
+                                  files beside it
+================================  ===============================================
+
+The flow's own figures: 46,392 cells routed, 6,069 um2 of cells with 7.0% in hold
+buffers (run 16: 10.9%), setup +8.5 ps at SS and hold +11.1 ps at FF after
+detailed routing, 0 router violations. The electrical and clock misses are left for
+an ECO on the routed database. The top has not been rebuilt on run 17's views yet.

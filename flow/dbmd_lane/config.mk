@@ -34,6 +34,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          :=
 export SYNTH_ARGS              = -noabc
 
+# Registers keep their RTL encoding, so that each pairs with its RTL register
+export SYNTH_CANONICALIZE_TCL  = $(LANE_FLOW)/synth_encoding.tcl
+
 # Floorplan
 export PRE_FLOORPLAN_TCL   = $(LANE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(LANE_FLOW)/pins.tcl

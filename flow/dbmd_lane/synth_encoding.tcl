@@ -1,0 +1,2 @@
+# No state machine recoding
+setattr -set fsm_encoding {"none"} w:*
