@@ -51,6 +51,11 @@ top     10     scan enable held low by the test strap       placed      +20.7   
 top     12     scan_out held low outside test mode          placed      -17.9    -39                               32,974
                (flow constraints, routed lane views)        clock tree
                                                             stopped
+top     13     gate copies on a scripted trunk, pads        global      -421.1   -123,899    -98.0  364,978            42,654
+               against the lane's latency (run 16 views)    route;
+                                                            detailed
+                                                            route
+                                                            unfinished
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

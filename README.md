@@ -10,37 +10,42 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 
 ![routed lane](runs/dbmd_lane_routed.png)
 
-**Status: not signed off.** The lane partition is routed, streamed to GDS and has
-had its first whole sign-off run; the top is placed on the routed lane's views but
-has no clock tree yet. Every check not yet met stands in `signoff/pending`.
+**Status: not signed off.** The lane partition is routed and streamed. Its latest
+whole sign-off run (run 17) passed 23 checks, failed on signal slew and on a
+pending row that no longer covered anything (since removed), and left the clock
+slew, port skew and record open. The top has a clock tree on run 16's lane views,
+but its channels overflow at global route, and its first detailed routing pass was
+still running when this was written, so it has no routed database or GDS yet. Every check not yet met stands in
+`signoff/pending`. RTL freeze is declared (see below).
 
 ## Targets and results
 
 Figures are from the runs named, on the tree of the commit given in the row. The
-lane's run 15 used the RTL, constraints and flow of 95a8faf with the bench of
-c98daed; run 16 adds the repair margins and clock clusters committed with its
-record (runs/lane_routed.rst).
+lane's run 17 used the flow and settings of commit 048ddb4 with the bench of
+52c6022 (runs/lane_routed.rst). The top's clock tree and first routing pass used
+the settings of commit 5f969bc on lane run 16's views (runs/top_clock_tree.rst,
+runs/top_routed.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane routed: setup and hold met in every mode and corner (run 16's whole sign-off run; run 15 had -9.6 ps); top placed: +20.7 ps in func, bist and capture (run 10, commit c10b835), ideal clocks | runs/lane_routed.rst, runs/top_placed.rst |
-| hold at FF | met | lane routed: met (run 16); top: no clock tree | runs/lane_routed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane routed: setup met in every mode and corner, +8.5 ps at SS (run 17's whole sign-off run); top: -421.1 ps at global route with the flow's constraints, TNS -123.9 ns (first routing pass) | runs/lane_routed.rst, runs/top_routed.rst |
+| hold at FF | met | lane routed: +11.1 ps (run 17); top: -98.0 ps at global route | runs/lane_routed.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` at both levels |
-| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16, top 23 and 19 (commit c98daed) | `signoff run --only mutants`, runs/bench.rst |
-| coverage of lines and branches | 90% | top 99.7% and 99.2% (runs/bench.rst), lane 99.5% and 99.0% (its whole sign-off run) | `signoff run --only coverage`, runs/bench.rst |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (run 17), top 23 and 19 (commit c98daed) | `signoff run --only mutants`, runs/bench.rst |
+| coverage of lines and branches | 90% | top 99.7% and 99.2% (runs/bench.rst), lane 99.5% and 99.2% (run 17) | `signoff run --only coverage`, runs/bench.rst |
 | mixed sizes (8 KB among 512-byte documents) | reported | 95.72% | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
-| cells per lane | about 29,000 | 41,416 synthesized, 49,604 routed (run 16), at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_routed.rst |
-| cells at the top | about 16,000 | 32,974 placed (run 12), with buffers and scan | runs/top_placed.rst |
-| lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 52.6% routed (run 16) | runs/lane_routed.rst |
-| top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels | runs/top_placed.rst |
-| skew in the core domain across the hierarchy | 100 ps | lane alone 73 ps; across the hierarchy not measured (no top tree) | runs/lane_routed.rst, runs/top_clock_tree.rst |
-| hold buffers | under 10% lane, 8% top | lane 10.89% of cell area (run 16, missed; 3.56% in run 15); top not repaired | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | lane 26.7% (run 16), top 14.6% (placed) | `make slvt-share` |
-| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane 0.51% (decode workload, run 15); top and the shift workload not run | runs/ir.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations and LVS pass (runs 15 and 16), DRC passes (run 15) | runs/lane_routed.rst |
-| chain flush, BIST, four-state on netlists | pass | all three pass on the lane's final netlist with the placed top's; the top's final netlist is not built | runs/scan_chain_map.rst |
+| cells per lane | about 29,000 | 40,941 synthesized, 46,392 routed (run 17), at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_routed.rst |
+| cells at the top | about 16,000 | 32,974 placed (run 12), with buffers and scan; 42,654 at global route, with the tree and 6,790 hold buffers | runs/top_placed.rst, runs/top_clock_tree.rst |
+| lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 51.8% routed (run 17) | runs/lane_routed.rst |
+| top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels; the channels overflow at global route | runs/top_placed.rst, runs/top_routed.rst |
+| skew in the core domain across the hierarchy | 100 ps | lane alone 102 ps (run 17); top units within 58.1 ps of each other at SS after the tree, not measured across the hierarchy | runs/lane_routed.rst, runs/top_clock_tree.rst |
+| hold buffers | under 10% lane, 8% top | lane 7.43% of cell area (run 17); top 8.00% at global route (6,790 buffers, at the limit) | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | lane 28.9% (run 17), top 14.6% (placed) | `make slvt-share` |
+| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane 0.51% (decode workload, run 15); lane shift workload 16.0 mW in signoff's power check, IR not run; top not run | runs/ir.rst, runs/bench.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, DRC and LVS pass (run 17); top: global route overflows (364,978 edges); the first detailed routing pass had reached 60% with 499,526 violations when this table was written, so the top has no GDS yet | runs/lane_routed.rst, runs/top_routed.rst |
+| chain flush, BIST, four-state on netlists | pass | all three pass on the lane's final netlist (run 16) with the placed top's; the shift run passes on a top netlist written from the placed top | runs/scan_chain_map.rst, runs/bench.rst |
 
 ## Layout of the repository
 
@@ -90,39 +95,53 @@ Closed:
   tready and the row stream's tvalid follow the reset port only outside test mode,
   the scan enable is held low by the test strap in the functional modes, and
   scan_out is held low outside test mode.
+- RTL freeze, declared with the RTL of commit 95dc2f7, which every later commit
+  keeps (see below).
 - The self-checking testbench: all twelve runs pass on the RTL, the workload keeps
-  100% of input beats, coverage is over 99% at both levels and runs in CI.
+  100% of input beats, coverage is over 99% at both levels and runs in CI. The
+  shift run checks each group against its shift schedule, so it also passes on the
+  lane's final netlist and on a stitched top netlist. Both configurations have a
+  shift IR workload variant (`-D workload=-shift -D workload_mode=shift`).
 - Constraints of both levels in all four modes; `signoff run --early` passes at
   both levels.
-- Both levels placed on their designed floorplans within the placed target in func
-  (lane +5.1 ps, top +20.7 ps).
-- The lane routed and streamed: routing, DRC, LVS, grid, equivalence, crossings,
-  power and IR pass in its first whole sign-off run (run 15), and run 16 also
-  passes setup and hold in every mode and corner, the electrical limits and
-  gatesim.
+- The lane (run 17): routed and streamed, and its whole sign-off run passes
+  setup and hold in every mode and corner, the register comparison with the RTL,
+  equivalence, crossings, DRC, LVS, power, IR, gatesim, coverage and mutants. Its
+  hold buffers are 7.43% of cell area, SLVT 28.9% and utilization 51.8%.
+- The top's clock tree: group gates copied next to their loads on a trunk placed
+  by script, and balanced to the lane's latency with units within 58.1 ps at SS
+  (runs/top_clock_tree.rst).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top's clock tree: the first trials left its registers spread over 0.5 ns and
-  hold repair ran out of buffers (runs/top_clock_tree.rst). The top's routing, GDS,
-  whole sign-off run, IR and the checks across the hierarchy (flat timing, skew,
-  port spread) wait for it, as do the chain flush, BIST and four-state runs on the
-  final netlists.
-- The lane (run 16): hold buffers at 10.89% of cell area against 10% (the 30 ps
-  hold margin that closed hold), 3 clock pins at 74 ps against the 60 ps clock
-  slew, and the register comparison with the RTL (1,171 registers differed in run
-  15, cause not found). The bench's
-  shift run now measures each chain from the ports and passes on the lane's final
-  netlist, but on a top netlist no group's clock can be seen at the scan ports, so
-  its capture checks will fail there. The second IR workload (continuous random
-  shift) has not been run through signoff's power check yet.
+- The top does not route: the 12 um channels overflow at global route (364,978
+  overflowed edges, most of them the core control's and the dispatcher's buses
+  between the strip, the hub and the spine), and the first detailed routing pass,
+  bounded to one iteration, had 499,526 violations at 60% when this was written
+  (runs/top_routed.rst), so the top has no routed database or GDS yet. The
+  top's whole sign-off run, IR and the checks across the hierarchy (flat timing,
+  skew, port spread) and the netlist simulations on its final netlist wait for a
+  top that routes.
+- The top's clock tree needs 6,790 hold buffers after the tree and leaves 0.87 ns
+  of latency at SS: the lane's tree scales less from SS to FF than the top's pads
+  and repeaters, so no single balance holds at both corners.
+- The lane (run 17): signal slew over 0.32 ns on 31 to 52 pins, 3 clock pins at
+  69.8 ps against 60, and 2 port registers 68 ps from the mean against 58.8, for
+  an ECO on the routed database. The top has not been rebuilt on run 17's views.
 - Mutation testing at the top: 23 of 30 against a bar of 26; the survivors change
   no output, need a macro fault, or change only what the specification leaves free.
 - Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
   one beat a cycle; the specification states the mixes that hold.
 - A trie with indices outside the loaded nodes can leave a lane walking forever.
-- The lane is 41,416 cells against the estimate of 29,000, at the smallest
+- The lane is 40,941 cells against the estimate of 29,000, at the smallest
   accepted KEY_WIDTH. The locked planned sizes are twice the estimates, which is
   listed for the lock.
-- RTL freeze is not declared: the top's clock tree and routing may still call for
-  RTL changes.
+
+## RTL freeze
+
+RTL freeze is declared with the RTL of commit 95dc2f7: the lane's and the top's
+RTL under rtl/ as they stand there, which passes the bench, coverage and mutants
+in CI and the lane's whole sign-off run (run 17). From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit
+message and in the record of the run that follows it. The top's congestion may
+call for such a change, for example fewer bits between the strip and the hub.
