@@ -55,7 +55,7 @@ top     13     gate copies on a scripted trunk, pads        global      -421.1  
                against the lane's latency (run 16 views)    route;
                                                             detailed
                                                             route
-                                                            unfinished
+                                                            stopped
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

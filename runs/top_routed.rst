@@ -4,8 +4,8 @@ Top routing, first pass
 The top was routed on the clock tree of ``top_clock_tree.rst`` (trial 10) and
 run 16's lane views, with ``make grt-top`` and ``make route-top``. The run does not
 route: the channels between the lanes overflow at global route, and detailed
-routing is bounded to one pass so that the rest of the flow and sign-off can run on
-its result.
+routing was bounded so that the rest of the flow and sign-off could run on its
+result.
 
 Global route
 ------------
@@ -68,17 +68,22 @@ through the overflowed channels.
 Detailed route
 --------------
 
-Detailed routing (``make route-top``, eight threads, one pass) was started on this
-global route. When this record was written, 40 minutes in, its first pass had
-reached 60% of the core with 499,526 violations, so there is no routed database,
-GDS or whole sign-off run of the top yet:
+Detailed routing (``make route-top``, eight threads) was started on this global
+route. Its first pass took 61 minutes and ended with 1,062,324 violations, most of
+them shorts and end-of-line keep-outs on M6 and M7, where the router took the
+wires that the channels could not hold:
 
 .. code-block:: text
 
-   Start 0th optimization iteration.
-       Completing 10% with 30387 violations.
-       Completing 30% with 203130 violations.
-       Completing 60% with 499526 violations.
+   [INFO DRT-0199]   Number of violations = 1062324.
+   Viol/Layer      M2     M3     M4     M5     M6     M7
+   Short        26415  54292  64017  71323 118314  79249
+   eolKeepOut    8811  11230  61007  46419 140151  83354
+   Total wire length = 1448136 um.
+
+The setting ``DETAILED_ROUTE_END_ITERATION = 1`` lets the router start a second
+pass, and that pass was stopped at 10% (1,042,911 violations). So there is no
+routed database, GDS or whole sign-off run of the top yet.
 
 Next: the wiring between the strip, the hub and the spine must fit the channels.
 The choices are in the placement (keep the core control's and dispatcher's wide

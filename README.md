@@ -14,8 +14,8 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 whole sign-off run (run 17) passed 23 checks, failed on signal slew and on a
 pending row that no longer covered anything (since removed), and left the clock
 slew, port skew and record open. The top has a clock tree on run 16's lane views,
-but its channels overflow at global route, and its first detailed routing pass was
-still running when this was written, so it has no routed database or GDS yet. Every check not yet met stands in
+but its channels overflow at global route, and its first detailed routing pass
+ended with 1,062,324 violations, so it has no routed database or GDS yet. Every check not yet met stands in
 `signoff/pending`. RTL freeze is declared (see below).
 
 ## Targets and results
@@ -44,7 +44,7 @@ runs/top_routed.rst).
 | hold buffers | under 10% lane, 8% top | lane 7.43% of cell area (run 17); top 8.00% at global route (6,790 buffers, at the limit) | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | lane 28.9% (run 17), top 14.6% (placed) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane 0.51% (decode workload, run 15); lane shift workload 16.0 mW in signoff's power check, IR not run; top not run | runs/ir.rst, runs/bench.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, DRC and LVS pass (run 17); top: global route overflows (364,978 edges); the first detailed routing pass had reached 60% with 499,526 violations when this table was written, so the top has no GDS yet | runs/lane_routed.rst, runs/top_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, DRC and LVS pass (run 17); top: global route overflows (364,978 edges), and the first detailed routing pass ended with 1,062,324 violations, so the top has no GDS yet | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state on netlists | pass | all three pass on the lane's final netlist (run 16) with the placed top's; the shift run passes on a top netlist written from the placed top | runs/scan_chain_map.rst, runs/bench.rst |
 
 ## Layout of the repository
@@ -116,9 +116,9 @@ Open (each stands in `signoff/pending` with its figure):
 
 - The top does not route: the 12 um channels overflow at global route (364,978
   overflowed edges, most of them the core control's and the dispatcher's buses
-  between the strip, the hub and the spine), and the first detailed routing pass,
-  bounded to one iteration, had 499,526 violations at 60% when this was written
-  (runs/top_routed.rst), so the top has no routed database or GDS yet. The
+  between the strip, the hub and the spine), and the first detailed routing pass
+  ended with 1,062,324 violations (runs/top_routed.rst), so the top has no routed
+  database or GDS yet. The
   top's whole sign-off run, IR and the checks across the hierarchy (flat timing,
   skew, port spread) and the netlist simulations on its final netlist wait for a
   top that routes.
