@@ -36,3 +36,7 @@ if {[info commands ::global_route_stock] eq ""} {
     uplevel 1 [list ::global_route_stock {*}$args]
   }
 }
+
+# Over the lanes only M7 is free, and the bus crossings there take about
+# half of its tracks, so M7 keeps more of its capacity than the layers below
+set_global_routing_layer_adjustment M7 0.1

@@ -183,4 +183,19 @@ foreach inst [$block getInsts] {
 }
 flow_status "$::env(DESIGN_NAME) clock balance: $fixed clock cells fixed in place"
 
+# The gate copies stay as built through the repair, so their enable nets are
+# left as they are too: rebuffering one moves the enables of gates that
+# cannot be touched (ODB-0370)
+set enables 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm ENA] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr enables
+    }
+  }
+}
+flow_status "$::env(DESIGN_NAME) clock balance: $enables gate enable nets kept as they are"
+
 source $::env(PROJECT_ROOT)/flow/backend/clock_repair.tcl

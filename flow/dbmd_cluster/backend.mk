@@ -25,11 +25,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/backend/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/backend/top_route_status.tcl
 
-# Incremental routing during repair must not stop on a local hot spot; the
-# final overflow is reported and judged before detailed routing. The top's
-# channels stay overflowed after five passes (runs/top_routed.rst), and
-# each later pass took over two minutes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing by CUGR. FastRoute put the wires that cross the lanes on M3
+# and M5 over the lanes, where they have no tracks, with M7 above them at 4%
+# use (391,777 overflowed edges); CUGR puts them on M7. Routing must not stop
+# on a local hot spot, since the overflow is judged before detailed routing.
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 
 # Repair after global routing reroutes each changed net in the overflowed
 # channels and managed about 1,000 nets a minute of the top's 44,000
@@ -40,8 +40,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The channels overflow at global route (runs/top_routed.rst), so detailed
-# routing is bounded and leaves its violations to the report. With 1 the
-# router runs its first pass (61 minutes, 1,062,324 violations) and starts a
-# second one.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing is bounded, so that a run that does not converge still
+# leaves a database for the reports
+export DETAILED_ROUTE_END_ITERATION = 20

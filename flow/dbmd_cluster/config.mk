@@ -47,6 +47,12 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/strip.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
+export PRE_RESIZE_TCL        = $(TOP_FLOW)/hops.tcl
+
+# Timing-driven placement keeps its own repair buffers by default, and those
+# on wires across the lanes were legalized into the channels. Repair runs
+# after the lane crossings are buffered instead.
+export GPL_KEEP_OVERFLOW     = 0
 export SCAN_FIRST_CHAIN      = 32
 export SCAN_CHAINS           = 4
 export SCAN_ENABLE_PIN       = u_lane0 scan_en
