@@ -56,6 +56,15 @@ top     13     gate copies on a scripted trunk, pads        global      -421.1  
                                                             detailed
                                                             route
                                                             stopped
+top     14     relays and core control placed by script     global      -345.9   -48,950     -87.3  259,456
+               (scratch build, run 16 views)                route
+top     15     lane crossings buffered at both ends,        global      -840.7   -301,614    -55.1  403,558
+               placement's own buffers dropped              route
+top     16     crossings spread over 60 um; then CUGR       global      -959.3   -318,703    -64.0  391,777;
+               in place of FastRoute                        route                                   74,467
+                                                                                                    (CUGR)
+top     17     legalized before the crossings, CUGR         global      -5425.6  -332,546    -35.2  73,406
+                                                            route                                   (CUGR)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:
@@ -73,5 +82,7 @@ Records:
 - ``top_clock_tree.rst``: the top's clock tree, from the first trials to the gate
   copies on a scripted trunk.
 - ``top_routed.rst``: the top's first routing pass and its congestion.
+- ``top_congestion.rst``: why the top's channels overflowed, the placement of the
+  relays and the lane crossings that followed, and the change to CUGR.
 - ``scan_chain_map.rst``: the scan chain map and the chain flush.
 - ``ir.rst``: static IR per workload.

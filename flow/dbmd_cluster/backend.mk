@@ -40,6 +40,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Detailed routing is bounded, so that a run that does not converge still
-# leaves a database for the reports
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing is bounded to six passes, so that a run that does not
+# converge still leaves a database for the reports in a working session
+export DETAILED_ROUTE_END_ITERATION = 6
