@@ -65,6 +65,11 @@ top     16     crossings spread over 60 um; then CUGR       global      -959.3  
                                                                                                     (CUGR)
 top     17     legalized before the crossings, CUGR         global      -5425.6  -332,546    -35.2  73,406
                                                             route                                   (CUGR)
+top     18     relays, crossings and CUGR on lane run 17    routed      -4622.0  -432,010    -28.2  71,604             44,095
+               views, detailed routing bounded to seven     with                                    (CUGR)
+               passes                                       1,857
+                                                            router
+                                                            violations
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

@@ -89,3 +89,70 @@ Next: the wiring between the strip, the hub and the spine must fit the channels.
 The choices are in the placement (keep the core control's and dispatcher's wide
 buses short, spread the hold buffers), in the number of bits that cross between the
 regions, and in using M7 over the lanes with room for the turns.
+
+Run 18
+------
+
+Run 18 is the first top built in the main build on lane run 17's views, with the
+relay placement, lane crossings and CUGR of ``top_congestion.rst`` (``make
+final-top``, flow of commit 5417e29; the final stage's settings for the top's GDS
+and drop analysis followed in the next commit). It routes, with violations left,
+and streams. Its figures:
+
+======================  =========================================================
+stage                   figures
+======================  =========================================================
+placed                  36,074 cells, utilization 48.1%, WNS -243.7 ps at SS with
+                        ideal clocks; 1,432 lane crossings buffered at both ends
+clock tree              units within 74 ps at SS before the last pad round; setup
+                        -317.1 ps and hold -67.4 ps after repair, 5,458 hold buffers
+                        (6,790 in run 13)
+global route (CUGR)     CUGR's overflow 71,604; setup -4,700.3 ps at SS (TNS
+                        -356.4 ns), hold -82.9 ps at SS and -24.3 ps at FF
+detailed route          seven passes in 79.5 minutes on eight threads: 20,420,
+                        4,750, 4,065, 1,988, 1,894, 1,883 and 1,857 violations;
+                        2,093,053 um of wire
+routed                  44,095 cells, hold buffers 4.5% of cell area, SLVT 12.1%;
+                        setup -4,622.0 ps at SS (TNS -432.0 ns) and -3,908.1 ps at
+                        FF, hold -89.3 ps at SS and -28.2 ps at FF (flow's
+                        constraints, extracted)
+======================  =========================================================
+
+The router's last count, by layer:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1857.
+   Viol/Layer          M2     M3     M4     V4     M5     M6     V6     M7
+   CutSpcTbl            0      0      0     16      0      0     70      0
+   EOL                  0      0      0      0      0      9      0      6
+   Metal Spacing        1      0    275      0    235    158      0     48
+   Rect Only            0      0      0      0      0      0      0    582
+   Short               23     43     80      0     65    170      0     18
+   eolKeepOut           0      0     12      0      3     16      0     27
+
+The last three passes removed only 37 violations, so more passes alone will not
+clear them. The M7 ``Rect Only`` entries and the cut spacing on V6 were not
+traced to their cause in this run.
+
+Two stock steps of the final stage stopped on the top and were fixed: the drop
+analysis of the final report stopped on M8 and M9, which the platform gives no
+resistance (PSM-0021; ``flow/backend/final_layers.tcl`` gives them the
+extraction rules' values), and the stream-out found no layout for the lanes, since
+``GDS_ALLOW_EMPTY`` is read as one pattern (the top now takes the lane's GDS as
+``ADDITIONAL_GDS``). The flow's own drop analysis reports 11.72% at SS from its
+default feed, not from the bumps; sign-off's IR check with the bumps was not run.
+
+.. image:: dbmd_cluster_routed.png
+
+.. image:: dbmd_cluster_congestion_run18.png
+
+The heat map (CUGR's, drawn by ``flow/backend/top_route_status.tcl`` and reduced
+to 32 colours for this page) shows the crossings as the blue columns over the
+lanes, and the row channel and the spine below lane 4 as the hot spots.
+
+The setup figure comes from about 300 nets that CUGR sent on detours longer than
+one and a half times their bounding box, 57 of them over 800 um, with no repair
+after global routing: the trie write enable into the dispatcher's document
+register, the document register into the group 2 and 3 relays, and the lane 5 row
+port into its relay.

@@ -40,6 +40,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Final report, and the lanes' own GDS in the top's
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/backend/final_layers.tcl
+export ADDITIONAL_GDS       = $(LANE_VIEWS_DIR)/6_final.gds
+
+# The stream-out takes this as one pattern, so the lane's name in it left the
+# SRAM models unmatched; the lanes now come with their GDS
+export GDS_ALLOW_EMPTY      = fake.*
+
 # Detailed routing is bounded to six passes, so that a run that does not
 # converge still leaves a database for the reports in a working session
 export DETAILED_ROUTE_END_ITERATION = 6

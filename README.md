@@ -13,23 +13,25 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 **Status: not signed off.** The lane partition is routed and streamed. Its latest
 whole sign-off run (run 17) passed 23 checks, failed on signal slew and on a
 pending row that no longer covered anything (since removed), and left the clock
-slew, port skew and record open. The top has a clock tree on run 16's lane views,
-but its channels overflow at global route, and its first detailed routing pass
-ended with 1,062,324 violations, so it has no routed database or GDS yet. Every check not yet met stands in
-`signoff/pending`. RTL freeze is declared (see below).
+slew, port skew and record open. The top (run 18, on run 17's lane views) now
+routes and streams, with 1,857 detailed routing violations left after seven passes
+and setup missed by up to 4.6 ns on about 300 nets that the global router sent on
+detours (runs/top_routed.rst, runs/top_congestion.rst). Every check not yet met
+stands in `signoff/pending`. RTL freeze is declared (see below).
 
 ## Targets and results
 
 Figures are from the runs named, on the tree of the commit given in the row. The
 lane's run 17 used the flow and settings of commit 048ddb4 with the bench of
-52c6022 (runs/lane_routed.rst). The top's clock tree and first routing pass used
-the settings of commit 5f969bc on lane run 16's views (runs/top_clock_tree.rst,
-runs/top_routed.rst).
+52c6022 (runs/lane_routed.rst), and was built again with the same result in the
+main build at commit 66b4f97. The top's run 18 used the flow of commit 5417e29 on
+lane run 17's views, with the final stage's settings of the commit after it
+(runs/top_routed.rst, Run 18).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane routed: setup met in every mode and corner, +8.5 ps at SS (run 17's whole sign-off run); top: -421.1 ps at global route with the flow's constraints, TNS -123.9 ns (first routing pass) | runs/lane_routed.rst, runs/top_routed.rst |
-| hold at FF | met | lane routed: +11.1 ps (run 17); top: -98.0 ps at global route | runs/lane_routed.rst, runs/top_routed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane routed: setup met in every mode and corner, +8.5 ps at SS (run 17's whole sign-off run); top routed (run 18): -4,622.0 ps at SS with the flow's constraints, TNS -432.0 ns, from nets on global-route detours | runs/lane_routed.rst, runs/top_routed.rst |
+| hold at FF | met | lane routed: +11.1 ps (run 17); top routed: -28.2 ps (run 18) | runs/lane_routed.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` at both levels |
 | mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (run 17), top 23 and 19 (commit c98daed) | `signoff run --only mutants`, runs/bench.rst |
@@ -37,14 +39,14 @@ runs/top_routed.rst).
 | mixed sizes (8 KB among 512-byte documents) | reported | 95.72% | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
 | cells per lane | about 29,000 | 40,941 synthesized, 46,392 routed (run 17), at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_routed.rst |
-| cells at the top | about 16,000 | 32,974 placed (run 12), with buffers and scan; 42,654 at global route, with the tree and 6,790 hold buffers | runs/top_placed.rst, runs/top_clock_tree.rst |
+| cells at the top | about 16,000 | 36,074 placed and 44,095 routed (run 18), with buffers, scan, lane crossings, the tree and 5,458 hold buffers | runs/top_routed.rst |
 | lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 51.8% routed (run 17) | runs/lane_routed.rst |
-| top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels; the channels overflow at global route | runs/top_placed.rst, runs/top_routed.rst |
+| top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels; wide buses cross the lanes on M7 | runs/top_placed.rst, runs/top_congestion.rst |
 | skew in the core domain across the hierarchy | 100 ps | lane alone 102 ps (run 17); top units within 58.1 ps of each other at SS after the tree, not measured across the hierarchy | runs/lane_routed.rst, runs/top_clock_tree.rst |
-| hold buffers | under 10% lane, 8% top | lane 7.43% of cell area (run 17); top 8.00% at global route (6,790 buffers, at the limit) | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | lane 28.9% (run 17), top 14.6% (placed) | `make slvt-share` |
+| hold buffers | under 10% lane, 8% top | lane 7.43% of cell area (run 17); top 4.5% routed (run 18, the flow's final report; `make hold-buffer-share` not run on it) | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | lane 28.9% (run 17), top 12.1% routed (run 18, the flow's final report) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane 0.51% (decode workload, run 15); lane shift workload 16.0 mW in signoff's power check, IR not run; top not run | runs/ir.rst, runs/bench.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, DRC and LVS pass (run 17); top: global route overflows (364,978 edges), and the first detailed routing pass ended with 1,062,324 violations, so the top has no GDS yet | runs/lane_routed.rst, runs/top_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, DRC and LVS pass (run 17); top (run 18): routed with 1,857 router violations left after seven passes, GDS written, DRC and LVS not run | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state on netlists | pass | all three pass on the lane's final netlist (run 16) with the placed top's; the shift run passes on a top netlist written from the placed top | runs/scan_chain_map.rst, runs/bench.rst |
 
 ## Layout of the repository
@@ -114,20 +116,20 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top does not route: the 12 um channels overflow at global route (364,978
-  overflowed edges, most of them the core control's and the dispatcher's buses
-  between the strip, the hub and the spine), and the first detailed routing pass
-  ended with 1,062,324 violations (runs/top_routed.rst), so the top has no routed
-  database or GDS yet. The
-  top's whole sign-off run, IR and the checks across the hierarchy (flat timing,
-  skew, port spread) and the netlist simulations on its final netlist wait for a
-  top that routes.
-- The top's clock tree needs 6,790 hold buffers after the tree and leaves 0.87 ns
-  of latency at SS: the lane's tree scales less from SS to FF than the top's pads
+- The top routes but is not clean (run 18): 1,857 router violations remain after
+  seven passes (from 1,062,324 in run 13's first pass), and setup misses by up to
+  4.6 ns at SS on about 300 nets that CUGR sent on detours, with no repair after
+  global routing. The relays, the trie word registers and the core control are
+  placed by script and every wire across a lane is buffered at both ends
+  (runs/top_congestion.rst). The top's whole sign-off run, IR with the bumps, DRC,
+  LVS, the checks across the hierarchy (flat timing, skew, port spread) and the
+  netlist simulations on its final netlist have not been run on it.
+- The top's clock tree needs 5,458 hold buffers after the tree in run 18 (6,790 in
+  run 13) and leaves about 0.8 ns of latency at SS: the lane's tree scales less from SS to FF than the top's pads
   and repeaters, so no single balance holds at both corners.
 - The lane (run 17): signal slew over 0.32 ns on 31 to 52 pins, 3 clock pins at
   69.8 ps against 60, and 2 port registers 68 ps from the mean against 58.8, for
-  an ECO on the routed database. The top has not been rebuilt on run 17's views.
+  an ECO on the routed database.
 - Mutation testing at the top: 23 of 30 against a bar of 26; the survivors change
   no output, need a macro fault, or change only what the specification leaves free.
 - Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
