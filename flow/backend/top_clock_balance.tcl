@@ -95,6 +95,11 @@ proc insert_pads {inst_name pin_name stages} {
     set net [odb::dbNet_create $block clkpad_net_$::pad_count]
     $net setSigType CLOCK
     [$pad findITerm Y] connect $net
+
+    # global_connect skips cells marked dont_touch, so the supply pins are
+    # tied first
+    [$pad findITerm VDD] connect [$block findNet VDD]
+    [$pad findITerm VSS] connect [$block findNet VSS]
     $pad setDoNotTouch 1
   }
   $iterm connect $net
