@@ -25,8 +25,11 @@ Figures are from the runs named, on the tree of the commit given in the row. The
 lane's run 17 used the flow and settings of commit 048ddb4 with the bench of
 52c6022 (runs/lane_routed.rst), and was built again with the same result in the
 main build at commit 66b4f97. The top's run 18 used the flow of commit 5417e29 on
-lane run 17's views, with the final stage's settings of the commit after it
-(runs/top_routed.rst, Run 18).
+lane run 17's views, with the final stage's settings of commit e1a2e69
+(runs/top_routed.rst, Run 18); commit eb6ddf7 then fixed the clock pads' supply
+pins, which run 18 predates. Sign-off was run on run 18 for size, placement, grid,
+macros, slack and electrical only (`signoff run --only`): size and placement pass,
+the rest fail as listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -121,9 +124,13 @@ Open (each stands in `signoff/pending` with its figure):
   4.6 ns at SS on about 300 nets that CUGR sent on detours, with no repair after
   global routing. The relays, the trie word registers and the core control are
   placed by script and every wire across a lane is buffered at both ends
-  (runs/top_congestion.rst). The top's whole sign-off run, IR with the bumps, DRC,
-  LVS, the checks across the hierarchy (flat timing, skew, port spread) and the
-  netlist simulations on its final netlist have not been run on it.
+  (runs/top_congestion.rst). Sign-off's electrical check finds 1,631 pins over the
+  slew limit (worst the clock gate copies' tied test enables, one net across the
+  die) and 108 over their capacitance limit, and its grid check the 1,440 supply
+  pins of the clock pads that global_connect skipped (fixed in the flow since).
+  The top's whole sign-off run, IR with the bumps, DRC, LVS, the checks across the
+  hierarchy (flat timing, skew, port spread) and the netlist simulations on its
+  final netlist have not been run on it.
 - The top's clock tree needs 5,458 hold buffers after the tree in run 18 (6,790 in
   run 13) and leaves about 0.8 ns of latency at SS: the lane's tree scales less from SS to FF than the top's pads
   and repeaters, so no single balance holds at both corners.
