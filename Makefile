@@ -42,6 +42,7 @@ COMMON_TCL  = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
 BACKEND     = $(PROJECT_ROOT)/flow/backend
 LANE_CONFIG = $(PROJECT_ROOT)/flow/dbmd_lane/config.mk
 LANE_BACKEND_CONFIG = $(LANE_CONFIG) $(PROJECT_ROOT)/flow/dbmd_lane/backend.mk
+LANE_ECO_CONFIG = $(LANE_BACKEND_CONFIG) $(PROJECT_ROOT)/flow/dbmd_lane/eco.mk
 TOP_CONFIG  = $(PROJECT_ROOT)/flow/dbmd_cluster/config.mk
 TOP_BACKEND_CONFIG = $(TOP_CONFIG) $(PROJECT_ROOT)/flow/dbmd_cluster/backend.mk
 LANE_RTL    = $(LANE_SOURCES) $(LANE_SDC)
@@ -53,7 +54,7 @@ LANE_LEF    = $(LANE_RESULTS)/dbmd_lane.lef
 LANE_LIBS   = $(LANE_RESULTS)/dbmd_lane_slow.lib $(LANE_RESULTS)/dbmd_lane_fast.lib
 
 .PHONY: all lane top synth-lane floorplan-lane gplace-lane place-lane abstract-lane \
-	cts-lane grt-lane route-lane final-lane views-lane \
+	cts-lane grt-lane route-lane eco-lane final-lane views-lane \
 	synth-top floorplan-top place-top cts-top grt-top route-top final-top \
 	ci-flow clean clean-lane clean-top FORCE
 
@@ -82,7 +83,8 @@ $(eval $(call stage_key,dbmd_lane,abstract,$(COMMON_TCL),place))
 $(eval $(call stage_key,dbmd_lane,cts,$(LANE_BACKEND_CONFIG) $(BACKEND)/clock_tree.tcl $(BACKEND)/clock_repair.tcl,place))
 $(eval $(call stage_key,dbmd_lane,grt,$(LANE_BACKEND_CONFIG) $(BACKEND)/route_status.tcl,cts))
 $(eval $(call stage_key,dbmd_lane,route,$(LANE_BACKEND_CONFIG) $(STAMPS)/route_cores,grt))
-$(eval $(call stage_key,dbmd_lane,final,$(LANE_BACKEND_CONFIG) $(BACKEND)/final_report.tcl,route))
+$(eval $(call stage_key,dbmd_lane,eco,$(LANE_ECO_CONFIG) $(BACKEND)/lane_eco.tcl $(STAMPS)/route_cores,route))
+$(eval $(call stage_key,dbmd_lane,final,$(LANE_BACKEND_CONFIG) $(BACKEND)/final_report.tcl,eco))
 $(eval $(call stage_key,dbmd_lane,views,$(BACKEND)/views.tcl $(LANE_SDC),final))
 # The top takes the lane's views where it uses them: its synthesis sees the lane
 # as a black box, its floorplan takes the abstract, and the clock tree the
@@ -139,11 +141,12 @@ $(STAMPS)/dbmd_lane/abstract.done: $(STAMPS)/dbmd_lane/abstract.key $(STAMPS)/db
 # threads, and its key holds that number, since the router's result follows it.
 ROUTE_CORES ?= 8
 LANE_BACKEND = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/backend.mk
+LANE_ECO = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/eco.mk
 
 $(STAMPS)/route_cores: FORCE
 	@mkdir -p $(@D)
 	@echo $(ROUTE_CORES) | cmp -s - $@ || echo $(ROUTE_CORES) >$@
-$(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_cluster/route.key: $(STAMPS)/route_cores
+$(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_lane/eco.key $(STAMPS)/dbmd_cluster/route.key: $(STAMPS)/route_cores
 
 cts-lane: $(STAMPS)/dbmd_lane/cts.done
 $(STAMPS)/dbmd_lane/cts.done: $(STAMPS)/dbmd_lane/cts.key $(STAMPS)/dbmd_lane/place.done
@@ -156,13 +159,25 @@ $(STAMPS)/dbmd_lane/grt.done: $(STAMPS)/dbmd_lane/grt.key $(STAMPS)/dbmd_lane/ct
 	$(LANE_ORFS) $(LANE_BACKEND) do-5_1_grt
 	@touch $@
 
+# The routed database is kept under its own name, and the ECO writes the one
+# that fill reads, so that a new ECO always starts from the router's result.
 route-lane: $(STAMPS)/dbmd_lane/route.done
 $(STAMPS)/dbmd_lane/route.done: $(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_lane/grt.done
-	$(LANE_ORFS) $(LANE_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_ORFS) $(LANE_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	mv $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_before_eco.odb
+	@touch $@
+
+# Slew repair, clock leaves and late port registers on the routed database,
+# rerouted on the route stage's threads
+eco-lane: $(STAMPS)/dbmd_lane/eco.done
+$(STAMPS)/dbmd_lane/eco.done: $(STAMPS)/dbmd_lane/eco.key $(STAMPS)/dbmd_lane/route.done
+	rm -f $(LANE_RESULTS)/5_2_route.odb
+	$(LANE_ORFS) $(LANE_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(LANE_ORFS) $(LANE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 final-lane: $(STAMPS)/dbmd_lane/final.done
-$(STAMPS)/dbmd_lane/final.done: $(STAMPS)/dbmd_lane/final.key $(STAMPS)/dbmd_lane/route.done
+$(STAMPS)/dbmd_lane/final.done: $(STAMPS)/dbmd_lane/final.key $(STAMPS)/dbmd_lane/eco.done
 	$(LANE_ORFS) $(LANE_BACKEND) do-finish
 	$(LANE_ORFS) $(LANE_BACKEND) do-gds
 	$(LANE_ORFS) $(LANE_BACKEND) PICTURE_GROUPS='$(LANE_PICTURE_GROUPS)' run RUN_SCRIPT=$(BACKEND)/final_report.tcl RUN_LOG_NAME_STEM=final_report

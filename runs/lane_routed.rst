@@ -174,4 +174,48 @@ lock                              not compared, since the build folder had no lo
 The flow's own figures: 46,392 cells routed, 6,069 um2 of cells with 7.0% in hold
 buffers (run 16: 10.9%), setup +8.5 ps at SS and hold +11.1 ps at FF after
 detailed routing, 0 router violations. The electrical and clock misses are left for
-an ECO on the routed database. The top has not been rebuilt on run 17's views yet.
+an ECO on the routed database. Run 17 was built again in the main build from
+synthesis at commit 66b4f97 with the same figures, and the top's run 18 stands on
+its views.
+
+ECO on run 17
+-------------
+
+The ECO stage (``make eco-lane``, ``flow/backend/lane_eco.tcl`` with its settings in
+``flow/dbmd_lane/eco.mk``) reads the router's result, which the route stage now
+keeps as ``5_2_route_before_eco.odb``, so that a rerun never applies it twice. It
+extracts with the flow's rules, repairs signal slew, gives the SRAM clock pins of
+the three slow leaves a buffer of their own and shrinks the registers' leaf
+buffer, moves the two late port registers to an earlier leaf, repairs within
+margins just under run 17's slacks, legalizes with the other cells locked, and
+routes every signal wire again from the new guides, since rerouting only the
+changed nets crashed the router after 1.8 million violations. The full reroute
+cost about 36 ps on one 60-pin net, which three threshold-voltage swaps (and no
+other change) won back.
+
+It was developed in a separate clone on run 17's routed database. The database
+that was judged was put together partly by hand: the full stage was stopped by
+the machine's memory limit during its last detailed route, so the route of an
+earlier complete run of the same script was finished by the script's last block
+on its own, and fill, finish, GDS and views were run as flow targets without the
+stamps. On that database ``signoff run --only timing,electrical,clocks`` passed
+slack, electrical and clocks, and ended SIGNOFF FAIL only because the pending rows
+for electrical and clocks then covered nothing:
+
+==============================  ======================  ======================
+item                            run 17                  after the ECO
+==============================  ======================  ======================
+signal slew over 0.32 ns        31 pins (SS, TT), 52    0 pins, worst
+                                (FF), worst 0.377 ns    0.2675 ns
+clock-pin slew at TT            69.8 ps, 3 of 5,414     43.3 ps, none over
+port skew SS / TT / FF          68.0 / 63.0 / 60.6 ps   10.9 / 8.7 / 7.5 ps
+setup at SS                     +8.5 ps                 +11.7 ps
+hold at FF                      +11.1 ps                +11.2 ps
+cells                           46,392                  46,431
+==============================  ======================  ======================
+
+Not done yet: the stage has not run end to end under ``make`` (about 55 minutes
+on four threads and 20 GB), the main build's lane has not been rebuilt with it,
+and no whole sign-off run (DRC, LVS, routing, equivalence, gatesim, power, IR)
+has been made on an ECO database. The ECO has no sign-off configuration of its own
+with a ``[frozen]`` table yet.

@@ -80,7 +80,7 @@ Murphi model needs the Debian package `rumur`, which `make model` does not insta
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
-| `make final-lane`, `make views-lane` | the lane to GDS (clock tree, routing, fill, final report), then its LEF and its Liberty at SS, TT and FF, one corner a session |
+| `make final-lane`, `make views-lane` | the lane to GDS (clock tree, routing, the ECO stage `eco-lane`, fill, final report), then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make place-top`, `make cts-top` ... `make final-top` | the top on the routed lane's views (`LANE_VIEWS_FROM=abstract` starts it on the placed lane's) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks` |
 | `make bumps` | the top's bump feed points for the IR check (`signoff/dbmd_cluster_bumps.toml`) |
@@ -135,8 +135,11 @@ Open (each stands in `signoff/pending` with its figure):
   run 13) and leaves about 0.8 ns of latency at SS: the lane's tree scales less from SS to FF than the top's pads
   and repeaters, so no single balance holds at both corners.
 - The lane (run 17): signal slew over 0.32 ns on 31 to 52 pins, 3 clock pins at
-  69.8 ps against 60, and 2 port registers 68 ps from the mean against 58.8, for
-  an ECO on the routed database.
+  69.8 ps against 60, and 2 port registers 68 ps from the mean against 58.8. The
+  ECO stage on the routed database (`make eco-lane`) cleared all three in a
+  restricted sign-off run on a clone's database, put together partly by hand, but
+  it has not run end to end under `make`, the lane has not been rebuilt with it and
+  no whole sign-off run has been made on it (runs/lane_routed.rst).
 - Mutation testing at the top: 23 of 30 against a bar of 26; the survivors change
   no output, need a macro fault, or change only what the specification leaves free.
 - Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
