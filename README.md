@@ -28,8 +28,8 @@ main build at commit 66b4f97. The top's run 18 used the flow of commit 5417e29 o
 lane run 17's views, with the final stage's settings of commit e1a2e69
 (runs/top_routed.rst, Run 18); commit eb6ddf7 then fixed the clock pads' supply
 pins, which run 18 predates. Sign-off was run on run 18 for size, placement, grid,
-macros, slack and electrical only (`signoff run --only`): size and placement pass,
-the rest fail as listed in `signoff/pending`.
+macros, routing, slack and electrical only (`signoff run --only`): size and
+placement pass, the rest fail as listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
