@@ -2,6 +2,9 @@ include = ["signoff/dbmd_cluster.limits.toml", "signoff/dbmd_cluster_$lane_views
 
 design = "design.json"
 name = "dbmd_cluster$workload"
+# The top is eight lanes and 44,000 cells of its own: every tool gets four times
+# its usual time-out.
+patience = 4
 
 # The lane's views: "built" from its placed or routed database, "none" for an
 # early check on the top's netlist before the lane has any. The IR workload is
