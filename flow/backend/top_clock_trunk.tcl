@@ -25,6 +25,7 @@ set ::grid_step      [expr {4 * $dbu}]
 
 set ::trunk_count 0
 set ::tap_count 0
+set ::own_ties 0
 set ::clock_units {}
 array unset ::clock_parent
 
@@ -310,18 +311,54 @@ proc copy_gate {gate x y} {
     set old_net [[$copy findITerm GCLK] getNet]
     [$copy findITerm GCLK] disconnect
     [$copy findITerm CLK] disconnect
+    set se_net [[$copy findITerm SE] getNet]
+    if {$se_net ne "NULL"} {
+      [$copy findITerm SE] disconnect
+      own_tie $copy SE $se_net $x $y
+      # The gate's own tie cell is left without a load
+      if {[llength [$se_net getITerms]] == 1} {
+        set old_tie [[lindex [$se_net getITerms] 0] getInst]
+        if {[string match TIE* [[$old_tie getMaster] getName]]} {
+          odb::dbInst_destroy $old_tie
+          odb::dbNet_destroy $se_net
+        }
+      }
+    }
   } else {
     set group [string index [lindex [split $name /] 0] end]
     set copy [odb::dbInst_create $block [$gate getMaster] clkgate${group}_copy_[incr ::gate_copies($name)]]
-    foreach pin {ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
+    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    own_tie $copy SE [[$gate findITerm SE] getNet] $x $y
   }
   set net [odb::dbNet_create $block clkleaf_[incr ::trunk_count]]
   $net setSigType CLOCK
   [$copy findITerm GCLK] connect $net
   place_cell $copy $x $y
   return $copy
+}
+
+# A gate copy's tied input gets a tie cell of its own beside the copy. One
+# tie net to every copy of the four gates ran across the die, with 16.9 ns of
+# slew at the far copies in run 18. An input on a driven net shares it.
+proc own_tie {copy pin net x y} {
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie $iterm
+    }
+  }
+  if {$tie eq ""} {
+    [$copy findITerm $pin] connect $net
+    return
+  }
+  set block [ord::get_db_block]
+  set name [string map {/ _} [$copy getName]]_[string tolower $pin]_tie
+  set inst [odb::dbInst_create $block [[$tie getInst] getMaster] $name]
+  set own_net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm [[$tie getMTerm] getName]] connect $own_net
+  [$copy findITerm $pin] connect $own_net
+  place_cell $inst $x [expr {$y + [[$inst getMaster] getHeight]}]
+  incr ::own_ties
 }
 
 proc sink_entry {iterm} {
@@ -464,6 +501,7 @@ foreach name [array names ::gate_copies] {
   incr copies [expr {$::gate_copies($name) + 1}]
 }
 flow_status "$::env(DESIGN_NAME) clock trunk: [llength $::clock_units] units behind $copies group gate copies, $::trunk_count trunk cells and nets, [llength $leaf_nets] leaf nets for the tree builder"
+flow_status "$::env(DESIGN_NAME) clock trunk: $::own_ties tie cells of the gate copies' own"
 foreach unit $::clock_units {
   puts "clock unit [dict get $unit name] [dict get $unit kind] [llength [dict get $unit registers]] registers, parent $::clock_parent([dict get $unit name])"
 }
