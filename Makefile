@@ -90,7 +90,7 @@ $(eval $(call stage_key,dbmd_lane,views,$(BACKEND)/views.tcl $(LANE_SDC),final))
 # as a black box, its floorplan takes the abstract, and the clock tree the
 # lane's latency from the Liberty views. The views must exist first, but a
 # rewrite of equal content starts nothing.
-$(eval $(call stage_key,dbmd_cluster,synth,$(TOP_RTL) $(TOP_CONFIG),))
+$(eval $(call stage_key,dbmd_cluster,synth,$(TOP_RTL) $(TOP_CONFIG) $(PROJECT_ROOT)/flow/dbmd_cluster/synth_names.tcl,))
 $(STAMPS)/dbmd_cluster/synth.key: | $(STAMPS)/dbmd_lane/$(LANE_VIEWS_FROM).done
 $(eval $(call stage_key,dbmd_cluster,floorplan,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL) $(LANE_LEF),synth))
 $(eval $(call stage_key,dbmd_cluster,place,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL),floorplan))
@@ -168,11 +168,14 @@ $(STAMPS)/dbmd_lane/route.done: $(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_lan
 	@touch $@
 
 # Slew repair, clock leaves and late port registers on the routed database,
-# rerouted on the route stage's threads
+# routed again in a session of its own on the route stage's threads, then the
+# threshold-voltage repair on the extracted wires in a third
 eco-lane: $(STAMPS)/dbmd_lane/eco.done
 $(STAMPS)/dbmd_lane/eco.done: $(STAMPS)/dbmd_lane/eco.key $(STAMPS)/dbmd_lane/route.done
-	rm -f $(LANE_RESULTS)/5_2_route.odb
-	$(LANE_ORFS) $(LANE_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	rm -f $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_eco_grt.odb $(LANE_RESULTS)/5_2_eco_routed.odb
+	$(LANE_ORFS) $(LANE_ECO) ECO_PHASE=edit run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl RUN_LOG_NAME_STEM=5_2_eco_edit
+	$(LANE_ORFS) $(LANE_ECO) ECO_PHASE=route NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	$(LANE_ORFS) $(LANE_ECO) ECO_PHASE=tune run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl RUN_LOG_NAME_STEM=5_2_eco_tune
 	$(LANE_ORFS) $(LANE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
@@ -293,9 +296,10 @@ bumps: $(STAMPS)/dbmd_cluster/floorplan.done
 # line counts the verdicts.
 SIGNOFF_CORES ?= 8
 OWN_CHECKS    := sim-checks timing-checks physical-checks
-SIGNOFF_STEPS := signoff-lane signoff-top $(OWN_CHECKS)
+SIGNOFF_STEPS := signoff-lane signoff-lane-shift signoff-top signoff-top-shift $(OWN_CHECKS)
+SHIFT_WORKLOAD = -D workload=-shift -D workload_mode=shift --only power,ir
 
-.PHONY: signoff signoff-lane signoff-top bumps
+.PHONY: signoff signoff-lane signoff-lane-shift signoff-top signoff-top-shift bumps
 signoff:
 	@mkdir -p build/signoff
 	@passed=0; failed=0; \
@@ -312,3 +316,11 @@ signoff-lane: final-lane
 
 signoff-top: final-top
 	signoff run signoff/dbmd_cluster.toml -j $(SIGNOFF_CORES)
+
+# The second IR workload, continuous random scan shift data: its power and
+# drop, in build/signoff/NAME-shift, which the IR check of each workload reads
+signoff-lane-shift: final-lane
+	signoff run signoff/dbmd_lane.toml $(SHIFT_WORKLOAD) -j $(SIGNOFF_CORES)
+
+signoff-top-shift: final-top
+	signoff run signoff/dbmd_cluster.toml $(SHIFT_WORKLOAD) -j $(SIGNOFF_CORES)

@@ -3,7 +3,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(COMMON_FLOW)/setup.tcl
 
-load_design 5_2_route_before_eco.odb 5_1_grt.sdc
+# Three sessions. "edit" makes the changes and the new global routes on the
+# routed database and writes 5_2_eco_grt.odb. "route" routes that in a session
+# of its own, as the route stage does, writes 5_2_eco_routed.odb, and then
+# extracts it. "tune" reads that database with the extracted parasitics and
+# takes back by threshold voltage what the new wires cost. The swaps need
+# every wire held off its net (below), and a wire that the extractor has
+# reordered comes back wrong: on run 17's database, extraction and then
+# detaching and attaching every wire took check_drc from 85 to 58,205 markers
+# in a 50 x 40 um window (shorts and spacing on paths that go up and down
+# through the same via), which the first ECO database carried into sign-off's
+# routing, DRC and LVS checks.
+set phase $::env(ECO_PHASE)
+if {$phase ni {edit route tune}} {
+  utl::error FLW 890 "ECO_PHASE is $phase, not edit, route or tune"
+}
+switch $phase {
+  edit  { load_design 5_2_route_before_eco.odb 5_1_grt.sdc }
+  route { load_design 5_2_eco_grt.odb 5_1_grt.sdc }
+  tune  { load_design 5_2_eco_routed.odb 5_1_grt.sdc }
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -19,7 +38,16 @@ proc read_extracted {spef} {
     read_spef -corner $name $spef
   }
 }
-read_extracted $::env(OBJECTS_DIR)/5_2_eco_before.spef
+switch $phase {
+  edit {
+    read_extracted $::env(OBJECTS_DIR)/5_2_eco_before.spef
+  }
+  tune {
+    foreach name [sta::scenes] {
+      read_spef -corner $name $::env(OBJECTS_DIR)/5_2_eco_after.spef
+    }
+  }
+}
 
 proc is_macro {iterm} {
   return [[[$iterm getInst] getMaster] isBlock]
@@ -144,226 +172,249 @@ proc report_figures {label} {
   flow_status [format "%s ECO %s: %d cells, %.0f um2, %.2f%% in hold buffers" $design $label $cells $area [expr {100.0 * $hold_area / $area}]]
 }
 
-report_figures "before"
+if {$phase eq "edit"} {
+  report_figures "before"
 
-# What the edits are measured against
-set placed_before {}
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]
-}
-
-global_route -start_incremental
-
-# Signal slew on the extracted wires, with the flow's margins
-repair_design_helper
-
-# Leaves whose register clock pins are over the limit at the slow corner.
-# Each carries SRAM clock pins of about 25 fF, which get a leaf buffer of
-# their own beside them, from the same parent. The registers' buffer is then
-# sized to keep their early arrival, since the paths out of them hold by
-# about 20 ps at the fast corner.
-set leaf_cells [split $::env(ECO_LEAF_CELLS)]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+  # What the edits are measured against
+  set placed_before {}
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
-  set registers [leaf_registers $net]
-  if {![llength $registers]} {
-    continue
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]
   }
-  set macros {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_macro $iterm]} {
-      lappend macros $iterm
+
+  global_route -start_incremental
+
+  # Signal slew on the extracted wires, with the flow's margins
+  repair_design_helper
+
+  # Leaves whose register clock pins are over the limit at the slow corner.
+  # Each carries SRAM clock pins of about 25 fF, which get a leaf buffer of
+  # their own beside them, from the same parent. The registers' buffer is then
+  # sized to keep their early arrival, since the paths out of them hold by
+  # about 20 ps at the fast corner.
+  set leaf_cells [split $::env(ECO_LEAF_CELLS)]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-  }
-  set worst 0.0
-  set early 0.0
-  foreach iterm $registers {
-    set pin [sta_pin $iterm]
-    set worst [expr {max($worst, [worst_slew $pin])}]
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
-  }
-  set early [expr {$early / [llength $registers]}]
-  if {$worst <= $::env(ECO_CLOCK_SLEW)} {
-    continue
-  }
-  if {![llength $macros]} {
-    flow_status "$design ECO: [$net getName] has [format %.1f $worst] ps of clock slew and no SRAM clock pin to move, left as it is"
-    continue
-  }
-
-  set driver [[net_driver $net] getInst]
-  set name [string map {clknet_ {}} [$net getName]]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$name]
-  set macro_net [odb::dbNet_create $block clknet_macro_$name]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $macro_net
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $macros {
-    lassign [iterm_center $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-    $iterm disconnect
-    $iterm connect $macro_net
-  }
-  $buffer setLocation [expr {$sum_x / [llength $macros]}] [expr {$sum_y / [llength $macros]}]
-  $buffer setPlacementStatus PLACED
-
-  set best ""
-  foreach cell $leaf_cells {
-    replace_cell [get_cells [$driver getName]] $cell
-    set arrival 0.0
-    set slew 0.0
+    set registers [leaf_registers $net]
+    if {![llength $registers]} {
+      continue
+    }
+    set macros {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_macro $iterm]} {
+        lappend macros $iterm
+      }
+    }
+    set worst 0.0
+    set early 0.0
     foreach iterm $registers {
       set pin [sta_pin $iterm]
-      set arrival [expr {$arrival + [get_property $pin arrival_min_rise]}]
-      set slew [expr {max($slew, [worst_slew $pin])}]
+      set worst [expr {max($worst, [worst_slew $pin])}]
+      set early [expr {$early + [get_property $pin arrival_min_rise]}]
     }
-    set shift [expr {$arrival / [llength $registers] - $early}]
-    if {$slew <= $::env(ECO_CLOCK_SLEW) && ($best eq "" || abs($shift) < abs([lindex $best 1]))} {
-      set best [list $cell $shift $slew]
+    set early [expr {$early / [llength $registers]}]
+    if {$worst <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    if {![llength $macros]} {
+      flow_status "$design ECO: [$net getName] has [format %.1f $worst] ps of clock slew and no SRAM clock pin to move, left as it is"
+      continue
+    }
+
+    set driver [[net_driver $net] getInst]
+    set name [string map {clknet_ {}} [$net getName]]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$name]
+    set macro_net [odb::dbNet_create $block clknet_macro_$name]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $macro_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $macros {
+      lassign [iterm_center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $macro_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $macros]}] [expr {$sum_y / [llength $macros]}]
+    $buffer setPlacementStatus PLACED
+
+    set best ""
+    foreach cell $leaf_cells {
+      replace_cell [get_cells [$driver getName]] $cell
+      set arrival 0.0
+      set slew 0.0
+      foreach iterm $registers {
+        set pin [sta_pin $iterm]
+        set arrival [expr {$arrival + [get_property $pin arrival_min_rise]}]
+        set slew [expr {max($slew, [worst_slew $pin])}]
+      }
+      set shift [expr {$arrival / [llength $registers] - $early}]
+      if {$slew <= $::env(ECO_CLOCK_SLEW) && ($best eq "" || abs($shift) < abs([lindex $best 1]))} {
+        set best [list $cell $shift $slew]
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf buffer keeps [$net getName] under $::env(ECO_CLOCK_SLEW) ps of clock slew"
+    }
+    lassign $best cell shift slew
+    replace_cell [get_cells [$driver getName]] $cell
+    flow_status [format "%s ECO: %d SRAM clock pins of %s on %s, registers' leaf buffer %s, slew %.1f ps, early arrival %+.1f ps" \
+      $design [llength $macros] [$net getName] [$buffer getName] $cell $slew $shift]
+  }
+
+  # Port registers late against the mean arrival join the nearest leaf that
+  # arrives within the limit
+  set mean [mean_arrival]
+  set leaves {}
+  foreach net [$block getNets] {
+    set registers [leaf_registers $net]
+    if {[$net getSigType] ne "CLOCK" || ![llength $registers]} {
+      continue
+    }
+    set arrival 0.0
+    foreach iterm $registers {
+      set arrival [expr {$arrival + [get_property [sta_pin $iterm] arrival_max_rise]}]
+    }
+    lappend leaves [list $net {*}[iterm_center [net_driver $net]] [expr {$arrival / [llength $registers] - $mean}]]
+  }
+  foreach pin $port_clock_pins {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {$offset <= $::env(ECO_PORT_SPREAD)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [iterm_center $iterm] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y leaf_offset
+      set distance [dbu [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+      if {$leaf_offset <= $::env(ECO_PORT_SPREAD) && $distance <= $::env(ECO_LEAF_DISTANCE) && ($best eq "" || $distance < [lindex $best 1])} {
+        set best [list $net $distance $leaf_offset]
+      }
+    }
+    if {$best eq ""} {
+      flow_status "$design ECO: [get_full_name $pin] at [format %+.1f $offset] ps has no leaf within $::env(ECO_LEAF_DISTANCE) um that arrives in time"
+      continue
+    }
+    lassign $best net distance leaf_offset
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    flow_status [format "%s ECO: %s from %s (%+.1f ps) to %s (%+.1f ps), %.1f um away" \
+      $design [get_full_name $pin] [$old getName] $offset [$net getName] $leaf_offset $distance]
+  }
+
+  # Setup and hold, repaired only below the ECO's margins
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Legalization moves only new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {$best eq ""} {
-    error "no leaf buffer keeps [$net getName] under $::env(ECO_CLOCK_SLEW) ps of clock slew"
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  lassign $best cell shift slew
-  replace_cell [get_cells [$driver getName]] $cell
-  flow_status [format "%s ECO: %d SRAM clock pins of %s on %s, registers' leaf buffer %s, slew %.1f ps, early arrival %+.1f ps" \
-    $design [llength $macros] [$net getName] [$buffer getName] $cell $slew $shift]
-}
+  check_placement -verbose
+  global_connect
 
-# Port registers late against the mean arrival join the nearest leaf that
-# arrives within the limit
-set mean [mean_arrival]
-set leaves {}
-foreach net [$block getNets] {
-  set registers [leaf_registers $net]
-  if {[$net getSigType] ne "CLOCK" || ![llength $registers]} {
-    continue
-  }
-  set arrival 0.0
-  foreach iterm $registers {
-    set arrival [expr {$arrival + [get_property [sta_pin $iterm] arrival_max_rise]}]
-  }
-  lappend leaves [list $net {*}[iterm_center [net_driver $net]] [expr {$arrival / [llength $registers] - $mean}]]
-}
-foreach pin $port_clock_pins {
-  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-  if {$offset <= $::env(ECO_PORT_SPREAD)} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [iterm_center $iterm] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_offset
-    set distance [dbu [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
-    if {$leaf_offset <= $::env(ECO_PORT_SPREAD) && $distance <= $::env(ECO_LEAF_DISTANCE) && ($best eq "" || $distance < [lindex $best 1])} {
-      set best [list $net $distance $leaf_offset]
+  # Nets whose pins changed or moved
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]} {
+      dict set touched $name $net
     }
   }
-  if {$best eq ""} {
-    flow_status "$design ECO: [get_full_name $pin] at [format %+.1f $offset] ps has no leaf within $::env(ECO_LEAF_DISTANCE) um that arrives in time"
-    continue
-  }
-  lassign $best net distance leaf_offset
-  set old [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  flow_status [format "%s ECO: %s from %s (%+.1f ps) to %s (%+.1f ps), %.1f um away" \
-    $design [get_full_name $pin] [$old getName] $offset [$net getName] $leaf_offset $distance]
-}
-
-# Setup and hold, repaired only below the ECO's margins
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Legalization moves only new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Nets whose pins changed or moved
-set touched {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]} {
-    dict set touched $name $net
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [lrange [dict get $placed_before $name] 1 end] eq [list {*}[$inst getLocation] [$inst getOrient]]
-      && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  incr moved
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [lrange [dict get $placed_before $name] 1 end] eq [list {*}[$inst getLocation] [$inst getOrient]]
+        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $placed_before]}]
-flow_status "$design ECO: $added cells added, $moved new, resized or moved, [dict size $touched] nets changed"
+  set added [expr {[llength [$block getInsts]] - [dict size $placed_before]}]
+  flow_status "$design ECO: $added cells added, $moved new, resized or moved, [dict size $touched] nets changed"
 
-# The detailed router does not take a routed block incrementally: with only
-# the changed nets' wires destroyed, its first pass ended with 1,796,095
-# violations and then crashed. Every signal wire goes, and the router starts
-# from the updated guides as the route stage did.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # The detailed router does not take a routed block incrementally: with only
+  # the changed nets' wires destroyed, its first pass ended with 1,796,095
+  # violations and then crashed. Every signal wire goes, and the router starts
+  # from the updated guides as the route stage did.
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb
+  exit
 }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Detailed routing with the route stage's settings
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -drc_report_iter_step 5 -verbose 1]
-append_env_var route_arguments dbProcessNode -db_process_node 1
-append_env_var route_arguments OR_SEED -or_seed 1
-append_env_var route_arguments OR_K -or_k 1
-append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_arguments
-read_extracted $::env(OBJECTS_DIR)/5_2_eco_after.spef
+# Detailed routing with the route stage's settings, then the extraction that
+# the tune session reads
+if {$phase eq "route"} {
+  set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -drc_report_iter_step 5 -verbose 1]
+  append_env_var route_arguments dbProcessNode -db_process_node 1
+  append_env_var route_arguments OR_SEED -or_seed 1
+  append_env_var route_arguments OR_K -or_k 1
+  append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$route_arguments
+  flow_status "$design ECO: detailed routing left [detailed_route_num_drvs] violations"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
+  read_extracted $::env(OBJECTS_DIR)/5_2_eco_after.spef
+  exit
+}
 
 # A new route moves wires that the ECO did not touch: the first such run
 # lost 15 ps of setup on a 60-pin net in the fetch unit. What it took back is
 # repaired on the extracted wires by threshold voltage alone, so that no cell
 # moves and the wires stay as routed. A swap makes the global router drop the
 # wires of the cell's nets, so every wire is held off its net meanwhile.
+# The router's checker on one window of the lane, before the swaps and after
+# the wires are back, guards against a wire that comes back wrong
+proc window_markers {category} {
+  set block [ord::get_db_block]
+  if {[$block getGCellGrid] eq "NULL"} {
+    odb::dbGCellGrid_create $block
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  drt::check_drc -box [list [expr {60 * $dbu}] [expr {60 * $dbu}] [expr {110 * $dbu}] [expr {100 * $dbu}]] \
+    -output_file $::env(REPORTS_DIR)/5_2_eco_$category.rpt -marker_name $category
+  return [[$block findMarkerCategory $category] getMarkerCount]
+}
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)} {
   report_figures "routed"
+  set markers_routed [window_markers eco_routed]
   set cells_routed {}
   foreach inst [$block getInsts] {
     dict set cells_routed [$inst getName] [regsub {_75t_\w+$} [[$inst getMaster] getName] {}]
@@ -387,11 +438,15 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)} {
   foreach {net wire} $held {
     $wire attach $net
   }
+  set markers_tuned [window_markers eco_tuned]
+  flow_status "$design ECO: $markers_routed markers of the router's checker in a 50 x 40 um window before the swaps, $markers_tuned after"
+  if {$markers_tuned > $markers_routed} {
+    error "the wires came back from the swaps with $markers_tuned markers in the window, against $markers_routed"
+  }
 }
 if {![design_is_routed]} {
   error "the ECO left nets unrouted"
 }
-flow_status "$design ECO: detailed routing left [detailed_route_num_drvs] violations"
 report_figures "after"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -29,6 +29,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          :=
 export SYNTH_ARGS              = -noabc
 
+# Register arrays keep their RTL words, so that each flop pairs with its RTL register
+export SYNTH_CANONICALIZE_TCL  = $(TOP_FLOW)/synth_names.tcl
+
 # Floorplan
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
