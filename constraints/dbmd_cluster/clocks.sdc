@@ -33,8 +33,8 @@ proc group_gate_output {lane} {
 # Gate g drives lanes 2g and 2g+1 (and for g = 0 the top's own flops) and passes one high phase of clk
 # on core cycles equal to g modulo 4, so its output is a clock of four core periods. The gates' enables
 # are flops, so no case analysis reaches them, and the generated clocks are needed to time shift at its rate.
-# The tree builder may clone a gate to put a copy beside each lane, so every copy of a group's gate gets a
-# clock of the same waveform (clk_shift_g2 and clk_shift_g2_1, say), and the two are timed as one.
+# The clock tree copies each gate next to its loads, the top's own flops and the APB flops behind the
+# test clock mux included, so one generated clock of the group stands on every copy's output.
 if {$sdc_mode eq "shift"} {
     foreach group {0 1 2 3} {
         set rise [expr {2 * $group + 1}]
@@ -45,13 +45,14 @@ if {$sdc_mode eq "shift"} {
                 lappend gates $gate
             }
         }
-        set copy 0
-        foreach gate $gates {
-            set name [expr {$copy == 0 ? "clk_shift_g$group" : "clk_shift_g${group}_$copy"}]
-            create_generated_clock -name $name -source [get_ports clk] -master_clock clk \
-                -edges [list $rise [expr {$rise + 1}] [expr {$rise + 8}]] [get_pins $gate]
-            incr copy
+        foreach cell [get_cells -quiet [list u_clock_gate$group/u_icg clkgate${group}_copy_*]] {
+            set gate [get_full_name [get_pins -of_objects $cell -filter "direction == output"]]
+            if {[lsearch -exact $gates $gate] < 0} {
+                lappend gates $gate
+            }
         }
+        create_generated_clock -name clk_shift_g$group -source [get_ports clk] -master_clock clk \
+            -edges [list $rise [expr {$rise + 1}] [expr {$rise + 8}]] [get_pins $gates]
     }
 }
 
