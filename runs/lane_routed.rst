@@ -214,8 +214,41 @@ hold at FF                      +11.1 ps                +11.2 ps
 cells                           46,392                  46,431
 ==============================  ======================  ======================
 
-Not done yet: the stage has not run end to end under ``make`` (about 55 minutes
-on four threads and 20 GB), the main build's lane has not been rebuilt with it,
-and no whole sign-off run (DRC, LVS, routing, equivalence, gatesim, power, IR)
-has been made on an ECO database. The ECO has no sign-off configuration of its own
-with a ``[frozen]`` table yet.
+The ECO under make
+------------------
+
+In the main build the stage ran end to end under ``make eco-lane`` at commit
+039a782, from the route stage's own result, and reached the figures above again
+(setup +11.7 ps, hold +11.2 ps, 0 slew pins, clock slew 56.1 ps at SS, port
+registers -12.0 to +6.3 ps from the mean arrival, 46,431 cells, hold buffers
+6.99% of cell area). Its whole sign-off run then failed routing, DRC and LVS:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M3: 3429 in .../routing/violations.txt: _009_ and net14037 at 133.371 37.089 um, ...
+   fail rule/V1.M2.EN.2: 15576 of 'enclosure of V1 by M2 on one side : 5nm' at (76.76, 134.81) in dbmd_lane, ...
+   fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 64.305 um, ...
+
+The router had reported no violation. Its own checker (``check_drc``) on a 50 x
+40 um window of the written database found 57,929 markers (85 on run 17), mostly
+shorts, minimum area and spacing, on paths that go up and down through the same
+via (204,307 such via pairs in the ECO's DEF, none in run 17's). We repeated the
+steps after routing on run 17's database. Extraction alone left the window at 85
+markers, and so did the threshold-voltage swaps with every wire held off its net
+and then attached again. Extraction followed by holding and attaching the wires
+gave 58,205. The extractor reorders each wire, and a reordered wire does not
+come back intact. The swaps need the wires held off their nets, because without
+that the repair crashed (segmentation fault in the threshold-voltage move).
+
+The stage now runs as three sessions of ``lane_eco.tcl`` (``ECO_PHASE``). The edit
+session makes the changes and the new global routes and writes
+``5_2_eco_grt.odb``. The route session routes it as the route stage does, writes
+``5_2_eco_routed.odb`` and then extracts it. The tune session reads that database
+with the extracted parasitics, so no wire it holds has been reordered. It counts
+the checker's markers in the same window before the swaps and after the wires are
+back, and stops if the count has grown. In the rerun at commit 602f932 the router
+made the same passes (16,974, 3,392, 2,690, 120, then 0 violations), the window
+held 77 markers before and after the swaps, and the figures were those above.
+
+The ECO still has no sign-off configuration of its own with a ``[frozen]``
+table.

@@ -156,3 +156,72 @@ one and a half times their bounding box, 57 of them over 800 um, with no repair
 after global routing: the trie write enable into the dispatcher's document
 register, the document register into the group 2 and 3 relays, and the lane 5 row
 port into its relay.
+
+Run 18's whole sign-off run
+---------------------------
+
+``signoff run signoff/dbmd_cluster.toml -j 4`` on run 18 (a copy of the main build
+at commit 039a782, with lane run 17's views) took 2 hours 48 minutes, most of it
+in DRC. It ended SIGNOFF FAIL: 5 checks passed, 11 failed only because their
+pending rows no longer covered anything (antenna, structure, crossings, equiv,
+power, gatesim, parasitics, corners, constrained, exceptions, goals), and 14 stay
+open on real misses. The lock check has nothing to compare in that copy; it runs
+in CI.
+
+==========  ==========  ==================================================================
+check       verdict     figure and cause
+==========  ==========  ==================================================================
+size,       pass        27,660 synthesized cells; every instance legal
+placement
+gatesim,    pass        bench on the synthesized and final netlists; final netlist
+equiv                   proved equal to the synthesized one
+crossings,  pass        every crossing has its scheme; no unlisted latch or loop
+structure
+power,      pass        29.9 mW on the decode workload
+parasitics,
+corners
+slack       open        setup -4.622 ns at SS (586 endpoints in func), hold -36.5 ps at
+                        SS and -20.0 ps at FF in func, -340 ps in shift at SS (scan_in
+                        and APB ports)
+electrical  open        1,631 slew pins at SS, worst the clock gate copies' tied test
+                        enables (16.9 ns); 108 capacitance pins (257 fF on a relay)
+clocks      open        port skew 60.3 ps at FF in capture and shift, 81.5 ps at SS in
+                        shift (lockup latch of chain 35), against 58.8
+sdc         open        shift mode: APB port delays [-0.287, 2.065] ns against the mean
+                        clock arrival, at least 2.352 wanted
+rtl         open        134 registers differ, 4 lane clock inputs (lanes 0, 2, 4, 6)
+macros      open        the lane LEF differs in 12 places from the one its layout was
+                        made with (threshold-voltage layer obstructions first)
+grid, ir    open        1,440 clock pad supply pins on no net, so IR could not count
+                        their current
+routing     open        4 of 25 rules pass: cut spacing on V4 and V6 at the document
+                        pins on the notch edge and at lane port edges, end-of-line
+                        keep-out on M4 to M6
+lvs         open        29 shorts, 28 of them between document data pins on the notch
+                        edge, and apb_irq to pclk
+drc         open        3 of 16 rules pass: M4 and M5 spacing and width at the notch
+                        edge pins (x = 435.3 um) and at the row channel (y = 289.4 um)
+mutants     open        23 of 30 caught (bar 26)
+levels      open        no whole run of the lane had judged its GDS
+record      open        no row for the top in runs/signoff.csv
+==========  ==========  ==================================================================
+
+Three of these have fixes in the flow or constraints since: the clock pads' supply
+pins are tied as each pad is made (commit eb6ddf7), each gate copy has its own
+tie cell for its test enable (commit d4f8f72), and the top's synthesis keeps its
+register arrays word for word (commit 602f932; the rtl check then passed on a
+synthesized top, with the lane clock inputs still to check on a routed one). The
+shift clocks were also put on every gate copy (commit 35fddad). A run of
+``signoff run --only sdc,slack,clocks`` on run 18 with those constraints gave:
+
+====================================  =========================  =========================
+item                                  run 18, whole run          with commit 35fddad
+====================================  =========================  =========================
+setup, shift, SS                      -4,622 ps, 1,358 endpoints -2,916 ps, 42 endpoints
+                                                                 (group gate enables)
+hold, shift, SS                       -340 ps, 916 endpoints     -83 ps, 19 endpoints
+scan and port outputs, setup, shift   -2,382 ps, 301 endpoints   +424 ps
+port outputs, hold, shift, FF         +106 ps                    -16 ps, 76 endpoints
+sdc, shift                            APB ports fail             pass
+port skew, shift                      81.5 ps at SS              within 58.8 ps
+====================================  =========================  =========================
