@@ -47,27 +47,30 @@ the report fails when any instance with power reaches no node of a rail.
 Results
 -------
 
-The routed lane's decode workload has been run (``make ir-workloads`` after the
-lane's whole sign-off run); the top and the shift workload have not. The maps are
+Both workloads of the lane have been run on the database that passed its whole
+sign-off run after the ECO (``make ir-workloads`` at commit 050a13a, after that run
+and the shift variant's power and IR run); the top has not, since no sign-off run
+of a top with supplied clock pads has left its instance powers. The maps are
 ``runs/ir_<level>_<workload>.png``, VDD on the left and VSS on the right, dark blue
 for no drop, red at the level's limit and white above it.
 
 ============  ========  ========  ===========  ===========  =====
 level         workload  power     VDD x 1.25   VSS x 1.25   limit
 ============  ========  ========  ===========  ===========  =====
-dbmd_lane     decode    19.8 mW   0.445%       0.507%       1.0%
-dbmd_lane     shift     ..        ..           ..           1.0%
+dbmd_lane     decode    20.3 mW   0.976%       0.942%       1.0%
+dbmd_lane     shift     10.5 mW   0.246%       0.310%       1.0%
 dbmd_cluster  decode    ..        ..           ..           2.0%
 dbmd_cluster  shift     ..        ..           ..           2.0%
 ============  ========  ========  ===========  ===========  =====
 
-The lane's map is ``ir_dbmd_lane_decode.png``. Its 19.8 mW is the Liberty power of
-the cells with the memories at their stated power weighted by their accesses.
-Signoff's own power check of the same run reports 42.3 mW, of which 26.4 mW is the
-memories' Liberty power, and its own static check gives 0.57% at that power
-against the lane's 0.8%. The two memory models differ by more than a factor of two,
-and which one the IR budget should take is not settled; at signoff's power the
-script's figure would be about 1.1% at 1.25 times, over the lane's 1.0%.
+The powers are the Liberty power of the cells with the memories at their stated
+power weighted by their accesses. Signoff's own power check of the same runs
+reports 42.8 mW and 16.0 mW, of which 26.4 mW and 7.5 mW are the memories' Liberty
+power, and its own static check passes both against the lane's 0.8% (0.780% and
+0.248% at the worst rail). The worst node of the decode run, a leaf clock buffer
+of the SRAM clock pins at (121.7, 75.3) um, shows the same drop in both analyses
+(5.46 mV), although the powers differ by a factor of two; we have not traced why.
+Which memory model the IR budget should take is not settled.
 
 Trial on the placed databases
 -----------------------------

@@ -252,3 +252,36 @@ held 77 markers before and after the swaps, and the figures were those above.
 
 The ECO still has no sign-off configuration of its own with a ``[frozen]``
 table.
+
+Whole sign-off run after the ECO
+--------------------------------
+
+On the database of commit 602f932 the whole run ``signoff run
+signoff/dbmd_lane.toml -j 4 --record`` first ended SIGNOFF FAIL with 25 checks
+passed, failing only because the pending rows for clocks, electrical and record
+no longer covered anything. With those rows removed, the same run at commit
+050a13a ended::
+
+   SIGNOFF PASS dbmd_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ==========================================
+figure                                 run 17 with the ECO, whole run
+=====================================  ==========================================
+setup, worst of all modes and corners  +11.7 ps (func, bist and capture at SS)
+hold, worst                            +11.2 ps (FF)
+signal slew                            0 pins over, worst 0.2675 ns at SS
+clock-pin slew at TT                   43.3 ps (limit 60)
+port skew SS / TT / FF                 10.9 / 8.7 / 7.5 ps (limit 58.8)
+clock skew                             101.7 ps
+power, decode workload                 42.8 mW at TT
+IR drop, decode workload               VDD 0.780%, VSS 0.753% (limit 0.8)
+DRC                                    0 violations
+mutants, all and control               26 of 30, 16 of 20
+placed cells                           46,615 (46,431 in the flow's count)
+=====================================  ==========================================
+
+The figures went to ``runs/signoff.csv`` (``--record``). The shift workload's
+variant (``-D workload=-shift -D workload_mode=shift --only power,ir``) gave 16.0
+mW and a drop of 0.197% on VDD and 0.248% on VSS.
+
+.. image:: dbmd_lane_routed.png

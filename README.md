@@ -10,46 +10,46 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 
 ![routed lane](runs/dbmd_lane_routed.png)
 
-**Status: not signed off.** The lane partition is routed and streamed. Its latest
-whole sign-off run (run 17) passed 23 checks, failed on signal slew and on a
-pending row that no longer covered anything (since removed), and left the clock
-slew, port skew and record open. The top (run 18, on run 17's lane views) now
-routes and streams, with 1,857 detailed routing violations left after seven passes
-and setup missed by up to 4.6 ns on about 300 nets that the global router sent on
-detours (runs/top_routed.rst, runs/top_congestion.rst). Every check not yet met
-stands in `signoff/pending`. RTL freeze is declared (see below).
+**Status: the lane is signed off, the top is not.** The lane partition's whole
+sign-off run ended SIGNOFF PASS (27 checks) on run 17 with the ECO stage, at commit
+050a13a (runs/lane_routed.rst). The top's first whole sign-off run (run 18, on
+lane run 17's views, before the ECO) ended SIGNOFF FAIL with 14 checks open on
+real misses: setup by up to 4.6 ns on nets that the global router sent on
+detours, 1,857 detailed routing violations left after seven passes, and shorts and
+spacing at the document pins on the notch edge (runs/top_routed.rst). Every check
+not yet met stands in `signoff/pending`. RTL freeze is declared (see below).
 
 ## Targets and results
 
 Figures are from the runs named, on the tree of the commit given in the row. The
 lane's run 17 used the flow and settings of commit 048ddb4 with the bench of
-52c6022 (runs/lane_routed.rst), and was built again with the same result in the
-main build at commit 66b4f97. The top's run 18 used the flow of commit 5417e29 on
-lane run 17's views, with the final stage's settings of commit e1a2e69
-(runs/top_routed.rst, Run 18); commit eb6ddf7 then fixed the clock pads' supply
-pins, which run 18 predates. Sign-off was run on run 18 for size, placement, grid,
-macros, routing, slack and electrical only (`signoff run --only`): size and
-placement pass, the rest fail as listed in `signoff/pending`.
+52c6022, and was built again with the same result in the main build at commit
+66b4f97. Its ECO stage, run in three sessions since commit 602f932, and the whole
+sign-off run that passed are at commit 050a13a (runs/lane_routed.rst, Whole
+sign-off run after the ECO). The top's run 18 used the flow of commit 5417e29 on
+lane run 17's views, with the final stage's settings of commit e1a2e69, and its
+whole sign-off run the tree of commit 039a782 (runs/top_routed.rst, Run 18's
+whole sign-off run).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane routed: setup met in every mode and corner, +8.5 ps at SS (run 17's whole sign-off run); top routed (run 18): -4,622.0 ps at SS with the flow's constraints, TNS -432.0 ns, from nets on global-route detours | runs/lane_routed.rst, runs/top_routed.rst |
-| hold at FF | met | lane routed: +11.1 ps (run 17); top routed: -28.2 ps (run 18) | runs/lane_routed.rst, runs/top_routed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: setup met in every mode and corner, +11.7 ps at SS (whole run after the ECO); top (run 18): -4.622 ns at SS in func, from nets on global-route detours | runs/lane_routed.rst, runs/top_routed.rst |
+| hold at FF | met | lane: +11.2 ps (whole run after the ECO); top (run 18): -20.0 ps at FF and -36.5 ps at SS in func | runs/lane_routed.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` at both levels |
-| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (run 17), top 23 and 19 (commit c98daed) | `signoff run --only mutants`, runs/bench.rst |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (whole run after the ECO), top 23 of 30 (run 18's whole run) | `signoff run --only mutants`, runs/bench.rst |
 | coverage of lines and branches | 90% | top 99.7% and 99.2% (runs/bench.rst), lane 99.5% and 99.2% (run 17) | `signoff run --only coverage`, runs/bench.rst |
 | mixed sizes (8 KB among 512-byte documents) | reported | 95.72% | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
-| cells per lane | about 29,000 | 40,941 synthesized, 46,392 routed (run 17), at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_routed.rst |
+| cells per lane | about 29,000 | 40,941 synthesized, 46,615 placed after the ECO, at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_routed.rst |
 | cells at the top | about 16,000 | 36,074 placed and 44,095 routed (run 18), with buffers, scan, lane crossings, the tree and 5,458 hold buffers | runs/top_routed.rst |
-| lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 51.8% routed (run 17) | runs/lane_routed.rst |
+| lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 51.9% after the ECO (`make utilization`) | runs/lane_routed.rst |
 | top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels; wide buses cross the lanes on M7 | runs/top_placed.rst, runs/top_congestion.rst |
-| skew in the core domain across the hierarchy | 100 ps | lane alone 102 ps (run 17); top units within 58.1 ps of each other at SS after the tree, not measured across the hierarchy | runs/lane_routed.rst, runs/top_clock_tree.rst |
-| hold buffers | under 10% lane, 8% top | lane 7.43% of cell area (run 17); top 4.5% routed (run 18, the flow's final report; `make hold-buffer-share` not run on it) | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | lane 28.9% (run 17), top 12.1% routed (run 18, the flow's final report) | `make slvt-share` |
-| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane 0.51% (decode workload, run 15); lane shift workload 16.0 mW in signoff's power check, IR not run; top not run | runs/ir.rst, runs/bench.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, DRC and LVS pass (run 17); top (run 18): routed with 1,857 router violations left after seven passes, GDS written, DRC and LVS not run | runs/lane_routed.rst, runs/top_routed.rst |
+| skew in the core domain across the hierarchy | 100 ps | lane alone 101.7 ps (whole run after the ECO); top units within 58.1 ps of each other at SS after the tree; `make clock-skew` not run on a routed top | runs/lane_routed.rst, runs/top_clock_tree.rst |
+| hold buffers | under 10% lane, 8% top | lane 7.44% of cell area after the ECO, top 5.27% (run 18) (`make hold-buffer-share`) | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | lane 28.9% after the ECO, top 12.1% (run 18) (`make slvt-share`) | `make slvt-share` |
+| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane: sign-off's IR check passes both workloads (decode 0.780% on VDD at 42.8 mW, shift 0.248% at 16.0 mW, against its 0.8%); `make ir-workloads`: see runs/ir.rst; top: not judged, since run 18's clock pads had no supply | runs/ir.rst, runs/lane_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO); top (run 18): 1,857 router violations left, routing 4 of 25 rules, DRC 3 of 16 rules, LVS 29 shorts | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state on netlists | pass | all three pass on the lane's final netlist (run 16) with the placed top's; the shift run passes on a top netlist written from the placed top | runs/scan_chain_map.rst, runs/bench.rst |
 
 ## Layout of the repository
@@ -82,7 +82,7 @@ Murphi model needs the Debian package `rumur`, which `make model` does not insta
 | `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make final-lane`, `make views-lane` | the lane to GDS (clock tree, routing, the ECO stage `eco-lane`, fill, final report), then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make place-top`, `make cts-top` ... `make final-top` | the top on the routed lane's views (`LANE_VIEWS_FROM=abstract` starts it on the placed lane's) |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks` |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the shift workload's power and IR run of each (`-D workload=-shift -D workload_mode=shift --only power,ir`), and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks` |
 | `make bumps` | the top's bump feed points for the IR check (`signoff/dbmd_cluster_bumps.toml`) |
 | `make model` | the Murphi models |
 
@@ -109,37 +109,39 @@ Closed:
   shift IR workload variant (`-D workload=-shift -D workload_mode=shift`).
 - Constraints of both levels in all four modes; `signoff run --early` passes at
   both levels.
-- The lane (run 17): routed and streamed, and its whole sign-off run passes
-  setup and hold in every mode and corner, the register comparison with the RTL,
-  equivalence, crossings, DRC, LVS, power, IR, gatesim, coverage and mutants. Its
-  hold buffers are 7.43% of cell area, SLVT 28.9% and utilization 51.8%.
+- The lane partition, signed off: run 17 with the ECO stage (`make eco-lane`,
+  which repairs slew, gives the SRAM clock pins of three leaves their own buffer
+  and moves two late port registers, then routes again in a session of its own)
+  passes its whole sign-off run, SIGNOFF PASS with 27 checks, at commit 050a13a.
+  Setup +11.7 ps and hold +11.2 ps over every mode and corner, DRC, LVS and
+  routing clean, clock-pin slew 43.3 ps, port skew 10.9 ps, IR 0.780% at 42.8 mW.
+  Its hold buffers are 7.44% of cell area, SLVT 28.9% and utilization 51.9%
+  (runs/lane_routed.rst).
 - The top's clock tree: group gates copied next to their loads on a trunk placed
   by script, and balanced to the lane's latency with units within 58.1 ps at SS
   (runs/top_clock_tree.rst).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top routes but is not clean (run 18): 1,857 router violations remain after
-  seven passes (from 1,062,324 in run 13's first pass), and setup misses by up to
-  4.6 ns at SS on about 300 nets that CUGR sent on detours, with no repair after
-  global routing. The relays, the trie word registers and the core control are
-  placed by script and every wire across a lane is buffered at both ends
-  (runs/top_congestion.rst). Sign-off's electrical check finds 1,631 pins over the
-  slew limit (worst the clock gate copies' tied test enables, one net across the
-  die) and 108 over their capacitance limit, and its grid check the 1,440 supply
-  pins of the clock pads that global_connect skipped (fixed in the flow since).
-  The top's whole sign-off run, IR with the bumps, DRC, LVS, the checks across the
-  hierarchy (flat timing, skew, port spread) and the netlist simulations on its
-  final netlist have not been run on it.
+- The top (run 18) routes and streams but is not clean. Its whole sign-off run
+  ended SIGNOFF FAIL with 14 checks open (runs/top_routed.rst, Run 18's whole
+  sign-off run). Setup misses by up to 4.6 ns at SS on about 300 nets that CUGR
+  sent on detours through the row channel and over lane 5, with no repair after
+  global routing. Detailed routing left 1,857 violations after seven passes, and
+  the routing, DRC and LVS checks find cut spacing, metal spacing and 29 shorts,
+  most at the document pins on the notch edge. Sign-off's electrical check finds
+  1,631 slew and 108 capacitance misses. Its register comparison with the RTL fails
+  on register arrays that synthesis regrouped, and the grid and IR checks on the
+  clock pads' supply pins. The pads, the gate copies' test enables, the arrays and
+  the shift clocks have fixes in the flow and constraints since, which a rebuilt
+  top has not yet been judged with.
+- The checks across the hierarchy (`make timing-checks`: flat timing, skew, port
+  spread), the netlist simulations (`make sim-checks`) and IR with the bumps have
+  not been run on a routed top.
 - The top's clock tree needs 5,458 hold buffers after the tree in run 18 (6,790 in
-  run 13) and leaves about 0.8 ns of latency at SS: the lane's tree scales less from SS to FF than the top's pads
-  and repeaters, so no single balance holds at both corners.
-- The lane (run 17): signal slew over 0.32 ns on 31 to 52 pins, 3 clock pins at
-  69.8 ps against 60, and 2 port registers 68 ps from the mean against 58.8. The
-  ECO stage on the routed database (`make eco-lane`) cleared all three in a
-  restricted sign-off run on a clone's database, put together partly by hand, but
-  it has not run end to end under `make`, the lane has not been rebuilt with it and
-  no whole sign-off run has been made on it (runs/lane_routed.rst).
+  run 13) and leaves about 0.8 ns of latency at SS: the lane's tree scales less
+  from SS to FF than the top's pads and repeaters, so no single balance holds at
+  both corners.
 - Mutation testing at the top: 23 of 30 against a bar of 26; the survivors change
   no output, need a macro fault, or change only what the specification leaves free.
 - Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
