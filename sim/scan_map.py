@@ -16,6 +16,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LOCKUP = re.compile(r"^DLLx")
 SCAN_GATE = re.compile(r"^AND2x")
 CLOCK_GATE = re.compile(r"^ICGx")
+# A group gate, or one of the copies that the clock tree places beside its loads
+GROUP_GATE = re.compile(r"(?:clock_gate|^clkgate)(\d+)")
 FIRST_STAGE = re.compile(r"sync[^/]*[/.]stage1\b")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
@@ -134,7 +136,7 @@ def clock_source(design, net):
         master = instance.master
         if BUFFER.match(master) or INVERTER.match(master):
             net = design.net(instance, "A")
-        elif CLOCK_GATE.match(master) and re.search(r"clock_gate\d", instance.name):
+        elif CLOCK_GATE.match(master) and GROUP_GATE.search(instance.name):
             return instance.name
         elif CLOCK_GATE.match(master):
             net = design.net(instance, "CLK")
@@ -278,7 +280,7 @@ def top_chains(design, lanes, lane_count, chain_count, groups):
             if kind == "lane":
                 lane = int(re.search(r"(\d+)$", instance.name).group(1))
                 source = clock_source(design, design.net(instance, "clk"))
-                gate = re.search(r"clock_gate(\d+)", source)
+                gate = GROUP_GATE.search(source)
                 if not gate:
                     raise ChainError(f"{where}: {instance.name} is clocked from {source}, not a group gate")
                 if int(gate.group(1)) != group or lane // 2 != group:
@@ -296,7 +298,7 @@ def top_chains(design, lanes, lane_count, chain_count, groups):
                 segments.append(current)
             current["inversions"] += inversions
             source = clock_source(design, design.net(instance, "CLK"))
-            gate = re.search(r"clock_gate(\d+)", source)
+            gate = GROUP_GATE.search(source)
             if not gate or int(gate.group(1)) != group:
                 raise ChainError(f"{where}: {instance.name} is clocked from {source}, outside group {group}")
             if kind == "flop":

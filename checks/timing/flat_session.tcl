@@ -145,11 +145,13 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $out/hold_wo
 elapsed timing
 
 # Group gates, with the copies that the tree builder may clone from them
-# (clone_N_u_clock_gateG). Every group must have one, because a missing gate
+# (clone_N_u_clock_gateG) and those that the clock trunk places beside their
+# loads (clkgateG_copy_N). Every group must have one, because a missing gate
 # would silently drop its registers from the checks below.
 set gates {}
 foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
-    if {[regexp {^(?:clone_\d+_)?u_clock_gate(\d)/} [get_full_name $cell] -> group]} {
+    if {[regexp {^(?:clone_\d+_)?u_clock_gate(\d)/} [get_full_name $cell] -> group] ||
+        [regexp {^clkgate(\d)_copy_\d+$} [get_full_name $cell] -> group]} {
         dict lappend gates $group [get_full_name $cell]
     }
 }
