@@ -38,6 +38,8 @@ lane    14     trie flush with the port edge                detailed    +0.2    
 lane    15     every macro on the M4 track grid             routed      -9.6     -47.9       -6.0   0         0        43,340
 lane    16     repair margins, smaller clock leaf clusters  routed      +5.2     0           +17.2  0         0        49,604
 lane    17     no state machine recoding, hold margin 20    routed      +8.5     0           +11.1  0         0        46,392
+lane    17     run 17 with the ECO stage (slew, SRAM clock  routed      +11.7    0           +11.2  0         0        46,431
+               leaves, port registers), three sessions
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
 top     3      static straps cut in the flow constraints    placed      -78.2    n/a                               31,615
@@ -68,6 +70,11 @@ top     17     legalized before the crossings, CUGR         global      -5425.6 
 top     18     relays, crossings and CUGR on lane run 17    routed      -4622.0  -432,010    -28.2  71,604             44,095
                views, detailed routing bounded to seven     with                                    (CUGR)
                passes                                       1,857
+                                                            router
+                                                            violations
+top     19     run 18's flow rebuilt from synthesis with    routed      -5354.3  -573,768    -56.2  75,696             45,091
+               register arrays kept, own tie cells and      with                                    (CUGR)
+               pad supplies, on the lane after the ECO      1,978
                                                             router
                                                             violations
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======

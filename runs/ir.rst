@@ -49,8 +49,10 @@ Results
 
 Both workloads of the lane have been run on the database that passed its whole
 sign-off run after the ECO (``make ir-workloads`` at commit 050a13a, after that run
-and the shift variant's power and IR run); the top has not, since no sign-off run
-of a top with supplied clock pads has left its instance powers. The maps are
+and the shift variant's power and IR run). The top's decode workload was run on
+run 19 (commit 43b3792), after its whole sign-off run had left its instance
+powers; its shift workload has not, since the top's shift variant
+(``make signoff-top-shift``) was not run. The maps are
 ``runs/ir_<level>_<workload>.png``, VDD on the left and VSS on the right, dark blue
 for no drop, red at the level's limit and white above it.
 
@@ -59,7 +61,7 @@ level         workload  power     VDD x 1.25   VSS x 1.25   limit
 ============  ========  ========  ===========  ===========  =====
 dbmd_lane     decode    20.3 mW   0.976%       0.942%       1.0%
 dbmd_lane     shift     10.5 mW   0.246%       0.310%       1.0%
-dbmd_cluster  decode    ..        ..           ..           2.0%
+dbmd_cluster  decode    193.2 mW  3.894%       4.521%       2.0%
 dbmd_cluster  shift     ..        ..           ..           2.0%
 ============  ========  ========  ===========  ===========  =====
 
@@ -71,6 +73,12 @@ power, and its own static check passes both against the lane's 0.8% (0.780% and
 of the SRAM clock pins at (121.7, 75.3) um, shows the same drop in both analyses
 (5.46 mV), although the powers differ by a factor of two; we have not traced why.
 Which memory model the IR budget should take is not settled.
+
+The top's worst nodes lie in the row channel between lanes 4 and 5 (333.0, 290.2
+um) and along the strip's lower edge, among the lane crossings' launch and land
+buffers (``ir_dbmd_cluster_decode.png``); we have not yet looked at the grid there. Sign-off's own check of the same run, from the
+bump points, reads 3.75% on VDD and 4.15% on VSS at the workload's power, against
+the top's 1.6%.
 
 Trial on the placed databases
 -----------------------------

@@ -143,8 +143,6 @@ extraction rules' values), and the stream-out found no layout for the lanes, sin
 ``ADDITIONAL_GDS``). The flow's own drop analysis reports 11.72% at SS from its
 default feed, not from the bumps; sign-off's IR check with the bumps was not run.
 
-.. image:: dbmd_cluster_routed.png
-
 .. image:: dbmd_cluster_congestion_run18.png
 
 The heat map (CUGR's, drawn by ``flow/backend/top_route_status.tcl`` and reduced
@@ -225,3 +223,131 @@ port outputs, hold, shift, FF         +106 ps                    -16 ps, 76 endp
 sdc, shift                            APB ports fail             pass
 port skew, shift                      81.5 ps at SS              within 58.8 ps
 ====================================  =========================  =========================
+
+Netlist simulations on run 18
+-----------------------------
+
+``make sim-checks`` on run 18's final netlist with lane run 17's (in the copy of
+the main build that the whole run judged, at commit 43b3792) passed all four:
+
+.. code-block:: text
+
+   PASS scan-map 36 chains, 5406 flops a lane in 8 chains, top chains 1350 to 1959 flops
+   PASS scan-flush 36 chains, 1350 to 1959 flops, 2215 shifts a group, 28725 bits compared, no move outside its phase
+   PASS bist-netlist 72 macros, mbist_done 2596 cycles after reset, mbist_fail 0, BIST_FAIL0-2 all zero
+   PASS four-state no unknown on 45 control bits in 400 cycles after a 50.6 ns reset
+
+The scan map first failed with ``u_lane0 is clocked from clk, not a group gate``,
+because it knew the group gates only by their RTL names and walked through the
+copy beside lane 0 to the trunk. It, and the flat timing sessions, now take the
+clock trunk's copies (``clkgateG_copy_N``) as group gates too.
+
+Checks across the hierarchy on run 18
+-------------------------------------
+
+``make timing-checks`` on the same netlists, with each copy of the lane read with
+its own SPEF (the flow's extraction of both levels), failed all three:
+
+.. code-block:: text
+
+   FAIL flat_timing setup WNS -5025.4 ps (func/slow), hold WNS -118.2 ps (capture/slow), shift hold WNS -103.3 ps
+   FAIL clock_skew 226.3 ps in func/slow (limit 100.0 ps)
+   FAIL port_register_spread 197.2 ps at u_lane3 in func/fast (limit 25.0 ps)
+
+Flat setup is worst into ``u_lane5/bist_addr_q`` (the BIST address from the
+controller into lane 5), of the same size as the top's own setup miss; we did not
+trace that path further. The core-domain
+skew runs from 634.8 ps (lane 6's registers) to 861.1 ps (lane 3's) at SS. Each
+lane's own tree spreads its registers over about 85 ps, and the lanes' earliest
+registers sit up to 116 ps apart. The hub registers that talk to each lane lie 45
+to 97 ps apart among themselves, so a lane and its hub side spread by 85 to 145 ps
+at SS against 25. Balancing the lanes' pins to the hub registers of their own
+ports, rather than to the mean of all units, is the next step for the tree.
+
+Run 19
+------
+
+Run 19 rebuilds the top from synthesis at commit 43b3792's flow on the lane's
+views after the ECO, with the fixes that run 18's whole run called for: the
+register arrays kept word for word in synthesis, a tie cell for each gate copy's
+test enable, and the clock pads' supply pins tied as they are made. Placement,
+the relays, the crossings and CUGR are as in run 18.
+
+==============================  ======================  ======================
+figure                          run 18                  run 19
+==============================  ======================  ======================
+placed cells, setup at WC       36,074, -243.7 ps       36,012, -385.3 ps
+gate copies, pads               141 copies, 720 pads    160 copies, 897 pads
+after the tree, setup / hold    -317.1 / -67.4 ps       -282.4 / -88.0 ps
+CUGR overflow                   71,604                  75,696
+detailed routing, 7 passes      20,420 to 1,857         20,166 to 1,978
+                                (79.5 min)              (90.4 min, with other
+                                                        jobs on the machine)
+routed cells                    44,095                  45,091
+setup SS / FF (flow)            -4,622.0 / -3,908.1 ps  -5,354.3 / -4,525.1 ps
+hold SS / FF (flow)             -89.3 / -28.2 ps        -110.7 / -56.2 ps
+hold buffers, SLVT              5.27%, 12.1%            5.97%, 11.4%
+==============================  ======================  ======================
+
+The hold buffers and SLVT figures are ``make hold-buffer-share`` and ``make
+slvt-share``. The flow's own drop analysis reports 7.02% at SS from its default
+feed. Run 19 is no better in timing: the causes in run 18's record (detours
+through the row channel and over lane 5, no repair after global routing) are
+still there.
+
+.. image:: dbmd_cluster_routed.png
+
+Run 19's whole sign-off run
+---------------------------
+
+``signoff run signoff/dbmd_cluster.toml -j 8`` on run 19 in the main build (commit
+43b3792). The checks that had ended when this record was written:
+
+==========  ==========  ==================================================================
+check       verdict     figure and cause
+==========  ==========  ==================================================================
+lock, size, pass        as in run 18
+design,
+bench,
+coverage,
+placement,
+equiv,
+gatesim,
+structure,
+crossings,
+power,
+parasitics,
+corners,
+constrained,
+exceptions
+grid        pass        the clock pads' supply pins are tied (was 1,440 on no net)
+rtl         pass        every register pairs with the RTL, the lane clock inputs too (was
+                        134 registers and 4 lane clocks); 9 of 26,204 points rest on
+                        random cycles
+clocks      pass        every port skew item within 58.8 ps
+sdc         pass        shift mode included
+slack       open        setup -5.354 ns at SS in func (508 endpoints, the group 2 document
+                        relay into lane 4), hold -18.9 ps at SS and -56.2 ps at FF
+electrical  open        1,581 slew pins at SS, worst 12.1 ns at a crossing's land buffer;
+                        134 capacitance pins (284 fF on a relay output)
+ir          open        3.75% on VDD and 4.15% on VSS from the bumps (limit 1.6%), worst
+                        in the row channel at the crossings' buffers
+lvs         open        22 shorts, between document data pins on the notch edge
+macros      open        the lane master in the top's database has its obstructions 36 nm
+                        lower at the top edge (214.133 um) than the lane's LEF (214.169)
+mutants     open        23 of 30 (bar 26), as in run 18
+==========  ==========  ==================================================================
+
+Grid, rtl, clocks and sdc passed every item, and were marked failed only because
+their pending rows from run 18 still stood; those rows are now removed. Routing,
+DRC, levels, goals and record had not ended.
+
+The project's checks on run 19 with the lane after the ECO: ``make sim-checks``
+passed all four (scan map, chain flush with 28,725 bits and no move outside its
+phase, BIST on all 72 macros, no unknown on 45 control bits after reset), as on
+run 18. ``make timing-checks`` failed all three: flat setup -5,588.5 ps (func at
+SS), hold -123.2 ps (capture at SS), shift hold -85.7 ps; core-domain skew 251.5 ps
+against 100; port register spread 200.3 ps at lane 3 against 25. ``make
+ir-workloads`` read 4.521% on VSS at 1.25 times 193.2 mW, against the top's 2.0%
+(runs/ir.rst). Hold buffers are 5.97% of cell area and SLVT 11.4%; ``make
+utilization`` fails as on run 18 (the notch two rows below the centre line).

@@ -12,12 +12,14 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 
 **Status: the lane is signed off, the top is not.** The lane partition's whole
 sign-off run ended SIGNOFF PASS (27 checks) on run 17 with the ECO stage, at commit
-050a13a (runs/lane_routed.rst). The top's first whole sign-off run (run 18, on
-lane run 17's views, before the ECO) ended SIGNOFF FAIL with 14 checks open on
-real misses: setup by up to 4.6 ns on nets that the global router sent on
-detours, 1,857 detailed routing violations left after seven passes, and shorts and
-spacing at the document pins on the notch edge (runs/top_routed.rst). Every check
-not yet met stands in `signoff/pending`. RTL freeze is declared (see below).
+050a13a (runs/lane_routed.rst). The top's first whole sign-off run (run 18) ended
+SIGNOFF FAIL with 14 checks open. Run 19, rebuilt on the signed-off lane with the
+fixes that run 18 called for, passes the register comparison with the RTL, the
+grid, the clocks and the constraint checks, but still misses setup by up to
+5.4 ns on nets that the global router sent on detours, and its routing, LVS,
+electrical and IR checks fail (runs/top_routed.rst, Run 19's whole sign-off
+run). Every check not yet met stands in `signoff/pending`. RTL freeze is declared
+(see below).
 
 ## Targets and results
 
@@ -29,28 +31,29 @@ sign-off run that passed are at commit 050a13a (runs/lane_routed.rst, Whole
 sign-off run after the ECO). The top's run 18 used the flow of commit 5417e29 on
 lane run 17's views, with the final stage's settings of commit e1a2e69, and its
 whole sign-off run the tree of commit 039a782 (runs/top_routed.rst, Run 18's
-whole sign-off run).
+whole sign-off run). Run 19 is the top of commit 43b3792 in the main build, on the
+lane after the ECO (runs/top_routed.rst, Run 19).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: setup met in every mode and corner, +11.7 ps at SS (whole run after the ECO); top (run 18): -4.622 ns at SS in func, from nets on global-route detours | runs/lane_routed.rst, runs/top_routed.rst |
-| hold at FF | met | lane: +11.2 ps (whole run after the ECO); top (run 18): -20.0 ps at FF and -36.5 ps at SS in func | runs/lane_routed.rst, runs/top_routed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: setup met in every mode and corner, +11.7 ps at SS (whole run after the ECO); top (run 19): -5.354 ns at SS in func, from nets on global-route detours (run 18: -4.622 ns) | runs/lane_routed.rst, runs/top_routed.rst |
+| hold at FF | met | lane: +11.2 ps (whole run after the ECO); top (run 19): -56.2 ps at FF and -18.9 ps at SS in func | runs/lane_routed.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` at both levels |
-| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (whole run after the ECO), top 23 of 30 (run 18's whole run) | `signoff run --only mutants`, runs/bench.rst |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (whole run after the ECO), top 23 of 30 (runs 18 and 19) | `signoff run --only mutants`, runs/bench.rst |
 | coverage of lines and branches | 90% | top 99.7% and 99.2% (runs/bench.rst), lane 99.5% and 99.2% (run 17) | `signoff run --only coverage`, runs/bench.rst |
 | mixed sizes (8 KB among 512-byte documents) | reported | 95.72% | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
 | cells per lane | about 29,000 | 40,941 synthesized, 46,615 placed after the ECO, at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_routed.rst |
-| cells at the top | about 16,000 | 36,074 placed and 44,095 routed (run 18), with buffers, scan, lane crossings, the tree and 5,458 hold buffers | runs/top_routed.rst |
+| cells at the top | about 16,000 | 36,012 placed and 45,091 routed (run 19), with buffers, scan, lane crossings, the tree and 6,272 hold buffers | runs/top_routed.rst |
 | lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 51.9% after the ECO (`make utilization`) | runs/lane_routed.rst |
 | top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels; wide buses cross the lanes on M7 | runs/top_placed.rst, runs/top_congestion.rst |
-| skew in the core domain across the hierarchy | 100 ps | lane alone 101.7 ps (whole run after the ECO); top units within 58.1 ps of each other at SS after the tree; `make clock-skew` not run on a routed top | runs/lane_routed.rst, runs/top_clock_tree.rst |
-| hold buffers | under 10% lane, 8% top | lane 7.44% of cell area after the ECO, top 5.27% (run 18) (`make hold-buffer-share`) | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | lane 28.9% after the ECO, top 12.1% (run 18) (`make slvt-share`) | `make slvt-share` |
-| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane: sign-off's IR check passes both workloads (decode 0.780% on VDD at 42.8 mW, shift 0.248% at 16.0 mW, against its 0.8%); `make ir-workloads`: see runs/ir.rst; top: not judged, since run 18's clock pads had no supply | runs/ir.rst, runs/lane_routed.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO); top (run 18): 1,857 router violations left, routing 4 of 25 rules, DRC 3 of 16 rules, LVS 29 shorts | runs/lane_routed.rst, runs/top_routed.rst |
-| chain flush, BIST, four-state on netlists | pass | all three pass on the lane's final netlist (run 16) with the placed top's; the shift run passes on a top netlist written from the placed top | runs/scan_chain_map.rst, runs/bench.rst |
+| skew in the core domain across the hierarchy | 100 ps | 251.5 ps in func at SS (run 19, `make clock-skew`); the lane alone 101.7 ps (whole run after the ECO) | runs/top_routed.rst |
+| hold buffers | under 10% lane, 8% top | lane 7.44% of cell area after the ECO, top 5.97% (run 19) | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | lane 28.9% after the ECO, top 11.4% (run 19) | `make slvt-share` |
+| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane decode 0.976% and shift 0.310% (`make ir-workloads`), and sign-off's IR check passes both; top (run 19) decode 4.521% on VSS at 193.2 mW, sign-off's check 4.15% against 1.6%; top shift not run | runs/ir.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO); top: 1,978 router violations left (run 19), LVS 22 shorts (run 19), routing 4 of 25 rules and DRC 3 of 16 (run 18) | runs/lane_routed.rst, runs/top_routed.rst |
+| chain flush, BIST, four-state on netlists | pass | all three, and the scan map, pass on run 19's final netlist with the lane's after the ECO, and on run 18's with lane run 17's (`make sim-checks`) | runs/top_routed.rst |
 
 ## Layout of the repository
 
@@ -117,29 +120,34 @@ Closed:
   routing clean, clock-pin slew 43.3 ps, port skew 10.9 ps, IR 0.780% at 42.8 mW.
   Its hold buffers are 7.44% of cell area, SLVT 28.9% and utilization 51.9%
   (runs/lane_routed.rst).
+- The netlist simulations on the routed top (`make sim-checks`): the scan map,
+  the chain flush through all 36 chains with each group shifting only in its own
+  phase, memory BIST on all 72 macros and the four-state reset pass on run 19's
+  final netlist with the lane's after the ECO (runs/top_routed.rst).
 - The top's clock tree: group gates copied next to their loads on a trunk placed
   by script, and balanced to the lane's latency with units within 58.1 ps at SS
   (runs/top_clock_tree.rst).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top (run 18) routes and streams but is not clean. Its whole sign-off run
-  ended SIGNOFF FAIL with 14 checks open (runs/top_routed.rst, Run 18's whole
-  sign-off run). Setup misses by up to 4.6 ns at SS on about 300 nets that CUGR
-  sent on detours through the row channel and over lane 5, with no repair after
-  global routing. Detailed routing left 1,857 violations after seven passes, and
-  the routing, DRC and LVS checks find cut spacing, metal spacing and 29 shorts,
-  most at the document pins on the notch edge. Sign-off's electrical check finds
-  1,631 slew and 108 capacitance misses. Its register comparison with the RTL fails
-  on register arrays that synthesis regrouped, and the grid and IR checks on the
-  clock pads' supply pins. The pads, the gate copies' test enables, the arrays and
-  the shift clocks have fixes in the flow and constraints since, which a rebuilt
-  top has not yet been judged with.
-- The checks across the hierarchy (`make timing-checks`: flat timing, skew, port
-  spread), the netlist simulations (`make sim-checks`) and IR with the bumps have
-  not been run on a routed top.
-- The top's clock tree needs 5,458 hold buffers after the tree in run 18 (6,790 in
-  run 13) and leaves about 0.8 ns of latency at SS: the lane's tree scales less
+- The top routes and streams but is not clean. Run 18's whole sign-off run ended
+  SIGNOFF FAIL with 14 checks open (runs/top_routed.rst, Run 18's whole sign-off
+  run). Run 19 carries the fixes that it called for: a tie cell for each gate
+  copy's test enable, the clock pads' supply pins tied, the register arrays kept
+  word for word in synthesis, and the shift clocks on every gate copy. Its grid,
+  register comparison with the RTL, clocks and constraint checks now pass. Setup
+  still misses by up to 5.4 ns at SS on nets that CUGR sends on detours through
+  the row channel and over lane 5, with no repair after global routing. Detailed
+  routing leaves 1,978 violations after seven passes, LVS finds 22 shorts at the
+  document pins on the notch edge, and the electrical check 1,581 slew pins, most
+  at the land buffers of lane crossings on those detours. IR from the bumps is
+  4.15% against 1.6%.
+- The checks across the hierarchy fail on run 19 (`make timing-checks`): flat
+  setup -5.59 ns, core-domain skew 251.5 ps against 100, and port register spread
+  200.3 ps against 25. The tree balances each lane's clock pin to the mean of all
+  units, not to the hub registers of its own ports.
+- The top's clock tree needs 6,272 hold buffers in run 19 (5,458 in run 18) and
+  leaves about 0.8 ns of latency at SS: the lane's tree scales less
   from SS to FF than the top's pads and repeaters, so no single balance holds at
   both corners.
 - Mutation testing at the top: 23 of 30 against a bar of 26; the survivors change
@@ -147,6 +155,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
   one beat a cycle; the specification states the mixes that hold.
 - A trie with indices outside the loaded nodes can leave a lane walking forever.
+- The top's outline: `make utilization` finds the rows under the notch stopping
+  two rows (0.54 um) below the die's centre line, where it allows one.
 - The lane is 40,941 cells against the estimate of 29,000, at the smallest
   accepted KEY_WIDTH. The locked planned sizes are twice the estimates, which is
   listed for the lock.
