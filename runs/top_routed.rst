@@ -293,7 +293,13 @@ The hold buffers and SLVT figures are ``make hold-buffer-share`` and ``make
 slvt-share``. The flow's own drop analysis reports 7.02% at SS from its default
 feed. Run 19 is no better in timing: the causes in run 18's record (detours
 through the row channel and over lane 5, no repair after global routing) are
-still there.
+still there. A trial of the flow's repair after global routing
+(``SKIP_INCREMENTAL_REPAIR = 0``) on a clock tree built from run 18's placement
+stopped at once, since CUGR had left a route incomplete:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_collector/_14253_/Y' and net 'u_collector/high_half\[94\]' at grid (452295, 248235): found route to 8 pins, expected 9
 
 .. image:: dbmd_cluster_routed.png
 
