@@ -342,11 +342,14 @@ lvs         open        22 shorts, between document data pins on the notch edge
 macros      open        the lane master in the top's database has its obstructions 36 nm
                         lower at the top edge (214.133 um) than the lane's LEF (214.169)
 mutants     open        23 of 30 (bar 26), as in run 18
+routing     open        4 of 25 rules pass, as in run 18: cut spacing on V4 (35) and V6
+                        (102) at the document pins on the notch edge, end-of-line
+                        keep-out on M4 to M7 at lane crossings
 ==========  ==========  ==================================================================
 
 Grid, rtl, clocks and sdc passed every item, and were marked failed only because
-their pending rows from run 18 still stood; those rows are now removed. Routing,
-DRC, levels, goals and record had not ended.
+their pending rows from run 18 still stood; those rows are now removed. DRC,
+levels, goals and record had not ended.
 
 The project's checks on run 19 with the lane after the ECO: ``make sim-checks``
 passed all four (scan map, chain flush with 28,725 bits and no move outside its

@@ -52,7 +52,7 @@ lane after the ECO (runs/top_routed.rst, Run 19).
 | hold buffers | under 10% lane, 8% top | lane 7.44% of cell area after the ECO, top 5.97% (run 19) | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | lane 28.9% after the ECO, top 11.4% (run 19) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane decode 0.976% and shift 0.310% (`make ir-workloads`), and sign-off's IR check passes both; top (run 19) decode 4.521% on VSS at 193.2 mW, sign-off's check 4.15% against 1.6%; top shift not run | runs/ir.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO); top: 1,978 router violations left (run 19), LVS 22 shorts (run 19), routing 4 of 25 rules and DRC 3 of 16 (run 18) | runs/lane_routed.rst, runs/top_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO); top: 1,978 router violations left, routing 4 of 25 rules and LVS 22 shorts (run 19), DRC 3 of 16 rules (run 18) | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state on netlists | pass | all three, and the scan map, pass on run 19's final netlist with the lane's after the ECO, and on run 18's with lane run 17's (`make sim-checks`) | runs/top_routed.rst |
 
 ## Layout of the repository
