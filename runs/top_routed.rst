@@ -307,7 +307,14 @@ Run 19's whole sign-off run
 ---------------------------
 
 ``signoff run signoff/dbmd_cluster.toml -j 8`` on run 19 in the main build (commit
-43b3792). The checks that had ended when this record was written:
+43b3792) took 1 hour 37 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dbmd_cluster (not signed off): 16 passed; failed: rtl, grid, clocks, sdc, levels; open: mutants, macros, routing, ir, drc, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The five checks marked failed passed every item and failed only on their
+pending rows from run 18, now removed.
 
 ==========  ==========  ==================================================================
 check       verdict     figure and cause
@@ -345,11 +352,12 @@ mutants     open        23 of 30 (bar 26), as in run 18
 routing     open        4 of 25 rules pass, as in run 18: cut spacing on V4 (35) and V6
                         (102) at the document pins on the notch edge, end-of-line
                         keep-out on M4 to M7 at lane crossings
+drc         open        3 of 17 rules pass: spacing, width and bends on M4 to M7, V4 and
+                        V6 spacing, at the notch edge pins and the row channel
+levels      pass        the lane's whole run says PASS on this GDS and RTL
+goals       pass        the bench's input beat rate
+record      open        no row for the top in runs/signoff.csv
 ==========  ==========  ==================================================================
-
-Grid, rtl, clocks and sdc passed every item, and were marked failed only because
-their pending rows from run 18 still stood; those rows are now removed. DRC,
-levels, goals and record had not ended.
 
 The project's checks on run 19 with the lane after the ECO: ``make sim-checks``
 passed all four (scan map, chain flush with 28,725 bits and no move outside its

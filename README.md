@@ -14,11 +14,12 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 sign-off run ended SIGNOFF PASS (27 checks) on run 17 with the ECO stage, at commit
 050a13a (runs/lane_routed.rst). The top's first whole sign-off run (run 18) ended
 SIGNOFF FAIL with 14 checks open. Run 19, rebuilt on the signed-off lane with the
-fixes that run 18 called for, passes the register comparison with the RTL, the
-grid, the clocks and the constraint checks, but still misses setup by up to
-5.4 ns on nets that the global router sent on detours, and its routing, LVS,
-electrical and IR checks fail (runs/top_routed.rst, Run 19's whole sign-off
-run). Every check not yet met stands in `signoff/pending`. RTL freeze is declared
+fixes that run 18 called for, had its whole run end SIGNOFF FAIL with 21 checks
+passed in substance (the register comparison with the RTL, the grid, the clocks,
+the constraints and the levels among them) and 9 open: setup missed by up to
+5.4 ns on nets that the global router sent on detours, routing, DRC, LVS,
+electrical, IR, the lane macro's view, mutants and the record
+(runs/top_routed.rst, Run 19's whole sign-off run). Every check not yet met stands in `signoff/pending`. RTL freeze is declared
 (see below).
 
 ## Targets and results
@@ -52,7 +53,7 @@ lane after the ECO (runs/top_routed.rst, Run 19).
 | hold buffers | under 10% lane, 8% top | lane 7.44% of cell area after the ECO, top 5.97% (run 19) | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | lane 28.9% after the ECO, top 11.4% (run 19) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane decode 0.976% and shift 0.310% (`make ir-workloads`), and sign-off's IR check passes both; top (run 19) decode 4.521% on VSS at 193.2 mW, sign-off's check 4.15% against 1.6%; top shift not run | runs/ir.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO); top: 1,978 router violations left, routing 4 of 25 rules and LVS 22 shorts (run 19), DRC 3 of 16 rules (run 18) | runs/lane_routed.rst, runs/top_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO); top: 1,978 router violations left, routing 4 of 25 rules, DRC 3 of 17 rules and LVS 22 shorts (run 19) | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state on netlists | pass | all three, and the scan map, pass on run 19's final netlist with the lane's after the ECO, and on run 18's with lane run 17's (`make sim-checks`) | runs/top_routed.rst |
 
 ## Layout of the repository
