@@ -86,6 +86,15 @@ top     20     run 19's flow with pins as wide as their     routed      -5829.3 
                                                             579
                                                             router
                                                             violations
+top     21     make signoff from a clean checkout (commit   routed      -7489.8  -640,607    -59.7  86,271             44,650
+               0f23eb2): lane abstract in the synthesis     with                                    (CUGR)
+               key, one more row under the notch            589
+                                                            router
+                                                            violations
+top     21a    lane 5 facing the notch, group 2 and 3       global      -5558    -1,032,808  -37.6  73,783
+        to     relays at the hub's corner (top_congestion)  route       to       to          to     to
+        21c                                                             -8683    -1,631,782  -535   110,179
+                                                                                                    (CUGR)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:
@@ -102,7 +111,8 @@ Records:
   and the synthesis setting that fixed it.
 - ``top_clock_tree.rst``: the top's clock tree, from the first trials to the gate
   copies on a scripted trunk.
-- ``top_routed.rst``: the top's first routing pass and its congestion.
+- ``top_routed.rst``: the top's routed runs, their whole sign-off runs, and run
+  21, ``make signoff`` from a clean checkout.
 - ``top_congestion.rst``: why the top's channels overflowed, the placement of the
   relays and the lane crossings that followed, and the change to CUGR.
 - ``scan_chain_map.rst``: the scan chain map and the chain flush.

@@ -82,6 +82,12 @@ on VSS at the decode workload's power and 3.33% and 3.21% at the shift workload'
 against the top's 1.6%; it counts each lane at its decode power in both. The grid
 is taken apart in the section on the top's grid below.
 
+Run 21, ``make signoff`` from a clean checkout of commit 0f23eb2, gave the lane's
+figures again and, at the top, 4.627% on VDD and 5.049% on VSS at decode (193.2 mW,
+worst at the group 2 relay in the row channel, 342.1, 290.5 um) and 4.404% on VDD and 3.910% on VSS at
+shift (107.5 mW); sign-off's own check read 4.22% and 4.66% at decode and 3.53% and
+3.16% at shift. The maps above are still run 20's.
+
 Trial on the placed databases
 -----------------------------
 

@@ -150,3 +150,58 @@ alone (20a) move the overflow by 10% and TNS by a factor of two, and the lane
 master's obstructions 36 nm higher (20k, whose placement is 20j's exactly) move WNS
 by 1.6 ns, so a single trial decides little. Run 20 is 20a, kept because its pins are needed in any case and
 its TNS is the lowest; it is routed and judged in ``top_routed.rst``.
+
+Trials on run 21's synthesis
+----------------------------
+
+Run 21 is the top of ``make signoff`` from a clean checkout (``top_routed.rst``,
+Run 21). Its global route gave trial 20k's figures exactly: 86,271 overflow,
+-8,424.8 ps and -564.3 ns at SS, hold -90.9 ps at SS and -37.4 ps at FF. Each trial
+below ran from the floorplan to global route in a scratch build on run 21's
+synthesis and lane views, at four threads, and none is in the flow.
+
+The first asked whether repair after global routing could shorten the detours'
+wires. With ``SKIP_INCREMENTAL_REPAIR = 0`` (and ``-allow_congestion`` on the
+incremental routes) on run 20's clock tree, repair_design stopped after 5,000 of
+46,229 nets:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire47529/Y'
+   and net 'net47528' at grid (476235, 248235): found route to 9 pins, expected 10
+
+CUGR's routes leave some pins out of the tree that repair reads; the same error
+after CUGR is reported against the flow on other designs. Repair after global
+routing therefore stays off while CUGR routes the top.
+
+The others moved the broadcast of groups 2 and 3 out of the middle of the row
+channel. Lane 5 faces the notch (R0), the right column moves towards the notch so
+that lane 5's pins have a channel of their own, and the relay of group 2 and the
+first stage of group 3 stand at the hub's upper-left corner, beside the foot of
+that channel. Lane 5's row relay moves up beside them.
+
+=====  ===============================================  =========  =========  =========  ========  ==========
+trial  what changed from run 21                         crossings  overflow   WNS (ps)   TNS (ns)  hold at FF
+                                                                   (CUGR)                          (ps)
+=====  ===============================================  =========  =========  =========  ========  ==========
+21     none (the clean run)                             1,451      86,271     -8,424.8   -564.3    -37.4
+21a    right column against the notch (3.84 um left     688        stopped
+       between the columns, 11.88 um at the notch)
+21b    right column halfway (7.86 um and 7.88 um), the  676        110,179    -8,682.6   -1,631.8  -534.7
+       broadcast down the channel at the notch
+21c    21b, and the broadcast to those relays crosses   949        73,783     -5,557.6   -1,032.8  -37.6
+       lane 5 on M7 and lands at the row channel's
+       east end
+=====  ===============================================  =========  =========  =========  ========  ==========
+
+In 21a the taps took most of the 1.62 um rows left between the middle and right
+columns, and 17 of the repair buffers placed there on wires along that channel
+found no site within the legalizer's reach (DPL-0036). In 21b repair buffered the
+broadcast down the 7.88 um channel beside lane 5, which then overflowed along
+lane 5's whole port edge; its hold miss was not read further. 21c sent the
+broadcast over lane 5 on M7 as a crossing, which left that channel and the
+middle of the row channel cooler than in run 21 and gave the lowest overflow and
+WNS of any trial, but TNS nearly doubled and the row channel over columns 0 and 1,
+which holds group 0's second stage, the launches of lanes 2 and 3's rows and the
+trie word registers, stayed as full as before. Its gains are of the size that one
+row of placement moves, so it is not taken into the flow on this evidence.

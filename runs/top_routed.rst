@@ -489,3 +489,139 @@ from lane 6's registers to the group 2 document relay; port register spread
 168.8 ps at lane 5 (run 19: 200.3 ps at lane 3). Each lane's port registers lie
 within 18 ps, but the hub registers that talk to them spread over 58 to 104 ps,
 and lanes 4 to 7 arrive 30 to 70 ps before their hub registers. All three fail.
+
+Run 21: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff`` ran on a clean clone of commit 0f23eb2 with an empty build
+folder, in the two-branch order of commit 392a1ae: the lane to GDS and its views,
+then the lane's whole run and its shift run beside the top's flow, then the top's
+whole run beside its shift run and ``make sim-checks`` and ``make timing-checks``,
+and last ``make physical-checks``. It started at 16:54. Every step had run and
+written its verdict by 21:32 (4 h 38 min), and the last step, ``make
+physical-checks``, had written nine of its ten results when the whole command was
+stopped from outside at 21:42, with no error in any log; that step was then run
+again on its own in the same build (below). The largest process was the top's
+detailed routing at 21.0 GB. The top is run 21: the flow of commit b57eb61, whose synthesis key holds
+the lane's abstract and whose floorplan keeps one more row under the notch, on the
+lane rebuilt from the same inputs.
+
+The lane came out as the one signed off before: the same ECO lines, step for
+step, and SIGNOFF PASS with 27 checks, setup +11.7 ps and hold +11.2 ps, IR 0.780%
+at 42.8 mW; its shift run 0.248% at 16.0 mW.
+
+The top's global route gave trial 20k's figures exactly (``top_congestion.rst``),
+as the same synthesis and floorplan should:
+
+==============================  ========================  ========================
+figure                          run 20                    run 21
+==============================  ========================  ========================
+placed cells, setup at WC       35,957, -616.5 ps         36,092, -1,149.5 ps
+crossings, gate copies, pads    1,543, 150, 797           1,451, 152, 843
+after the tree, setup / hold    -298.3 / -88.5 ps         -746.6 / -89.6 ps
+CUGR overflow                   74,985                    86,271
+global route setup WNS / TNS    -5,847.2 ps / -313.7 ns   -8,424.8 ps / -564.3 ns
+detailed routing, 7 passes      20,772 to 579             21,985 to 589
+                                (86.0 min)                (80.9 min)
+routed cells                    44,624                    44,650
+setup SS / FF (flow)            -5,829.3 / -4,900.6 ps    -7,489.8 / -6,425.4 ps
+setup TNS SS (flow)             -354.0 ns                 -640.6 ns
+hold SS / FF (flow)             -110.1 / -33.9 ps         -109.5 / -59.7 ps
+==============================  ========================  ========================
+
+The worst setup path is now lane 5's row port into its relay in the hub, with a
+slew of 19.3 ns at the relay's input (the wire was not read further); the trie word into the
+dispatcher's document register follows at -6.95 ns (TT). Trials 20j and 20k had
+shown the same change from the one more row under the notch and the lane
+master's corrected obstructions: worse at every stage, by about as much as other
+one-row changes move it.
+
+.. image:: dbmd_cluster_routed_run21.png
+
+Global route congestion of run 21, the router's own map:
+
+.. image:: dbmd_cluster_congestion_run21.png
+
+Run 21's whole sign-off run
+---------------------------
+
+``signoff run signoff/dbmd_cluster.toml -j 8``, started by ``make signoff``
+beside the shift run and the netlist and timing checks, took 80 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dbmd_cluster (not signed off): 19 passed; failed: macros, clocks; open: mutants, routing, ir, drc, lvs, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check had nothing to compare in the clone, whose parent folder holds no
+lock; it runs in CI.
+
+============  ==========  ==================================================================
+check         verdict     figure and cause
+============  ==========  ==================================================================
+size,         pass        as in run 20
+design,
+bench,
+coverage,
+gatesim,
+equiv,
+structure,
+crossings,
+placement,
+power,
+parasitics,
+corners,
+grid, rtl,
+sdc,
+constrained,
+exceptions,
+levels,
+goals
+macros        fail        every view of the lane now agrees with its LEF; the check fails only
+                          because the pending list still held a row for it, which is removed
+clocks        fail        port skew 62.4 ps at FF in func and bist against 58.8: the core
+                          reset synchronizer's second stage, whose reset pin makes it a port
+                          register, is clocked 62.4 ps before the mean of the 583 port
+                          registers; new in this run, now on the pending list
+slack         open        setup -7.490 ns at SS in func (720 endpoints, 581.8 ns in all), lane
+                          5's row port into its relay; hold -21.2 ps at SS and -59.7 ps at FF
+                          (1,054 endpoints), the dispatcher's select into group 0's relay
+electrical    open        1,880 slew pins at SS, worst 19.3 ns at lane 5's row relay; 158
+                          capacitance pins (281.7 fF on a group 2 document relay output)
+ir            open        4.22% on VDD and 4.66% on VSS from the bumps (limit 1.6%), worst in
+                          the row channel at the group 2 document relay (341.9, 290.3 um)
+lvs           open        21 shorts between the top's own nets where detailed routing left its
+                          shorts, one of them joining VDD, VSS and two broadcast bits
+routing       open        4 of 22 rules pass, on 582 violations (run 20: 578); 546 shorts on M2
+                          to M6, 356 of them over the lanes and 36 in the row channel
+drc           open        3 of 9 rules pass (run 20: 3 of 10) on 1,021 of 5,104 windows, 52
+                          markers: M6 bends (38) at lane 5's edge beside the notch, M4 bends
+                          and spacing in the row channel at x = 305 and 320 um, one V4 and
+                          one V6 spacing
+mutants       open        23 of 30 (bar 26), as in runs 18 to 20
+record        open        no row for the top in runs/signoff.csv
+============  ==========  ==================================================================
+
+The shift workload's run took 366 mW and read 3.53% on VDD and 3.16% on VSS,
+again with each lane at the power of its decode run (42.8 mW).
+
+``make sim-checks`` passed all four on run 21's final netlist: the scan map, the
+chain flush (28,725 bits, no move outside its phase), BIST on all 72 macros and no
+unknown on 45 control bits after reset.
+
+``make timing-checks`` on run 21 failed all three: flat setup -7,510.1 ps (func at
+SS), hold -132.0 ps (capture at SS) and -106.1 ps in shift at SS (-59.7 ps at FF,
+1,353 endpoints); core-domain skew 228.2 ps in func at SS (run 20: 215.5), from
+lane 6's registers to lane 2's, with lanes 6 and 7 arriving 100 ps before lanes 2
+and 3; port register spread 192.6 ps at lane 2 in func at FF (run 20: 168.8 ps
+at lane 5), where each lane's port registers lie within 14 ps and the hub
+registers that talk to them spread over up to 190 ps.
+
+``make physical-checks``, run again on its own after the stop: SLVT 11.6% and
+hold buffers 5.56% of cell area at the top (28.9% and 7.44% in the lane), both
+passing; ``make utilization`` passes at both levels (the top 64.6% of its real
+core, with the rows one row below the die's centre line, the lane 51.9%), so
+the floorplan of commit b57eb61 mends runs 18 to 20's miss. Static IR at 1.25
+times each workload's power (``make ir-workloads``): the lane 0.976% and 0.310%,
+passing, and the top 5.049% at decode (193.2 mW, worst on VSS at the group 2
+relay in the row channel, 342.1, 290.5 um; run 20: 4.244%) and 4.404% on VDD at
+shift (107.5 mW), against 2.0%.

@@ -10,16 +10,19 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 
 ![routed lane](runs/dbmd_lane_routed.png)
 
-**Status: the lane is signed off, the top is not.** The lane partition's whole
-sign-off run ended SIGNOFF PASS (27 checks) on run 17 with the ECO stage, at commit
-050a13a (runs/lane_routed.rst). The top's latest whole sign-off run, on run 20,
-ended SIGNOFF OPEN: 20 checks passed and the 9 that did not are all on the pending
-list (setup, electrical, IR, routing, DRC, LVS, the lane macro's view, mutants and
-the record). Run 20 drew the top's pins at their layers' widths, which took the
-router's violations from run 19's 1,978 to 579. Setup still misses by up to
-5.8 ns on nets that the global router sends on detours (runs/top_routed.rst, Run
-20's whole sign-off run). Every check not yet met stands in `signoff/pending`. RTL
-freeze is declared (see below).
+**Status: the lane is signed off, the top is not.** `make signoff` has run end to
+end from a clean checkout of commit 0f23eb2 (runs/top_routed.rst, Run 21). In it
+the lane's whole sign-off run ended SIGNOFF PASS (27 checks), as on run 17 with the
+ECO stage at commit 050a13a (runs/lane_routed.rst). The top's run 21 ended SIGNOFF
+FAIL with 19 checks passed. Two checks failed that were not on the pending list.
+The macros check failed only because the pending list still held a row for it:
+every view of the lane now agrees with its LEF, and the row is removed. The
+clocks check is a new miss, port skew 62.4 ps at FF against 58.8 on the core
+reset synchronizer, and it is now listed. The 8 open checks are all on the list
+(setup, electrical, IR, routing, DRC, LVS, mutants and the record). Setup misses
+by 7.5 ns on nets that the global router sends on detours (run 20: 5.8 ns). Every
+check not yet met stands in `signoff/pending`. RTL freeze is declared (see
+below).
 
 ## Targets and results
 
@@ -34,29 +37,32 @@ whole sign-off run the tree of commit 039a782 (runs/top_routed.rst, Run 18's
 whole sign-off run). Run 19 is the top of commit 43b3792 in the main build, on the
 lane after the ECO (runs/top_routed.rst, Run 19). Run 20 is the top of commit
 c431f49's flow, built in a scratch build from run 19's synthesis, and its whole
-sign-off run and project checks ran on that tree (runs/top_routed.rst, Run 20). Commit b57eb61 came after it and changes the top's synthesis key and its rows
-under the notch, so a top built from the present tree has not been run.
+sign-off run and project checks ran on that tree (runs/top_routed.rst, Run 20).
+Run 21 is `make signoff` from a clean checkout of commit 0f23eb2, whose flow is
+the present one; the lane in it is built again from the same inputs and gives the
+same figures (runs/top_routed.rst, Run 21). The top's figures below are run 21's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: setup met in every mode and corner, +11.7 ps at SS (whole run after the ECO); top (run 20): -5.829 ns at SS in func, from nets on global-route detours (run 19: -5.354 ns) | runs/lane_routed.rst, runs/top_routed.rst |
-| hold at FF | met | lane: +11.2 ps (whole run after the ECO); top (run 20): -17.6 ps at FF and -22.7 ps at SS in func | runs/lane_routed.rst, runs/top_routed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: setup met in every mode and corner, +11.7 ps at SS (whole run after the ECO); top (run 21): -7.490 ns at SS in func, from nets on global-route detours (run 20: -5.829 ns) | runs/lane_routed.rst, runs/top_routed.rst |
+| hold at FF | met | lane: +11.2 ps (whole run after the ECO); top (run 21): -59.7 ps at FF and -21.2 ps at SS in func (run 20: -17.6 and -22.7) | runs/lane_routed.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` at both levels |
-| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (whole run after the ECO), top 23 of 30 (runs 18 to 20) | `signoff run --only mutants`, runs/bench.rst |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (whole run after the ECO), top 23 of 30 (runs 18 to 21) | `signoff run --only mutants`, runs/bench.rst |
 | coverage of lines and branches | 90% | top 99.7% and 99.2% (runs/bench.rst), lane 99.5% and 99.2% (run 17) | `signoff run --only coverage`, runs/bench.rst |
 | mixed sizes (8 KB among 512-byte documents) | reported | 95.72% | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
 | cells per lane | about 29,000 | 40,941 synthesized, 46,615 placed after the ECO, at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_routed.rst |
-| cells at the top | about 16,000 | 35,957 placed and 44,624 routed (run 20), with buffers, scan, lane crossings, the tree and 5,812 hold buffers | runs/top_routed.rst |
+| cells at the top | about 16,000 | 36,092 placed and 44,880 in sign-off's count (run 21), with buffers, scan, lane crossings, the tree and 5,823 hold buffers | runs/top_routed.rst |
 | lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 51.9% after the ECO (`make utilization`) | runs/lane_routed.rst |
 | top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels; wide buses cross the lanes on M7 | runs/top_placed.rst, runs/top_congestion.rst |
-| skew in the core domain across the hierarchy | 100 ps | 215.5 ps in func at SS (run 20, `make clock-skew`; run 19: 251.5 ps); the lane alone 101.7 ps (whole run after the ECO) | runs/top_routed.rst |
-| hold buffers | under 10% lane, 8% top | lane 7.44% of cell area after the ECO, top 5.62% (run 20) | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | lane 28.9% after the ECO, top 11.7% (run 20) | `make slvt-share` |
-| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane decode 0.976% and shift 0.310% (`make ir-workloads`), and sign-off's IR check passes both; top (run 20) decode 4.244% on VSS at 192.6 mW and shift 4.127% on VDD at 106.4 mW, sign-off's check 4.11% and 3.33% against 1.6% | runs/ir.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO); top: 579 router violations left, routing 4 of 23 rules, DRC 3 of 10 rules and LVS 22 shorts (run 20; run 19: 1,978 violations, DRC 3 of 17) | runs/lane_routed.rst, runs/top_routed.rst |
-| chain flush, BIST, four-state on netlists | pass | all three, and the scan map, pass on run 20's final netlist with the lane's after the ECO, and on runs 18 and 19 (`make sim-checks`) | runs/top_routed.rst |
+| skew in the core domain across the hierarchy | 100 ps | 228.2 ps in func at SS (run 21, `make timing-checks`; run 20: 215.5 ps); the lane alone 101.7 ps (whole run after the ECO) | runs/top_routed.rst |
+| hold buffers | under 10% lane, 8% top | lane 7.44% of cell area after the ECO, top 5.56% (run 21) | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | lane 28.9% after the ECO, top 11.6% (run 21) | `make slvt-share` |
+| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane decode 0.976% and shift 0.310% (`make ir-workloads`), and sign-off's IR check passes both; top (run 21) decode 5.049% on VSS at 193.2 mW and shift 4.404% on VDD at 107.5 mW, sign-off's check 4.66% and 3.53% against 1.6% (run 20: 4.244% and 4.127%) | runs/ir.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO, and again in run 21's clean run); top: 589 router violations left, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21; run 20: 579, 4 of 23, 3 of 10 and 22) | runs/lane_routed.rst, runs/top_routed.rst |
+| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 21 on commit 0f23eb2: lane SIGNOFF PASS; top SIGNOFF FAIL, 19 passed (macros on a stale pending row, clocks port skew 62.4 ps against 58.8, 8 open); every step ran by 4 h 38 min, the last step run again after an outside stop | runs/top_routed.rst |
+| chain flush, BIST, four-state on netlists | pass | all three, and the scan map, pass on run 21's final netlist with the lane's after the ECO, and on runs 18 to 20 (`make sim-checks`) | runs/top_routed.rst |
 
 ## Layout of the repository
 
@@ -125,8 +131,8 @@ Closed:
   (runs/lane_routed.rst).
 - The netlist simulations on the routed top (`make sim-checks`): the scan map,
   the chain flush through all 36 chains with each group shifting only in its own
-  phase, memory BIST on all 72 macros and the four-state reset pass on run 20's
-  final netlist with the lane's after the ECO, as on runs 18 and 19
+  phase, memory BIST on all 72 macros and the four-state reset pass on run 21's
+  final netlist with the lane's after the ECO, as on runs 18 to 20
   (runs/top_routed.rst).
 - The top's clock tree: group gates copied next to their loads on a trunk placed
   by script, and balanced to the lane's latency with units within 58.1 ps at SS
@@ -134,31 +140,43 @@ Closed:
 - The top's pins are as wide as their layers' wires and sit on their own tracks;
   the document pins on the notch edge no longer break the routing, DRC or LVS
   checks (run 20).
+- `make signoff` from a clean checkout: run end to end on commit 0f23eb2 (run 21,
+  runs/top_routed.rst). Every step had run by 4 h 38 min; the command was stopped
+  from outside during the last step's last result, and that step (`make
+  physical-checks`) was run again on its own in the same build. The lane's whole
+  run passed, and the top's ended as listed below.
+- The lane macro's view in the top's database: the macros check passes on run 21,
+  since the top's synthesis key holds the lane's abstract (commit b57eb61).
+- The top's outline: `make utilization` passes on run 21 (64.6% of the real
+  core, rows one row below the die's centre line).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top routes and streams but is not clean. Run 20's whole sign-off run ended
-  SIGNOFF OPEN with 20 checks passed. Setup misses by up to 5.8 ns at SS on nets
-  that CUGR sends on detours through the row channel and over lane 5, with no
-  repair after global routing. Detailed routing leaves 579 violations, mostly
-  shorts where global routes cross the lanes on layers that the lanes block; the
-  routing check passes 4 of 23 rules, DRC 3 of 10 and LVS finds 22 shorts there.
-  The electrical check finds 1,748 slew pins, most at the land buffers of lane
-  crossings on those detours. IR from the bumps is 4.11% against 1.6%.
-- Ten trials at global route after run 19 (crossings at their loads, a crossing
-  for each relay, lane 5's rows through the spine, a soft blockage, a denser grid)
-  made nothing better, and placements that differ by one row move the overflow by
-  10% and TNS by a factor of two (runs/top_congestion.rst). The top's demand in
+- The top routes and streams but is not clean. Run 21's whole sign-off run ended
+  SIGNOFF FAIL with 19 checks passed: macros only on its stale pending row (now
+  removed), and clocks on a new miss, the core reset synchronizer's port skew of
+  62.4 ps at FF against 58.8. Setup misses by up to 7.5 ns at SS on nets that CUGR
+  sends on detours, with no repair after global routing, which CUGR's routes stop
+  (RSZ-0074). Detailed routing leaves 589 violations, mostly shorts where global
+  routes cross the lanes on layers that the lanes block; the routing check passes
+  4 of 22 rules, DRC 3 of 9 and LVS finds 21 shorts there. The electrical check
+  finds 1,880 slew pins. IR from the bumps is 4.66% against 1.6%.
+- Ten trials at global route after run 19 and three after run 21 made nothing
+  better for certain (runs/top_congestion.rst). The best, 21c, has lane 5 face the
+  notch and stands the group 2 and 3 relays at the hub's corner: overflow 73,783
+  and WNS -5.56 ns against run 21's 86,271 and -8.42 ns, but TNS nearly doubled,
+  and the row channel over columns 0 and 1 stays full. Placements that differ by
+  one row move the overflow by 10% and TNS by a factor of two. The top's demand in
   the row channel needs a change of plan, not of settings.
-- The checks across the hierarchy fail on run 20 (`make timing-checks`): flat
-  setup -5.83 ns, hold -145.3 ps in capture and -119.7 ps in shift, core-domain
-  skew 215.5 ps against 100, and port register spread 168.8 ps against 25. The
+- The checks across the hierarchy fail on run 21 (`make timing-checks`): flat
+  setup -7.51 ns, hold -132.0 ps in capture and -106.1 ps in shift, core-domain
+  skew 228.2 ps against 100, and port register spread 192.6 ps against 25. The
   tree balances each lane's clock pin to the mean of all units, not to the hub
   registers of its own ports.
 - The top's grid: the flow's own analysis of run 19 puts 15 of its 26 mV in the
   row channel's rails and their taps; the variants tried come to 2.4% at best
   (runs/ir.rst). None is in the flow yet.
-- The top's clock tree needs 5,812 hold buffers in run 20 (6,272 in run 19) and
+- The top's clock tree needs 5,823 hold buffers in run 21 (5,812 in run 20) and
   leaves about 0.8 ns of latency at SS: the lane's tree scales less
   from SS to FF than the top's pads and repeaters, so no single balance holds at
   both corners.
@@ -168,18 +186,6 @@ Open (each stands in `signoff/pending` with its figure):
 - Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
   one beat a cycle; the specification states the mixes that hold.
 - A trie with indices outside the loaded nodes can leave a lane walking forever.
-- The top's outline: `make utilization` finds the rows under the notch of runs 18
-  to 20 stopping two rows below the die's centre line, where it allows one. The
-  floorplan keeps one more row since commit b57eb61, and the check passes on that
-  floorplan; no routed top has been built from it.
-- The lane macro's view in the top's database (macros check): the top's synthesis
-  wrote the lane's earlier abstract into the database. Its key holds the abstract
-  since commit b57eb61; no routed top has been built from it.
-- `make signoff` from a clean checkout has not been run end to end, so it has no
-  record in runs/. Its steps now run two branches at a time (the lane's sign-off
-  beside the top's flow, the top's whole run beside its shift run and the netlist
-  and timing checks), which should bring it to about five hours; that order has
-  not been run either.
 - The lane is 40,941 cells against the estimate of 29,000, at the smallest
   accepted KEY_WIDTH. The locked planned sizes are twice the estimates, which is
   listed for the lock.
