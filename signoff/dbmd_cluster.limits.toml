@@ -63,3 +63,13 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_input_beat_pct"
 min = 99.0
+
+# One beat a cycle also holds when 8 KB documents arrive among 512-byte ones
+[[goal]]
+figure = "bench_mixed_beat_pct"
+min = 99.0
+
+# Outline: eight lanes at their 50% outline, channels within 12 um, a 3:2 rectangle less its upper-right quarter
+[[goal]]
+figure = "die_area_um2"
+max = 540000

@@ -26,3 +26,9 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline: a 1:1.6 rectangle at 50% utilization of standard cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 27600
+max = 30600
