@@ -35,7 +35,7 @@ TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_cluster/config.mk \
 
 # Layout pictures colour the cells of these instance patterns, first match wins
 LANE_PICTURE_GROUPS = u_decoder/u_window* u_decoder/* u_columns/* u_bank_read/* u_bank_write/* u_trie/* u_row_reader/* *
-TOP_PICTURE_GROUPS  = u_dispatcher/* u_relay_group* u_relay_lane* u_collector/* u_order_fifo/* u_apb_registers/* u_bist_controller/* *
+TOP_PICTURE_GROUPS  = u_dispatcher/* u_relay_doc* u_relay_lane* u_collector/* u_order_fifo/* u_apb_registers/* u_bist_controller/* *
 
 # Stage inputs
 COMMON_TCL  = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)

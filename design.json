@@ -12,6 +12,7 @@
     "rtl/lane/dbmd_mem_data.sv",
     "rtl/lane/dbmd_bank_store.sv",
     "rtl/lane/dbmd_bank_write.sv",
+    "rtl/lane/dbmd_document_queue.sv",
     "rtl/lane/dbmd_mem_column.sv",
     "rtl/lane/dbmd_column_buffer.sv",
     "rtl/lane/dbmd_extract_column.sv",
@@ -23,6 +24,7 @@
     "rtl/lane/dbmd_window_select.sv",
     "rtl/lane/dbmd_decoder.sv",
     "rtl/lane/dbmd_row_reader.sv",
+    "rtl/lane/dbmd_row_credit.sv",
     "rtl/lane/dbmd_mem_trie.sv",
     "rtl/lane/dbmd_trie_store.sv",
     "rtl/lane/dbmd_lane.sv",

@@ -3,39 +3,50 @@ Testbench runs
 
 The testbench of the top (tb/dbmd_tb.sv) compares every row beat with the
 reference model (tb/dbmd_model_pkg.sv) and checks the stream handshakes, APB,
-interrupt, BIST and scan ports in every cycle. Its twelve runs take 13.6 s
-together on Verilator, and each ends in BENCH PASS on the current RTL, with the
-dispatcher's order FIFO push and injection clear one cycle after a start. The
-figures are from ``signoff run --only bench`` and from the same runs built by hand.
+interrupt, BIST and scan ports in every cycle. The model also decides every node
+write and commit of a query load, so each PSLVERR on QUERY_CMD is checked against
+it. The figures below are from ``signoff run signoff/dbmd_cluster.toml --only
+design,bench`` on the RTL of the shared document store (512 rows a lane, a credit
+per row, the trie write check), which was not yet committed when it ran. The
+design check passes with 12 runs, and every run ends in BENCH PASS. The twelve
+runs took 15.3 s and 17.8 s together in the last two such runs (13.6 s before),
+most of it in ``reset_min`` (6.6 to 7.1 s).
 
 ================================  ============================================  ==================================
 run                               what it checks                                figure
 ================================  ============================================  ==================================
 ``+test=workload``                1,250 documents of 512 bytes and 10-byte      input_beat_pct 100.00 (20,000
                                   elements under 16 columns, one beat a cycle   beats)
-``+test=mixed``                   8 KB documents among 512-byte ones            mixed_beat_pct 95.72
+``+test=mixed``                   8 KB documents among 512-byte ones, at        mixed_beat_pct 100.00 (9,760
+                                  least 99% of beats                            beats)
 ``+test=absent``                  a query whose keys are mostly absent          absent_beat_pct 100.00
 ``+test=random +seed=1``          random queries and documents, malformed and   410 rows, every column code and
                                   oversized ones, keys out of order, maps       malformed flag
                                   ending at or before byte 8192, long key
                                   chains, values in rows still being read,
                                   wide rows, N = 0, a nine-level trie
-``+test=stale``                   short documents after long ones in the same   72 rows
-                                  banks
+``+test=stale``                   documents placed at known ring rows: one      176 rows
+                                  that wraps the store, short ones after long
+                                  ones and in freed rows, a stale row with a
+                                  double-bit error, then short documents after
+                                  long ones at random
 ``+test=ecc``                     bank and trie injection, counters, clear,
                                   interrupt, errors in unused nodes
-``+test=backpressure``            rows held until the order FIFO and the row    131 documents held at 8 columns,
-                                  slots are full                                130 at 16, 81 at 20
-``+test=reload``                  query reload with documents in flight,        240 rows, epoch 6
-                                  refused commands, address map, a column
-                                  count over 32
+``+test=backpressure``            rows held until the order FIFO and the row    133 documents held at 8 columns,
+                                  slots are full, oversize packets behind       131 at 16, 130 at 20
+                                  queued documents, documents waiting for
+                                  room in full stores
+``+test=reload``                  query reload with documents in flight,        304 rows, epoch 14, 8 refusal
+                                  refused commands, address map, a column       cases
+                                  count over 32, refused node writes and
+                                  commits
 ``+test=resets``                  each reset alone in mid-traffic, an access
                                   in the first cycle after each, commands
                                   across both resets
 ``+test=reset_min``               both resets at their minimum length, alone    64 offsets of each of three reset
                                   and together, from a random state and in      kinds
                                   each cycle of a begin's crossing
-``+test=bist``                    March C- in bist mode, a rerun, start         2,561 cycles a run
+``+test=bist``                    March C- in bist mode, a rerun, start         2,578 cycles a run
                                   refused outside bist mode, documents held
                                   off
 ``+test=shift``                   chain lengths measured three times, shift     36 chains, 55,119 cycles on the
@@ -43,6 +54,97 @@ run                               what it checks                                
                                   capture sequences, pulse counts, captured
                                   data unloaded
 ================================  ============================================  ==================================
+
+The held counts are now set by the order FIFO, since a lane holds up to 32
+documents besides its finished rows. The bench asks for at least 128 and no more.
+The collector already holds the first rows of the order (two to five more
+documents), and the specification gives no figure for that, so no upper bound is
+checked. The 20-column case held 81 documents on the two-bank store.
+
+Trie builder
+------------
+
+A key longer than KEY_WIDTH is a chain. Its first node carries the key length,
+its flags and ``cont``, and the later chunk nodes carry only their key bytes and
+``last`` = 1, with klen, child, cont, kids, leaf and col zero. The model reads the
+second chunk at ``cont`` and the rest at the addresses after it. The self-test
+checks the fields of the later nodes of two 20-byte keys at KEY_WIDTH 8.
+
+Document store cases
+--------------------
+
+Which lane takes a document is not seen at the ports, so the stale run makes it
+not matter. Each step waits until every row has left and every credit is back,
+and then sends eight documents of one row count. Every lane is then idle with 512
+free rows, rotation gives each lane one document, and all eight lanes see the
+same ring rows. A debug copy of the bench that printed each lane's ring row at a
+document's first beat confirmed the positions below on this RTL.
+
+====================================  ==========  ===========================================
+documents (eight of each)             rows seen   case
+====================================  ==========  ===========================================
+one row, the first with a double-bit  0           the bad row stays behind as stale data
+error injected in its first row
+73 rows, seven times                  1 to 511    the last one ends at row 511, next to the
+                                                  bad row 0, and must raise nothing
+200 rows                              0 to 199    starts in rows freed by the 73-row ones
+1 to 4 rows                           200 on      a short document right after a long one
+8 KB                                  201 to 456  the longest document
+100 rows                              457 to 44   wraps the store (R12)
+1 to 3 rows                           45 on       starts in rows the 200-row one freed
+====================================  ==========  ===========================================
+
+The first document expects ``bank_uncorrectable``. The revised window never
+reads a row past the document's end, so the bad row 0 is not read on this RTL,
+and that case guards a design that reads on. The random part of the run (16 long
+documents, then 20 short ones, twice) follows as before.
+
+The backpressure run then fills the eight row slots of every lane (20 columns),
+eight one-row documents at a time once the credits are back, so that rotation
+gives each lane eight. Each lane then takes a 200-row document, which its walker
+cannot start, and an oversize packet, which takes 256 of the 312 rows left. The
+packets are 8,224 to 12,000 bytes, so from beat 313 on a beat that was not
+dropped would land on the queued document (R13). Eight more documents of 150
+rows are then offered, which must wait until rows are freed. Once rows are
+released, the queued documents must decode as the model says and each packet
+must give an oversize row of 8192 bytes. The collector may hold the first rows in
+order, which frees a slot in the first lanes, so those lanes walk their queued
+document early and that lane's case is weaker.
+
+Trie write check
+----------------
+
+Each case starts a load with eight documents waiting at the input, which must not
+be taken while the cluster is loading. It makes the write or commit that must be
+refused, and the model must give a reason for the refusal. A good query is then
+committed and the eight documents must decode by it. The query has keys ``a``,
+a 20-byte key of ``l`` (a chain of three nodes) and ``m`` with ``x`` and a 10-byte
+``y`` key (a chain of two).
+
+===============================================  =================================================
+case                                             refused by the model as
+===============================================  =================================================
+child of ``m`` set to itself, then to node 1     child 2 of node 2 points backward (and child 1)
+cont of the ``y`` key set to itself, then back   cont 6 of node 6 points backward (and cont 5)
+cont of the ``l`` key set to 63                  key chain of node 1 ends at node 64
+node 0's word written at node 63                 node 63 does not end its list
+commit with a later chunk node left out          node 4 below node 7 was not written
+commit with nodes 0 to 4 only                    a link reaches node 5, past node 4
+commit with nodes 0 to 6 only                    a link reaches node 7, past node 6
+query a, b with b's list left open (R14)         a link reaches node 2, past node 1
+===============================================  =================================================
+
+In the last case node 2 still holds a node of the query before. Node 1 is written
+again with its list ended and node 2 with an empty node, and the query is then
+committed. Half of its documents hold only ``z``, the document of review finding
+R14. The refused writes are made after the good node at the same address, so a
+refused write that took effect shows in the rows, or as a refused commit where
+the model expects none.
+
+The commit rule speaks of the highest link of the written nodes. The model keeps
+the highest link of every write since the begin, and the cases never rewrite a
+node with a lower link without also loading the nodes it pointed to, so the run
+holds for either reading.
 
 Directed documents of the random run
 ------------------------------------
@@ -70,75 +172,111 @@ element that ends two rows on moves the window by two rows, which leaves the new
 high row unread, and the next element starts near the end of its row with its
 value past byte 24. The walker must then wait in VALUE for that row.
 
+Checks seen to fail
+-------------------
+
+Every new check was run once on an input that must fail it. The RTL copies are
+in the build folder, and none of them is part of the project.
+
+===============================================  ==============  ==============================================
+input                                            runs            first error
+===============================================  ==============  ==============================================
+the bench on the RTL of commit b7605f0           mixed           mixed_beat_pct 95.72, "expected 99% or more"
+(two banks a lane, no trie check)                backpressure    "81 documents held with 20 columns, expected
+                                                                 at least the order FIFO's 128"
+                                                 reload          "write of 00000002 to 040 gives PSLVERR 0,
+                                                                 expected 1" at the first refused write
+RTL with beats past row 255 written              backpressure    queued 200-row document 1: flags 01 and every
+                                                                 column null, expected code 3 in column 0
+RTL whose window takes rows below the            stale           the documents across the end of the store
+document's first ring row as past its end                        never finish ("8 rows missing")
+RTL whose refused QUERY_CMD still acts           reload          trie check 0: column 2 (``m.x``) expected
+                                                                 code 24, got 0
+the stale run without bank_uncorrectable         stale           one-row document 0: flags 10 seen, 00
+expected on the first document                                   expected
+mutant 10 of the draw below                      backpressure    queued 200-row document 7 decodes as a
+                                                                 malformed document
+===============================================  ==============  ==============================================
+
+On the RTL of commit b7605f0 the stale run passes, because that store never
+wraps.
+
 Mutants
 -------
 
-The figures come from ``signoff run signoff/dbmd_cluster.toml --only mutants -j 2``
-with the default draw, before and after the runs above were strengthened. The
-run before was made on the RTL of commit 9931a21 with the dispatcher's
-registered order FIFO push, the run after on the RTL of commit 95a8faf, and both
-drew the same mutants apart from line numbers.
+The figures come from ``signoff run signoff/dbmd_cluster.toml --only mutants -j 4``
+with the default draw. The first run on the revised RTL was made with the bench
+above less the documents that wait for room, and the second with the whole bench.
+The RTL moved a little between the two, so some mutant numbers differ, and the
+places of the survivors are the same in both. The earlier figures are those of the two-bank RTL
+(commit 95a8faf) with the bench before this change.
 
-===========================  ======  =====  =====
-draw                         before  after  bar
-===========================  ======  =====  =====
-all modules, of 30           21      23     26
-control, of 20               16      19     14
-===========================  ======  =====  =====
+===========================  ===============  =============  ===========  =====
+draw                         two-bank RTL     revised RTL,   revised RTL  bar
+                                              first run
+===========================  ===============  =============  ===========  =====
+all modules, of 30           23               22             23           26
+control, of 20               19               19             19           14
+===========================  ===============  =============  ===========  =====
 
-Mutant numbers below are those of the run after. The long-key documents catch
-mutants 93, 94 and 104 (trie chain reset after a near miss, chunk valid taken
-from the wrong slot, a wanted inline value beyond the window), the spread huge
-lengths catch 18 (value_huge for type 2 to 5) and the 8192-byte documents catch
-27 (bit 13 of a level end read back from the stack). These survivors are left:
+Mutant 10 (``dbmd_dispatcher.sv:67``, ``wins[i]`` stuck at 1 in the lane choice
+made between starts) lets a lane win that is not a candidate. It survived the
+first run, since every run offered documents only while some lane had room. The
+documents that wait for room in full stores catch it, because one of them is then
+written into a lane with 56 free rows over a queued document. These survivors are
+left (numbers of the second run):
 
 =====  ================================================  ==================================================
 no.    place                                             why it survives
 =====  ================================================  ==================================================
-1      dbmd_decoder.sv:382, ``room_short[14]`` stuck at  equivalent: ``header_fits`` for a 2-byte header
+0      dbmd_decoder.sv:399, ``room_short[14]`` stuck at  equivalent: ``header_fits`` for a 2-byte header
        0 in ``header_fits``                              only counts when ``pair_fits`` holds, and then
                                                          ``room_short`` is never negative
-3      dbmd_window.sv:125, ``land_distance == 2``        a row landing two rows ahead during a one-row
-       inverted under a one-row step                     step is dropped and read again, which only costs
-                                                         latency, and the specification fixes none
+2      dbmd_window.sv:140, ``land_distance == 2``        a row landing two rows ahead during a one-row
+       inverted                                          step is dropped and read again, which only costs
+                                                         latency. With it the workload, absent and mixed
+                                                         runs still give 100.00%.
 8      dbmd_secded_decode.sv:33, ``flip[94]`` stuck at   needs a single-bit error at data bit 94 of a bank
        0 in ``single_error``                             word, but injection flips bits 0 and 1 only
 9      dbmd_match_fetch.sv:358, bit 1 of                 equivalent: the slot compare with 1 then also
-       ``stage2_slot`` stuck at 0 in the later-slot      matches slot 3, which a later chunk read never
-       write                                             uses
-12     dbmd_mem_column.sv:30, ``shift`` stuck at 0 in    lets the column buffer write in shift mode, but
+       ``stage2_slot`` stuck at 0                        matches slot 3, which a later chunk read never
+                                                         uses
+13     dbmd_mem_column.sv:30, ``shift`` stuck at 0 in    lets the column buffer write in shift mode, but
        ``macro_write``                                   test_mode changes only while the cluster is
                                                          idle, when no write is pending, and rows are
                                                          written again before they are read
-14     dbmd_bist_compare.sv:29, ``|read_data`` stuck at  needs a macro fault
+16     dbmd_bist_compare.sv:29, ``|read_data`` stuck at  needs a macro fault
        0 in ``mismatch``
-26     dbmd_bist_controller.sv:125, ``bist_we`` stuck    every read of March C- becomes a write of the
+27     dbmd_bist_controller.sv:125, ``bist_we`` stuck    every read of March C- becomes a write of the
        at 1                                              value it expects, which a fault-free macro
                                                          already holds, so only a macro fault shows it
-102    dbmd_match_fetch.sv:370, ``chunk_walk`` stuck at  the later-chunk stream restarts a second time
-       1 in ``chunk_walking``                            after a chunk walk ends, which costs one cycle
-                                                         before the next long key and changes nothing
-                                                         else
+101    dbmd_match_fetch.sv:370, ``chunk_walk`` stuck at  the later-chunk stream restarts once more after a
+       1 in ``chunk_walking`` (control)                  chunk walk ends, which costs one cycle before the
+                                                         next long key. With it the three throughput runs
+                                                         give 100.00%.
 =====  ================================================  ==================================================
 
-The lane's own configuration (``signoff/dbmd_lane.toml``, the lane tested in
-place) passes with 26 of 30 and 16 of 20 after. Its draw moved with the lane's
-RTL during the day, so no figure before is given for it. The documents with
-keys out of order catch its mutant 99, where bit 1 of the held compare result is
-stuck at 0 and a list exhausted in RESOLVE is never marked so.
+Mutants 2, 13 and 101 change only latency, or macro contents in shift mode, and
+the interface leaves both free. No user of the cluster sees them, so we see no
+reason to change the RTL for them.
 
-Of the seven survivors of the whole-design draw, two change no output (1, 9),
-three need a fault that no input makes (8, 14, 26), and two change only latency
-or macro contents in shift mode, which the specification leaves free (3, 12).
-The bar of 26 is therefore out of reach of the bench. Mutants 1 and 9 would be
-replaced if the equivalence proof finished on a design of this size.
+The three that need a macro fault (8, 16, 27) cannot be reached from this bench.
+A force on a macro output from the bench is refused by the design check. On a copy
+of the checkout with one such force in tb/dbmd_tb.sv it reported ``fail
+bench/inside: 2 places where the bench reaches inside the design``. The mutant
+runs also simulate the design as Yosys flattens it, where a macro model is only an
+array such as ``\u_lane0.g_bank[0].u_store.u_check.u_macro.mem``, so no path to a
+macro pin exists there. Without the two equivalent mutants and these three, at
+most 25 of the 30 can be caught, and 23 once the three latency and shift-mode ones
+are left too, so the bar of 26 is out of reach on this draw.
 
 Coverage
 --------
 
 Coverage is measured with ``signoff run CONFIG --only coverage -j 2`` over the
 twelve runs, on the top and on the lane tested in place as ``dut.u_lane0``, on
-the RTL of commit 2bfbdfe before and of commit 95a8faf after. The exclusions
+the RTL of commit 2bfbdfe before and of commit 95a8faf after. It was not run
+again on the revised RTL. The exclusions
 are in signoff/coverage_cluster.toml and signoff/coverage_lane.toml.
 
 ================  ===========  ==============  ==========  =============
@@ -362,8 +500,10 @@ kit states only typical Liberty for the macros.
 Faults found
 ------------
 
-The bench found four faults in the RTL and two in itself on its way to passing. One
-more weakness, seen outside the bench, is still open.
+The bench found four faults in the RTL and three in itself on its way to passing.
+The malformed trie, seen outside the bench, is now refused at loading. The revised
+RTL passed every new case at the first full run, so this change found no fault in
+it.
 
 ==================================================  ==================================================
 symptom                                             cause and fix
@@ -380,17 +520,23 @@ clock pulsed every cycle (shift)                    rise of scan_en; shift held 
 every run failed on the RTL as Yosys reads it       Yosys's reader got the variable index 5*column of
 (mutation testing's first step), with the codes     the extractor's code register wrong; constant
 of most columns lost                                part-selects read the same in both tools
-rows of a malformed trie never finished (seen by    open: the specification does not define a
-a scratch test of the top with junk child and       malformed trie, and a lane can then wait forever;
-continuation pointers)                              listed in signoff/pending
+rows of a malformed trie never finished (seen by    node writes and commits whose links point
+a scratch test of the top with junk child and       backward or past the loaded nodes are now refused
+continuation pointers)                              with PSLVERR (reload run, eight cases)
 no APB access ever completed (bench)                writes of DUT inputs from class tasks do not wake
                                                     Verilator's logic; a module process copies them
 transfers with a PREADY wait ended one edge early   named events waited on from class tasks stayed
 (bench)                                             triggered in Verilator; clock counters replace them
+the map ``s`` of the long-key documents had an      Verilator 5.046 passes an empty queue when a
+empty key, so ``s.*`` was never matched (bench,     function result is given straight to new(); the
+seen while writing the trie check documents)        key now goes through a variable
 ==================================================  ==================================================
 
 Not exercised: ECC_CLEAR and an error in the same cycle, an IRQ clear with a new
 event in the same cycle, a real bank error on top of an injected one, and a failing
-macro in BIST (no port can break a macro). On a netlist, a group whose chains all
+macro in BIST (no port can break a macro). No run brings a lane to its bound of 32
+documents, since the order FIFO fills first unless the other lanes are full. A
+stale row with bad check bits next to a document only comes from injection, as the
+memories start at zero in the RTL runs. On a netlist, a group whose chains all
 hold flops has its capture pulses judged by its schedule and by the data it
 unloads, not counted at the ports (see above).

@@ -314,6 +314,8 @@ package dbmd_model_pkg;
       forced_flags = 0;
     endfunction
 
+    // The first chunk is the node itself, the second is at cont and the rest follow
+    // it at consecutive addresses.
     function bytes_t node_key(int n);
       bytes_t k;
       int len;
@@ -322,7 +324,7 @@ package dbmd_model_pkg;
       at = n;
       for (int hop = 0; hop < MAX_NODES && k.size() < len; hop++) begin
         for (int i = 0; i < width && k.size() < len; i++) k.push_back(node[at][8 * i +: 8]);
-        at = node[at][N_CONT +: 6];
+        at = (hop == 0) ? node[n][N_CONT +: 6] : (at + 1) % MAX_NODES;
       end
       return k;
     endfunction
@@ -365,6 +367,7 @@ package dbmd_model_pkg;
 
   // Trie builder. Sibling lists are placed breadth first at consecutive addresses,
   // each key's further chunks right after its list, and a key's chain is its own.
+  // A later chunk node holds its key bytes and last = 1, and every other field zero.
   function automatic dbmd_query build_query(dbmd_key root, int ncols, int width, bit allow_deep = 0);
     dbmd_query q;
     dbmd_key lists[$];
@@ -406,8 +409,9 @@ package dbmd_model_pkg;
         for (int c = 0; c < chunk_count(len, width); c++) begin
           for (int b = 0; b < width && c * width + b < len; b++) q.node[at][8 * b +: 8] = k.key[c * width + b];
           if (c + 1 < chunk_count(len, width)) begin
-            q.node[at][N_CONT +: 6] = 6'(next_free);
+            if (c == 0) q.node[at][N_CONT +: 6] = 6'(next_free);
             at = next_free;
+            q.node[at][N_LAST] = 1'b1;
             next_free++;
           end
         end
@@ -423,6 +427,56 @@ package dbmd_model_pkg;
     q.node_count = next_free;
     return q;
   endfunction
+
+  // Trie write check. A node write is refused when a link of the staged node points
+  // backward or off the end of the trie, and a commit when the written nodes leave a
+  // hole or link past the last one.
+  function automatic int chain_end(node_t n, int width);
+    return int'(n[N_CONT +: 6]) + chunk_count(int'(n[N_KLEN +: 8]), width) - 2;
+  endfunction
+
+  function automatic string node_refusal(node_t n, int index, int width);
+    if (n[N_KIDS] && n[N_CHILD +: 6] <= index)
+      return $sformatf("child %0d of node %0d points backward", n[N_CHILD +: 6], index);
+    if (n[N_KLEN +: 8] > width && n[N_CONT +: 6] <= index)
+      return $sformatf("cont %0d of node %0d points backward", n[N_CONT +: 6], index);
+    if (n[N_KLEN +: 8] > width && chain_end(n, width) > MAX_NODES - 1)
+      return $sformatf("key chain of node %0d ends at node %0d", index, chain_end(n, width));
+    if (!n[N_LAST] && index == MAX_NODES - 1) return "node 63 does not end its list";
+    return "";
+  endfunction
+
+  class dbmd_load;
+    bit [MAX_NODES - 1:0] written;
+    int highest_link;
+
+    function new();
+      restart();
+    endfunction
+
+    function void restart();
+      written = 0;
+      highest_link = -1;
+    endfunction
+
+    function void record(node_t n, int index, int width);
+      written[index] = 1'b1;
+      if (n[N_KIDS] && int'(n[N_CHILD +: 6]) > highest_link) highest_link = n[N_CHILD +: 6];
+      if (n[N_KLEN +: 8] > width && chain_end(n, width) > highest_link) highest_link = chain_end(n, width);
+      if (!n[N_LAST] && index + 1 > highest_link) highest_link = index + 1;
+    endfunction
+
+    function string commit_refusal();
+      int count;
+      if (written == 0) return "";
+      count = 0;
+      for (int i = 0; i < MAX_NODES; i++) if (written[i]) count = i + 1;
+      for (int i = 0; i < count; i++)
+        if (!written[i]) return $sformatf("node %0d below node %0d was not written", i, count - 1);
+      if (highest_link >= count) return $sformatf("a link reaches node %0d, past node %0d", highest_link, count - 1);
+      return "";
+    endfunction
+  endclass
 
   // Decoder
 
@@ -664,6 +718,11 @@ package dbmd_model_pkg;
       $display("MODEL self-test: chunk chains are wrong (%0d nodes)", q.node_count);
       errors++;
     end
+    for (int n = 2; n < 6; n++)
+      if (q.node[n][246:192] != 55'h1 << (N_LAST - 192) || q.node[n][63:0] == 0) begin
+        $display("MODEL self-test: later chunk node %0d has fields %014h", n, q.node[n][246:192]);
+        errors++;
+      end
     doc.delete();
     put_element(doc, T_INT64, long_key, le_bytes(64'h1122334455667788, 8));
     r = decode(doc, doc.size(), q, v);
@@ -729,6 +788,53 @@ package dbmd_model_pkg;
     if (r.flags != 8'h04) begin
       $display("MODEL self-test: depth-9 document gives %s", show_header(r.header()));
       errors++;
+    end
+
+    // write and commit checks at KEY_WIDTH 8
+    begin
+      node_t n;
+      dbmd_load load;
+      string refusals[$];
+      n = 0;
+      n[N_KIDS] = 1'b1;
+      n[N_CHILD +: 6] = 6'd4;
+      n[N_LAST] = 1'b1;
+      refusals.push_back(node_refusal(n, 3, 8));
+      refusals.push_back(node_refusal(n, 4, 8));
+      n = 0;
+      n[N_KLEN +: 8] = 8'd9;
+      n[N_CONT +: 6] = 6'd2;
+      n[N_LAST] = 1'b1;
+      refusals.push_back(node_refusal(n, 2, 8));
+      n[N_KLEN +: 8] = 8'd24;
+      n[N_CONT +: 6] = 6'd63;
+      refusals.push_back(node_refusal(n, 1, 8));
+      n[N_CONT +: 6] = 6'd62;
+      refusals.push_back(node_refusal(n, 1, 8));
+      n = 0;
+      refusals.push_back(node_refusal(n, 63, 8));
+      refusals.push_back(node_refusal(n, 62, 8));
+      if (refusals[0] != "" || refusals[1] == "" || refusals[2] == "" || refusals[3] == "" || refusals[4] != "" ||
+          refusals[5] == "" || refusals[6] != "") begin
+        $display("MODEL self-test: node write refusals %p", refusals);
+        errors++;
+      end
+      load = new();
+      n = 0;
+      load.record(n, 0, 8);
+      refusals.delete();
+      refusals.push_back(load.commit_refusal());
+      n[N_LAST] = 1'b1;
+      load.record(n, 1, 8);
+      refusals.push_back(load.commit_refusal());
+      load.record(n, 3, 8);
+      refusals.push_back(load.commit_refusal());
+      load.restart();
+      refusals.push_back(load.commit_refusal());
+      if (refusals[0] == "" || refusals[1] != "" || refusals[2] == "" || refusals[3] != "") begin
+        $display("MODEL self-test: commit refusals %p", refusals);
+        errors++;
+      end
     end
 
     // oversize and empty

@@ -430,6 +430,7 @@ package dbmd_stim_pkg;
     dbmd_elem inner[$];
     dbmd_elem e;
     bytes_t none;
+    bytes_t map_key;
     bit pick[14];
     foreach (pick[i]) pick[i] = chance(40);
     case (pattern)
@@ -452,7 +453,10 @@ package dbmd_stim_pkg;
     if (chance(70)) begin
       for (int i = 0; i < 9; i++)
         if (i != 2 && i != 3 && chance(50)) inner.push_back(random_leaf_value(long_key(i, width), width));
-      e = new(T_MAP, text("s"));
+      // The key goes through a variable, since a function result passed straight to
+      // new() arrives empty in Verilator 5.046
+      map_key = text("s");
+      e = new(T_MAP, map_key);
       e.kids = inner;
       sort_elems(e.kids);
       root.push_back(e);

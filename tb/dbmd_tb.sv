@@ -40,6 +40,7 @@ module dbmd_tb;
 
   localparam bit [31:0] CHIP_ID = 32'hDB3D0001;
   localparam int NARROW_COLUMNS[2] = '{8, 16};
+  localparam int OVERSIZE_BYTES[8] = '{10016, 10100, 8224, 11000, 10500, 12000, 10048, 10241};
   localparam bit [7:0] NEAR_TYPES[12] = '{8'h22, 8'h23, 8'h24, 8'h25, 8'h42, 8'h83, 8'h0A, 8'h12, 8'h21, 8'h28, 8'h29, 8'hA5};
   localparam real PCLK_NS = 10.0;
   localparam real EDGE_MARGIN_NS = 0.1;
@@ -208,6 +209,7 @@ module dbmd_tb;
 
   dbmd_query cur_query;
   dbmd_query unloaded_query;
+  dbmd_load load_record;
   int cur_epoch = 0;
   node_t dut_trie[MAX_NODES];
   bit [31:0] staged[8];
@@ -702,12 +704,14 @@ module dbmd_tb;
 
     task automatic command(int which, bit expect_refused = 0, bit now = 0);
       apb_write(A_QUERY_CMD, 32'h1 << which, expect_refused, now);
+      if (which == CMD_BEGIN && !expect_refused) load_record.restart();
     endtask
 
     task automatic reset_apb_shadow();
       foreach (staged[i]) staged[i] = 0;
       staged_addr = 0;
       irq_enable = 0;
+      load_record.restart();
     endtask
 
     // Query load
@@ -728,12 +732,23 @@ module dbmd_tb;
       return n;
     endfunction
 
-    task automatic write_node(node_t n, int addr);
+    // The model decides whether the write is refused, and a refused write changes nothing.
+    task automatic write_node(node_t n, int addr, output string refusal);
       bit [31:0] s;
       stage_node(n, addr);
       wait_status(32'h1 << S_BUSY, 0, 40, "node write", s);
-      command(CMD_WRITE);
-      dut_trie[addr] = staged_node();
+      refusal = node_refusal(staged_node(), addr, key_width);
+      command(CMD_WRITE, refusal != "");
+      if (refusal == "") begin
+        dut_trie[addr] = staged_node();
+        load_record.record(staged_node(), addr, key_width);
+      end
+    endtask
+
+    task automatic write_good_node(node_t n, int addr);
+      string refusal;
+      write_node(n, addr, refusal);
+      if (refusal != "") fail($sformatf("node %0d of a built query is refused by the model: %s", addr, refusal));
     endtask
 
     task automatic begin_load(int max_reads = 2000);
@@ -744,12 +759,29 @@ module dbmd_tb;
       no_dispatch_why = "while loading";
     endtask
 
-    task automatic commit_load(dbmd_query q, int ncols);
+    // A commit that the model refuses leaves the cluster loading at the same epoch.
+    task automatic try_commit(int ncols, output string refusal);
       bit [31:0] s;
-      dbmd_query live;
       wait_status(32'h1 << S_BUSY, 0, 40, "commit", s);
       apb_write(A_QUERY_CFG, 32'(ncols));
-      command(CMD_COMMIT);
+      refusal = load_record.commit_refusal();
+      command(CMD_COMMIT, refusal != "");
+      if (refusal != "") begin
+        apb_cycles(30);
+        expect_reg(A_STATUS, {8'h0, 8'(cur_epoch), 16'h1 << S_LOADING}, (32'h1 << S_BUSY) | (32'h1 << S_LOADING) | 32'h00FF_0000,
+                   $sformatf("STATUS after a commit refused (%s)", refusal));
+      end
+    endtask
+
+    task automatic commit_load(dbmd_query q, int ncols);
+      bit [31:0] s;
+      string refusal;
+      dbmd_query live;
+      try_commit(ncols, refusal);
+      if (refusal != "") begin
+        fail($sformatf("commit of a built query is refused by the model: %s", refusal));
+        return;
+      end
       live = new();
       live.width = q.width;
       live.ncols = ncols;
@@ -766,7 +798,7 @@ module dbmd_tb;
     task automatic load_query(dbmd_query q, int max_reads = 2000);
       if (q.refusal != "") fail($sformatf("query refused by the builder: %s", q.refusal));
       begin_load(max_reads);
-      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      for (int n = 0; n < q.node_count; n++) write_good_node(q.node[n], n);
       commit_load(q, q.ncols);
     endtask
 
@@ -1021,6 +1053,7 @@ module dbmd_tb;
       wait_rows(40000, "mixed");
       $display("FIGURE mixed_beat_pct %0.2f", beat_pct());
       $display("mixed: %0d beats, %0d rows", beats_accepted, rows_received);
+      if (beat_pct() < 99.0) fail($sformatf("mixed: %0.2f%% of input beats accepted, expected 99%% or more", beat_pct()));
     endtask
 
     task automatic run_absent();
@@ -1258,10 +1291,58 @@ module dbmd_tb;
 
     // Stale bank rows
 
+    // Ten-byte elements k000, k001, ... and a binary z that makes up the length
+    function automatic bytes_t sized_doc(int bytes);
+      bytes_t d;
+      int count;
+      count = 0;
+      while (d.size() + 17 <= bytes) begin
+        put_element(d, T_INT32, number_key(count), random_bytes(4));
+        count++;
+      end
+      put_element(d, T_BINARY, text("z"), random_bytes(bytes - d.size() - 7));
+      return d;
+    endfunction
+
+    // Eight documents of the given row count after a drain. Every lane is idle with all
+    // rows free, so the lane choice falls to rotation and each lane takes one of them.
+    // No packet gets a further empty beat, which would take a row of its own.
+    task automatic send_burst(int rows, string label, bit [7:0] first_extra = 0);
+      packet p;
+      int bytes;
+      wait_rows(20000, {label, " drain"});
+      core_cycles(300);
+      for (int i = 0; i < 8; i++) begin
+        bytes = 32 * rows - range(0, (rows == 1) ? 20 : 31);
+        p = make_packet(sized_doc(bytes), $sformatf("%s %0d, %0d rows", label, i, rows), 0, 0);
+        if (i == 0) p.extra = first_extra;
+        send(p);
+      end
+    endtask
+
     task automatic run_stale();
       dbmd_query q;
       q = workload_query(key_width);
       load_query(q);
+
+      // Fixed row counts place every lane's documents at the same ring rows whatever
+      // lane each one takes. The first document after reset carries a double-bit error
+      // in its first row, ring row 0 of its lane. Seven documents of 73 rows then end
+      // at row 511, so a window that reads on past the end meets that stale row, which
+      // must raise nothing. Later documents take rows 0-199, a few rows after that,
+      // 8 KB, then 100 rows across the end of the store, and last a short one in rows
+      // that the 200-row document freed.
+      apb_write(A_INJECT, 32'h2);
+      apb_cycles(10);
+      send_burst(1, "one-row document", 8'h1 << F_BANK_UNCORR);
+      for (int round = 0; round < 7; round++) send_burst(73, $sformatf("document %0d of 73 rows", round));
+      send_burst(200, "long document");
+      send_burst(range(1, 4), "short document after a long one");
+      send_burst(256, "8 KB document");
+      send_burst(100, "document across the end of the store");
+      send_burst(range(1, 3), "short document in freed rows");
+      wait_rows(20000, "stale bursts");
+      expect_reg(A_INJECT, 0, 32'hF, "bank double applied to the first document");
       for (int round = 0; round < 2; round++) begin
         for (int i = 0; i < 16; i++) send(make_packet(flat_doc(range(150, 205)), $sformatf("long document %0d.%0d", round, i), 0));
         for (int i = 0; i < 20; i++) begin
@@ -1304,6 +1385,16 @@ module dbmd_tb;
       if (apb_irq != |(d[2:0] & irq_enable)) fail($sformatf("%s: apb_irq %0d with IRQ_STATUS %0h and IRQ_ENABLE %0h", what, apb_irq, d[2:0], irq_enable));
     endtask
 
+    // A commit needs every node below the highest one written, so a node is injected by
+    // writing the whole query again with that node last.
+    task automatic reload_injected(dbmd_query q, int target, bit [3:0] inject);
+      begin_load();
+      for (int n = 0; n < q.node_count; n++) if (n != target) write_good_node(q.node[n], n);
+      apb_write(A_INJECT, 32'(inject));
+      apb_cycles(10);
+      write_good_node(q.node[target], target);
+    endtask
+
     task automatic run_ecc();
       dbmd_query q;
       q = workload_query(key_width);
@@ -1330,12 +1421,11 @@ module dbmd_tb;
       check_counter(A_ECC_CORR, 0, 0, "ECC_CORR after clear");
       check_counter(A_ECC_UNCORR, 0, 0, "ECC_UNCORR after clear");
 
-      // trie single: node 0 is used by every document
-      // bank and trie bits armed together each apply at their own next event
-      begin_load();
-      apb_write(A_INJECT, 32'h5);
-      apb_cycles(10);
-      write_node(q.node[0], 0);
+      // trie single: node 0 is used by every document. A query of four keys keeps the
+      // reloads short. Bank and trie bits armed together each apply at their own next event.
+      q = flat_query(4, 4);
+      load_query(q);
+      reload_injected(q, 0, 4'h5);
       apb_cycles(10);
       expect_reg(A_INJECT, 32'h1, 32'hF, "trie single applied at the node write, bank single still armed");
       commit_load(q, q.ncols);
@@ -1357,10 +1447,7 @@ module dbmd_tb;
       expect_reg(A_STATUS, 0, 32'h1 << S_TRIE_ERROR, "STATUS.trie_error after trie single");
 
       // trie double on node 0 stops every lane until the next node write
-      begin_load();
-      apb_write(A_INJECT, 32'h8);
-      apb_cycles(10);
-      write_node(q.node[0], 0);
+      reload_injected(q, 0, 4'h8);
       q.forced_flags = 8'h1 << F_TRIE_ERROR;
       commit_load(q, q.ncols);
       expect_reg(A_INJECT, 0, 32'hF, "trie double applied");
@@ -1372,7 +1459,7 @@ module dbmd_tb;
       apb_write(A_IRQ_STATUS, 32'h1);
 
       begin_load();
-      write_node(q.node[0], 0);
+      for (int n = 0; n < q.node_count; n++) write_good_node(q.node[n], n);
       q.forced_flags = 0;
       commit_load(q, q.ncols);
       expect_reg(A_STATUS, 0, 32'h1 << S_TRIE_ERROR, "STATUS.trie_error after the node is rewritten");
@@ -1392,10 +1479,7 @@ module dbmd_tb;
         q = build_query(root, 2, key_width);
         load_query(q);
         for (int kind = 0; kind < 2; kind++) begin
-          begin_load();
-          apb_write(A_INJECT, 32'h4 << kind);
-          apb_cycles(10);
-          write_node(q.node[1], 1);
+          reload_injected(q, 1, 4'h4 << kind);
           commit_load(q, q.ncols);
           expect_reg(A_INJECT, 0, 32'hF, "trie injection on the unused node applied");
           apb_write(A_ECC_CLEAR, 32'h1);
@@ -1413,6 +1497,16 @@ module dbmd_tb;
     endtask
 
     // Row back-pressure
+
+    task automatic wait_sent(int max_cycles, string what);
+      int waited;
+      waited = 0;
+      while ((src_q.size() > 0 || src_cur != null) && waited < max_cycles) begin
+        @(core_drive);
+        waited++;
+      end
+      if (waited >= max_cycles) fail($sformatf("%s: %0d documents unsent after %0d cycles", what, src_q.size(), max_cycles));
+    endtask
 
     task automatic hold_until_stall(int quiet, int max_cycles, string what, output int accepted);
       int waited;
@@ -1441,8 +1535,8 @@ module dbmd_tb;
         hold_until_stall(400, 20000, "up to 16 columns", accepted);
         accepted -= base;
         $display("backpressure: %0d documents held with %0d columns", accepted, NARROW_COLUMNS[n]);
-        if (accepted < 128 || accepted > 144)
-          fail($sformatf("%0d documents held with %0d columns, expected 128 to 144", accepted, NARROW_COLUMNS[n]));
+        if (accepted < 128)
+          fail($sformatf("%0d documents held with %0d columns, expected at least the order FIFO's 128", accepted, NARROW_COLUMNS[n]));
         expect_reg(A_STATUS, 0, 32'h1 << S_IDLE, "STATUS.idle while rows are held");
         if (rows_received != base) fail("rows left while m_axis_row_tready was low");
         row_ready_mode = 0;
@@ -1453,16 +1547,49 @@ module dbmd_tb;
       load_query(q);
       row_ready_mode = 2;
       base = docs_accepted;
-      for (int i = 0; i < 120; i++) send(make_packet(random_flat_doc(3), $sformatf("held document with 20 columns %0d", i), 0));
+      for (int i = 0; i < 170; i++) send(make_packet(random_flat_doc(3), $sformatf("held document with 20 columns %0d", i), 0));
       hold_until_stall(400, 20000, "20 columns", accepted);
       accepted -= base;
       $display("backpressure: %0d documents held with 20 columns", accepted);
-      if (accepted < 80 || accepted > 96) fail($sformatf("%0d documents held with 20 columns, expected 80 to 96", accepted));
+      if (accepted < 128) fail($sformatf("%0d documents held with 20 columns, expected at least the order FIFO's 128", accepted));
       row_ready_mode = 1;
       row_ready_pct = 30;
       wait_rows(40000, "release after 20 columns");
       apb_cycles(5);
       expect_reg(A_STATUS, 32'h1 << S_IDLE, 32'h1 << S_IDLE, "STATUS.idle after the rows left");
+
+      // Packets over 8 KB behind queued documents. The eight row slots of every lane
+      // are filled first, so the walker stops before the 200-row document that comes
+      // next, and the oversize packet after it takes 256 of the 312 rows left. From
+      // beat 313 on, a beat that the dispatcher failed to drop would land on the queued
+      // document. The one-row documents go eight at a time once every credit is back,
+      // so that rotation gives each lane one of each eight. The collector may already
+      // hold the first rows, which frees a slot in the first lanes in order.
+      q = workload_query(key_width);
+      q.ncols = 20;
+      load_query(q);
+      core_cycles(300);
+      row_ready_mode = 2;
+      base = docs_accepted;
+      for (int round = 0; round < 8; round++) begin
+        for (int i = 0; i < 8; i++)
+          send(make_packet(flat_doc(1), $sformatf("one-row document %0d.%0d before the oversize packets", round, i), 0));
+        wait_sent(5000, "one-row documents under held rows");
+        core_cycles(200);
+      end
+      for (int i = 0; i < 8; i++) send(make_packet(sized_doc(32 * 200 - i), $sformatf("queued 200-row document %0d", i), 0, 0));
+      for (int i = 0; i < 8; i++)
+        send(make_packet(random_bytes(OVERSIZE_BYTES[i]), $sformatf("oversize packet of %0d bytes", OVERSIZE_BYTES[i]), 0));
+      wait_sent(8000, "oversize packets behind queued documents");
+
+      // With the stores full, further documents must wait for rows to be freed. One
+      // sent to a lane without 256 free rows would overwrite a queued document.
+      for (int i = 0; i < 8; i++) send(make_packet(sized_doc(32 * 150 - i), $sformatf("document waiting for room %0d", i), 0, 0));
+      core_cycles(1500);
+      if (rows_received != base) fail("rows left while m_axis_row_tready was low");
+      row_ready_mode = 1;
+      row_ready_pct = 50;
+      wait_rows(40000, "release after the oversize packets");
     endtask
 
     // Query reload
@@ -1530,7 +1657,7 @@ module dbmd_tb;
         no_dispatch_why = "while loading";
         command(CMD_BEGIN, 1);
         for (int n = 0; n < next.node_count; n++) begin
-          write_node(next.node[n], n);
+          write_good_node(next.node[n], n);
           if (n == 0) begin
             // the command in progress keeps the data staged when it was issued
             command(CMD_COMMIT, 1);
@@ -1548,6 +1675,169 @@ module dbmd_tb;
       end
       wait_rows(60000, "reload");
       $display("reload: %0d rows, epoch %0d", rows_received, cur_epoch);
+      run_trie_checks();
+    endtask
+
+    // Refused node writes and commits
+
+    // Keys a, l (a chain of three chunks) and m, with m.x and m.y (a chain of two)
+    function automatic dbmd_query chain_query();
+      dbmd_key root;
+      dbmd_key n;
+      root = new(text(""));
+      void'(root.add_path("a", 0));
+      n = root.child(filled(8'h6C, 2 * key_width + 4));
+      n.leaf = 1;
+      n.col = 1;
+      void'(root.add_path("m.x", 2));
+      n = root.child(text("m")).child(filled(8'h79, key_width + 2));
+      n.leaf = 1;
+      n.col = 3;
+      return build_query(root, 4, key_width);
+    endfunction
+
+    // Pattern 0 holds only z, the document of the looping sibling step
+    function automatic bytes_t chain_doc(int pattern);
+      dbmd_elem root[$];
+      dbmd_elem e;
+      bytes_t none;
+      bytes_t k;
+      if (pattern != 0) begin
+        if (chance(70)) root.push_back(random_leaf_value(text("a"), key_width));
+        if (chance(40)) root.push_back(random_leaf_value(text("b"), key_width));
+        k = filled(8'h6C, 2 * key_width + 4);
+        if (chance(70)) root.push_back(random_leaf_value(k, key_width));
+        k[k.size() - 1] = 8'h6D;
+        if (chance(40)) root.push_back(random_leaf_value(k, key_width));
+        if (chance(80)) begin
+          // see long_key_doc for why the key goes through a variable
+          k = text("m");
+          e = new(T_MAP, k);
+          if (chance(70)) e.kids.push_back(random_leaf_value(text("x"), key_width));
+          if (chance(70)) e.kids.push_back(random_leaf_value(filled(8'h79, key_width + 2), key_width));
+          if (chance(30)) e.kids.push_back(random_leaf_value(text("xa"), key_width));
+          sort_elems(e.kids);
+          root.push_back(e);
+        end
+      end
+      if (pattern == 0 || chance(30)) root.push_back(random_leaf_value(text("z"), key_width));
+      sort_elems(root);
+      return encode_doc(root, none);
+    endfunction
+
+    // A write or commit that the case expects the model to refuse
+    task automatic refused_write(node_t n, int addr, string what);
+      string refusal;
+      write_node(n, addr, refusal);
+      if (refusal == "") fail($sformatf("trie check %s: the model accepts the write", what));
+      else $display("trie check %s: write refused (%s)", what, refusal);
+    endtask
+
+    task automatic refused_commit(int ncols, string what);
+      string refusal;
+      try_commit(ncols, refusal);
+      if (refusal == "") fail($sformatf("trie check %s: the model accepts the commit", what));
+      else $display("trie check %s: commit refused (%s)", what, refusal);
+    endtask
+
+    task automatic write_range(dbmd_query q, int first, int last);
+      for (int n = first; n <= last && n < q.node_count; n++) write_good_node(q.node[n], n);
+    endtask
+
+    // Each case starts a load with eight documents waiting at the input, makes the
+    // write or commit that must be refused, then commits a good query, which the
+    // documents must decode by.
+    task automatic run_trie_checks();
+      dbmd_query good;
+      dbmd_query pair;
+      dbmd_key root;
+      node_t bad;
+      int map_node;
+      int long_node;
+      int inner_node;
+      good = chain_query();
+      map_node = -1;
+      long_node = -1;
+      inner_node = -1;
+      for (int n = 0; n < good.node_count; n++) begin
+        if (good.node[n][N_KIDS]) map_node = n;
+        if (good.node[n][N_KLEN +: 8] > key_width) begin
+          if (map_node < 0) long_node = n;
+          else inner_node = n;
+        end
+      end
+      root = new(text(""));
+      void'(root.add_path("a", 0));
+      void'(root.add_path("b", 1));
+      pair = build_query(root, 2, key_width);
+      row_ready_mode = 0;
+
+      for (int c = 0; c < 8; c++) begin
+        begin_load();
+        for (int i = 0; i < 8; i++) send(make_packet(chain_doc((c == 7) ? i % 2 : 1), $sformatf("document after trie check %0d, %0d", c, i), 10));
+        case (c)
+          0: begin
+            write_range(good, 0, good.node_count - 1);
+            bad = good.node[map_node];
+            bad[N_CHILD +: 6] = 6'(map_node);
+            refused_write(bad, map_node, "child to itself");
+            bad[N_CHILD +: 6] = 6'(map_node - 1);
+            refused_write(bad, map_node, "backward child");
+          end
+          1: begin
+            write_range(good, 0, good.node_count - 1);
+            bad = good.node[inner_node];
+            bad[N_CONT +: 6] = 6'(inner_node);
+            refused_write(bad, inner_node, "cont to itself");
+            bad[N_CONT +: 6] = 6'(inner_node - 1);
+            refused_write(bad, inner_node, "backward cont");
+          end
+          2: begin
+            write_range(good, 0, good.node_count - 1);
+            bad = good.node[long_node];
+            bad[N_CONT +: 6] = 6'd63;
+            refused_write(bad, long_node, "key chain past node 63");
+          end
+          3: begin
+            write_range(good, 0, good.node_count - 1);
+            bad = good.node[0];
+            refused_write(bad, 63, "node 63 without the end of its list");
+          end
+          4: begin
+            write_range(good, 0, good.node[long_node][N_CONT +: 6]);
+            write_range(good, good.node[long_node][N_CONT +: 6] + 2, good.node_count - 1);
+            refused_commit(good.ncols, "hole at a later chunk node");
+            write_range(good, good.node[long_node][N_CONT +: 6] + 1, good.node[long_node][N_CONT +: 6] + 1);
+          end
+          5: begin
+            write_range(good, 0, good.node[map_node][N_CHILD +: 6] - 1);
+            refused_commit(good.ncols, "child past the last node");
+            write_range(good, good.node[map_node][N_CHILD +: 6], good.node_count - 1);
+          end
+          6: begin
+            write_range(good, 0, inner_node);
+            refused_commit(good.ncols, "key chain past the last node");
+            write_range(good, inner_node + 1, good.node_count - 1);
+          end
+          default: begin
+            // the last node leaves its list open, so its next sibling would be a
+            // stale node of the query before
+            write_range(pair, 0, 0);
+            bad = pair.node[1];
+            bad[N_LAST] = 1'b0;
+            write_good_node(bad, 1);
+            refused_commit(pair.ncols, "sibling step past the last node");
+            write_good_node(pair.node[1], 1);
+            bad = 0;
+            bad[N_LAST] = 1'b1;
+            write_good_node(bad, 2);
+          end
+        endcase
+        if (c == 7) commit_load(pair, pair.ncols);
+        else commit_load(good, good.ncols);
+        wait_rows(10000, $sformatf("documents after trie check %0d", c));
+      end
+      $display("trie checks: 8 cases, %0d rows, epoch %0d", rows_received, cur_epoch);
     endtask
 
     // Each reset alone
@@ -1574,6 +1864,7 @@ module dbmd_tb;
       core_reset_end();
       apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_BEGIN, d, refused, 1);
       $display("resets: begin in the first cycle after rst_n %s", refused ? "refused" : "accepted");
+      if (!refused) load_record.restart();
       if (refused) begin
         wait_status(32'h1 << S_CORE_RESET, 0, 20, "core out of reset", s);
         begin_load();
@@ -1582,7 +1873,7 @@ module dbmd_tb;
         no_dispatch = 1;
         no_dispatch_why = "while loading";
       end
-      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      for (int n = 0; n < q.node_count; n++) write_good_node(q.node[n], n);
       commit_load(q, q.ncols);
       core_cycles(300);
       wait_rows(40000, "after rst_n");
@@ -1603,7 +1894,7 @@ module dbmd_tb;
       expect_reg(A_STATUS, 32'h1 << S_CMD_ERROR, 32'h3FFF_001E, "STATUS after rst_n abandoned a command");
       begin_load();
       expect_reg(A_STATUS, 0, 32'h1 << S_CMD_ERROR, "cmd_error after the next command");
-      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      for (int n = 0; n < q.node_count; n++) write_good_node(q.node[n], n);
       commit_load(q, q.ncols);
 
       // APB reset alone in mid-traffic: the core decodes on
@@ -1649,13 +1940,14 @@ module dbmd_tb;
       apb_cycles(5);
       apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_BEGIN, d, refused);
       $display("resets: begin right after presetn %s", refused ? "refused" : "accepted");
+      if (!refused) load_record.restart();
       apb_cycles(40);
       row_ready_mode = 0;
       wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, 400, "begin completed across presetn", s);
       no_dispatch = 1;
       no_dispatch_why = "while loading after presetn";
       q = flat_query(6, 7);
-      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      for (int n = 0; n < q.node_count; n++) write_good_node(q.node[n], n);
       commit_load(q, q.ncols);
       send_flat(40, 12, 10, "document after the load across presetn");
       wait_rows(40000, "after the load across presetn");
@@ -1691,7 +1983,7 @@ module dbmd_tb;
       no_dispatch = 1;
       no_dispatch_why = {"while loading after ", what};
       q = flat_query(2, range(1, 3));
-      for (int n = 0; n < q.node_count; n++) write_node(q.node[n], n);
+      for (int n = 0; n < q.node_count; n++) write_good_node(q.node[n], n);
       commit_load(q, q.ncols);
       send_flat(docs, 8, 0, {"document after ", what});
       wait_rows(20000, what);
@@ -1751,6 +2043,7 @@ module dbmd_tb;
           @(apb_drive);
           apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_BEGIN, d, err);
           if (err) fail("begin refused before a command reset");
+          load_record.restart();
           core_cycles(offset);
           pulse_resets(kind != 1, kind != 0);
           recover($sformatf("%s %0d core cycles into a begin", kinds[kind], offset), 1);
@@ -2504,6 +2797,7 @@ module dbmd_tb;
     bench = new();
     unloaded_query = new();
     unloaded_query.unloaded = 1;
+    load_record = new();
     cur_query = unloaded_query;
     foreach (dut_trie[i]) dut_trie[i] = 0;
     void'($value$plusargs("test=%s", test_name));

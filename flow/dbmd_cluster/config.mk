@@ -40,7 +40,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export LANE_CHANNEL        = 12
 export SPINE_HEIGHT        = 65
-export STRIP_HEIGHT        = 70
+export HUB_WIDTH           = 145
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
@@ -48,7 +48,7 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY         = 0.55
-export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/strip.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/inputs.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
 export PRE_RESIZE_TCL        = $(TOP_FLOW)/hops.tcl
 

@@ -9,21 +9,28 @@ if {$lane eq "NULL"} {
 }
 set lane_width [dbu [$lane getWidth]]
 set lane_height [dbu [$lane getHeight]]
-set channel $::env(LANE_CHANNEL)
+set channel [snap_down $::env(LANE_CHANNEL) 0.192]
 
-# Two rows of lanes between the spine and the dispatcher strip, three
-# lanes and two channels in the left half
+# The long arm holds six lanes, each with its port channel on its right, and
+# sets the width. The height follows from the 3:2 outline, and the lower half
+# must hold the spine, one lane and the row channel.
 set margin 2.16
-set height [expr {$::env(SPINE_HEIGHT) + 2 * $lane_height + $channel + $::env(STRIP_HEIGHT)}]
-set height [snap_up $height 8.64]
+set width [expr {2 * $margin + 6 * ($lane_width + $channel)}]
+set height [snap_up [expr {$width / 1.5}] 8.64]
 set width [snap_up [expr {1.5 * $height}] 3.456]
-set left_width [expr {3 * $lane_width + 2 * $channel + 2 * $margin}]
-if {$left_width > $width / 2} {
-  utl::error FLW 842 [format "Three lanes need %.1f um, the left half has %.1f um" $left_width [expr {$width / 2}]]
+set spine [expr {$height / 2 - $channel - $lane_height}]
+if {$spine < $::env(SPINE_HEIGHT)} {
+  utl::error FLW 842 [format "The lower half leaves a %.1f um spine, %.1f um needed" $spine $::env(SPINE_HEIGHT)]
+}
+
+# The upper-left quarter holds two lanes, the gap beside the hub and the hub
+set hub [expr {$width / 2 - $margin - 2 * ($lane_width + $channel)}]
+if {$hub < $::env(HUB_WIDTH)} {
+  utl::error FLW 843 [format "The upper-left quarter leaves a %.1f um hub, %.1f um needed" $hub $::env(HUB_WIDTH)]
 }
 
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]"
 
-flow_status [format "dbmd_cluster outline %.3f x %.3f um around lanes of %.3f x %.3f um" \
-  $width $height $lane_width $lane_height]
+flow_status [format "dbmd_cluster outline %.3f x %.3f um around lanes of %.3f x %.3f um, spine %.1f um, hub %.1f um" \
+  $width $height $lane_width $lane_height $spine $hub]

@@ -1,5 +1,5 @@
-# Buffers at both ends of every wire that crosses a lane between the strip,
-# the row channel and the spine, before repair. The wire between them crosses
+# Buffers at both ends of every wire that crosses the lane under the hub
+# between the hub and the spine, before repair. The wire between them crosses
 # the lane on M7 and is kept as it is (dont_touch), since the placement
 # estimate would buffer it, and a buffer over a lane lands in a channel.
 
@@ -9,33 +9,23 @@ source $::env(PROJECT_ROOT)/flow/dbmd_cluster/regions.tcl
 # Global placement leaves cells over the lanes, where no zone holds them
 detailed_placement
 
-set ::hop_geometry [dict create strip_y0 $strip_y0 row_y0 $row_y0 row_y1 $row_y1 \
-  spine_y1 $spine_y1 hub_x0 $hub_x0 columns $columns]
+set ::hop_geometry [dict create row_y0 $row_y0 spine_y1 $spine_y1 hub_x0 $hub_x0 \
+  under_x0 $under_x0 under_x1 $under_x1]
 
-# Zones that only M7 joins. The upper lanes' outputs leave down into the row
-# channel, and lane 4's inputs are reached from the spine. The other lane
-# pins are reached along their channels.
+# Zones that only M7 joins: the hub with the row channel under it, and the
+# spine. The spine lanes' pins are reached from the spine up their channels,
+# the other lanes' pins from the hub, the strip or their own channel.
 proc hop_zone {iterm x y} {
   dict with ::hop_geometry {}
   set inst [$iterm getInst]
   if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set lane [$inst getName]
-    if {[$iterm isOutputSignal] && $lane in {u_lane2 u_lane3 u_lane5}} {
-      return row
-    }
-    if {[$iterm isInputSignal] && $lane eq "u_lane4"} {
+    if {[$inst getName] in {u_lane3 u_lane5 u_lane6 u_lane7}} {
       return spine
     }
     return other
   }
-  if {$x >= $hub_x0} {
-    return [expr {$y <= $spine_y1 ? "spine" : "other"}]
-  }
-  if {$y >= $strip_y0 - 0.5} {
-    return strip
-  }
-  if {$y >= $row_y0 - 0.5 && $y <= $row_y1 + 0.5} {
-    return row
+  if {$x >= $hub_x0 && $y >= $row_y0 - 0.5} {
+    return hub
   }
   if {$y <= $spine_y1 + 0.5} {
     return spine
@@ -49,20 +39,14 @@ proc pin_point {iterm} {
     [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2}]]
 }
 
-# A crossing's x: inside the lane column nearest to x, spread over 60 um so
-# that one bus takes about half of M7's tracks over the lane and never
-# crowds into the channel beside it
+# A crossing's x: over the lane under the hub, spread one M7 track pair
+# apart in the order of the crossings, so that a bus takes a band of
+# neighbouring tracks and none crowds into the channels beside the lane
 proc hop_x {x count} {
   dict with ::hop_geometry {}
-  set best {}
-  foreach column $columns {
-    lassign $column x0 x1
-    set inside [expr {min(max($x, $x0 + 32.0), $x1 - 32.0)}]
-    if {$best eq "" || abs($inside - $x) < abs($best - $x)} {
-      set best $inside
-    }
-  }
-  return [expr {$best + (($count % 100) - 50) * 0.6}]
+  set x0 [expr {$under_x0 + 3.0}]
+  set span [expr {$under_x1 - $under_x0 - 6.0}]
+  return [expr {$x0 + fmod($count * 0.128, $span)}]
 }
 
 proc hop_place {inst x y} {
@@ -86,19 +70,15 @@ if {$hop_master eq "NULL"} {
   utl::error FLW 881 "No BUFx4f_ASAP7_75t_R in the libraries"
 }
 
-# Crossings, as the row-channel end of each: the load end for wires from the
-# strip or the spine, which run along those wide zones first, and the
-# driver end for wires out of the row channel
+# Crossings: the launch buffer at the driver's edge and the landing buffer
+# at the loads' edge, the hub's lower edge in the row channel or the spine's
+# upper edge
 set edge [dict create \
-  strip [expr {$strip_y0 + 1.5}] \
-  row_top [expr {$row_y1 - 1.5}] \
-  row_bottom [expr {$row_y0 + 1.5}] \
+  hub [expr {$row_y0 + 1.5}] \
   spine [expr {$spine_y1 - 1.5}]]
 set crossings {
-  strip row strip row_top load
-  row strip row_top strip driver
-  row spine row_bottom spine driver
-  spine row spine row_bottom load
+  hub spine hub spine driver
+  spine hub spine hub load
 }
 
 # Each held register's output inverter and single-load input gate move next
@@ -210,7 +190,7 @@ foreach net $nets {
     set key "$from-$to"
     dict incr by_crossing $key
     set x [expr {$end eq "load" ? $sum_x / [llength $moved] : $driver_x}]
-    set x [hop_x $x [dict get $by_crossing $key]]
+    set x [hop_x $x $count]
 
     set launch [odb::dbInst_create $block $hop_master "hop_launch_$count"]
     set land [odb::dbInst_create $block $hop_master "hop_land_$count"]

@@ -1,20 +1,30 @@
-# Dispatcher input registers placed by hand in the strip above the upper row,
-# in columns beside the document pins, and held there (FIRM) through global
-# placement. A fence around them made the placer diverge (GPL-0304).
+# Dispatcher input registers placed by hand in the hub, in columns beside the
+# document pins on the notch's vertical edge, and held there (FIRM) through
+# global placement. A fence around them made the placer diverge (GPL-0304).
 
 source $::env(COMMON_FLOW)/setup.tcl
 
 set block [ord::get_db_block]
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 set mid_x [expr {($die_x0 + $die_x1) / 2}]
-set strip_y0 [expr {$die_y1 - $::env(STRIP_HEIGHT)}]
 
-# Sites taken by taps and endcaps in the strip
+# Span of the document pins
+set pin_y {}
+foreach bterm [$block getBTerms] {
+  if {[string match s_axis_doc_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend pin_y [dbu [$box yMin]]
+  }
+}
+set pins_y0 [tcl::mathfunc::min {*}$pin_y]
+set pins_y1 [tcl::mathfunc::max {*}$pin_y]
+
+# Sites taken by taps and endcaps beside the pins
 set taken {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK"} {
     set box [$inst getBBox]
-    if {[dbu [$box yMin]] >= $strip_y0 - 0.3} {
+    if {[dbu [$box xMin]] >= $mid_x - 40.0} {
       lappend taken [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
     }
   }
@@ -29,8 +39,8 @@ proc site_free {x y width taken} {
   return 1
 }
 
-# Registers in bit order, in columns of 40 on every other row centred on the
-# pins, from the column nearest the pins leftwards
+# Registers in bit order, in columns on every other row over the pins' span,
+# from the column nearest the pins leftwards
 set named {}
 foreach inst [insts_named u_dispatcher/doc_*] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -44,7 +54,8 @@ foreach entry [lsort -dictionary -index 0 $named] {
 lassign [core_box] core_x0 core_y0
 set row_height 0.27
 set site_width 0.054
-set first_y [expr {$core_y0 + ceil(($strip_y0 + 24.2 - $core_y0) / $row_height) * $row_height}]
+set first_y [expr {$core_y0 + ceil(($pins_y0 - $core_y0) / $row_height) * $row_height}]
+set rows_per_column [expr {max(20, int(($pins_y1 - $pins_y0) / (2 * $row_height)))}]
 set row_orient [dict create]
 foreach site_row [$block getRows] {
   dict set row_orient [format %.3f [dbu [lindex [$site_row getOrigin] 1]]] [$site_row getOrient]
@@ -58,7 +69,7 @@ foreach inst $flops {
     set y [expr {$first_y + 2 * $row * $row_height}]
     set x [expr {$core_x0 + floor(($column_x - $width - $core_x0) / $site_width) * $site_width}]
     incr row
-    if {$row >= 40} {
+    if {$row >= $rows_per_column} {
       set row 0
       set column_x [expr {$column_x - 3.0}]
     }
@@ -73,6 +84,5 @@ foreach inst $flops {
 }
 flow_status "dbmd_cluster $placed dispatcher input registers placed beside the document pins"
 
-# APB registers in the spine, then the relays and the core control
-source $::env(PROJECT_ROOT)/flow/dbmd_cluster/spine.tcl
+# Relays, the core control and the APB block
 source $::env(PROJECT_ROOT)/flow/dbmd_cluster/relays.tcl

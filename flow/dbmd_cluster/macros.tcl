@@ -17,44 +17,67 @@ set lane_width [dbu [$lane_master getWidth]]
 set lane_height [dbu [$lane_master getHeight]]
 
 # Lane origins stay on 0.192 um in y, the common step of the M4 and M6
-# tracks, so that the lane pins land on the top's tracks
+# tracks, so that the lane pins land on the top's tracks. The lower row sits
+# as high as the row channel under the notch allows, which leaves the
+# tallest spine.
 set channel [snap_down $::env(LANE_CHANNEL) 0.192]
-set lower_y [snap_up $::env(SPINE_HEIGHT) 0.192]
+set pitch [expr {$lane_width + $channel}]
+set lower_y [snap_down [expr {$mid_y - $channel - $lane_height}] 0.192]
 set upper_y [expr {$lower_y + $lane_height + $channel}]
-set column_x(0) $core_x0
-set column_x(1) [expr {$core_x0 + $lane_width + $channel}]
-set column_x(2) [expr {$core_x0 + 2 * ($lane_width + $channel)}]
-set right_x(1) [snap_down [expr {$core_x1 - $lane_width}] 0.054]
-set right_x(0) [expr {$right_x(1) - $channel - $lane_width}]
-if {$column_x(2) + $lane_width > $mid_x || $right_x(0) < $mid_x || $upper_y + $lane_height > $core_y1} {
+for {set column 0} {$column < 6} {incr column} {
+  set column_x($column) [expr {$core_x0 + $column * $pitch}]
+}
+if {$column_x(5) + $lane_width + $channel > $core_x1 + 1e-6 || $column_x(2) + $lane_width + $channel > $mid_x
+    || $upper_y + $lane_height > $core_y1 || $lower_y < $::env(SPINE_HEIGHT)} {
   utl::error FLW 852 "Lanes do not fit the outline"
 }
 
-# Each group is a facing or stacked pair: lower-left, upper-left, the two
-# next to the notch's vertical edge, lower-right
+# Six lanes along the long arm and two in the upper-left quarter, left of the
+# hub. Each group is a stacked or side-by-side pair. The outer upper lane is
+# flipped, so that its pins lie at its upper end next to the strip.
 set placement {
-  u_lane0 0 lower R0
-  u_lane1 1 lower MY
-  u_lane2 0 upper R0
-  u_lane3 1 upper MY
+  u_lane0 1 upper R0
+  u_lane1 1 lower R0
+  u_lane2 0 upper MX
+  u_lane3 0 lower R0
   u_lane4 2 lower R0
-  u_lane5 2 upper MY
-  u_lane6 r0 lower R0
-  u_lane7 r1 lower MY
+  u_lane5 3 lower R0
+  u_lane6 4 lower R0
+  u_lane7 5 lower R0
 }
+
+# A flipped lane's pins mirror about its middle, which is half an M4 track
+# off the unflipped grid, so the lane moves by the rest to the nearest track
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+set m4_origin [dbu [lindex [$m4_grid getGridPatternY 0] 0]]
+set m4_step [dbu [lindex [$m4_grid getGridPatternY 0] 2]]
+proc track_offset {inst origin step} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "doc_valid"} {
+      set box [$iterm getBBox]
+      set y [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2}]
+      set nearest [expr {$origin + round(($y - $origin) / $step) * $step}]
+      return [expr {$nearest - $y}]
+    }
+  }
+  utl::error FLW 854 "Lane [$inst getName] has no doc_valid pin"
+}
+
 foreach {name column row orient} $placement {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 853 "No lane instance $name"
   }
-  if {[string match r* $column]} {
-    set x $right_x([string index $column 1])
-  } else {
-    set x $column_x($column)
-  }
+  set x $column_x($column)
   set y [expr {$row eq "lower" ? $lower_y : $upper_y}]
   $inst setOrient $orient
   $inst setLocation [um $x] [um $y]
+  set shift [track_offset $inst $m4_origin $m4_step]
+  if {abs($shift) > 1e-4} {
+    set y [expr {$y + $shift}]
+    $inst setLocation [um $x] [um $y]
+  }
   $inst setPlacementStatus LOCKED
   puts [format "Lane %s at %.3f %.3f %s" $name $x $y $orient]
 }
@@ -89,4 +112,5 @@ foreach row [$block getRows] {
   }
 }
 
-flow_status [format "dbmd_cluster lanes placed, channels %.3f um, spine %.1f um" $channel $lower_y]
+flow_status [format "dbmd_cluster lanes placed, channels %.3f um, spine %.1f um, hub %.1f um" \
+  $channel $lower_y [expr {$mid_x - $column_x(2)}]]

@@ -1,5 +1,5 @@
-# Top pins: documents on the notch's vertical edge above the upper row, rows
-# on its horizontal edge beside the collector, APB and test on the bottom edge
+# Top pins: documents on the notch's vertical edge beside the hub, rows on its
+# horizontal edge from the inner corner, APB and test on the bottom edge
 
 source $::env(COMMON_FLOW)/setup.tcl
 
@@ -49,46 +49,46 @@ proc place_pin_row {names layers direction x y} {
 }
 
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set mid_x [expr {($die_x0 + $die_x1) / 2}]
 set mid_y [expr {($die_y0 + $die_y1) / 2}]
+set lane_width [dbu [[[ord::get_db] findMaster dbmd_lane] getWidth]]
+set pitch [expr {$lane_width + [snap_down $::env(LANE_CHANNEL) 0.192]}]
 
-# Document stream, in the middle of the dispatcher strip
+# Document stream on the notch's vertical edge, two fifths of the way up the
+# hub. The broadcast leaves the hub downwards to six lanes and sideways to two,
+# so the dispatcher sits in the hub's lower half.
 set doc_names [ports_in_order {s_axis_doc_tvalid s_axis_doc_tready s_axis_doc_tlast s_axis_doc_tkeep* s_axis_doc_tdata*}]
 set doc_span [expr {[llength $doc_names] * 0.096}]
-set strip_y0 [expr {$die_y1 - $::env(STRIP_HEIGHT)}]
-set doc_y [snap_down [expr {$strip_y0 + ($::env(STRIP_HEIGHT) - $doc_span) / 2}] 0.192]
+set doc_y [snap_down [expr {$mid_y + 0.4 * ($core_y1 - $mid_y) - $doc_span / 2}] 0.192]
 place_pin_row $doc_names {M4 M6} up [expr {$mid_x - 0.120}] $doc_y
 
-# Row stream, just right of the inner corner
+# Clock and core reset on the same edge near the inner corner, next to the
+# group clock gates
+place_pin_row {clk rst_n} {M4 M6} up [expr {$mid_x - 0.120}] [snap_up [expr {$mid_y + 20.0}] 0.192]
+
+# Row stream on the notch's horizontal edge, from the inner corner
 set row_names [ports_in_order {m_axis_row_tvalid m_axis_row_tready m_axis_row_tlast m_axis_row_tuser m_axis_row_tdata*}]
-set row_x [snap_up [expr {$mid_x + 8.0}] 0.192]
+set row_x [snap_up [expr {$mid_x + 2.0}] 0.192]
 place_pin_row $row_names {M5 M7} right $row_x [expr {$mid_y - 0.120}]
 
-# Bottom edge: APB and BIST under the left half, test, the top's own chains
-# and the clocks below the hub
+# Bottom edge under the lane below the hub: APB and BIST, then the test
+# controls and the top's own chains
+set hub_lane_x [expr {$core_x0 + 2 * $pitch}]
 set bottom_names [ports_in_order {pclk presetn apb_* mbist_*}]
-set x [snap_up [expr {$mid_x - 60.0 - [llength $bottom_names] * 0.096}] 0.192]
-place_pin_row $bottom_names {M5 M7} right $x [expr {$die_y0 + 0.120}]
+set x [snap_up [expr {$hub_lane_x + 30.0}] 0.192]
+set x [place_pin_row $bottom_names {M5 M7} right $x [expr {$die_y0 + 0.120}]]
 set test_names {test_mode scan_en}
 foreach chain {32 33 34 35} {
   lappend test_names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-lappend test_names rst_n clk
-set x [snap_up [expr {$mid_x + 10.0}] 0.192]
-place_pin_row $test_names {M5 M7} right $x [expr {$die_y0 + 0.120}]
+place_pin_row $test_names {M5 M7} right [snap_up [expr {$x + 10.0}] 0.192] [expr {$die_y0 + 0.120}]
 
-# Scan ports of each lane group under its lanes: chain 8g+k enters lane 2g
-# and leaves lane 2g+1, whose columns are known from the lane's width
-lassign [core_box] core_x0 - core_x1
-set lane_width [dbu [[[ord::get_db] findMaster dbmd_lane] getWidth]]
-set pitch [expr {$lane_width + [snap_down $::env(LANE_CHANNEL) 0.192]}]
-set right_lanes [expr {$core_x1 - $lane_width - $pitch}]
-set group_columns [list \
-  0 [expr {$core_x0 + 10.0}] [expr {$core_x0 + $pitch + 10.0}] \
-  1 [expr {$core_x0 + 30.0}] [expr {$core_x0 + $pitch + 30.0}] \
-  2 [expr {$core_x0 + 2 * $pitch + 10.0}] [expr {$core_x0 + 2 * $pitch + 30.0}] \
-  3 [expr {$right_lanes + 10.0}] [expr {$right_lanes + $pitch + 10.0}]]
-foreach {group in_x out_x} $group_columns {
+# Scan ports of each group: chain 8g+k enters lane 2g and leaves lane 2g+1,
+# at the foot of the port channel that leads to each lane's pins. The lanes'
+# columns follow the placement in macros.tcl.
+set lane_column {0 1 1 1 2 0 3 0 4 2 5 3 6 4 7 5}
+foreach group {0 1 2 3} {
   set first [expr {8 * $group}]
   set ins {}
   set outs {}
@@ -96,6 +96,10 @@ foreach {group in_x out_x} $group_columns {
     lappend ins "scan_in\[$chain\]"
     lappend outs "scan_out\[$chain\]"
   }
+  set in_column [dict get $lane_column [expr {2 * $group}]]
+  set out_column [dict get $lane_column [expr {2 * $group + 1}]]
+  set in_x [expr {$core_x0 + $in_column * $pitch + $lane_width + 2.0}]
+  set out_x [expr {$core_x0 + $out_column * $pitch + $lane_width + 6.0}]
   place_pin_row $ins {M5 M7} right [snap_up $in_x 0.192] [expr {$die_y0 + 0.120}]
   place_pin_row $outs {M5 M7} right [snap_up $out_x 0.192] [expr {$die_y0 + 0.120}]
 }

@@ -1,16 +1,17 @@
 # Relay and core control registers placed by hand and held (FIRM) through
-# global placement, so that the wide buses cross the lanes on M7 and run
-# along the strip and the spine, and the 12 um channels carry only the last
-# hop to each lane's pins. Left to the placer, the relays and the collector
-# spread into the channels, and global route overflowed over the lanes.
+# global placement, so that the spine lanes' bundle crosses the lane under
+# the hub on M7, every horizontal run lies in the hub, the spine or the
+# strip, and the 12 um channels carry only the last hop to each lane's pins.
+# Left to the placer, the relays spread into the channels, and global route
+# overflowed over the lanes.
 
 source $::env(COMMON_FLOW)/setup.tcl
 
 source $::env(PROJECT_ROOT)/flow/dbmd_cluster/regions.tcl
 
-set row_orient [dict create]
+set ::row_orient [dict create]
 foreach site_row [$block getRows] {
-  dict set row_orient [format %.3f [dbu [lindex [$site_row getOrigin] 1]]] [$site_row getOrient]
+  dict set ::row_orient [format %.3f [dbu [lindex [$site_row getOrigin] 1]]] [$site_row getOrient]
 }
 
 # Taken sites by row, from everything placed so far
@@ -54,12 +55,51 @@ proc bank_flops {pattern} {
   return $flops
 }
 
+proc scan_flops {pattern} {
+  set flops {}
+  foreach inst [insts_named $pattern] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Flops of one stage of a relay: the last stage is named after the relay's
+# output, the others after their slice of the stage array
+proc relay_stage {relay stage} {
+  set last [scan_flops $relay/q*]
+  set width [llength $last]
+  set earlier [scan_flops $relay/g_stages*]
+  set stages [expr {[llength $earlier] / max($width, 1) + 1}]
+  if {$width == 0 || $stage >= $stages} {
+    utl::error FLW 873 "Relay $relay has no stage $stage"
+  }
+  if {$stage == $stages - 1} {
+    return $last
+  }
+  set flops {}
+  foreach inst $earlier {
+    if {![regexp {stage\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+      utl::error FLW 874 "No stage index in [$inst getName]"
+    }
+    if {$bit / $width == $stage} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
 # Flops in columns of every other row inside a box, bottom to top and then
 # left to right, each column 3 um wide
 proc place_bank {pattern x0 y0 x1 y1} {
-  upvar row_orient row_orient
+  place_flops $pattern [bank_flops $pattern] $x0 $y0 $x1 $y1
+}
+
+proc place_flops {label flops x0 y0 x1 y1} {
+  upvar #0 row_orient row_orient
   lassign [core_box] core_x0 core_y0
-  set flops [bank_flops $pattern]
+  set pattern $label
   if {[llength $flops] == 0} {
     utl::error FLW 871 "No registers match $pattern"
   }
@@ -99,41 +139,46 @@ proc place_bank {pattern x0 y0 x1 y1} {
     $placed $pattern $x0 $y0 $x1 $y1]
 }
 
-# Broadcast relays. Lanes 2 and 3 take theirs straight down their channel
-# from the strip. Lanes 0 and 1 take theirs over lane 2 on M7 to a second
-# stage in the row channel, and then down their channel from above, since
-# their rows leave that channel downwards into the spine.
+# Broadcast trunk: one stage in the hub for every lane, one in the spine
+# under lane 4 for the spine lanes, one under lane 6 for the two far lanes,
+# and a stage of their own for lane 2 in the strip and lane 7 beside its
+# channel
 set halo 1.2
-place_bank u_relay_group1_doc/q* [expr {$ch01_x0 - 40}] [expr {$strip_y0 + $halo}] [expr {$ch01_x1 + 40}] [expr {$strip_y0 + 22}]
-place_bank u_relay_group0_doc/g_stages* [expr {$ch01_x0 - 40}] [expr {$strip_y0 + 24}] [expr {$ch01_x1 + 40}] [expr {$strip_y0 + 46}]
-place_bank u_relay_group0_doc/q* [expr {$ch01_x0 - 75}] [expr {$row_y0 + $halo}] [expr {$ch01_x0 - 1}] [expr {$row_y1 - $halo}]
+set spine_high [expr {$core_y0 + 36.0}]
+place_flops hub_doc [relay_stage u_relay_doc_hub 0] [expr {$hub_x0 + 30}] [expr {$row_y1 + 26}] [expr {$hub_x1 - 30}] [expr {$row_y1 + 52}]
+place_flops spine_doc [relay_stage u_relay_doc_spine 0] [expr {$under_x0 + 40}] $spine_high [expr {$under_x0 + 75}] [expr {$spine_y1 - 2}]
+place_flops far_doc [relay_stage u_relay_doc_far 0] [expr {[lindex $lane(6) 0] + 40}] $spine_high [expr {[lindex $lane(6) 0] + 75}] [expr {$spine_y1 - 2}]
+place_flops lane2_doc [relay_stage u_relay_lane2_doc 0] [expr {[lindex $lane(0) 0] + 40}] [expr {$strip_y0 + $halo}] [expr {[lindex $lane(0) 0] + 75}] [expr {$strip_y0 + 28}]
+place_flops lane7_doc [relay_stage u_relay_lane7_doc 0] [expr {[lindex $lane(7) 0] + 60}] $spine_high [expr {[lindex $lane(7) 0] + 95}] [expr {$spine_y1 - 2}]
 
-# Lanes 4 and 5 share one stage in the row channel beside lane 5, one hop
-# over lane 5 from the strip. Lane 5 is reached up its channel, lane 4 over
-# lane 4 on M7 through the spine.
-place_bank u_relay_group2_doc/q* [expr {$ch12_x1 + 2}] [expr {$row_y0 + $halo}] [expr {$ch12_x1 + 62}] [expr {$row_y1 - $halo}]
+# Row landings along the hub's lower edge, in the order in which their wires
+# arrive: lanes 0 and 1 from the gap on the left, the spine lanes over lane 4,
+# lane 4 up its channel on the right. Lane 2's rows come along the strip.
+set band_y0 [expr {$row_y1 + $halo}]
+set band_y1 [expr {$row_y1 + 24}]
+set x $hub_x0
+foreach index {0 1 3 5 6 7 4} {
+  set relay u_relay_lane${index}_row
+  set last [expr {[llength [scan_flops $relay/g_stages*]] / max([llength [scan_flops $relay/q*]], 1)}]
+  place_flops lane${index}_row [relay_stage $relay $last] [expr {$x + $halo}] $band_y0 [expr {$x + 20}] $band_y1
+  set x [expr {$x + 21}]
+}
+place_flops lane2_row [relay_stage u_relay_lane2_row 1] [expr {$hub_x0 + $halo}] [expr {$strip_y0 - 30}] [expr {$hub_x0 + 25}] [expr {$strip_y0 - 2}]
+place_flops lane2_row_strip [relay_stage u_relay_lane2_row 0] [expr {[lindex $lane(0) 0] + 80}] [expr {$strip_y0 + $halo}] [expr {[lindex $lane(0) 0] + 115}] [expr {$strip_y0 + 28}]
 
-# Lanes 6 and 7: a first stage in the row channel next to it, and a second
-# stage above lanes 6 and 7, reached along the row channel and the top of
-# the hub. Their wires go down the lanes' channel from above, since the
-# rows leave it downwards into the spine.
-place_bank u_relay_group3_doc/g_stages* [expr {$ch12_x1 + 64}] [expr {$row_y0 + $halo}] [expr {$hub_x0 - 1}] [expr {$row_y1 - $halo}]
-place_bank u_relay_group3_doc/q* [expr {$hub_x1 + 10}] [expr {$top_y0 + $halo}] [expr {$ch67_x0 - 2}] [expr {$mid_y - 2.5}]
+# Spine stages of the rows, at most about 350 um of wire apart, the last
+# under lane 4 so that the climb over it is one hop
+place_flops lane3_row_spine [relay_stage u_relay_lane3_row 0] [expr {$under_x0 + $halo}] $spine_high [expr {$under_x0 + 38}] [expr {$spine_y1 - 2}]
+place_flops lane5_row_spine [relay_stage u_relay_lane5_row 0] [expr {$under_x1 - 35}] $spine_high [expr {$under_x1 + 2}] [expr {$spine_y1 - 2}]
+place_flops lane6_row_spine [relay_stage u_relay_lane6_row 1] [expr {$under_x0 + 77}] $spine_high [expr {$under_x1 - 37}] [expr {$spine_y1 - 2}]
+place_flops lane6_row_far [relay_stage u_relay_lane6_row 0] [expr {[lindex $lane(5) 0] + 100}] $spine_high [expr {[lindex $lane(5) 0] + 135}] [expr {$spine_y1 - 2}]
+place_flops lane7_row_spine [relay_stage u_relay_lane7_row 1] [expr {[lindex $lane(5) 0] + 10}] $spine_high [expr {[lindex $lane(5) 0] + 45}] [expr {$spine_y1 - 2}]
+place_flops lane7_row_far [relay_stage u_relay_lane7_row 0] [expr {[lindex $lane(6) 0] + 90}] $spine_high [expr {[lindex $lane(6) 0] + 125}] [expr {$spine_y1 - 2}]
 
-# Row relays in the hub, on the side where each lane's rows come in: lanes
-# 0, 1, 6 and 7 from the spine, lanes 2 and 3 over lane 1 on M7 and through
-# the spine, lane 5 along the row channel, and lane 4 beside its pins
-place_bank u_relay_lane4_row/q* [expr {$hub_x0 + $halo}] [expr {$spine_y1 + 1}] [expr {$hub_x0 + 22}] [expr {$spine_y1 + 30}]
-place_bank u_relay_lane0_row/q* [expr {$hub_x0 + 24}] [expr {$spine_y1 + 1}] [expr {$hub_x0 + 58}] [expr {$spine_y1 + 30}]
-place_bank u_relay_lane1_row/q* [expr {$hub_x0 + 60}] [expr {$spine_y1 + 1}] [expr {$hub_x0 + 94}] [expr {$spine_y1 + 30}]
-place_bank u_relay_lane6_row/q* [expr {$hub_x1 - 60}] [expr {$spine_y1 + 1}] [expr {$hub_x1 - 26}] [expr {$spine_y1 + 30}]
-place_bank u_relay_lane7_row/q* [expr {$hub_x1 - 24}] [expr {$spine_y1 + 1}] [expr {$hub_x1 - $halo}] [expr {$spine_y1 + 30}]
-place_bank u_relay_lane2_row/q* [expr {$hub_x0 + 8}] [expr {$spine_y1 - 30}] [expr {$hub_x0 + 42}] [expr {$spine_y1 - 2}]
-place_bank u_relay_lane3_row/q* [expr {$hub_x0 + 44}] [expr {$spine_y1 - 30}] [expr {$hub_x0 + 78}] [expr {$spine_y1 - 2}]
-place_bank u_relay_lane5_row/q* [expr {$hub_x0 + $halo}] [expr {$row_y0 - 40}] [expr {$hub_x0 + 34}] [expr {$row_y0 - 10}]
-
-# Core control in the spine left of the APB registers, with its trie word
-# registers one hop above it in the row channel and one hop below the
-# dispatcher, both over lanes 1 and 3 on M7
-place_bank u_core_control/trie_* [expr {$ch01_x1 + 2}] [expr {$row_y0 + $halo}] [expr {$ch12_x0 - 2}] [expr {$row_y1 - $halo}]
-place_bank u_core_control/* [expr {$ch01_x1 + 4}] [expr {$core_y0 + 3}] [expr {$ch12_x0 - 4}] [expr {$spine_y1 - 3}]
+# Core control in the hub above the row landings, and the APB block above
+# it. The APB block talks to the core control over the handshakes' held
+# command and status (about 390 wires, bounded to one core period), and to
+# its pins on the bottom edge over 82 wires with 5.5 ns to spare, so it sits
+# in the hub and only its port wires cross the lane under the hub.
+place_bank u_core_control/* [expr {$hub_x0 + 10}] [expr {$row_y1 + 54}] [expr {$hub_x1 - 10}] [expr {$row_y1 + 80}]
+place_bank u_apb_registers/* [expr {$hub_x0 + 4}] [expr {$row_y1 + 82}] [expr {$hub_x1 - 14}] [expr {$row_y1 + 112}]

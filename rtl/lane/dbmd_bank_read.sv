@@ -2,8 +2,8 @@
 // The decoder's address goes straight to the macros, the selected
 // bank's row is corrected word by word, and the result is registered, so the
 // corrected row arrives two cycles after the request. A word that the
-// decoder marks as past the document is forced to zero and its syndrome is
-// ignored, since this document never wrote it.
+// decoder marks as past the document's length is forced to zero and its
+// syndrome is ignored, since it holds an older document or power-up contents.
 module dbmd_bank_read (
   input  logic         clk,
   input  logic         rst_n,

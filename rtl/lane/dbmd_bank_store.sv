@@ -1,4 +1,4 @@
-// One document bank: low and high data words and their check bits
+// One bank of the document store: low and high data words and their check bits
 module dbmd_bank_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +28,8 @@ module dbmd_bank_store (
   logic [33:0] check_word;
   // verilator lint_on UNUSEDSIGNAL
 
-  // Loading and walking never meet on one bank, so the write simply wins
+  // One port: a write wins over a read of the same cycle. The window never
+  // issues a read to a bank that is being written, so no read is lost here.
   assign ce = write || read;
   assign row = write ? write_row : read_row;
 

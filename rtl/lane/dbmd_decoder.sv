@@ -1,4 +1,4 @@
-// Lane decoder: walks the document in the current bank and builds its row.
+// Lane decoder: walks the oldest document in the store and builds its row.
 // The cursor loop takes two cycles an element. ELEMENT selects the header and
 // first key chunk at the cursor, decodes the size and compares the key with the
 // head of the trie list, then RESOLVE checks the bounds and skips, matches or
@@ -11,18 +11,20 @@ module dbmd_decoder #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic [5:0]   cfg_ncols,
-  // loaded banks
-  input  logic [1:0]   bank_full,
-  input  logic [13:0]  bank0_bytes,
-  input  logic [13:0]  bank1_bytes,
-  input  logic [1:0]   bank_oversize,
-  output logic         bank_release,
-  output logic         bank_release_id,
+  // documents written
+  input  logic         queued_valid,
+  input  logic [8:0]   queued_rows,
+  input  logic [13:0]  queued_bytes,
+  input  logic         queued_oversize,
+  output logic         queued_pop,
+  output logic [8:0]   document_rows,
+  output logic [8:0]   cursor_row,
   // bank read port
   output logic         rd_valid,
   output logic         rd_bank,
   output logic [7:0]   rd_row,
   output logic [1:0]   rd_word_live,
+  input  logic [1:0]   bank_writing,
   input  logic         rd_data_valid,
   input  logic [255:0] rd_data,
   input  logic         rd_corrected,
@@ -112,7 +114,7 @@ module dbmd_decoder #(
   logic   walking;
 
   // Document
-  logic        next_bank;
+  logic [8:0]  next_start_row;
   logic [13:0] doc_bytes;
   logic        flag_bad_type;
   logic        flag_bad_length;
@@ -128,7 +130,6 @@ module dbmd_decoder #(
   logic        early_corrected;
   logic        early_uncorrectable;
   logic        window_start;
-  logic        window_start_bank;
   logic        stop_walk;
   logic        finish;
   logic        set_bad_type;
@@ -187,6 +188,7 @@ module dbmd_decoder #(
   // Window
   logic         window_move;
   logic [8:0]   window_move_base;
+  logic [8:0]   window_move_ring;
   logic [1:0]   window_move_step;
   logic [511:0] window;
   logic [8:0]   window_base;
@@ -200,16 +202,18 @@ module dbmd_decoder #(
     .clk              (clk),
     .rst_n            (rst_n),
     .start            (window_start),
-    .start_bank       (window_start_bank),
-    .start_bytes      (window_start_bank ? bank1_bytes : bank0_bytes),
+    .start_row        (next_start_row),
+    .start_bytes      (queued_bytes),
     .enable           (walking || primed),
     .move             (window_move),
     .move_base        (window_move_base),
+    .move_ring_row    (window_move_ring),
     .move_step        (window_move_step),
     .rd_valid         (rd_valid),
     .rd_bank          (rd_bank),
     .rd_row           (rd_row),
     .rd_word_live     (rd_word_live),
+    .bank_writing     (bank_writing),
     .rd_data_valid    (rd_data_valid),
     .rd_data          (rd_data),
     .rd_corrected     (rd_corrected),
@@ -236,6 +240,19 @@ module dbmd_decoder #(
       window_after_row <= window_move_base + 9'd2;
     end
   end
+
+  // Store rows of the window's move targets, each added from registers, so
+  // that a move picks its store row as late as its document row
+  logic [8:0] document_start_row;
+  logic [8:0] ring_cursor_row;
+  logic [8:0] ring_element_end_row;
+  logic [8:0] ring_value_row;
+  logic [8:0] ring_chunk_row;
+
+  assign ring_cursor_row      = document_start_row + cursor[13:5];
+  assign ring_element_end_row = document_start_row + held_element_end[13:5];
+  assign ring_value_row       = document_start_row + held_value_start[13:5];
+  assign ring_chunk_row       = document_start_row + chunk_select[13:5];
 
   // Trie read-ahead
   logic                   fetch_restart;
@@ -597,12 +614,12 @@ module dbmd_decoder #(
   assign stop_walk = flag_bank_uncorrectable || window_uncorrectable;
 
   // The next document's first rows and trie nodes are read while the row
-  // before it is finished, unless it is not going to be walked
-  assign window_start_bank = (state == FINISH) ? !next_bank : next_bank;
-  assign prime_allowed     = bank_full[!next_bank] && !bank_oversize[!next_bank]
-                             && !trie_stopped && !flag_trie_error;
-  assign prime             = finish && prime_allowed;
-  assign window_start      = prime || (start && !primed && !bank_oversize[next_bank] && !trie_stopped);
+  // before it is finished, unless it is not going to be walked. The oldest
+  // queued document is that one, since the one being walked left the queue at
+  // its start.
+  assign prime_allowed = queued_valid && !queued_oversize && !trie_stopped && !flag_trie_error;
+  assign prime         = finish && prime_allowed;
+  assign window_start  = prime || (start && !primed && !queued_oversize && !trie_stopped);
   assign at_end  = cursor == level_end;
 
   // The head node is used when ELEMENT compares it, whether the trie then
@@ -619,6 +636,7 @@ module dbmd_decoder #(
     level_exhausted_next  = level_exhausted;
     window_move           = 1'b0;
     window_move_base      = window_base;
+    window_move_ring      = ring_cursor_row;
     window_move_step      = STEP_SAME;
     fetch_restart         = 1'b0;
     fetch_restart_address = 6'd0;
@@ -637,9 +655,9 @@ module dbmd_decoder #(
 
     unique case (state)
       IDLE: begin
-        if (bank_full[next_bank] && slot_available) begin
+        if (queued_valid && slot_available) begin
           start = 1'b1;
-          if (bank_oversize[next_bank] || trie_stopped) begin
+          if (queued_oversize || trie_stopped) begin
             state_early = FINISH;
           end else begin
             fetch_restart = !primed;
@@ -664,6 +682,7 @@ module dbmd_decoder #(
         end else if (window_base != cursor[13:5]) begin
           window_move      = 1'b1;
           window_move_base = cursor[13:5];
+          window_move_ring = ring_cursor_row;
           window_move_step = row_step(cursor[13:5], window_base, window_next_row[8:0], window_after_row);
         end else if (element_ready && (head_valid || level_exhausted)) begin
           element_decide = 1'b1;
@@ -680,6 +699,7 @@ module dbmd_decoder #(
             cursor_next      = held_element_end[13:0];
             window_move      = resolve_end_step != STEP_SAME;
             window_move_base = held_element_end[13:5];
+            window_move_ring = ring_element_end_row;
             window_move_step = resolve_end_step;
             if (document_end) begin
               state_early = FINISH;
@@ -692,6 +712,7 @@ module dbmd_decoder #(
               cursor_next          = held_element_end[13:0];
               window_move          = resolve_end_step != STEP_SAME;
               window_move_base     = held_element_end[13:5];
+              window_move_ring     = ring_element_end_row;
               window_move_step     = resolve_end_step;
               if (document_end) begin
                 state_early = FINISH;
@@ -713,6 +734,7 @@ module dbmd_decoder #(
               fetch_restart_address = held_head_child;
               window_move           = resolve_value_step != STEP_SAME;
               window_move_base      = held_value_start[13:5];
+              window_move_ring      = ring_value_row;
               window_move_step      = resolve_value_step;
             end else if (column_wanted && value_inline && !held_value_done && !value_fast) begin
               state_early = VALUE;
@@ -723,6 +745,7 @@ module dbmd_decoder #(
               cursor_next          = held_element_end[13:0];
               window_move          = resolve_end_step != STEP_SAME;
               window_move_base     = held_element_end[13:5];
+              window_move_ring     = ring_element_end_row;
               window_move_step     = resolve_end_step;
               if (document_end) begin
                 state_early = FINISH;
@@ -758,6 +781,7 @@ module dbmd_decoder #(
         end else if (!chunk_in_window) begin
           window_move      = 1'b1;
           window_move_base = chunk_select[13:5];
+          window_move_ring = ring_chunk_row;
           window_move_step = row_step(chunk_select[13:5], window_base, window_next_row[8:0], window_after_row);
         end
       end
@@ -770,6 +794,7 @@ module dbmd_decoder #(
         end else if (!value_in_window) begin
           window_move      = 1'b1;
           window_move_base = held_value_start[13:5];
+          window_move_ring = ring_value_row;
           window_move_step = row_step(held_value_start[13:5], window_base, window_next_row[8:0], window_after_row);
         end
       end
@@ -814,15 +839,15 @@ module dbmd_decoder #(
   assign row_mask = finish && (flag_bad_type || flag_bad_length || flag_bad_depth || flag_oversize
                                || flag_bank_uncorrectable || flag_trie_error);
 
-  // State and cursor
+  // State, and the ring row at which the next document starts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      next_bank  <= 1'b0;
+      state          <= IDLE;
+      next_start_row <= 9'd0;
     end else begin
-      state      <= state_next;
-      if (finish) begin
-        next_bank <= !next_bank;
+      state <= state_next;
+      if (start) begin
+        next_start_row <= next_start_row + queued_rows;
       end
     end
   end
@@ -830,14 +855,16 @@ module dbmd_decoder #(
   always_ff @(posedge clk) begin
     cursor <= cursor_load;
     if (start) begin
-      doc_bytes       <= bank_oversize[next_bank] ? 14'd8192 : (next_bank ? bank1_bytes : bank0_bytes);
-      depth           <= 3'd0;
-      level_end       <= next_bank ? bank1_bytes : bank0_bytes;
-      level_exhausted <= cfg_ncols == 6'd0;
+      doc_bytes          <= queued_oversize ? 14'd8192 : queued_bytes;
+      document_rows      <= queued_rows;
+      document_start_row <= next_start_row;
+      depth              <= 3'd0;
+      level_end          <= queued_bytes;
+      level_exhausted    <= cfg_ncols == 6'd0;
     end else begin
-      depth           <= depth_next;
-      level_end       <= level_end_next;
-      level_exhausted <= level_exhausted_next;
+      depth              <= depth_next;
+      level_end          <= level_end_next;
+      level_exhausted    <= level_exhausted_next;
     end
   end
 
@@ -855,7 +882,7 @@ module dbmd_decoder #(
       flag_bad_type           <= 1'b0;
       flag_bad_length         <= 1'b0;
       flag_bad_depth          <= 1'b0;
-      flag_oversize           <= bank_oversize[next_bank];
+      flag_oversize           <= queued_oversize;
       flag_bank_uncorrectable <= primed && (early_uncorrectable || window_uncorrectable);
       flag_trie_error         <= trie_stopped;
       flag_corrected          <= primed && (early_corrected || window_corrected);
@@ -965,27 +992,23 @@ module dbmd_decoder #(
   // Pulses and row fields
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_start       <= 1'b0;
-      row_finish      <= 1'b0;
-      bank_release    <= 1'b0;
-      bank_release_id <= 1'b0;
-      trie_error      <= 1'b0;
-      trie_corrected  <= 1'b0;
+      row_start      <= 1'b0;
+      row_finish     <= 1'b0;
+      trie_error     <= 1'b0;
+      trie_corrected <= 1'b0;
     end else begin
       row_start      <= start;
       row_finish     <= finish;
-      bank_release   <= finish;
       trie_error     <= set_trie_error;
       trie_corrected <= ((head_used && head_corrected) || (chunk_capture && chunk_corrected)) && !stop_walk;
-      if (finish) begin
-        bank_release_id <= next_bank;
-      end
     end
   end
 
   assign row_flags = {1'b0, flag_corrected, flag_trie_error, flag_bank_uncorrectable,
                       flag_oversize, flag_bad_depth, flag_bad_length, flag_bad_type};
-  assign row_bytes = doc_bytes;
-  assign busy      = state != IDLE;
+  assign row_bytes  = doc_bytes;
+  assign busy       = state != IDLE;
+  assign queued_pop = start;
+  assign cursor_row = cursor[13:5];
 
 endmodule

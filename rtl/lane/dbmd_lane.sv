@@ -1,8 +1,8 @@
-// Lane partition: document banks, query trie, decoder and row buffers.
+// Lane partition: document store, query trie, decoder and row buffers.
 // Every input is registered at the port and every output leaves from a
 // register, so relay stages between the hub and the lane change only latency.
-// The decoder walks the banks in loading order and fills rows in the column
-// buffers, from where the row reader sends them on request.
+// The decoder walks the documents of the store in arrival order and fills rows
+// in the column buffers, from where the row reader sends them on request.
 module dbmd_lane #(
   parameter int KEY_WIDTH = dbmd_pkg::LANE_KEY_WIDTH
 ) (
@@ -103,12 +103,13 @@ module dbmd_lane #(
   assign shift = test_mode && scan_en;
 
   // Decoder interface
-  logic [1:0]   bank_full;
-  logic [13:0]  bank0_bytes;
-  logic [13:0]  bank1_bytes;
-  logic [1:0]   bank_oversize;
-  logic         bank_release;
-  logic         bank_release_id;
+  logic         queued_valid;
+  logic [8:0]   queued_rows;
+  logic [13:0]  queued_bytes;
+  logic         queued_oversize;
+  logic         queued_pop;
+  logic [8:0]   document_rows;
+  logic [8:0]   cursor_row;
   logic         rd_valid;
   logic         rd_bank;
   logic [7:0]   rd_row;
@@ -138,36 +139,52 @@ module dbmd_lane #(
   logic [13:0]  row_bytes;
   logic         busy;
 
-  // Bank loading
+  // Store loading
   logic [1:0]   bank_write;
   logic [7:0]   bank_write_row;
   logic [255:0] bank_write_data;
   logic [17:0]  bank_write_check;
-  logic         banks_free;
+  logic         loading;
+  logic         document_end;
+  logic [13:0]  document_end_bytes;
+  logic         document_end_oversize;
+  logic         document_end_blank;
 
   dbmd_bank_write u_bank_write (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .beat          (doc_valid_q && doc_sel_q),
-    .beat_data     (doc_data_q),
-    .beat_last     (doc_last_q),
-    .beat_bytes    (doc_bytes_q),
-    .beat_inject   (doc_inject_q),
-    .release_bank  (bank_release),
-    .release_id    (bank_release_id),
-    .write         (bank_write),
-    .write_row     (bank_write_row),
-    .write_data    (bank_write_data),
-    .write_check   (bank_write_check),
-    .bank_full     (bank_full),
-    .bank0_bytes   (bank0_bytes),
-    .bank1_bytes   (bank1_bytes),
-    .bank_oversize (bank_oversize),
-    .banks_free    (banks_free),
-    .credit        (doc_credit)
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .beat               (doc_valid_q && doc_sel_q),
+    .beat_data          (doc_data_q),
+    .beat_last          (doc_last_q),
+    .beat_bytes         (doc_bytes_q),
+    .beat_inject        (doc_inject_q),
+    .write              (bank_write),
+    .write_row          (bank_write_row),
+    .write_data         (bank_write_data),
+    .write_check        (bank_write_check),
+    .loading            (loading),
+    .document_end       (document_end),
+    .document_bytes     (document_end_bytes),
+    .document_oversize  (document_end_oversize),
+    .document_blank_row (document_end_blank)
   );
 
-  // Document banks
+  // Documents written and not yet started
+  dbmd_document_queue u_documents (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .push           (document_end),
+    .push_bytes     (document_end_bytes),
+    .push_oversize  (document_end_oversize),
+    .push_blank_row (document_end_blank),
+    .pop            (queued_pop),
+    .head_valid     (queued_valid),
+    .head_rows      (queued_rows),
+    .head_bytes     (queued_bytes),
+    .head_oversize  (queued_oversize)
+  );
+
+  // Document store, even ring rows in bank 0 and odd rows in bank 1
   logic [255:0] bank_data  [2];
   logic [17:0]  bank_check [2];
   logic [2:0]   bank_fail  [2];
@@ -252,16 +269,18 @@ module dbmd_lane #(
     .clk              (clk),
     .rst_n            (reset_n),
     .cfg_ncols        (cfg_ncols_q),
-    .bank_full        (bank_full),
-    .bank0_bytes      (bank0_bytes),
-    .bank1_bytes      (bank1_bytes),
-    .bank_oversize    (bank_oversize),
-    .bank_release     (bank_release),
-    .bank_release_id  (bank_release_id),
+    .queued_valid     (queued_valid),
+    .queued_rows      (queued_rows),
+    .queued_bytes     (queued_bytes),
+    .queued_oversize  (queued_oversize),
+    .queued_pop       (queued_pop),
+    .document_rows    (document_rows),
+    .cursor_row       (cursor_row),
     .rd_valid         (rd_valid),
     .rd_bank          (rd_bank),
     .rd_row           (rd_row),
     .rd_word_live     (rd_word_live),
+    .bank_writing     (bank_write),
     .rd_data_valid    (rd_data_valid),
     .rd_data          (rd_data),
     .rd_corrected     (rd_corrected),
@@ -286,6 +305,17 @@ module dbmd_lane #(
     .row_flags        (row_flags),
     .row_bytes        (row_bytes),
     .busy             (busy)
+  );
+
+  // Row credits
+  dbmd_row_credit u_row_credit (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .document_start (row_start),
+    .document_end   (row_finish),
+    .document_rows  (document_rows),
+    .cursor_row     (cursor_row),
+    .credit         (doc_credit)
   );
 
   // Column buffers
@@ -398,7 +428,7 @@ module dbmd_lane #(
       stat_idle <= 1'b0;
     end else begin
       row_done <= row_finish;
-      stat_idle <= banks_free && !(doc_valid_q && doc_sel_q) && buffer_empty && !sending && !busy;
+      stat_idle <= !queued_valid && !loading && !(doc_valid_q && doc_sel_q) && buffer_empty && !sending && !busy;
     end
   end
 

@@ -1,4 +1,4 @@
-// Document window: bank rows base and base+1, with row base+2 read ahead.
+// Document window: document rows base and base+1, with row base+2 read ahead.
 // A row lands in the slot given by its distance from the base, so a read issued
 // before a short move still lands. The walker hands over each move as a step
 // worked out a cycle early (one or two rows on, or elsewhere), which keeps the
@@ -7,17 +7,19 @@ module dbmd_window (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
-  input  logic         start_bank,
+  input  logic [8:0]   start_row,
   input  logic [13:0]  start_bytes,
   input  logic         enable,
   input  logic         move,
   input  logic [8:0]   move_base,
+  input  logic [8:0]   move_ring_row,
   input  logic [1:0]   move_step,
   // bank read port
   output logic         rd_valid,
   output logic         rd_bank,
   output logic [7:0]   rd_row,
   output logic [1:0]   rd_word_live,
+  input  logic [1:0]   bank_writing,
   input  logic         rd_data_valid,
   input  logic [255:0] rd_data,
   input  logic         rd_corrected,
@@ -41,7 +43,7 @@ module dbmd_window (
   logic [2:0]   slot_valid;
   logic [2:0]   past_end;
   logic [8:0]   base_q;
-  logic         bank_q;
+  logic [8:0]   ring_base_q;
   logic [8:0]   rows_q;
   logic [8:0]   high_rows_q;
 
@@ -59,41 +61,54 @@ module dbmd_window (
 
   // Read issue, nearest missing row first. Whether a row's high word holds
   // document bytes is known for each candidate before the choice, which keeps
-  // the bank address and word enables a few gates from the registers.
+  // the bank address and word enables a few gates from the registers. A bank
+  // being written in this cycle is passed over, since its one port goes to the
+  // write, and that row is read again later.
   logic [2:0] missing;
+  logic [2:0] issue;
   logic [2:0] high_live;
+  logic [8:0] ring_row [3];
   logic [8:0] issue_row;
+  logic [8:0] issue_ring_row;
   logic       issue_high;
 
   for (genvar k = 0; k < 3; k++) begin : g_missing
     logic [8:0] row;
     assign row = base_q + 9'(k);
+    assign ring_row[k] = ring_base_q + 9'(k);
     assign missing[k] = !slot_valid[k] && !past_end[k]
                         && !(stage1_valid && stage1_row == row)
                         && !(stage2_valid && stage2_row == row);
+    assign issue[k] = missing[k] && !bank_writing[ring_base_q[0] ^ 1'(k % 2)];
     assign high_live[k] = row < high_rows_q;
   end
 
   always_comb begin
-    if (missing[0]) begin
-      issue_row  = base_q;
-      issue_high = high_live[0];
-    end else if (missing[1]) begin
-      issue_row  = base_q + 9'd1;
-      issue_high = high_live[1];
+    if (issue[0]) begin
+      issue_row      = base_q;
+      issue_ring_row = ring_row[0];
+      issue_high     = high_live[0];
+    end else if (issue[1]) begin
+      issue_row      = base_q + 9'd1;
+      issue_ring_row = ring_row[1];
+      issue_high     = high_live[1];
     end else begin
-      issue_row  = base_q + 9'd2;
-      issue_high = high_live[2];
+      issue_row      = base_q + 9'd2;
+      issue_ring_row = ring_row[2];
+      issue_high     = high_live[2];
     end
   end
 
-  // A start reads row 0 of the new document at once
+  // A start reads row 0 of the new document at once, unless its bank is
+  // being written
   logic [8:0] read_row;
+  logic [8:0] read_ring_row;
 
   assign read_row        = start ? 9'd0 : issue_row;
-  assign rd_valid        = start ? (start_bytes != 14'd0) : (enable && (|missing));
-  assign rd_bank         = start ? start_bank : bank_q;
-  assign rd_row          = read_row[7:0];
+  assign read_ring_row   = start ? start_row : issue_ring_row;
+  assign rd_valid        = start ? (start_bytes != 14'd0 && !bank_writing[start_row[0]]) : (enable && (|issue));
+  assign rd_bank         = read_ring_row[0];
+  assign rd_row          = read_ring_row[8:1];
   assign rd_word_live[0] = 1'b1;
   assign rd_word_live[1] = start ? (start_bytes > 14'd16) : issue_high;
 
@@ -164,9 +179,13 @@ module dbmd_window (
     end
   end
 
+  // The base's row in the store is kept in its own register, so that no
+  // adder sits between the base and the bank address
   always_ff @(posedge clk) begin
     if (start) begin
-      bank_q <= start_bank;
+      ring_base_q <= start_row;
+    end else if (move) begin
+      ring_base_q <= move_ring_row;
     end
     stage1_row <= read_row;
     stage2_row <= stage1_row;

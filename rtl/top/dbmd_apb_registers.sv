@@ -5,6 +5,8 @@
 // acknowledge crossings with held data, and a copy of the core state comes
 // back the same way. A query command stays busy until a status copy taken
 // after its completion has arrived, so STATUS is current whenever busy is low.
+// Node writes and commits are also checked against the nodes written since the
+// begin, so that every trie link points forward and inside the loaded nodes.
 module dbmd_apb_registers
   import dbmd_cluster_pkg::*;
 #(
@@ -161,13 +163,75 @@ module dbmd_apb_registers
   query_command_t command_next;
   logic           command_send_unused;
 
+  // Trie links of the staged node
+  localparam int KLEN_LSB = 192;
+  localparam int CHILD_LSB = 200;
+  localparam int CONT_LSB = 206;
+  localparam int LAST_BIT = 212;
+  localparam int KIDS_BIT = 214;
+
+  logic [223:0] staged_node;
+  logic [7:0]   node_klen;
+  logic [5:0]   node_child;
+  logic [5:0]   node_cont;
+  logic         node_last;
+  logic         node_kids;
+  logic         node_chained;
+  logic [6:0]   chain_end;
+  logic         node_refused;
+  logic [6:0]   node_link_top;
+
+  assign staged_node = {node_word[6], node_word[5], node_word[4], node_word[3],
+                        node_word[2], node_word[1], node_word[0]};
+  assign node_klen = staged_node[KLEN_LSB +: 8];
+  assign node_child = staged_node[CHILD_LSB +: 6];
+  assign node_cont = staged_node[CONT_LSB +: 6];
+  assign node_last = staged_node[LAST_BIT];
+  assign node_kids = staged_node[KIDS_BIT];
+
+  // A key over KEY_WIDTH bytes goes on at cont and over the nodes after it,
+  // so its last chunk node is cont + ceil(klen / KEY_WIDTH) - 2
+  assign node_chained = 32'(node_klen) > KEY_WIDTH;
+  assign chain_end = 7'(node_cont) + 7'((32'(node_klen) + KEY_WIDTH - 1) / KEY_WIDTH) - 7'd2;
+
+  assign node_refused = (node_kids && node_child <= node_address) ||
+                        (node_chained && (node_cont <= node_address || chain_end > 7'd63)) ||
+                        (!node_last && node_address == 6'd63);
+
+  // Highest link of the staged node plus one, or zero for none
+  always_comb begin
+    node_link_top = 7'd0;
+    if (node_kids) begin
+      node_link_top = 7'(node_child) + 7'd1;
+    end
+    if (node_chained && chain_end + 7'd1 > node_link_top) begin
+      node_link_top = chain_end + 7'd1;
+    end
+    if (!node_last && 7'(node_address) + 7'd2 > node_link_top) begin
+      node_link_top = 7'(node_address) + 7'd2;
+    end
+  end
+
+  // Since the begin: the nodes written, the highest of them plus one (N) and
+  // the highest link plus one
+  logic [63:0] written;
+  logic [6:0]  written_top;
+  logic [6:0]  link_top;
+  logic        commit_refused;
+
+  // The nodes written are exactly 0 to N-1 when written + 1 is a power of two
+  assign commit_refused = written != 64'd0 &&
+                          ((written & (written + 64'd1)) != 64'd0 || link_top > written_top);
+
   assign command_busy = command_state != COMMAND_IDLE;
   assign command_bits = apb_pwdata[2:0];
   assign command_single = command_bits == 3'b001 || command_bits == 3'b010 || command_bits == 3'b100;
   assign command_refused = command_busy || core_in_reset ||
                            (command_bits != 3'd0 && !command_single) ||
                            (command_bits[0] && core_status.loading) ||
-                           ((command_bits[1] || command_bits[2]) && !core_status.loading);
+                           ((command_bits[1] || command_bits[2]) && !core_status.loading) ||
+                           (command_bits[1] && node_refused) ||
+                           (command_bits[2] && commit_refused);
   assign bist_refused = apb_pwdata[0] && (!bist_mode_seen || core_in_reset);
 
   assign command_start = write_access && apb_paddr == ADDR_QUERY_CMD && command_single;
@@ -177,8 +241,7 @@ module dbmd_apb_registers
     command_next.commit = command_bits[2];
     command_next.write = command_bits[1];
     command_next.begin_load = command_bits[0];
-    command_next.node = {node_word[6], node_word[5], node_word[4], node_word[3],
-                         node_word[2], node_word[1], node_word[0]};
+    command_next.node = staged_node;
     command_next.address = node_address;
     command_next.trie_inject = command_bits[1] ? inject_bits[3:2] : 2'd0;
     command_next.ncols = query_ncols;
@@ -232,6 +295,27 @@ module dbmd_apb_registers
           end
         end
       endcase
+    end
+  end
+
+  // Record of the loaded nodes, cleared by an accepted begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 64'd0;
+      written_top <= 7'd0;
+      link_top <= 7'd0;
+    end else if (command_start && command_bits[0]) begin
+      written <= 64'd0;
+      written_top <= 7'd0;
+      link_top <= 7'd0;
+    end else if (command_start && command_bits[1]) begin
+      written[node_address] <= 1'b1;
+      if (7'(node_address) + 7'd1 > written_top) begin
+        written_top <= 7'(node_address) + 7'd1;
+      end
+      if (node_link_top > link_top) begin
+        link_top <= node_link_top;
+      end
     end
   end
 

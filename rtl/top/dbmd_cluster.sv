@@ -40,33 +40,162 @@ module dbmd_cluster
   output logic [35:0]  scan_out
 );
 
-  // Relay stages per lane, from the floorplan. The broadcast leaves the
-  // input registers beside the document pins, so the lower-left and
-  // lower-right pairs are the far ones at about 730 um. Every row port is
-  // one hop from the hub at the inner corner. The two lanes of a group share
-  // their broadcast relay, so their counts must match.
-  function automatic int broadcast_stages(input int lane);
+  // Relay stages per lane, set by the floorplan. The broadcast runs down a
+  // trunk of three stages (the hub, the spine under lane 4 and the spine
+  // under lane 6), and each lane takes it from one of them through a tail of
+  // its own. Row ports are relayed by distance, and requests are padded so
+  // that every lane has the same round trip.
+  function automatic int trunk_stages(input int lane);
     case (lane)
-      0, 1, 6, 7: return 2;
-      default:    return 1;
+      3, 5:    return 2;
+      6, 7:    return 3;
+      default: return 1;
     endcase
   endfunction
 
-  localparam int ROW_STAGES = 1;
+  function automatic int tail_stages(input int lane);
+    case (lane)
+      2, 7:    return 1;
+      default: return 0;
+    endcase
+  endfunction
 
-  // Reset and BIST reach every lane with the same latency, the deepest one
-  localparam int CONTROL_STAGES = 2;
+  function automatic int row_stages(input int lane);
+    case (lane)
+      2, 3, 5: return 2;
+      6, 7:    return 3;
+      default: return 1;
+    endcase
+  endfunction
 
-  // Requests are delayed so that every lane has the same round trip, which
-  // the collector relies on to space its requests
-  localparam int ROW_ROUND_TRIP = 2;
+  // The collector spaces its requests by row length alone, which holds only
+  // while the round trip is the same for every lane
+  localparam int ROW_ROUND_TRIP = 6;
+
+  function automatic int request_stages(input int lane);
+    return ROW_ROUND_TRIP - row_stages(lane);
+  endfunction
+
+  // Reset and BIST reach every lane with the latency of the deepest broadcast,
+  // through a trunk of the same shape and padded tails
+  function automatic int deepest_broadcast();
+    int deepest;
+    deepest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (trunk_stages(lane) + tail_stages(lane) > deepest) begin
+        deepest = trunk_stages(lane) + tail_stages(lane);
+      end
+    end
+    return deepest;
+  endfunction
+
+  localparam int CONTROL_STAGES = deepest_broadcast();
+
+  function automatic int control_tail_stages(input int lane);
+    return CONTROL_STAGES - trunk_stages(lane);
+  endfunction
+
+  // Selects carried by a trunk stage: those of the lanes fed from it or from
+  // a later stage, in lane order
+  function automatic int trunk_lanes(input int stage);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (trunk_stages(lane) >= stage) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int trunk_slot(input int stage, input int lane);
+    int slot;
+    slot = 0;
+    for (int other = 0; other < lane; other++) begin
+      if (trunk_stages(other) >= stage) begin
+        slot++;
+      end
+    end
+    return slot;
+  endfunction
+
+  // The collector reserves buffer room for a whole row when it sends the
+  // request, and the row's first beat leaves ROW_ROUND_TRIP + 6 + T cycles
+  // later (T transfers a row). For 16-column rows (10 transfers, 5 beats) to
+  // be requested back to back, the buffer and the output register must hold
+  // the unsent beats of the rows requested in that time and one row more.
+  function automatic int row_buffer_depth();
+    int transfers;
+    int beats;
+    int first_out;
+    int held;
+    transfers = 10;
+    beats = 5;
+    first_out = ROW_ROUND_TRIP + 6 + transfers;
+    held = beats;
+    for (int ago = transfers; ago < first_out + beats; ago += transfers) begin
+      if (ago <= first_out) begin
+        held += beats;
+      end else begin
+        held += first_out + beats - ago;
+      end
+    end
+    return held - 1;
+  endfunction
 
   // The lane registers its reset once more at its port
   localparam int RESET_HOLD = CONTROL_STAGES + 1 + 8;
 
-  localparam int BROADCAST_BITS = 281;
-  localparam int CONTROL_BITS = 14;
-  localparam int ROW_BITS = 145;
+  // A BIST compare comes back CONTROL_STAGES + 3 + row_stages cycles after
+  // the controller sends its operation (port register, macro read and the
+  // sticky fail bit in the lane), inside the controller's 32-cycle drain
+  localparam int BIST_DRAIN_CYCLES = 32;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_bist_check
+    if (CONTROL_STAGES + 3 + row_stages(l) > BIST_DRAIN_CYCLES) begin : g_too_deep
+      $error("BIST results of lane %0d return after the controller's drain", l);
+    end
+  end
+
+  // Lane interfaces
+  typedef struct packed {
+    logic         valid;
+    logic [255:0] data;
+    logic         last;
+    logic [5:0]   bytes;
+    logic [1:0]   inject;
+    logic         trie_we;
+    logic [5:0]   trie_addr;
+    logic [5:0]   ncols;
+  } broadcast_t;
+
+  typedef struct packed {
+    logic       select;
+    broadcast_t beat;
+  } lane_broadcast_t;
+
+  typedef struct packed {
+    logic       rst_n;
+    logic       bist_mode;
+    logic       bist_valid;
+    logic       bist_we;
+    logic [7:0] bist_addr;
+    logic       bist_data;
+    logic       bist_clear;
+  } lane_control_t;
+
+  typedef struct packed {
+    logic         row_valid;
+    logic         row_last;
+    logic [127:0] row_data;
+    logic         row_done;
+    logic         credit;
+    logic         idle;
+    logic         ecc_corrected;
+    logic         ecc_uncorrectable;
+    logic         trie_error;
+    logic [8:0]   bist_fail;
+  } lane_report_t;
 
   // Test control and group clock gates. The group gates take their enable
   // straight from a flop on the ungated clock and their test enable is tied
@@ -252,6 +381,7 @@ module dbmd_cluster
     .order_empty            (order_count == '0),
     .collector_empty        (collector_empty),
     .lane_idle              (lane_idle),
+    .lane_credit            (lane_credit),
     .lane_ecc_corrected     (lane_ecc_corrected),
     .lane_ecc_uncorrectable (lane_ecc_uncorrectable),
     .lane_trie_error        (lane_trie_error),
@@ -290,6 +420,7 @@ module dbmd_cluster
     .bist_mode         (bist_mode_level),
     .stop              (stop),
     .credit_return     (lane_credit),
+    .row_done          (lane_row_done),
     .order_count       (order_count),
     .order_push        (order_push),
     .order_lane        (order_lane),
@@ -325,7 +456,9 @@ module dbmd_cluster
     .count      (order_count)
   );
 
-  dbmd_collector u_collector (
+  dbmd_collector #(
+    .BUFFER_DEPTH (row_buffer_depth())
+  ) u_collector (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
@@ -362,7 +495,9 @@ module dbmd_cluster
     .q   (bist_mode_seen)
   );
 
-  dbmd_bist_controller u_bist_controller (
+  dbmd_bist_controller #(
+    .DRAIN_CYCLES (BIST_DRAIN_CYCLES)
+  ) u_bist_controller (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .mode       (bist_mode_seen),
@@ -385,95 +520,140 @@ module dbmd_cluster
   assign mbist_fail = bist_fail;
 
   // Relays to and from the lanes
-  logic [BROADCAST_BITS-1:0] group_broadcast [4];
-  logic [CONTROL_BITS-1:0]   group_control [4];
-  logic [ROW_BITS-1:0]       lane_report [8];
-  logic [ROW_BITS-1:0]       hub_report [8];
-  logic [7:0]                lane_row_req;
+  localparam int BROADCAST_BITS = $bits(broadcast_t);
+  localparam int LANE_BROADCAST_BITS = $bits(lane_broadcast_t);
+  localparam int CONTROL_BITS = $bits(lane_control_t);
+  localparam int REPORT_BITS = $bits(lane_report_t);
 
-  logic [CONTROL_BITS-1:0] control_bus;
+  broadcast_t                    broadcast;
+  broadcast_t                    hub_beat;
+  broadcast_t                    spine_beat;
+  broadcast_t                    far_beat;
+  logic [trunk_lanes(1)-1:0]     hub_select;
+  logic [trunk_lanes(2)-1:0]     spine_select_in;
+  logic [trunk_lanes(2)-1:0]     spine_select;
+  logic [trunk_lanes(3)-1:0]     far_select_in;
+  logic [trunk_lanes(3)-1:0]     far_select;
+  lane_broadcast_t               tail_in [LANES];
+  lane_broadcast_t               lane_doc [LANES];
 
-  assign control_bus = {core_rst_n, bist_mode_level, bist_valid, bist_we, bist_addr, bist_data, bist_clear};
+  lane_control_t                 control_bus;
+  lane_control_t                 control_hub;
+  lane_control_t                 control_spine;
+  lane_control_t                 control_far;
+  lane_control_t                 control_tail_in [LANES];
+  lane_control_t                 lane_control [LANES];
+
+  lane_report_t                  lane_report [LANES];
+  lane_report_t                  hub_report [LANES];
+  logic [7:0]                    lane_row_req;
+
+  assign broadcast = '{valid: doc_valid, data: doc_data, last: doc_last, bytes: doc_bytes, inject: doc_inject,
+                       trie_we: cfg_trie_we, trie_addr: cfg_trie_addr, ncols: cfg_ncols};
+
+  assign control_bus = '{rst_n: core_rst_n, bist_mode: bist_mode_level, bist_valid: bist_valid, bist_we: bist_we,
+                         bist_addr: bist_addr, bist_data: bist_data, bist_clear: bist_clear};
+
+  // Broadcast trunk
+  dbmd_relay #(
+    .WIDTH  (trunk_lanes(1) + BROADCAST_BITS),
+    .STAGES (1)
+  ) u_relay_doc_hub (
+    .clk (core_clk),
+    .d   ({doc_sel, broadcast}),
+    .q   ({hub_select, hub_beat})
+  );
 
   dbmd_relay #(
-    .WIDTH  (BROADCAST_BITS),
-    .STAGES (broadcast_stages(0))
-  ) u_relay_group0_doc (
+    .WIDTH  (trunk_lanes(2) + BROADCAST_BITS),
+    .STAGES (1)
+  ) u_relay_doc_spine (
     .clk (core_clk),
-    .d   ({doc_valid, doc_sel[1:0], doc_data, doc_last, doc_bytes, doc_inject,
-          cfg_trie_we, cfg_trie_addr, cfg_ncols}),
-    .q   (group_broadcast[0])
+    .d   ({spine_select_in, hub_beat}),
+    .q   ({spine_select, spine_beat})
+  );
+
+  dbmd_relay #(
+    .WIDTH  (trunk_lanes(3) + BROADCAST_BITS),
+    .STAGES (1)
+  ) u_relay_doc_far (
+    .clk (core_clk),
+    .d   ({far_select_in, spine_beat}),
+    .q   ({far_select, far_beat})
+  );
+
+  // Control trunk
+  dbmd_relay #(
+    .WIDTH  (CONTROL_BITS),
+    .STAGES (1)
+  ) u_relay_control_hub (
+    .clk (core_clk),
+    .d   (control_bus),
+    .q   (control_hub)
   );
 
   dbmd_relay #(
     .WIDTH  (CONTROL_BITS),
-    .STAGES (CONTROL_STAGES)
-  ) u_relay_group0_control (
+    .STAGES (1)
+  ) u_relay_control_spine (
     .clk (core_clk),
-    .d   (control_bus),
-    .q   (group_control[0])
-  );
-
-  dbmd_relay #(
-    .WIDTH  (BROADCAST_BITS),
-    .STAGES (broadcast_stages(2))
-  ) u_relay_group1_doc (
-    .clk (core_clk),
-    .d   ({doc_valid, doc_sel[3:2], doc_data, doc_last, doc_bytes, doc_inject,
-          cfg_trie_we, cfg_trie_addr, cfg_ncols}),
-    .q   (group_broadcast[1])
+    .d   (control_hub),
+    .q   (control_spine)
   );
 
   dbmd_relay #(
     .WIDTH  (CONTROL_BITS),
-    .STAGES (CONTROL_STAGES)
-  ) u_relay_group1_control (
+    .STAGES (1)
+  ) u_relay_control_far (
     .clk (core_clk),
-    .d   (control_bus),
-    .q   (group_control[1])
+    .d   (control_spine),
+    .q   (control_far)
   );
 
+  // Each lane's place on the trunks
+  for (genvar l = 0; l < LANES; l++) begin : g_tap
+    if (trunk_stages(l) == 1) begin : g_hub
+      assign tail_in[l] = '{select: hub_select[l], beat: hub_beat};
+      assign control_tail_in[l] = control_hub;
+    end else if (trunk_stages(l) == 2) begin : g_spine
+      assign tail_in[l] = '{select: spine_select[trunk_slot(2, l)], beat: spine_beat};
+      assign control_tail_in[l] = control_spine;
+    end else begin : g_far
+      assign tail_in[l] = '{select: far_select[trunk_slot(3, l)], beat: far_beat};
+      assign control_tail_in[l] = control_far;
+    end
+
+    if (trunk_stages(l) >= 2) begin : g_past_hub
+      assign spine_select_in[trunk_slot(2, l)] = hub_select[l];
+    end
+
+    if (trunk_stages(l) >= 3) begin : g_past_spine
+      assign far_select_in[trunk_slot(3, l)] = spine_select[trunk_slot(2, l)];
+    end
+  end
+
+  // Lane 0
   dbmd_relay #(
-    .WIDTH  (BROADCAST_BITS),
-    .STAGES (broadcast_stages(4))
-  ) u_relay_group2_doc (
+    .WIDTH  (LANE_BROADCAST_BITS),
+    .STAGES (tail_stages(0))
+  ) u_relay_lane0_doc (
     .clk (core_clk),
-    .d   ({doc_valid, doc_sel[5:4], doc_data, doc_last, doc_bytes, doc_inject,
-          cfg_trie_we, cfg_trie_addr, cfg_ncols}),
-    .q   (group_broadcast[2])
+    .d   (tail_in[0]),
+    .q   (lane_doc[0])
   );
 
   dbmd_relay #(
     .WIDTH  (CONTROL_BITS),
-    .STAGES (CONTROL_STAGES)
-  ) u_relay_group2_control (
+    .STAGES (control_tail_stages(0))
+  ) u_relay_lane0_control (
     .clk (core_clk),
-    .d   (control_bus),
-    .q   (group_control[2])
+    .d   (control_tail_in[0]),
+    .q   (lane_control[0])
   );
 
   dbmd_relay #(
-    .WIDTH  (BROADCAST_BITS),
-    .STAGES (broadcast_stages(6))
-  ) u_relay_group3_doc (
-    .clk (core_clk),
-    .d   ({doc_valid, doc_sel[7:6], doc_data, doc_last, doc_bytes, doc_inject,
-          cfg_trie_we, cfg_trie_addr, cfg_ncols}),
-    .q   (group_broadcast[3])
-  );
-
-  dbmd_relay #(
-    .WIDTH  (CONTROL_BITS),
-    .STAGES (CONTROL_STAGES)
-  ) u_relay_group3_control (
-    .clk (core_clk),
-    .d   (control_bus),
-    .q   (group_control[3])
-  );
-
-  dbmd_relay #(
-    .WIDTH  (ROW_BITS),
-    .STAGES (ROW_STAGES)
+    .WIDTH  (REPORT_BITS),
+    .STAGES (row_stages(0))
   ) u_relay_lane0_row (
     .clk (core_clk),
     .d   (lane_report[0]),
@@ -482,16 +662,35 @@ module dbmd_cluster
 
   dbmd_relay #(
     .WIDTH  (1),
-    .STAGES (ROW_ROUND_TRIP - ROW_STAGES)
+    .STAGES (request_stages(0))
   ) u_relay_lane0_request (
     .clk (core_clk),
     .d   (row_req[0]),
     .q   (lane_row_req[0])
   );
 
+  // Lane 1
   dbmd_relay #(
-    .WIDTH  (ROW_BITS),
-    .STAGES (ROW_STAGES)
+    .WIDTH  (LANE_BROADCAST_BITS),
+    .STAGES (tail_stages(1))
+  ) u_relay_lane1_doc (
+    .clk (core_clk),
+    .d   (tail_in[1]),
+    .q   (lane_doc[1])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (CONTROL_BITS),
+    .STAGES (control_tail_stages(1))
+  ) u_relay_lane1_control (
+    .clk (core_clk),
+    .d   (control_tail_in[1]),
+    .q   (lane_control[1])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (REPORT_BITS),
+    .STAGES (row_stages(1))
   ) u_relay_lane1_row (
     .clk (core_clk),
     .d   (lane_report[1]),
@@ -500,16 +699,35 @@ module dbmd_cluster
 
   dbmd_relay #(
     .WIDTH  (1),
-    .STAGES (ROW_ROUND_TRIP - ROW_STAGES)
+    .STAGES (request_stages(1))
   ) u_relay_lane1_request (
     .clk (core_clk),
     .d   (row_req[1]),
     .q   (lane_row_req[1])
   );
 
+  // Lane 2
   dbmd_relay #(
-    .WIDTH  (ROW_BITS),
-    .STAGES (ROW_STAGES)
+    .WIDTH  (LANE_BROADCAST_BITS),
+    .STAGES (tail_stages(2))
+  ) u_relay_lane2_doc (
+    .clk (core_clk),
+    .d   (tail_in[2]),
+    .q   (lane_doc[2])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (CONTROL_BITS),
+    .STAGES (control_tail_stages(2))
+  ) u_relay_lane2_control (
+    .clk (core_clk),
+    .d   (control_tail_in[2]),
+    .q   (lane_control[2])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (REPORT_BITS),
+    .STAGES (row_stages(2))
   ) u_relay_lane2_row (
     .clk (core_clk),
     .d   (lane_report[2]),
@@ -518,16 +736,35 @@ module dbmd_cluster
 
   dbmd_relay #(
     .WIDTH  (1),
-    .STAGES (ROW_ROUND_TRIP - ROW_STAGES)
+    .STAGES (request_stages(2))
   ) u_relay_lane2_request (
     .clk (core_clk),
     .d   (row_req[2]),
     .q   (lane_row_req[2])
   );
 
+  // Lane 3
   dbmd_relay #(
-    .WIDTH  (ROW_BITS),
-    .STAGES (ROW_STAGES)
+    .WIDTH  (LANE_BROADCAST_BITS),
+    .STAGES (tail_stages(3))
+  ) u_relay_lane3_doc (
+    .clk (core_clk),
+    .d   (tail_in[3]),
+    .q   (lane_doc[3])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (CONTROL_BITS),
+    .STAGES (control_tail_stages(3))
+  ) u_relay_lane3_control (
+    .clk (core_clk),
+    .d   (control_tail_in[3]),
+    .q   (lane_control[3])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (REPORT_BITS),
+    .STAGES (row_stages(3))
   ) u_relay_lane3_row (
     .clk (core_clk),
     .d   (lane_report[3]),
@@ -536,16 +773,35 @@ module dbmd_cluster
 
   dbmd_relay #(
     .WIDTH  (1),
-    .STAGES (ROW_ROUND_TRIP - ROW_STAGES)
+    .STAGES (request_stages(3))
   ) u_relay_lane3_request (
     .clk (core_clk),
     .d   (row_req[3]),
     .q   (lane_row_req[3])
   );
 
+  // Lane 4
   dbmd_relay #(
-    .WIDTH  (ROW_BITS),
-    .STAGES (ROW_STAGES)
+    .WIDTH  (LANE_BROADCAST_BITS),
+    .STAGES (tail_stages(4))
+  ) u_relay_lane4_doc (
+    .clk (core_clk),
+    .d   (tail_in[4]),
+    .q   (lane_doc[4])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (CONTROL_BITS),
+    .STAGES (control_tail_stages(4))
+  ) u_relay_lane4_control (
+    .clk (core_clk),
+    .d   (control_tail_in[4]),
+    .q   (lane_control[4])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (REPORT_BITS),
+    .STAGES (row_stages(4))
   ) u_relay_lane4_row (
     .clk (core_clk),
     .d   (lane_report[4]),
@@ -554,16 +810,35 @@ module dbmd_cluster
 
   dbmd_relay #(
     .WIDTH  (1),
-    .STAGES (ROW_ROUND_TRIP - ROW_STAGES)
+    .STAGES (request_stages(4))
   ) u_relay_lane4_request (
     .clk (core_clk),
     .d   (row_req[4]),
     .q   (lane_row_req[4])
   );
 
+  // Lane 5
   dbmd_relay #(
-    .WIDTH  (ROW_BITS),
-    .STAGES (ROW_STAGES)
+    .WIDTH  (LANE_BROADCAST_BITS),
+    .STAGES (tail_stages(5))
+  ) u_relay_lane5_doc (
+    .clk (core_clk),
+    .d   (tail_in[5]),
+    .q   (lane_doc[5])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (CONTROL_BITS),
+    .STAGES (control_tail_stages(5))
+  ) u_relay_lane5_control (
+    .clk (core_clk),
+    .d   (control_tail_in[5]),
+    .q   (lane_control[5])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (REPORT_BITS),
+    .STAGES (row_stages(5))
   ) u_relay_lane5_row (
     .clk (core_clk),
     .d   (lane_report[5]),
@@ -572,16 +847,35 @@ module dbmd_cluster
 
   dbmd_relay #(
     .WIDTH  (1),
-    .STAGES (ROW_ROUND_TRIP - ROW_STAGES)
+    .STAGES (request_stages(5))
   ) u_relay_lane5_request (
     .clk (core_clk),
     .d   (row_req[5]),
     .q   (lane_row_req[5])
   );
 
+  // Lane 6
   dbmd_relay #(
-    .WIDTH  (ROW_BITS),
-    .STAGES (ROW_STAGES)
+    .WIDTH  (LANE_BROADCAST_BITS),
+    .STAGES (tail_stages(6))
+  ) u_relay_lane6_doc (
+    .clk (core_clk),
+    .d   (tail_in[6]),
+    .q   (lane_doc[6])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (CONTROL_BITS),
+    .STAGES (control_tail_stages(6))
+  ) u_relay_lane6_control (
+    .clk (core_clk),
+    .d   (control_tail_in[6]),
+    .q   (lane_control[6])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (REPORT_BITS),
+    .STAGES (row_stages(6))
   ) u_relay_lane6_row (
     .clk (core_clk),
     .d   (lane_report[6]),
@@ -590,16 +884,35 @@ module dbmd_cluster
 
   dbmd_relay #(
     .WIDTH  (1),
-    .STAGES (ROW_ROUND_TRIP - ROW_STAGES)
+    .STAGES (request_stages(6))
   ) u_relay_lane6_request (
     .clk (core_clk),
     .d   (row_req[6]),
     .q   (lane_row_req[6])
   );
 
+  // Lane 7
   dbmd_relay #(
-    .WIDTH  (ROW_BITS),
-    .STAGES (ROW_STAGES)
+    .WIDTH  (LANE_BROADCAST_BITS),
+    .STAGES (tail_stages(7))
+  ) u_relay_lane7_doc (
+    .clk (core_clk),
+    .d   (tail_in[7]),
+    .q   (lane_doc[7])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (CONTROL_BITS),
+    .STAGES (control_tail_stages(7))
+  ) u_relay_lane7_control (
+    .clk (core_clk),
+    .d   (control_tail_in[7]),
+    .q   (lane_control[7])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (REPORT_BITS),
+    .STAGES (row_stages(7))
   ) u_relay_lane7_row (
     .clk (core_clk),
     .d   (lane_report[7]),
@@ -608,305 +921,304 @@ module dbmd_cluster
 
   dbmd_relay #(
     .WIDTH  (1),
-    .STAGES (ROW_ROUND_TRIP - ROW_STAGES)
+    .STAGES (request_stages(7))
   ) u_relay_lane7_request (
     .clk (core_clk),
     .d   (row_req[7]),
     .q   (lane_row_req[7])
   );
 
-  for (genvar l = 0; l < 8; l++) begin : g_report
-    assign {lane_row_valid[l], lane_row_last[l], lane_row_data[l], lane_row_done[l], lane_credit[l],
-            lane_idle[l], lane_ecc_corrected[l], lane_ecc_uncorrectable[l], lane_trie_error[l],
-            lane_bist_fail[9*l +: 9]} = hub_report[l];
+  for (genvar l = 0; l < LANES; l++) begin : g_report
+    assign lane_row_valid[l] = hub_report[l].row_valid;
+    assign lane_row_last[l] = hub_report[l].row_last;
+    assign lane_row_data[l] = hub_report[l].row_data;
+    assign lane_row_done[l] = hub_report[l].row_done;
+    assign lane_credit[l] = hub_report[l].credit;
+    assign lane_idle[l] = hub_report[l].idle;
+    assign lane_ecc_corrected[l] = hub_report[l].ecc_corrected;
+    assign lane_ecc_uncorrectable[l] = hub_report[l].ecc_uncorrectable;
+    assign lane_trie_error[l] = hub_report[l].trie_error;
+    assign lane_bist_fail[9*l +: 9] = hub_report[l].bist_fail;
   end
 
   // Lanes. Chain k of group g runs from scan_in[8g+k] through lane 2g and
   // then lane 2g+1 to scan_out[8g+k].
   logic [7:0] lane_scan_out [8];
 
-
   dbmd_lane u_lane0 (
     .clk             (group_clk[0]),
-    .rst_n           (group_control[0][13]),
-    .doc_valid       (group_broadcast[0][280]),
-    .doc_sel         (group_broadcast[0][278]),
-    .doc_data        (group_broadcast[0][277:22]),
-    .doc_last        (group_broadcast[0][21]),
-    .doc_bytes       (group_broadcast[0][20:15]),
-    .doc_inject      (group_broadcast[0][14:13]),
-    .doc_credit      (lane_report[0][13]),
-    .cfg_trie_we     (group_broadcast[0][12]),
-    .cfg_trie_addr   (group_broadcast[0][11:6]),
-    .cfg_ncols       (group_broadcast[0][5:0]),
-    .row_done        (lane_report[0][14]),
+    .rst_n           (lane_control[0].rst_n),
+    .doc_valid       (lane_doc[0].beat.valid),
+    .doc_sel         (lane_doc[0].select),
+    .doc_data        (lane_doc[0].beat.data),
+    .doc_last        (lane_doc[0].beat.last),
+    .doc_bytes       (lane_doc[0].beat.bytes),
+    .doc_inject      (lane_doc[0].beat.inject),
+    .doc_credit      (lane_report[0].credit),
+    .cfg_trie_we     (lane_doc[0].beat.trie_we),
+    .cfg_trie_addr   (lane_doc[0].beat.trie_addr),
+    .cfg_ncols       (lane_doc[0].beat.ncols),
+    .row_done        (lane_report[0].row_done),
     .row_req         (lane_row_req[0]),
-    .row_valid       (lane_report[0][144]),
-    .row_data        (lane_report[0][142:15]),
-    .row_last        (lane_report[0][143]),
-    .stat_idle       (lane_report[0][12]),
-    .stat_ecc_corr   (lane_report[0][11]),
-    .stat_ecc_uncorr (lane_report[0][10]),
-    .stat_trie_err   (lane_report[0][9]),
-    .bist_mode       (group_control[0][12]),
-    .bist_valid      (group_control[0][11]),
-    .bist_we         (group_control[0][10]),
-    .bist_addr       (group_control[0][9:2]),
-    .bist_data       (group_control[0][1]),
-    .bist_clear      (group_control[0][0]),
-    .bist_fail       (lane_report[0][8:0]),
+    .row_valid       (lane_report[0].row_valid),
+    .row_data        (lane_report[0].row_data),
+    .row_last        (lane_report[0].row_last),
+    .stat_idle       (lane_report[0].idle),
+    .stat_ecc_corr   (lane_report[0].ecc_corrected),
+    .stat_ecc_uncorr (lane_report[0].ecc_uncorrectable),
+    .stat_trie_err   (lane_report[0].trie_error),
+    .bist_mode       (lane_control[0].bist_mode),
+    .bist_valid      (lane_control[0].bist_valid),
+    .bist_we         (lane_control[0].bist_we),
+    .bist_addr       (lane_control[0].bist_addr),
+    .bist_data       (lane_control[0].bist_data),
+    .bist_clear      (lane_control[0].bist_clear),
+    .bist_fail       (lane_report[0].bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (scan_in[7:0]),
     .scan_out        (lane_scan_out[0])
   );
 
-
   dbmd_lane u_lane1 (
     .clk             (group_clk[0]),
-    .rst_n           (group_control[0][13]),
-    .doc_valid       (group_broadcast[0][280]),
-    .doc_sel         (group_broadcast[0][279]),
-    .doc_data        (group_broadcast[0][277:22]),
-    .doc_last        (group_broadcast[0][21]),
-    .doc_bytes       (group_broadcast[0][20:15]),
-    .doc_inject      (group_broadcast[0][14:13]),
-    .doc_credit      (lane_report[1][13]),
-    .cfg_trie_we     (group_broadcast[0][12]),
-    .cfg_trie_addr   (group_broadcast[0][11:6]),
-    .cfg_ncols       (group_broadcast[0][5:0]),
-    .row_done        (lane_report[1][14]),
+    .rst_n           (lane_control[1].rst_n),
+    .doc_valid       (lane_doc[1].beat.valid),
+    .doc_sel         (lane_doc[1].select),
+    .doc_data        (lane_doc[1].beat.data),
+    .doc_last        (lane_doc[1].beat.last),
+    .doc_bytes       (lane_doc[1].beat.bytes),
+    .doc_inject      (lane_doc[1].beat.inject),
+    .doc_credit      (lane_report[1].credit),
+    .cfg_trie_we     (lane_doc[1].beat.trie_we),
+    .cfg_trie_addr   (lane_doc[1].beat.trie_addr),
+    .cfg_ncols       (lane_doc[1].beat.ncols),
+    .row_done        (lane_report[1].row_done),
     .row_req         (lane_row_req[1]),
-    .row_valid       (lane_report[1][144]),
-    .row_data        (lane_report[1][142:15]),
-    .row_last        (lane_report[1][143]),
-    .stat_idle       (lane_report[1][12]),
-    .stat_ecc_corr   (lane_report[1][11]),
-    .stat_ecc_uncorr (lane_report[1][10]),
-    .stat_trie_err   (lane_report[1][9]),
-    .bist_mode       (group_control[0][12]),
-    .bist_valid      (group_control[0][11]),
-    .bist_we         (group_control[0][10]),
-    .bist_addr       (group_control[0][9:2]),
-    .bist_data       (group_control[0][1]),
-    .bist_clear      (group_control[0][0]),
-    .bist_fail       (lane_report[1][8:0]),
+    .row_valid       (lane_report[1].row_valid),
+    .row_data        (lane_report[1].row_data),
+    .row_last        (lane_report[1].row_last),
+    .stat_idle       (lane_report[1].idle),
+    .stat_ecc_corr   (lane_report[1].ecc_corrected),
+    .stat_ecc_uncorr (lane_report[1].ecc_uncorrectable),
+    .stat_trie_err   (lane_report[1].trie_error),
+    .bist_mode       (lane_control[1].bist_mode),
+    .bist_valid      (lane_control[1].bist_valid),
+    .bist_we         (lane_control[1].bist_we),
+    .bist_addr       (lane_control[1].bist_addr),
+    .bist_data       (lane_control[1].bist_data),
+    .bist_clear      (lane_control[1].bist_clear),
+    .bist_fail       (lane_report[1].bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (lane_scan_out[0]),
     .scan_out        (lane_scan_out[1])
   );
 
-
   dbmd_lane u_lane2 (
     .clk             (group_clk[1]),
-    .rst_n           (group_control[1][13]),
-    .doc_valid       (group_broadcast[1][280]),
-    .doc_sel         (group_broadcast[1][278]),
-    .doc_data        (group_broadcast[1][277:22]),
-    .doc_last        (group_broadcast[1][21]),
-    .doc_bytes       (group_broadcast[1][20:15]),
-    .doc_inject      (group_broadcast[1][14:13]),
-    .doc_credit      (lane_report[2][13]),
-    .cfg_trie_we     (group_broadcast[1][12]),
-    .cfg_trie_addr   (group_broadcast[1][11:6]),
-    .cfg_ncols       (group_broadcast[1][5:0]),
-    .row_done        (lane_report[2][14]),
+    .rst_n           (lane_control[2].rst_n),
+    .doc_valid       (lane_doc[2].beat.valid),
+    .doc_sel         (lane_doc[2].select),
+    .doc_data        (lane_doc[2].beat.data),
+    .doc_last        (lane_doc[2].beat.last),
+    .doc_bytes       (lane_doc[2].beat.bytes),
+    .doc_inject      (lane_doc[2].beat.inject),
+    .doc_credit      (lane_report[2].credit),
+    .cfg_trie_we     (lane_doc[2].beat.trie_we),
+    .cfg_trie_addr   (lane_doc[2].beat.trie_addr),
+    .cfg_ncols       (lane_doc[2].beat.ncols),
+    .row_done        (lane_report[2].row_done),
     .row_req         (lane_row_req[2]),
-    .row_valid       (lane_report[2][144]),
-    .row_data        (lane_report[2][142:15]),
-    .row_last        (lane_report[2][143]),
-    .stat_idle       (lane_report[2][12]),
-    .stat_ecc_corr   (lane_report[2][11]),
-    .stat_ecc_uncorr (lane_report[2][10]),
-    .stat_trie_err   (lane_report[2][9]),
-    .bist_mode       (group_control[1][12]),
-    .bist_valid      (group_control[1][11]),
-    .bist_we         (group_control[1][10]),
-    .bist_addr       (group_control[1][9:2]),
-    .bist_data       (group_control[1][1]),
-    .bist_clear      (group_control[1][0]),
-    .bist_fail       (lane_report[2][8:0]),
+    .row_valid       (lane_report[2].row_valid),
+    .row_data        (lane_report[2].row_data),
+    .row_last        (lane_report[2].row_last),
+    .stat_idle       (lane_report[2].idle),
+    .stat_ecc_corr   (lane_report[2].ecc_corrected),
+    .stat_ecc_uncorr (lane_report[2].ecc_uncorrectable),
+    .stat_trie_err   (lane_report[2].trie_error),
+    .bist_mode       (lane_control[2].bist_mode),
+    .bist_valid      (lane_control[2].bist_valid),
+    .bist_we         (lane_control[2].bist_we),
+    .bist_addr       (lane_control[2].bist_addr),
+    .bist_data       (lane_control[2].bist_data),
+    .bist_clear      (lane_control[2].bist_clear),
+    .bist_fail       (lane_report[2].bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (scan_in[15:8]),
     .scan_out        (lane_scan_out[2])
   );
 
-
   dbmd_lane u_lane3 (
     .clk             (group_clk[1]),
-    .rst_n           (group_control[1][13]),
-    .doc_valid       (group_broadcast[1][280]),
-    .doc_sel         (group_broadcast[1][279]),
-    .doc_data        (group_broadcast[1][277:22]),
-    .doc_last        (group_broadcast[1][21]),
-    .doc_bytes       (group_broadcast[1][20:15]),
-    .doc_inject      (group_broadcast[1][14:13]),
-    .doc_credit      (lane_report[3][13]),
-    .cfg_trie_we     (group_broadcast[1][12]),
-    .cfg_trie_addr   (group_broadcast[1][11:6]),
-    .cfg_ncols       (group_broadcast[1][5:0]),
-    .row_done        (lane_report[3][14]),
+    .rst_n           (lane_control[3].rst_n),
+    .doc_valid       (lane_doc[3].beat.valid),
+    .doc_sel         (lane_doc[3].select),
+    .doc_data        (lane_doc[3].beat.data),
+    .doc_last        (lane_doc[3].beat.last),
+    .doc_bytes       (lane_doc[3].beat.bytes),
+    .doc_inject      (lane_doc[3].beat.inject),
+    .doc_credit      (lane_report[3].credit),
+    .cfg_trie_we     (lane_doc[3].beat.trie_we),
+    .cfg_trie_addr   (lane_doc[3].beat.trie_addr),
+    .cfg_ncols       (lane_doc[3].beat.ncols),
+    .row_done        (lane_report[3].row_done),
     .row_req         (lane_row_req[3]),
-    .row_valid       (lane_report[3][144]),
-    .row_data        (lane_report[3][142:15]),
-    .row_last        (lane_report[3][143]),
-    .stat_idle       (lane_report[3][12]),
-    .stat_ecc_corr   (lane_report[3][11]),
-    .stat_ecc_uncorr (lane_report[3][10]),
-    .stat_trie_err   (lane_report[3][9]),
-    .bist_mode       (group_control[1][12]),
-    .bist_valid      (group_control[1][11]),
-    .bist_we         (group_control[1][10]),
-    .bist_addr       (group_control[1][9:2]),
-    .bist_data       (group_control[1][1]),
-    .bist_clear      (group_control[1][0]),
-    .bist_fail       (lane_report[3][8:0]),
+    .row_valid       (lane_report[3].row_valid),
+    .row_data        (lane_report[3].row_data),
+    .row_last        (lane_report[3].row_last),
+    .stat_idle       (lane_report[3].idle),
+    .stat_ecc_corr   (lane_report[3].ecc_corrected),
+    .stat_ecc_uncorr (lane_report[3].ecc_uncorrectable),
+    .stat_trie_err   (lane_report[3].trie_error),
+    .bist_mode       (lane_control[3].bist_mode),
+    .bist_valid      (lane_control[3].bist_valid),
+    .bist_we         (lane_control[3].bist_we),
+    .bist_addr       (lane_control[3].bist_addr),
+    .bist_data       (lane_control[3].bist_data),
+    .bist_clear      (lane_control[3].bist_clear),
+    .bist_fail       (lane_report[3].bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (lane_scan_out[2]),
     .scan_out        (lane_scan_out[3])
   );
 
-
   dbmd_lane u_lane4 (
     .clk             (group_clk[2]),
-    .rst_n           (group_control[2][13]),
-    .doc_valid       (group_broadcast[2][280]),
-    .doc_sel         (group_broadcast[2][278]),
-    .doc_data        (group_broadcast[2][277:22]),
-    .doc_last        (group_broadcast[2][21]),
-    .doc_bytes       (group_broadcast[2][20:15]),
-    .doc_inject      (group_broadcast[2][14:13]),
-    .doc_credit      (lane_report[4][13]),
-    .cfg_trie_we     (group_broadcast[2][12]),
-    .cfg_trie_addr   (group_broadcast[2][11:6]),
-    .cfg_ncols       (group_broadcast[2][5:0]),
-    .row_done        (lane_report[4][14]),
+    .rst_n           (lane_control[4].rst_n),
+    .doc_valid       (lane_doc[4].beat.valid),
+    .doc_sel         (lane_doc[4].select),
+    .doc_data        (lane_doc[4].beat.data),
+    .doc_last        (lane_doc[4].beat.last),
+    .doc_bytes       (lane_doc[4].beat.bytes),
+    .doc_inject      (lane_doc[4].beat.inject),
+    .doc_credit      (lane_report[4].credit),
+    .cfg_trie_we     (lane_doc[4].beat.trie_we),
+    .cfg_trie_addr   (lane_doc[4].beat.trie_addr),
+    .cfg_ncols       (lane_doc[4].beat.ncols),
+    .row_done        (lane_report[4].row_done),
     .row_req         (lane_row_req[4]),
-    .row_valid       (lane_report[4][144]),
-    .row_data        (lane_report[4][142:15]),
-    .row_last        (lane_report[4][143]),
-    .stat_idle       (lane_report[4][12]),
-    .stat_ecc_corr   (lane_report[4][11]),
-    .stat_ecc_uncorr (lane_report[4][10]),
-    .stat_trie_err   (lane_report[4][9]),
-    .bist_mode       (group_control[2][12]),
-    .bist_valid      (group_control[2][11]),
-    .bist_we         (group_control[2][10]),
-    .bist_addr       (group_control[2][9:2]),
-    .bist_data       (group_control[2][1]),
-    .bist_clear      (group_control[2][0]),
-    .bist_fail       (lane_report[4][8:0]),
+    .row_valid       (lane_report[4].row_valid),
+    .row_data        (lane_report[4].row_data),
+    .row_last        (lane_report[4].row_last),
+    .stat_idle       (lane_report[4].idle),
+    .stat_ecc_corr   (lane_report[4].ecc_corrected),
+    .stat_ecc_uncorr (lane_report[4].ecc_uncorrectable),
+    .stat_trie_err   (lane_report[4].trie_error),
+    .bist_mode       (lane_control[4].bist_mode),
+    .bist_valid      (lane_control[4].bist_valid),
+    .bist_we         (lane_control[4].bist_we),
+    .bist_addr       (lane_control[4].bist_addr),
+    .bist_data       (lane_control[4].bist_data),
+    .bist_clear      (lane_control[4].bist_clear),
+    .bist_fail       (lane_report[4].bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (scan_in[23:16]),
     .scan_out        (lane_scan_out[4])
   );
 
-
   dbmd_lane u_lane5 (
     .clk             (group_clk[2]),
-    .rst_n           (group_control[2][13]),
-    .doc_valid       (group_broadcast[2][280]),
-    .doc_sel         (group_broadcast[2][279]),
-    .doc_data        (group_broadcast[2][277:22]),
-    .doc_last        (group_broadcast[2][21]),
-    .doc_bytes       (group_broadcast[2][20:15]),
-    .doc_inject      (group_broadcast[2][14:13]),
-    .doc_credit      (lane_report[5][13]),
-    .cfg_trie_we     (group_broadcast[2][12]),
-    .cfg_trie_addr   (group_broadcast[2][11:6]),
-    .cfg_ncols       (group_broadcast[2][5:0]),
-    .row_done        (lane_report[5][14]),
+    .rst_n           (lane_control[5].rst_n),
+    .doc_valid       (lane_doc[5].beat.valid),
+    .doc_sel         (lane_doc[5].select),
+    .doc_data        (lane_doc[5].beat.data),
+    .doc_last        (lane_doc[5].beat.last),
+    .doc_bytes       (lane_doc[5].beat.bytes),
+    .doc_inject      (lane_doc[5].beat.inject),
+    .doc_credit      (lane_report[5].credit),
+    .cfg_trie_we     (lane_doc[5].beat.trie_we),
+    .cfg_trie_addr   (lane_doc[5].beat.trie_addr),
+    .cfg_ncols       (lane_doc[5].beat.ncols),
+    .row_done        (lane_report[5].row_done),
     .row_req         (lane_row_req[5]),
-    .row_valid       (lane_report[5][144]),
-    .row_data        (lane_report[5][142:15]),
-    .row_last        (lane_report[5][143]),
-    .stat_idle       (lane_report[5][12]),
-    .stat_ecc_corr   (lane_report[5][11]),
-    .stat_ecc_uncorr (lane_report[5][10]),
-    .stat_trie_err   (lane_report[5][9]),
-    .bist_mode       (group_control[2][12]),
-    .bist_valid      (group_control[2][11]),
-    .bist_we         (group_control[2][10]),
-    .bist_addr       (group_control[2][9:2]),
-    .bist_data       (group_control[2][1]),
-    .bist_clear      (group_control[2][0]),
-    .bist_fail       (lane_report[5][8:0]),
+    .row_valid       (lane_report[5].row_valid),
+    .row_data        (lane_report[5].row_data),
+    .row_last        (lane_report[5].row_last),
+    .stat_idle       (lane_report[5].idle),
+    .stat_ecc_corr   (lane_report[5].ecc_corrected),
+    .stat_ecc_uncorr (lane_report[5].ecc_uncorrectable),
+    .stat_trie_err   (lane_report[5].trie_error),
+    .bist_mode       (lane_control[5].bist_mode),
+    .bist_valid      (lane_control[5].bist_valid),
+    .bist_we         (lane_control[5].bist_we),
+    .bist_addr       (lane_control[5].bist_addr),
+    .bist_data       (lane_control[5].bist_data),
+    .bist_clear      (lane_control[5].bist_clear),
+    .bist_fail       (lane_report[5].bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (lane_scan_out[4]),
     .scan_out        (lane_scan_out[5])
   );
 
-
   dbmd_lane u_lane6 (
     .clk             (group_clk[3]),
-    .rst_n           (group_control[3][13]),
-    .doc_valid       (group_broadcast[3][280]),
-    .doc_sel         (group_broadcast[3][278]),
-    .doc_data        (group_broadcast[3][277:22]),
-    .doc_last        (group_broadcast[3][21]),
-    .doc_bytes       (group_broadcast[3][20:15]),
-    .doc_inject      (group_broadcast[3][14:13]),
-    .doc_credit      (lane_report[6][13]),
-    .cfg_trie_we     (group_broadcast[3][12]),
-    .cfg_trie_addr   (group_broadcast[3][11:6]),
-    .cfg_ncols       (group_broadcast[3][5:0]),
-    .row_done        (lane_report[6][14]),
+    .rst_n           (lane_control[6].rst_n),
+    .doc_valid       (lane_doc[6].beat.valid),
+    .doc_sel         (lane_doc[6].select),
+    .doc_data        (lane_doc[6].beat.data),
+    .doc_last        (lane_doc[6].beat.last),
+    .doc_bytes       (lane_doc[6].beat.bytes),
+    .doc_inject      (lane_doc[6].beat.inject),
+    .doc_credit      (lane_report[6].credit),
+    .cfg_trie_we     (lane_doc[6].beat.trie_we),
+    .cfg_trie_addr   (lane_doc[6].beat.trie_addr),
+    .cfg_ncols       (lane_doc[6].beat.ncols),
+    .row_done        (lane_report[6].row_done),
     .row_req         (lane_row_req[6]),
-    .row_valid       (lane_report[6][144]),
-    .row_data        (lane_report[6][142:15]),
-    .row_last        (lane_report[6][143]),
-    .stat_idle       (lane_report[6][12]),
-    .stat_ecc_corr   (lane_report[6][11]),
-    .stat_ecc_uncorr (lane_report[6][10]),
-    .stat_trie_err   (lane_report[6][9]),
-    .bist_mode       (group_control[3][12]),
-    .bist_valid      (group_control[3][11]),
-    .bist_we         (group_control[3][10]),
-    .bist_addr       (group_control[3][9:2]),
-    .bist_data       (group_control[3][1]),
-    .bist_clear      (group_control[3][0]),
-    .bist_fail       (lane_report[6][8:0]),
+    .row_valid       (lane_report[6].row_valid),
+    .row_data        (lane_report[6].row_data),
+    .row_last        (lane_report[6].row_last),
+    .stat_idle       (lane_report[6].idle),
+    .stat_ecc_corr   (lane_report[6].ecc_corrected),
+    .stat_ecc_uncorr (lane_report[6].ecc_uncorrectable),
+    .stat_trie_err   (lane_report[6].trie_error),
+    .bist_mode       (lane_control[6].bist_mode),
+    .bist_valid      (lane_control[6].bist_valid),
+    .bist_we         (lane_control[6].bist_we),
+    .bist_addr       (lane_control[6].bist_addr),
+    .bist_data       (lane_control[6].bist_data),
+    .bist_clear      (lane_control[6].bist_clear),
+    .bist_fail       (lane_report[6].bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (scan_in[31:24]),
     .scan_out        (lane_scan_out[6])
   );
 
-
   dbmd_lane u_lane7 (
     .clk             (group_clk[3]),
-    .rst_n           (group_control[3][13]),
-    .doc_valid       (group_broadcast[3][280]),
-    .doc_sel         (group_broadcast[3][279]),
-    .doc_data        (group_broadcast[3][277:22]),
-    .doc_last        (group_broadcast[3][21]),
-    .doc_bytes       (group_broadcast[3][20:15]),
-    .doc_inject      (group_broadcast[3][14:13]),
-    .doc_credit      (lane_report[7][13]),
-    .cfg_trie_we     (group_broadcast[3][12]),
-    .cfg_trie_addr   (group_broadcast[3][11:6]),
-    .cfg_ncols       (group_broadcast[3][5:0]),
-    .row_done        (lane_report[7][14]),
+    .rst_n           (lane_control[7].rst_n),
+    .doc_valid       (lane_doc[7].beat.valid),
+    .doc_sel         (lane_doc[7].select),
+    .doc_data        (lane_doc[7].beat.data),
+    .doc_last        (lane_doc[7].beat.last),
+    .doc_bytes       (lane_doc[7].beat.bytes),
+    .doc_inject      (lane_doc[7].beat.inject),
+    .doc_credit      (lane_report[7].credit),
+    .cfg_trie_we     (lane_doc[7].beat.trie_we),
+    .cfg_trie_addr   (lane_doc[7].beat.trie_addr),
+    .cfg_ncols       (lane_doc[7].beat.ncols),
+    .row_done        (lane_report[7].row_done),
     .row_req         (lane_row_req[7]),
-    .row_valid       (lane_report[7][144]),
-    .row_data        (lane_report[7][142:15]),
-    .row_last        (lane_report[7][143]),
-    .stat_idle       (lane_report[7][12]),
-    .stat_ecc_corr   (lane_report[7][11]),
-    .stat_ecc_uncorr (lane_report[7][10]),
-    .stat_trie_err   (lane_report[7][9]),
-    .bist_mode       (group_control[3][12]),
-    .bist_valid      (group_control[3][11]),
-    .bist_we         (group_control[3][10]),
-    .bist_addr       (group_control[3][9:2]),
-    .bist_data       (group_control[3][1]),
-    .bist_clear      (group_control[3][0]),
-    .bist_fail       (lane_report[7][8:0]),
+    .row_valid       (lane_report[7].row_valid),
+    .row_data        (lane_report[7].row_data),
+    .row_last        (lane_report[7].row_last),
+    .stat_idle       (lane_report[7].idle),
+    .stat_ecc_corr   (lane_report[7].ecc_corrected),
+    .stat_ecc_uncorr (lane_report[7].ecc_uncorrectable),
+    .stat_trie_err   (lane_report[7].trie_error),
+    .bist_mode       (lane_control[7].bist_mode),
+    .bist_valid      (lane_control[7].bist_valid),
+    .bist_we         (lane_control[7].bist_we),
+    .bist_addr       (lane_control[7].bist_addr),
+    .bist_data       (lane_control[7].bist_data),
+    .bist_clear      (lane_control[7].bist_clear),
+    .bist_fail       (lane_report[7].bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (lane_scan_out[6]),

@@ -159,7 +159,7 @@ module dbmd_collector #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [FILL_BITS-1:0]    buffered;
-  logic [3:0]              rows_ready;
+  logic [FILL_BITS-1:0]    rows_ready;
   logic [257:0]            head_beat;
   logic                    load;
   logic                    load_header;
@@ -170,7 +170,7 @@ module dbmd_collector #(
 
   assign head_beat = buffer[read_pointer];
   assign load = buffered != '0 && (!row_valid_out || m_axis_row_tready) &&
-                (!head_beat[257] || rows_ready != 4'd0);
+                (!head_beat[257] || rows_ready != '0);
   assign load_header = load && head_beat[257];
 
   // Each entry and the output register is clocked only when it loads,
@@ -199,7 +199,7 @@ module dbmd_collector #(
       write_pointer <= '0;
       read_pointer <= '0;
       buffered <= '0;
-      rows_ready <= 4'd0;
+      rows_ready <= '0;
       row_valid_out <= 1'b0;
       m_axis_row_tuser <= 1'b0;
       m_axis_row_tlast <= 1'b0;
@@ -211,7 +211,7 @@ module dbmd_collector #(
         read_pointer <= advance(read_pointer);
       end
       buffered <= buffered + FILL_BITS'(write) - FILL_BITS'(load);
-      rows_ready <= rows_ready + 4'(write && merged_last) - 4'(load_header);
+      rows_ready <= rows_ready + FILL_BITS'(write && merged_last) - FILL_BITS'(load_header);
       if (load) begin
         row_valid_out <= 1'b1;
         m_axis_row_tuser <= head_beat[257];

@@ -37,6 +37,7 @@ module dbmd_core_control
   input  logic           collector_empty,
 
   input  logic [7:0]     lane_idle,
+  input  logic [7:0]     lane_credit,
   input  logic [7:0]     lane_ecc_corrected,
   input  logic [7:0]     lane_ecc_uncorrectable,
   input  logic [7:0]     lane_trie_error,
@@ -72,7 +73,11 @@ module dbmd_core_control
     .ack    (command_ack)
   );
 
-  assign idle = !in_document && order_empty && collector_empty && (&lane_idle);
+  // A lane reports idle while its backlog of row credits still drains, one
+  // credit a cycle without a gap, so the drain also waits for a cycle with no
+  // credit. Idle and the credit share the lane's row relay, so a lane seen
+  // idle without a credit has none left in the lane or in the relay.
+  assign idle = !in_document && order_empty && collector_empty && (&(lane_idle & ~lane_credit));
   assign drained = dispatch_quiet && idle;
 
   always_ff @(posedge clk) begin

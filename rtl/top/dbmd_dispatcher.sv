@@ -1,14 +1,11 @@
 // Dispatcher: takes documents from the input stream and broadcasts each beat
-// to all lanes with a one-hot select. At each document boundary the document
-// goes to the next lane in rotation that holds a bank credit, provided the
-// order FIFO has room. The choice for the next document is kept one cycle
-// ahead, so tready is a register output and no bubble falls between documents.
-// The order FIFO push and the end of an error injection's arming follow a
-// document start by one cycle, from registers, so that the input stream's
-// valid does not reach the order FIFO or the hub; the start in flight counts
-// against the FIFO's room, and a start in the cycle after an injection was
-// taken gets none.
-// Trie node writes use the same broadcast register while dispatch is stopped.
+// to all lanes with a one-hot select. Each document goes to the lane with the
+// fewest queued rows among those with 256 free rows, fewer than 32 documents
+// and room in the order FIFO, ties going to the first lane in rotation after
+// the one used last. The choice is made two cycles ahead from registered
+// counters, so tready is a register output and no bubble falls between
+// documents. Trie node writes use the same broadcast register while dispatch
+// is stopped.
 module dbmd_dispatcher #(
   parameter int RESET_HOLD = 11,
   parameter int ORDER_DEPTH = 128
@@ -26,6 +23,7 @@ module dbmd_dispatcher #(
   input  logic                         bist_mode,
   input  logic                         stop,
   input  logic [7:0]                   credit_return,
+  input  logic [7:0]                   row_done,
   input  logic [$clog2(ORDER_DEPTH):0] order_count,
   output logic                         order_push,
   output logic [2:0]                   order_lane,
@@ -51,31 +49,50 @@ module dbmd_dispatcher #(
   output logic [5:0]                   cfg_ncols
 );
 
-  // First lane at or after base + 1 in rotation that is available
-  function automatic logic [3:0] rotate_search(input logic [2:0] base, input logic [7:0] available);
+  // Lane with the most free rows among the candidates, ties going to the first
+  // in rotation after base. more_free[i][j] says that lane i has more free rows
+  // than lane j, and the result is a valid bit and the lane.
+  function automatic logic [3:0] choose_lane(input logic [2:0] base, input logic [7:0] candidate,
+                                             input logic [7:0][7:0] more_free);
+    logic [7:0] wins;
     logic [3:0] result;
-    logic [2:0] lane;
-    result = 4'd0;
-    for (int offset = 8; offset >= 1; offset--) begin
-      lane = 3'(base + 3'(offset));
-      if (available[lane]) begin
-        result = {1'b1, lane};
+    logic       earlier;
+    for (int i = 0; i < 8; i++) begin
+      wins[i] = candidate[i];
+      for (int j = 0; j < 8; j++) begin
+        if (j != i) begin
+          earlier = 3'(3'(i) - base - 3'd1) < 3'(3'(j) - base - 3'd1);
+          wins[i] = wins[i] && (!candidate[j] || more_free[i][j] || (!more_free[j][i] && earlier));
+        end
+      end
+    end
+    result = {|wins, 3'd0};
+    for (int i = 0; i < 8; i++) begin
+      if (wins[i]) begin
+        result[2:0] = result[2:0] | 3'(i);
       end
     end
     return result;
   endfunction
 
-  logic [1:0] credit [8];
-  logic [2:0] last_lane;
-  logic [2:0] next_lane;
-  logic [2:0] document_lane;
+  logic [9:0]      free_rows [8];
+  logic [5:0]      documents_held [8];
+  logic [7:0]      eligible;
+  logic [7:0][7:0] more_free;
+  logic [2:0]      last_lane;
+  logic [2:0]      next_lane;
+  logic [7:0]      reserve_left;
+  logic [7:0]      reserve_next;
+  logic            refund_valid;
+  logic [7:0]      refund_rows;
   logic [$clog2(RESET_HOLD+1)-1:0] hold_count;
 
   logic       accept;
   logic       start;
   logic       in_document_next;
-  logic [7:0] available_idle;
-  logic [7:0] available_start;
+  logic [7:0] recent;
+  logic [7:0] candidate_idle;
+  logic [7:0] candidate_start;
   logic [3:0] search_idle;
   logic [3:0] search_start;
   logic [3:0] search_next;
@@ -96,14 +113,61 @@ module dbmd_dispatcher #(
   assign start = accept && !in_document;
   assign in_document_next = in_document ? !(accept && s_axis_doc_tlast) : (accept && !s_axis_doc_tlast);
 
-  // Next lane, with and without a document starting this cycle
-  for (genvar l = 0; l < 8; l++) begin : g_available
-    assign available_idle[l] = credit[l] != 2'd0 || credit_return[l];
-    assign available_start[l] = (3'(l) == next_lane) ? (credit[l] == 2'd2 || credit_return[l]) : available_idle[l];
+  // Row reservation. A start takes 256 rows of its lane at once, and the
+  // cycle after the last beat gives back the rows that the document did not
+  // use, so free_rows never counts a row that a beat still to come may take.
+  // Beats past the 256th are dropped by the lane and take nothing.
+  assign reserve_next = start ? 8'd255 : reserve_left - 8'(reserve_left != 8'd0);
+
+  // Free rows and documents held per lane. Only the start lowers a count,
+  // and it only picks between two sums made from registers.
+  for (genvar l = 0; l < 8; l++) begin : g_lane_count
+    logic       refund_here;
+    logic       start_here;
+    logic [9:0] sum;
+    logic [5:0] held;
+
+    assign refund_here = refund_valid && last_lane == 3'(l);
+    assign start_here = start && next_lane == 3'(l);
+    assign sum = free_rows[l] + 10'(credit_return[l]) + (refund_here ? 10'(refund_rows) : 10'd0);
+    assign held = documents_held[l] - 6'(row_done[l]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_rows[l] <= 10'd512;
+        documents_held[l] <= 6'd0;
+      end else begin
+        free_rows[l] <= start_here ? {sum[9:8] - 2'd1, sum[7:0]} : sum;
+        documents_held[l] <= start_here ? held + 6'd1 : held;
+      end
+    end
   end
 
-  assign search_idle = rotate_search(last_lane, available_idle);
-  assign search_start = rotate_search(next_lane, available_start);
+  // Lane choice, first stage: eligibility and pairwise order of the counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= 8'd0;
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        eligible[l] <= free_rows[l][9:8] != 2'd0 && !documents_held[l][5];
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        more_free[i][j] <= free_rows[i] > free_rows[j];
+      end
+    end
+  end
+
+  // Second stage. The counters were compared a cycle ago, so a lane started in
+  // the previous cycle or in this one has lost 256 rows since, and it sits
+  // this choice out.
+  assign recent = push_pending ? 8'(1) << last_lane : 8'd0;
+  assign candidate_idle = eligible & ~recent;
+  assign candidate_start = eligible & ~recent & ~(8'(1) << next_lane);
+
+  assign search_idle = choose_lane(last_lane, candidate_idle, more_free);
+  assign search_start = choose_lane(next_lane, candidate_start, more_free);
   assign search_next = start ? search_start : search_idle;
 
   // The start in flight counts as stored. The collector's pop is left out,
@@ -114,41 +178,42 @@ module dbmd_dispatcher #(
   assign ready_next = hold_count == '0 && !bist_mode &&
                       (in_document_next || (!stop && search_next[3] && order_room));
 
-  // Lane choice and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int l = 0; l < 8; l++) begin
-        credit[l] <= 2'd2;
-      end
       last_lane <= 3'd7;
       next_lane <= 3'd0;
-      document_lane <= 3'd0;
       in_document <= 1'b0;
       ready <= 1'b0;
       push_pending <= 1'b0;
+      refund_valid <= 1'b0;
       hold_count <= ($clog2(RESET_HOLD+1))'(RESET_HOLD);
     end else begin
-      for (int l = 0; l < 8; l++) begin
-        credit[l] <= credit[l] + 2'(credit_return[l]) - 2'(start && 3'(l) == next_lane);
-      end
       if (start) begin
         last_lane <= next_lane;
-        document_lane <= next_lane;
       end
       next_lane <= search_next[2:0];
       push_pending <= start;
       in_document <= in_document_next;
       ready <= ready_next;
+      refund_valid <= accept && s_axis_doc_tlast;
       if (hold_count != '0) begin
         hold_count <= hold_count - 1'b1;
       end
     end
   end
 
-  // Push of the document started in the previous cycle, whose lane is held
-  // in document_lane until the next start
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      reserve_left <= reserve_next;
+    end
+    refund_rows <= reserve_next;
+  end
+
+  // Push of the document started in the previous cycle, from registers, so
+  // that the input stream's valid does not reach the order FIFO. Its lane is
+  // held in last_lane until the next start, and so is the refund's.
   assign order_push = push_pending;
-  assign order_lane = document_lane;
+  assign order_lane = last_lane;
 
   // The injection taken by the previous start clears its arming now, so the
   // arming seen in this cycle is stale and a start now gets none
@@ -165,7 +230,7 @@ module dbmd_dispatcher #(
     end
   end
 
-  assign beat_lane = start ? next_lane : document_lane;
+  assign beat_lane = start ? next_lane : last_lane;
 
   // Broadcast register
   always_ff @(posedge clk) begin

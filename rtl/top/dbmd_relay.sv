@@ -3,7 +3,10 @@ module dbmd_relay #(
   parameter int WIDTH = 1,
   parameter int STAGES = 1
 ) (
+  // A lane fed straight from a trunk stage has a relay of no stages
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             clk,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
