@@ -24,6 +24,8 @@
     "rtl/lane/dbmd_row_reader.sv",
     "rtl/lane/dbmd_mem_trie.sv",
     "rtl/lane/dbmd_trie_store.sv",
+    "rtl/lane/dbmd_document_queue.sv",
+    "rtl/lane/dbmd_row_credit.sv",
     "rtl/lane/dbmd_lane.sv",
     "models/fakeram_256x128.v",
     "models/fakeram7_256x34.v",

@@ -13,10 +13,12 @@ set channel [snap_down $::env(LANE_CHANNEL) 0.192]
 
 # The long arm holds six lanes, each with its port channel on its right, and
 # sets the width. The height follows from the 3:2 outline, and the lower half
-# must hold the spine, one lane and the row channel.
-set margin 2.16
+# must hold the spine, one lane and the row channel. Half the height is a
+# whole number of rows and half the width a whole number of sites, so that
+# the notch's edges fall on the row and site grid.
+set margin 1.08
 set width [expr {2 * $margin + 6 * ($lane_width + $channel)}]
-set height [snap_up [expr {$width / 1.5}] 8.64]
+set height [snap_up [expr {$width / 1.5}] 0.54]
 set width [snap_up [expr {1.5 * $height}] 3.456]
 set spine [expr {$height / 2 - $channel - $lane_height}]
 if {$spine < $::env(SPINE_HEIGHT)} {

@@ -39,13 +39,14 @@ proc pin_point {iterm} {
     [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2}]]
 }
 
-# A crossing's x: over the lane under the hub, spread one M7 track pair
-# apart in the order of the crossings, so that a bus takes a band of
-# neighbouring tracks and none crowds into the channels beside the lane
+# A crossing's x: over the middle of the lane under the hub, spread one M7
+# track pair apart in the order of the crossings, so that a bus takes a band
+# of neighbouring tracks. Crossings within a few um of the lane's edges went
+# down the channels beside it instead, on M3 and M5, and overflowed them.
 proc hop_x {x count} {
   dict with ::hop_geometry {}
-  set x0 [expr {$under_x0 + 3.0}]
-  set span [expr {$under_x1 - $under_x0 - 6.0}]
+  set x0 [expr {$under_x0 + 15.0}]
+  set span [expr {$under_x1 - $under_x0 - 30.0}]
   return [expr {$x0 + fmod($count * 0.128, $span)}]
 }
 

@@ -84,5 +84,6 @@ foreach inst $flops {
 }
 flow_status "dbmd_cluster $placed dispatcher input registers placed beside the document pins"
 
-# Relays, the core control and the APB block
+# APB registers in the spine, then the relays and the core control
+source $::env(PROJECT_ROOT)/flow/dbmd_cluster/spine.tcl
 source $::env(PROJECT_ROOT)/flow/dbmd_cluster/relays.tcl

@@ -142,29 +142,50 @@ proc place_flops {label flops x0 y0 x1 y1} {
 # Broadcast trunk: one stage in the hub for every lane, one in the spine
 # under lane 4 for the spine lanes, one under lane 6 for the two far lanes,
 # and a stage of their own for lane 2 in the strip and lane 7 beside its
-# channel
+# channel. The hub's stage sits on its left, next to the gap that leads to
+# lanes 0 and 1 and above the crossing to the spine.
 set halo 1.2
 set spine_high [expr {$core_y0 + 36.0}]
-place_flops hub_doc [relay_stage u_relay_doc_hub 0] [expr {$hub_x0 + 30}] [expr {$row_y1 + 26}] [expr {$hub_x1 - 30}] [expr {$row_y1 + 52}]
+place_flops hub_doc [relay_stage u_relay_doc_hub 0] [expr {$hub_x0 + $halo}] [expr {$row_y1 + 26}] [expr {$hub_x0 + 52}] [expr {$row_y1 + 80}]
 place_flops spine_doc [relay_stage u_relay_doc_spine 0] [expr {$under_x0 + 40}] $spine_high [expr {$under_x0 + 75}] [expr {$spine_y1 - 2}]
 place_flops far_doc [relay_stage u_relay_doc_far 0] [expr {[lindex $lane(6) 0] + 40}] $spine_high [expr {[lindex $lane(6) 0] + 75}] [expr {$spine_y1 - 2}]
 place_flops lane2_doc [relay_stage u_relay_lane2_doc 0] [expr {[lindex $lane(0) 0] + 40}] [expr {$strip_y0 + $halo}] [expr {[lindex $lane(0) 0] + 75}] [expr {$strip_y0 + 28}]
 place_flops lane7_doc [relay_stage u_relay_lane7_doc 0] [expr {[lindex $lane(7) 0] + 60}] $spine_high [expr {[lindex $lane(7) 0] + 95}] [expr {$spine_y1 - 2}]
 
 # Row landings along the hub's lower edge, in the order in which their wires
-# arrive: lanes 0 and 1 from the gap on the left, the spine lanes over lane 4,
-# lane 4 up its channel on the right. Lane 2's rows come along the strip.
+# arrive: lanes 0 and 1 from the gap on the left, the spine lanes' merged
+# transfers and their own status bits over lane 4, lane 4 up its channel on
+# the right. Lane 2's rows come along the strip.
 set band_y0 [expr {$row_y1 + $halo}]
 set band_y1 [expr {$row_y1 + 24}]
 set x $hub_x0
-foreach index {0 1 3 5 6 7 4} {
-  set relay u_relay_lane${index}_row
+set landings {u_relay_lane0_row u_relay_lane1_row u_relay_spine_row u_relay_lane4_row}
+set step 27
+if {[llength [scan_flops u_relay_spine_row/q*]] == 0} {
+  set landings {u_relay_lane0_row u_relay_lane1_row u_relay_lane3_row u_relay_lane5_row u_relay_lane6_row u_relay_lane7_row u_relay_lane4_row}
+  set step 21
+}
+foreach relay $landings {
   set last [expr {[llength [scan_flops $relay/g_stages*]] / max([llength [scan_flops $relay/q*]], 1)}]
-  place_flops lane${index}_row [relay_stage $relay $last] [expr {$x + $halo}] $band_y0 [expr {$x + 20}] $band_y1
-  set x [expr {$x + 21}]
+  place_flops [string range $relay 8 end] [relay_stage $relay $last] [expr {$x + $halo}] $band_y0 [expr {$x + $step - 1}] $band_y1
+  set x [expr {$x + $step}]
+  if {$relay eq "u_relay_spine_row"} {
+    foreach index {3 5 6 7} {
+      set status u_relay_lane${index}_status
+      set last [expr {[llength [scan_flops $status/g_stages*]] / max([llength [scan_flops $status/q*]], 1)}]
+      place_flops lane${index}_status [relay_stage $status $last] [expr {$x + $halo}] $band_y0 [expr {$x + 6}] $band_y1
+      set x [expr {$x + 7}]
+    }
+  }
 }
 place_flops lane2_row [relay_stage u_relay_lane2_row 1] [expr {$hub_x0 + $halo}] [expr {$strip_y0 - 30}] [expr {$hub_x0 + 25}] [expr {$strip_y0 - 2}]
 place_flops lane2_row_strip [relay_stage u_relay_lane2_row 0] [expr {[lindex $lane(0) 0] + 80}] [expr {$strip_y0 + $halo}] [expr {[lindex $lane(0) 0] + 115}] [expr {$strip_y0 + 28}]
+
+# The collector's buffer and output registers right of the hub's stage and
+# above the landings, between the landings and the row pins at the inner
+# corner. Left to the placer, its logic filled the band of the landings and
+# took 5,500 of the 17,700 nets that global routing ran through it.
+place_bank u_collector/* [expr {$hub_x0 + 54}] [expr {$row_y1 + 26}] [expr {$hub_x1 - 2}] [expr {$row_y1 + 112}]
 
 # Spine stages of the rows, at most about 350 um of wire apart, the last
 # under lane 4 so that the climb over it is one hop
@@ -175,10 +196,9 @@ place_flops lane6_row_far [relay_stage u_relay_lane6_row 0] [expr {[lindex $lane
 place_flops lane7_row_spine [relay_stage u_relay_lane7_row 1] [expr {[lindex $lane(5) 0] + 10}] $spine_high [expr {[lindex $lane(5) 0] + 45}] [expr {$spine_y1 - 2}]
 place_flops lane7_row_far [relay_stage u_relay_lane7_row 0] [expr {[lindex $lane(6) 0] + 90}] $spine_high [expr {[lindex $lane(6) 0] + 125}] [expr {$spine_y1 - 2}]
 
-# Core control in the hub above the row landings, and the APB block above
-# it. The APB block talks to the core control over the handshakes' held
-# command and status (about 390 wires, bounded to one core period), and to
-# its pins on the bottom edge over 82 wires with 5.5 ns to spare, so it sits
-# in the hub and only its port wires cross the lane under the hub.
-place_bank u_core_control/* [expr {$hub_x0 + 10}] [expr {$row_y1 + 54}] [expr {$hub_x1 - 10}] [expr {$row_y1 + 80}]
-place_bank u_apb_registers/* [expr {$hub_x0 + 4}] [expr {$row_y1 + 82}] [expr {$hub_x1 - 14}] [expr {$row_y1 + 112}]
+# Core control in the spine beside the APB registers. The handshakes' held
+# command and status between them are bounded to one core period, and in
+# capture mode the APB registers run on the core clock with half a period
+# from their pins, so both stay by the pins on the bottom edge. The trie word
+# then climbs to the dispatcher over lane 4 as one register-to-register hop.
+place_bank u_core_control/* [expr {$under_x0 + 60}] [expr {$core_y0 + 3}] [expr {$under_x1 - 4}] [expr {$spine_high - 3}]

@@ -43,8 +43,9 @@ module dbmd_cluster
   // Relay stages per lane, set by the floorplan. The broadcast runs down a
   // trunk of three stages (the hub, the spine under lane 4 and the spine
   // under lane 6), and each lane takes it from one of them through a tail of
-  // its own. Row ports are relayed by distance, and requests are padded so
-  // that every lane has the same round trip.
+  // its own. Row ports are relayed by distance (for the spine lanes the last
+  // stage is the landing of their merged transfers), and requests are padded
+  // so that every lane has the same round trip.
   function automatic int trunk_stages(input int lane);
     case (lane)
       3, 5:    return 2;
@@ -119,6 +120,25 @@ module dbmd_cluster
     return slot;
   endfunction
 
+  // Lanes reached through the spine. Their row transfers are merged in the
+  // spine under lane 4 and climb to the hub as one bundle, in slots taken in
+  // lane order.
+  localparam int SPINE_COUNT = trunk_lanes(2);
+
+  function automatic logic [LANES-1:0] spine_lanes();
+    logic [LANES-1:0] lanes;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes[lane] = trunk_stages(lane) >= 2;
+    end
+    return lanes;
+  endfunction
+
+  localparam logic [LANES-1:0] SPINE_LANES = spine_lanes();
+
+  function automatic int spine_slot(input int lane);
+    return trunk_slot(2, lane);
+  endfunction
+
   // The collector reserves buffer room for a whole row when it sends the
   // request, and the row's first beat leaves ROW_ROUND_TRIP + 6 + T cycles
   // later (T transfers a row). For 16-column rows (10 transfers, 5 beats) to
@@ -185,16 +205,24 @@ module dbmd_cluster
   } lane_control_t;
 
   typedef struct packed {
-    logic         row_valid;
-    logic         row_last;
-    logic [127:0] row_data;
-    logic         row_done;
-    logic         credit;
-    logic         idle;
-    logic         ecc_corrected;
-    logic         ecc_uncorrectable;
-    logic         trie_error;
-    logic [8:0]   bist_fail;
+    logic         valid;
+    logic         last;
+    logic [127:0] data;
+  } row_transfer_t;
+
+  typedef struct packed {
+    logic       row_done;
+    logic       credit;
+    logic       idle;
+    logic       ecc_corrected;
+    logic       ecc_uncorrectable;
+    logic       trie_error;
+    logic [8:0] bist_fail;
+  } lane_status_t;
+
+  typedef struct packed {
+    row_transfer_t row;
+    lane_status_t  status;
   } lane_report_t;
 
   // Test control and group clock gates. The group gates take their enable
@@ -328,6 +356,8 @@ module dbmd_cluster
   logic [71:0]  lane_bist_fail;
   logic [7:0]   row_req;
 
+  row_transfer_t spine_landed;
+
   logic         stop;
   logic         trie_write;
   logic [255:0] trie_word;
@@ -457,7 +487,8 @@ module dbmd_cluster
   );
 
   dbmd_collector #(
-    .BUFFER_DEPTH (row_buffer_depth())
+    .BUFFER_DEPTH (row_buffer_depth()),
+    .SPINE_LANES  (SPINE_LANES)
   ) u_collector (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -471,6 +502,9 @@ module dbmd_cluster
     .row_valid         (lane_row_valid),
     .row_last          (lane_row_last),
     .row_data          (lane_row_data),
+    .spine_valid       (spine_landed.valid),
+    .spine_last        (spine_landed.last),
+    .spine_data        (spine_landed.data),
     .ncols             (ncols),
     .epoch             (epoch),
     .empty             (collector_empty),
@@ -524,6 +558,8 @@ module dbmd_cluster
   localparam int LANE_BROADCAST_BITS = $bits(lane_broadcast_t);
   localparam int CONTROL_BITS = $bits(lane_control_t);
   localparam int REPORT_BITS = $bits(lane_report_t);
+  localparam int TRANSFER_BITS = $bits(row_transfer_t);
+  localparam int STATUS_BITS = $bits(lane_status_t);
 
   broadcast_t                    broadcast;
   broadcast_t                    hub_beat;
@@ -545,7 +581,10 @@ module dbmd_cluster
   lane_control_t                 lane_control [LANES];
 
   lane_report_t                  lane_report [LANES];
-  lane_report_t                  hub_report [LANES];
+  row_transfer_t                 hub_row [LANES];
+  lane_status_t                  hub_status [LANES];
+  row_transfer_t                 spine_row [SPINE_COUNT];
+  row_transfer_t                 spine_merged;
   logic [7:0]                    lane_row_req;
 
   assign broadcast = '{valid: doc_valid, data: doc_data, last: doc_last, bytes: doc_bytes, inject: doc_inject,
@@ -657,7 +696,7 @@ module dbmd_cluster
   ) u_relay_lane0_row (
     .clk (core_clk),
     .d   (lane_report[0]),
-    .q   (hub_report[0])
+    .q   ({hub_row[0], hub_status[0]})
   );
 
   dbmd_relay #(
@@ -694,7 +733,7 @@ module dbmd_cluster
   ) u_relay_lane1_row (
     .clk (core_clk),
     .d   (lane_report[1]),
-    .q   (hub_report[1])
+    .q   ({hub_row[1], hub_status[1]})
   );
 
   dbmd_relay #(
@@ -731,7 +770,7 @@ module dbmd_cluster
   ) u_relay_lane2_row (
     .clk (core_clk),
     .d   (lane_report[2]),
-    .q   (hub_report[2])
+    .q   ({hub_row[2], hub_status[2]})
   );
 
   dbmd_relay #(
@@ -763,12 +802,21 @@ module dbmd_cluster
   );
 
   dbmd_relay #(
-    .WIDTH  (REPORT_BITS),
-    .STAGES (row_stages(3))
+    .WIDTH  (TRANSFER_BITS),
+    .STAGES (row_stages(3) - 1)
   ) u_relay_lane3_row (
     .clk (core_clk),
-    .d   (lane_report[3]),
-    .q   (hub_report[3])
+    .d   (lane_report[3].row),
+    .q   (spine_row[spine_slot(3)])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (STATUS_BITS),
+    .STAGES (row_stages(3))
+  ) u_relay_lane3_status (
+    .clk (core_clk),
+    .d   (lane_report[3].status),
+    .q   (hub_status[3])
   );
 
   dbmd_relay #(
@@ -805,7 +853,7 @@ module dbmd_cluster
   ) u_relay_lane4_row (
     .clk (core_clk),
     .d   (lane_report[4]),
-    .q   (hub_report[4])
+    .q   ({hub_row[4], hub_status[4]})
   );
 
   dbmd_relay #(
@@ -837,12 +885,21 @@ module dbmd_cluster
   );
 
   dbmd_relay #(
-    .WIDTH  (REPORT_BITS),
-    .STAGES (row_stages(5))
+    .WIDTH  (TRANSFER_BITS),
+    .STAGES (row_stages(5) - 1)
   ) u_relay_lane5_row (
     .clk (core_clk),
-    .d   (lane_report[5]),
-    .q   (hub_report[5])
+    .d   (lane_report[5].row),
+    .q   (spine_row[spine_slot(5)])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (STATUS_BITS),
+    .STAGES (row_stages(5))
+  ) u_relay_lane5_status (
+    .clk (core_clk),
+    .d   (lane_report[5].status),
+    .q   (hub_status[5])
   );
 
   dbmd_relay #(
@@ -874,12 +931,21 @@ module dbmd_cluster
   );
 
   dbmd_relay #(
-    .WIDTH  (REPORT_BITS),
-    .STAGES (row_stages(6))
+    .WIDTH  (TRANSFER_BITS),
+    .STAGES (row_stages(6) - 1)
   ) u_relay_lane6_row (
     .clk (core_clk),
-    .d   (lane_report[6]),
-    .q   (hub_report[6])
+    .d   (lane_report[6].row),
+    .q   (spine_row[spine_slot(6)])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (STATUS_BITS),
+    .STAGES (row_stages(6))
+  ) u_relay_lane6_status (
+    .clk (core_clk),
+    .d   (lane_report[6].status),
+    .q   (hub_status[6])
   );
 
   dbmd_relay #(
@@ -911,12 +977,21 @@ module dbmd_cluster
   );
 
   dbmd_relay #(
-    .WIDTH  (REPORT_BITS),
-    .STAGES (row_stages(7))
+    .WIDTH  (TRANSFER_BITS),
+    .STAGES (row_stages(7) - 1)
   ) u_relay_lane7_row (
     .clk (core_clk),
-    .d   (lane_report[7]),
-    .q   (hub_report[7])
+    .d   (lane_report[7].row),
+    .q   (spine_row[spine_slot(7)])
+  );
+
+  dbmd_relay #(
+    .WIDTH  (STATUS_BITS),
+    .STAGES (row_stages(7))
+  ) u_relay_lane7_status (
+    .clk (core_clk),
+    .d   (lane_report[7].status),
+    .q   (hub_status[7])
   );
 
   dbmd_relay #(
@@ -928,17 +1003,54 @@ module dbmd_cluster
     .q   (lane_row_req[7])
   );
 
+  // Spine row merge under lane 4. The collector asks one lane at a time,
+  // spaced by the row length, and every lane has the same round trip, so at
+  // most one spine lane sends in a cycle and the transfers can be ORed.
+  logic [SPINE_COUNT-1:0] spine_sending;
+
+  always_comb begin
+    spine_merged = '0;
+    for (int s = 0; s < SPINE_COUNT; s++) begin
+      spine_sending[s] = spine_row[s].valid;
+      spine_merged.valid = spine_merged.valid | spine_row[s].valid;
+      spine_merged.last = spine_merged.last | (spine_row[s].last & spine_row[s].valid);
+      spine_merged.data = spine_merged.data | (spine_row[s].data & {128{spine_row[s].valid}});
+    end
+  end
+
+  // At most one spine lane sending
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert ((spine_sending & (spine_sending - 1'b1)) == '0);
+    end
+  end
+
+  dbmd_relay #(
+    .WIDTH  (TRANSFER_BITS),
+    .STAGES (1)
+  ) u_relay_spine_row (
+    .clk (core_clk),
+    .d   (spine_merged),
+    .q   (spine_landed)
+  );
+
+  // Lane reports at the hub. Rows of the spine lanes reach the collector on
+  // its shared port.
   for (genvar l = 0; l < LANES; l++) begin : g_report
-    assign lane_row_valid[l] = hub_report[l].row_valid;
-    assign lane_row_last[l] = hub_report[l].row_last;
-    assign lane_row_data[l] = hub_report[l].row_data;
-    assign lane_row_done[l] = hub_report[l].row_done;
-    assign lane_credit[l] = hub_report[l].credit;
-    assign lane_idle[l] = hub_report[l].idle;
-    assign lane_ecc_corrected[l] = hub_report[l].ecc_corrected;
-    assign lane_ecc_uncorrectable[l] = hub_report[l].ecc_uncorrectable;
-    assign lane_trie_error[l] = hub_report[l].trie_error;
-    assign lane_bist_fail[9*l +: 9] = hub_report[l].bist_fail;
+    if (SPINE_LANES[l]) begin : g_spine
+      assign hub_row[l] = '0;
+    end
+
+    assign lane_row_valid[l] = hub_row[l].valid;
+    assign lane_row_last[l] = hub_row[l].last;
+    assign lane_row_data[l] = hub_row[l].data;
+    assign lane_row_done[l] = hub_status[l].row_done;
+    assign lane_credit[l] = hub_status[l].credit;
+    assign lane_idle[l] = hub_status[l].idle;
+    assign lane_ecc_corrected[l] = hub_status[l].ecc_corrected;
+    assign lane_ecc_uncorrectable[l] = hub_status[l].ecc_uncorrectable;
+    assign lane_trie_error[l] = hub_status[l].trie_error;
+    assign lane_bist_fail[9*l +: 9] = hub_status[l].bist_fail;
   end
 
   // Lanes. Chain k of group g runs from scan_in[8g+k] through lane 2g and
@@ -954,26 +1066,26 @@ module dbmd_cluster
     .doc_last        (lane_doc[0].beat.last),
     .doc_bytes       (lane_doc[0].beat.bytes),
     .doc_inject      (lane_doc[0].beat.inject),
-    .doc_credit      (lane_report[0].credit),
+    .doc_credit      (lane_report[0].status.credit),
     .cfg_trie_we     (lane_doc[0].beat.trie_we),
     .cfg_trie_addr   (lane_doc[0].beat.trie_addr),
     .cfg_ncols       (lane_doc[0].beat.ncols),
-    .row_done        (lane_report[0].row_done),
+    .row_done        (lane_report[0].status.row_done),
     .row_req         (lane_row_req[0]),
-    .row_valid       (lane_report[0].row_valid),
-    .row_data        (lane_report[0].row_data),
-    .row_last        (lane_report[0].row_last),
-    .stat_idle       (lane_report[0].idle),
-    .stat_ecc_corr   (lane_report[0].ecc_corrected),
-    .stat_ecc_uncorr (lane_report[0].ecc_uncorrectable),
-    .stat_trie_err   (lane_report[0].trie_error),
+    .row_valid       (lane_report[0].row.valid),
+    .row_data        (lane_report[0].row.data),
+    .row_last        (lane_report[0].row.last),
+    .stat_idle       (lane_report[0].status.idle),
+    .stat_ecc_corr   (lane_report[0].status.ecc_corrected),
+    .stat_ecc_uncorr (lane_report[0].status.ecc_uncorrectable),
+    .stat_trie_err   (lane_report[0].status.trie_error),
     .bist_mode       (lane_control[0].bist_mode),
     .bist_valid      (lane_control[0].bist_valid),
     .bist_we         (lane_control[0].bist_we),
     .bist_addr       (lane_control[0].bist_addr),
     .bist_data       (lane_control[0].bist_data),
     .bist_clear      (lane_control[0].bist_clear),
-    .bist_fail       (lane_report[0].bist_fail),
+    .bist_fail       (lane_report[0].status.bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (scan_in[7:0]),
@@ -989,26 +1101,26 @@ module dbmd_cluster
     .doc_last        (lane_doc[1].beat.last),
     .doc_bytes       (lane_doc[1].beat.bytes),
     .doc_inject      (lane_doc[1].beat.inject),
-    .doc_credit      (lane_report[1].credit),
+    .doc_credit      (lane_report[1].status.credit),
     .cfg_trie_we     (lane_doc[1].beat.trie_we),
     .cfg_trie_addr   (lane_doc[1].beat.trie_addr),
     .cfg_ncols       (lane_doc[1].beat.ncols),
-    .row_done        (lane_report[1].row_done),
+    .row_done        (lane_report[1].status.row_done),
     .row_req         (lane_row_req[1]),
-    .row_valid       (lane_report[1].row_valid),
-    .row_data        (lane_report[1].row_data),
-    .row_last        (lane_report[1].row_last),
-    .stat_idle       (lane_report[1].idle),
-    .stat_ecc_corr   (lane_report[1].ecc_corrected),
-    .stat_ecc_uncorr (lane_report[1].ecc_uncorrectable),
-    .stat_trie_err   (lane_report[1].trie_error),
+    .row_valid       (lane_report[1].row.valid),
+    .row_data        (lane_report[1].row.data),
+    .row_last        (lane_report[1].row.last),
+    .stat_idle       (lane_report[1].status.idle),
+    .stat_ecc_corr   (lane_report[1].status.ecc_corrected),
+    .stat_ecc_uncorr (lane_report[1].status.ecc_uncorrectable),
+    .stat_trie_err   (lane_report[1].status.trie_error),
     .bist_mode       (lane_control[1].bist_mode),
     .bist_valid      (lane_control[1].bist_valid),
     .bist_we         (lane_control[1].bist_we),
     .bist_addr       (lane_control[1].bist_addr),
     .bist_data       (lane_control[1].bist_data),
     .bist_clear      (lane_control[1].bist_clear),
-    .bist_fail       (lane_report[1].bist_fail),
+    .bist_fail       (lane_report[1].status.bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (lane_scan_out[0]),
@@ -1024,26 +1136,26 @@ module dbmd_cluster
     .doc_last        (lane_doc[2].beat.last),
     .doc_bytes       (lane_doc[2].beat.bytes),
     .doc_inject      (lane_doc[2].beat.inject),
-    .doc_credit      (lane_report[2].credit),
+    .doc_credit      (lane_report[2].status.credit),
     .cfg_trie_we     (lane_doc[2].beat.trie_we),
     .cfg_trie_addr   (lane_doc[2].beat.trie_addr),
     .cfg_ncols       (lane_doc[2].beat.ncols),
-    .row_done        (lane_report[2].row_done),
+    .row_done        (lane_report[2].status.row_done),
     .row_req         (lane_row_req[2]),
-    .row_valid       (lane_report[2].row_valid),
-    .row_data        (lane_report[2].row_data),
-    .row_last        (lane_report[2].row_last),
-    .stat_idle       (lane_report[2].idle),
-    .stat_ecc_corr   (lane_report[2].ecc_corrected),
-    .stat_ecc_uncorr (lane_report[2].ecc_uncorrectable),
-    .stat_trie_err   (lane_report[2].trie_error),
+    .row_valid       (lane_report[2].row.valid),
+    .row_data        (lane_report[2].row.data),
+    .row_last        (lane_report[2].row.last),
+    .stat_idle       (lane_report[2].status.idle),
+    .stat_ecc_corr   (lane_report[2].status.ecc_corrected),
+    .stat_ecc_uncorr (lane_report[2].status.ecc_uncorrectable),
+    .stat_trie_err   (lane_report[2].status.trie_error),
     .bist_mode       (lane_control[2].bist_mode),
     .bist_valid      (lane_control[2].bist_valid),
     .bist_we         (lane_control[2].bist_we),
     .bist_addr       (lane_control[2].bist_addr),
     .bist_data       (lane_control[2].bist_data),
     .bist_clear      (lane_control[2].bist_clear),
-    .bist_fail       (lane_report[2].bist_fail),
+    .bist_fail       (lane_report[2].status.bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (scan_in[15:8]),
@@ -1059,26 +1171,26 @@ module dbmd_cluster
     .doc_last        (lane_doc[3].beat.last),
     .doc_bytes       (lane_doc[3].beat.bytes),
     .doc_inject      (lane_doc[3].beat.inject),
-    .doc_credit      (lane_report[3].credit),
+    .doc_credit      (lane_report[3].status.credit),
     .cfg_trie_we     (lane_doc[3].beat.trie_we),
     .cfg_trie_addr   (lane_doc[3].beat.trie_addr),
     .cfg_ncols       (lane_doc[3].beat.ncols),
-    .row_done        (lane_report[3].row_done),
+    .row_done        (lane_report[3].status.row_done),
     .row_req         (lane_row_req[3]),
-    .row_valid       (lane_report[3].row_valid),
-    .row_data        (lane_report[3].row_data),
-    .row_last        (lane_report[3].row_last),
-    .stat_idle       (lane_report[3].idle),
-    .stat_ecc_corr   (lane_report[3].ecc_corrected),
-    .stat_ecc_uncorr (lane_report[3].ecc_uncorrectable),
-    .stat_trie_err   (lane_report[3].trie_error),
+    .row_valid       (lane_report[3].row.valid),
+    .row_data        (lane_report[3].row.data),
+    .row_last        (lane_report[3].row.last),
+    .stat_idle       (lane_report[3].status.idle),
+    .stat_ecc_corr   (lane_report[3].status.ecc_corrected),
+    .stat_ecc_uncorr (lane_report[3].status.ecc_uncorrectable),
+    .stat_trie_err   (lane_report[3].status.trie_error),
     .bist_mode       (lane_control[3].bist_mode),
     .bist_valid      (lane_control[3].bist_valid),
     .bist_we         (lane_control[3].bist_we),
     .bist_addr       (lane_control[3].bist_addr),
     .bist_data       (lane_control[3].bist_data),
     .bist_clear      (lane_control[3].bist_clear),
-    .bist_fail       (lane_report[3].bist_fail),
+    .bist_fail       (lane_report[3].status.bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (lane_scan_out[2]),
@@ -1094,26 +1206,26 @@ module dbmd_cluster
     .doc_last        (lane_doc[4].beat.last),
     .doc_bytes       (lane_doc[4].beat.bytes),
     .doc_inject      (lane_doc[4].beat.inject),
-    .doc_credit      (lane_report[4].credit),
+    .doc_credit      (lane_report[4].status.credit),
     .cfg_trie_we     (lane_doc[4].beat.trie_we),
     .cfg_trie_addr   (lane_doc[4].beat.trie_addr),
     .cfg_ncols       (lane_doc[4].beat.ncols),
-    .row_done        (lane_report[4].row_done),
+    .row_done        (lane_report[4].status.row_done),
     .row_req         (lane_row_req[4]),
-    .row_valid       (lane_report[4].row_valid),
-    .row_data        (lane_report[4].row_data),
-    .row_last        (lane_report[4].row_last),
-    .stat_idle       (lane_report[4].idle),
-    .stat_ecc_corr   (lane_report[4].ecc_corrected),
-    .stat_ecc_uncorr (lane_report[4].ecc_uncorrectable),
-    .stat_trie_err   (lane_report[4].trie_error),
+    .row_valid       (lane_report[4].row.valid),
+    .row_data        (lane_report[4].row.data),
+    .row_last        (lane_report[4].row.last),
+    .stat_idle       (lane_report[4].status.idle),
+    .stat_ecc_corr   (lane_report[4].status.ecc_corrected),
+    .stat_ecc_uncorr (lane_report[4].status.ecc_uncorrectable),
+    .stat_trie_err   (lane_report[4].status.trie_error),
     .bist_mode       (lane_control[4].bist_mode),
     .bist_valid      (lane_control[4].bist_valid),
     .bist_we         (lane_control[4].bist_we),
     .bist_addr       (lane_control[4].bist_addr),
     .bist_data       (lane_control[4].bist_data),
     .bist_clear      (lane_control[4].bist_clear),
-    .bist_fail       (lane_report[4].bist_fail),
+    .bist_fail       (lane_report[4].status.bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (scan_in[23:16]),
@@ -1129,26 +1241,26 @@ module dbmd_cluster
     .doc_last        (lane_doc[5].beat.last),
     .doc_bytes       (lane_doc[5].beat.bytes),
     .doc_inject      (lane_doc[5].beat.inject),
-    .doc_credit      (lane_report[5].credit),
+    .doc_credit      (lane_report[5].status.credit),
     .cfg_trie_we     (lane_doc[5].beat.trie_we),
     .cfg_trie_addr   (lane_doc[5].beat.trie_addr),
     .cfg_ncols       (lane_doc[5].beat.ncols),
-    .row_done        (lane_report[5].row_done),
+    .row_done        (lane_report[5].status.row_done),
     .row_req         (lane_row_req[5]),
-    .row_valid       (lane_report[5].row_valid),
-    .row_data        (lane_report[5].row_data),
-    .row_last        (lane_report[5].row_last),
-    .stat_idle       (lane_report[5].idle),
-    .stat_ecc_corr   (lane_report[5].ecc_corrected),
-    .stat_ecc_uncorr (lane_report[5].ecc_uncorrectable),
-    .stat_trie_err   (lane_report[5].trie_error),
+    .row_valid       (lane_report[5].row.valid),
+    .row_data        (lane_report[5].row.data),
+    .row_last        (lane_report[5].row.last),
+    .stat_idle       (lane_report[5].status.idle),
+    .stat_ecc_corr   (lane_report[5].status.ecc_corrected),
+    .stat_ecc_uncorr (lane_report[5].status.ecc_uncorrectable),
+    .stat_trie_err   (lane_report[5].status.trie_error),
     .bist_mode       (lane_control[5].bist_mode),
     .bist_valid      (lane_control[5].bist_valid),
     .bist_we         (lane_control[5].bist_we),
     .bist_addr       (lane_control[5].bist_addr),
     .bist_data       (lane_control[5].bist_data),
     .bist_clear      (lane_control[5].bist_clear),
-    .bist_fail       (lane_report[5].bist_fail),
+    .bist_fail       (lane_report[5].status.bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (lane_scan_out[4]),
@@ -1164,26 +1276,26 @@ module dbmd_cluster
     .doc_last        (lane_doc[6].beat.last),
     .doc_bytes       (lane_doc[6].beat.bytes),
     .doc_inject      (lane_doc[6].beat.inject),
-    .doc_credit      (lane_report[6].credit),
+    .doc_credit      (lane_report[6].status.credit),
     .cfg_trie_we     (lane_doc[6].beat.trie_we),
     .cfg_trie_addr   (lane_doc[6].beat.trie_addr),
     .cfg_ncols       (lane_doc[6].beat.ncols),
-    .row_done        (lane_report[6].row_done),
+    .row_done        (lane_report[6].status.row_done),
     .row_req         (lane_row_req[6]),
-    .row_valid       (lane_report[6].row_valid),
-    .row_data        (lane_report[6].row_data),
-    .row_last        (lane_report[6].row_last),
-    .stat_idle       (lane_report[6].idle),
-    .stat_ecc_corr   (lane_report[6].ecc_corrected),
-    .stat_ecc_uncorr (lane_report[6].ecc_uncorrectable),
-    .stat_trie_err   (lane_report[6].trie_error),
+    .row_valid       (lane_report[6].row.valid),
+    .row_data        (lane_report[6].row.data),
+    .row_last        (lane_report[6].row.last),
+    .stat_idle       (lane_report[6].status.idle),
+    .stat_ecc_corr   (lane_report[6].status.ecc_corrected),
+    .stat_ecc_uncorr (lane_report[6].status.ecc_uncorrectable),
+    .stat_trie_err   (lane_report[6].status.trie_error),
     .bist_mode       (lane_control[6].bist_mode),
     .bist_valid      (lane_control[6].bist_valid),
     .bist_we         (lane_control[6].bist_we),
     .bist_addr       (lane_control[6].bist_addr),
     .bist_data       (lane_control[6].bist_data),
     .bist_clear      (lane_control[6].bist_clear),
-    .bist_fail       (lane_report[6].bist_fail),
+    .bist_fail       (lane_report[6].status.bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (scan_in[31:24]),
@@ -1199,26 +1311,26 @@ module dbmd_cluster
     .doc_last        (lane_doc[7].beat.last),
     .doc_bytes       (lane_doc[7].beat.bytes),
     .doc_inject      (lane_doc[7].beat.inject),
-    .doc_credit      (lane_report[7].credit),
+    .doc_credit      (lane_report[7].status.credit),
     .cfg_trie_we     (lane_doc[7].beat.trie_we),
     .cfg_trie_addr   (lane_doc[7].beat.trie_addr),
     .cfg_ncols       (lane_doc[7].beat.ncols),
-    .row_done        (lane_report[7].row_done),
+    .row_done        (lane_report[7].status.row_done),
     .row_req         (lane_row_req[7]),
-    .row_valid       (lane_report[7].row_valid),
-    .row_data        (lane_report[7].row_data),
-    .row_last        (lane_report[7].row_last),
-    .stat_idle       (lane_report[7].idle),
-    .stat_ecc_corr   (lane_report[7].ecc_corrected),
-    .stat_ecc_uncorr (lane_report[7].ecc_uncorrectable),
-    .stat_trie_err   (lane_report[7].trie_error),
+    .row_valid       (lane_report[7].row.valid),
+    .row_data        (lane_report[7].row.data),
+    .row_last        (lane_report[7].row.last),
+    .stat_idle       (lane_report[7].status.idle),
+    .stat_ecc_corr   (lane_report[7].status.ecc_corrected),
+    .stat_ecc_uncorr (lane_report[7].status.ecc_uncorrectable),
+    .stat_trie_err   (lane_report[7].status.trie_error),
     .bist_mode       (lane_control[7].bist_mode),
     .bist_valid      (lane_control[7].bist_valid),
     .bist_we         (lane_control[7].bist_we),
     .bist_addr       (lane_control[7].bist_addr),
     .bist_data       (lane_control[7].bist_data),
     .bist_clear      (lane_control[7].bist_clear),
-    .bist_fail       (lane_report[7].bist_fail),
+    .bist_fail       (lane_report[7].status.bist_fail),
     .test_mode       (test_mode),
     .scan_en         (scan_enable),
     .scan_in         (lane_scan_out[6]),

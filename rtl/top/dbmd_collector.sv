@@ -4,9 +4,12 @@
 // latency, two 128-bit transfers to a beat, and the sequence and epoch are
 // stamped into the header. A row is requested only when the beat buffer can
 // take it whole, and it leaves only once it is complete, so tvalid never
-// drops within a row and back-pressure never loses a beat.
+// drops within a row and back-pressure never loses a beat. The lanes reached
+// through the spine share one row port, and we tell their rows apart by the
+// order in which they were requested.
 module dbmd_collector #(
-  parameter int BUFFER_DEPTH = 9
+  parameter int         BUFFER_DEPTH = 9,
+  parameter logic [7:0] SPINE_LANES = 8'b1110_1000
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,6 +25,9 @@ module dbmd_collector #(
   input  logic [7:0]   row_valid,
   input  logic [7:0]   row_last,
   input  logic [127:0] row_data [8],
+  input  logic         spine_valid,
+  input  logic         spine_last,
+  input  logic [127:0] spine_data,
 
   input  logic [5:0]   ncols,
   input  logic [7:0]   epoch,
@@ -60,6 +66,63 @@ module dbmd_collector #(
                    gap == 5'd0 && committed <= FILL_BITS'(CAPACITY) - FILL_BITS'(row_beats);
   assign pop = request;
 
+  // Spine rows arrive in the order of their requests. A lane has at most one
+  // row in flight, so the queue needs no more entries than there are spine
+  // lanes.
+  function automatic int spine_count();
+    int count;
+    count = 0;
+    for (int l = 0; l < 8; l++) begin
+      count += int'(SPINE_LANES[l]);
+    end
+    return count;
+  endfunction
+
+  localparam int SPINE_DEPTH = spine_count();
+  localparam int SPINE_POINTER_BITS = $clog2(SPINE_DEPTH);
+
+  logic [2:0]                    spine_order [SPINE_DEPTH];
+  logic [SPINE_POINTER_BITS-1:0] spine_write;
+  logic [SPINE_POINTER_BITS-1:0] spine_read;
+  logic                          spine_end;
+  logic [7:0]                    row_end;
+
+  function automatic logic [SPINE_POINTER_BITS-1:0] spine_advance(input logic [SPINE_POINTER_BITS-1:0] pointer);
+    return (pointer == SPINE_POINTER_BITS'(SPINE_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign spine_end = spine_valid && spine_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_write <= '0;
+      spine_read <= '0;
+    end else begin
+      if (request && SPINE_LANES[head_lane]) begin
+        spine_write <= spine_advance(spine_write);
+      end
+      if (spine_end) begin
+        spine_read <= spine_advance(spine_read);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request && SPINE_LANES[head_lane]) begin
+      spine_order[spine_write] <= head_lane;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      if (SPINE_LANES[l]) begin
+        row_end[l] = spine_end && spine_order[spine_read] == 3'(l);
+      end else begin
+        row_end[l] = row_valid[l] && row_last[l];
+      end
+    end
+  end
+
   logic beat_out;
   logic row_valid_out;
   assign beat_out = row_valid_out && m_axis_row_tready;
@@ -78,7 +141,7 @@ module dbmd_collector #(
         finished[l] <= finished[l] + 5'(row_done[l]) - 5'(request && 3'(l) == head_lane);
         if (request && 3'(l) == head_lane) begin
           in_flight[l] <= 1'b1;
-        end else if (row_valid[l] && row_last[l]) begin
+        end else if (row_end[l]) begin
           in_flight[l] <= 1'b0;
         end
       end
@@ -92,19 +155,22 @@ module dbmd_collector #(
     end
   end
 
-  // Merge of the lane row ports; only the requested lane sends
+  // Merge of the row ports; only the requested lane sends. The spine port
+  // was gated by its valid where it was merged.
   logic         merged_valid;
   logic         merged_last;
   logic [127:0] merged_data;
 
   always_comb begin
-    merged_valid = 1'b0;
-    merged_last = 1'b0;
-    merged_data = 128'd0;
+    merged_valid = spine_valid;
+    merged_last = spine_last;
+    merged_data = spine_data;
     for (int l = 0; l < 8; l++) begin
-      merged_valid = merged_valid | row_valid[l];
-      merged_last = merged_last | (row_valid[l] & row_last[l]);
-      merged_data = merged_data | (row_data[l] & {128{row_valid[l]}});
+      if (!SPINE_LANES[l]) begin
+        merged_valid = merged_valid | row_valid[l];
+        merged_last = merged_last | (row_valid[l] & row_last[l]);
+        merged_data = merged_data | (row_data[l] & {128{row_valid[l]}});
+      end
     end
   end
 
