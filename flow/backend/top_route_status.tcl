@@ -1,6 +1,7 @@
 # After the top's global routing: the status reports and a congestion picture
 
 source $::env(PROJECT_ROOT)/flow/backend/route_status.tcl
+source $::env(PROJECT_ROOT)/flow/backend/top_budget.tcl
 
 proc draw_congestion {png pixels} {
   gui::fit

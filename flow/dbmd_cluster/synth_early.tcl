@@ -26,7 +26,7 @@ foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256 fakeregfile_128x6
   read_liberty -lib $lib_dir/$macro.lib
 }
 
-eval read_slang --top dbmd_cluster $::env(SOURCES) --blackboxed-module dbmd_lane
+eval read_slang --top dbmd_cluster $::env(SOURCES) --blackboxed-module dbmd_lane --ignore-assertions
 hierarchy -top dbmd_cluster
 synth -top dbmd_cluster -flatten
 splitnets
