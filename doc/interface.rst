@@ -129,6 +129,30 @@ as seen through the APB block's synchronizer. The counters and the epoch are cor
 registers, copied into the APB block by a handshake, so a read shows them up to 20
 pclk cycles late.
 
+Trie write check
+~~~~~~~~~~~~~~~~
+
+Node fields are those of the specification (Queries): child 205:200, cont 211:206,
+last 212, kids 214 and klen 199:192. Let i be NODE_ADDR and KW the built KEY_WIDTH.
+``QUERY_CMD.write`` is refused with PSLVERR, and has no effect, when the staged node
+has any of:
+
+- kids = 1 and child <= i;
+- klen > KW, and cont <= i or cont + ceil(klen / KW) - 2 > 63 (the chain's last
+  node);
+- last = 0 and i = 63.
+
+Later chunk nodes of a key, the ones reached through cont, carry last = 1 and no
+links (specification, Queries), so they add no link. From the begin on, the APB
+block records which nodes were written and the highest link of every accepted write:
+child when kids = 1, the chain's last node when klen > KW, and i + 1 when last = 0.
+A node written again with a lower link leaves the higher one in the record. With N
+the highest index written plus one, ``QUERY_CMD.commit`` is refused with PSLVERR,
+and has no effect (the cluster stays in ``loading`` and the epoch does not move),
+when some node was written since the begin and either a node below N was not written
+or the highest link is N or more. A commit with no node written since the begin
+keeps the previous trie and is accepted.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -138,6 +162,16 @@ case                                      outcome
 QUERY_CMD write while ``busy``            refused with PSLVERR, no effect
 write or commit outside ``loading``       refused with PSLVERR, no effect
 begin while ``loading``                   refused with PSLVERR, no effect
+node write that breaks a link rule        refused with PSLVERR, no effect; the node
+                                          stays as before and is not recorded as
+                                          written
+commit after writes that leave a gap      refused with PSLVERR, no effect; the
+below N or a link at N or above           cluster stays in ``loading`` with the
+                                          epoch unchanged
+commit with no node written since begin   accepted; the previous trie stays
+a node written twice since the begin      the later write is in the tries; the
+                                          higher of the two writes' links stays
+                                          in the record for the commit
 APB write of NODE_DATA during a write     takes effect; the command in progress uses
 command                                   the data staged when it was issued
 QUERY_CFG written before begin            only the value at commit counts
@@ -159,6 +193,14 @@ BIST_CTRL.start during a run              ignored (no error)
                                           which is reset anyway
 ``presetn`` during an APB command         a command that has reached the core
                                           completes; one that has not is lost
+a beat's write and a window read on one   the write wins and the read is retried a
+bank in one cycle                         cycle later; only latency changes
+rows of a lane freed faster than one a    the credits wait in the lane's backlog and
+cycle                                     leave one a cycle; none is lost
+a credit, a start and the rows given      all are counted in that cycle
+back after a last beat, for one lane
+``row_done`` and a start for one lane in  both are counted in that cycle
+one cycle
 ========================================  =============================================
 
 Lane ports
@@ -179,17 +221,20 @@ port                   bits  dir    meaning
 ``doc_bytes``          6     in     bytes in the last beat, 0 to 32
 ``doc_inject``         2     in     with the first beat: flip bit 0, or bits 0 and 1,
                                     of the low word after encoding
-``doc_credit``         1     out    one-cycle pulse when a bank is freed
+``doc_credit``         1     out    one-cycle pulse for each ring row freed, at most one
+                                    a cycle
 ``cfg_trie_we``        1     in     write ``doc_data`` into the trie at ``cfg_trie_addr``
 ``cfg_trie_addr``      6     in     trie address
 ``cfg_ncols``          6     in     committed column count, static while documents
                                     are held
-``row_done``           1     out    one-cycle pulse when a row is finished and stored
+``row_done``           1     out    one-cycle pulse when a row is finished and stored;
+                                    it also ends a document held
 ``row_req``            1     in     one-cycle pulse: send the oldest finished row
 ``row_valid``          1     out    row transfer valid, never stalled
 ``row_data``           128   out    row transfer
 ``row_last``           1     out    last transfer of the row
-``stat_idle``          1     out    both banks free and no row held
+``stat_idle``          1     out    no document held, no beat being written, no row
+                                    held and none being sent
 ``stat_ecc_corr``      1     out    one-cycle pulse for each corrected error
 ``stat_ecc_uncorr``    1     out    one-cycle pulse for each uncorrectable error
 ``stat_trie_err``      1     out    the lane is stopped by a trie error
@@ -211,5 +256,8 @@ register after it sees ``row_req``: the low and high halves of the header, then 
 columns in pairs, low column in bits 63:0. The lane leaves the header's sequence and
 epoch bits (231:192) zero and the collector fills them. A lane holds up to 16 finished
 rows of up to 16 columns, or 8 of up to 32, and stops walking when it has no free
-row slot. It starts with two free banks and returns a credit for a bank once the row
-of the document in it is finished.
+row slot. Its document store starts with 512 free rows, and the lane sends one
+``doc_credit`` for every row that it wrote, once the walker has left the row or the
+document's row is finished. It holds at most 32 documents that the walker has not
+finished, and the dispatcher never sends it a 33rd. A document writes at most 256
+rows, and the lane drops its beats past the 256th.

@@ -81,8 +81,11 @@ read. A visited element makes the document malformed when:
 - descending into it would need a ninth stack level (flag ``bad_depth``); a well
   formed query is never deeper than eight levels, so this flags a bad query.
 
-A packet of more than 8192 bytes sets the flag ``oversize`` and is not walked. The
-first error stops the walk. A malformed or oversized document still gives exactly
+A packet of more than 8192 bytes sets the flag ``oversize`` and is not walked. Only
+its first 256 beats are stored, and the lane drops the rest up to ``tlast``, so the
+packet never writes over a document queued behind it. A 257th beat that is the last
+and carries no bytes still ends an 8192-byte document, without the flag. The first
+error stops the walk. A malformed or oversized document still gives exactly
 one row, in order, with its flags set and every column null.
 
 Queries
@@ -96,10 +99,11 @@ trie addresses, in ascending key order, and the last one is marked. A key longer
 KEY_WIDTH bytes is held as a chain of chunk nodes. The first chunk node stands in the
 sibling list and carries the key length. Its ``cont`` index points to the node with
 the next KEY_WIDTH bytes, and any further chunk nodes of the key follow that one at
-consecutive addresses, so the walker can read them ahead like siblings. The ``cont``
-field of the later chunk nodes is not used. Chunk nodes are never shared between
-keys, so two keys with a long common prefix each have their own chain. The key
-length says where the chain ends.
+consecutive addresses, so the walker can read them ahead like siblings. The later
+chunk nodes hold only their key bytes, with ``last`` = 1 and klen, child, cont, kids,
+leaf and col zero, and software writes them that way. Chunk nodes are never shared
+between keys, so two keys with a long common prefix each have their own chain. The
+key length says where the chain ends, at node cont + ceil(klen / KEY_WIDTH) - 2.
 
 A node is one 247-bit word:
 
@@ -122,6 +126,16 @@ The root list starts at node 0. Trie depth, counted in map levels, is at most 8.
 column count N (0 to 32) is set with the query, and columns N to 31 are never written.
 With N = 0 no key is matched and each row is a header alone. The KEY_WIDTH of the
 built design is read from the HWCFG register, and software splits keys by it.
+
+Every link of a node must point forward and stay inside the loaded nodes: the child
+list, the key chain and the step to the next sibling (node i + 1 while ``last`` is
+0). The merge only follows links, so such a trie cannot make a walker loop. The APB
+block checks each node as it is written, and each commit against the nodes written
+since the begin, and refuses a write or commit that breaks the rule (the interface
+document gives the exact conditions under QUERY_CMD). For example, take a query of
+keys ``a`` and ``b`` in nodes 0 and 1 whose node 1 leaves its list open. It links to
+node 2, and with only nodes 0 and 1 written since the begin the commit is refused,
+because node 2 may still hold a node of the query before.
 
 Matching
 ~~~~~~~~
@@ -194,12 +208,38 @@ bit set, code 0, zero data) whatever was matched before the error. The flag
 Throughput and ordering
 -----------------------
 
-Rows leave in document order. The dispatcher sends each document whole to one lane,
-the next lane in rotation that has a free bank, and records the lane in a 128-entry
-order FIFO. It starts a document only when that lane has a free bank and the FIFO a
-free entry, and it holds ``s_axis_doc_tready`` low otherwise. Within a document, and
-from the last beat of one document to the first of the next, it takes a beat every
-cycle. The collector pops the FIFO, waits for that lane's oldest row, and sends it.
+Rows leave in document order. The dispatcher sends each document whole to one lane
+and records the lane in a 128-entry order FIFO. Within a document, and from the last
+beat of one document to the first of the next, it takes a beat every cycle. The
+collector pops the FIFO, waits for that lane's oldest row, and sends it.
+
+For each lane the dispatcher keeps ``free_rows`` (0 to 512, 512 after reset) and
+``docs_held`` (0 to 32, 0 after reset). A document may go to a lane that has at least
+256 free rows, the longest document, and fewer than 32 documents held, and only while
+the order FIFO has a free entry. Among those lanes it takes the one with the fewest
+queued rows (512 less ``free_rows``), ties going to the first in rotation from the
+lane after the one used last. When no lane can take the document it holds
+``s_axis_doc_tready`` low. Which lane takes a document is not seen at the ports.
+
+The counts follow this rule:
+
+- A document's first beat takes 256 rows from its lane's ``free_rows``, and in the
+  cycle after its last beat the rows that it did not write come back. The lane
+  writes at most 256 rows of a document, so the count never lends a row that a
+  later beat may take.
+- Each ``doc_credit`` pulse from the lane gives back one row. The lane frees every
+  row that it wrote exactly once, so the credits of a document equal its rows
+  written.
+- ``docs_held`` rises with a document's first beat and falls with each ``row_done``
+  pulse from the lane.
+
+A credit or ``row_done`` that arrives late through its relay only keeps the lane's
+count low for longer, so the relays need no sizing beyond the counters' width. For
+no bubble at a document boundary, the choice for the next document is made two
+cycles ahead from registered counters. A lane started since those counters were read
+sits that choice out, because its count does not yet show the rows its start took.
+Credits, returned rows and ``row_done`` only raise a count, and the FIFO only drains,
+so a choice made ahead is still good when it is used.
 
 The lane number is written into the order FIFO one cycle after the document's first
 beat is taken, from a register, so that ``s_axis_doc_tvalid`` reaches nothing beyond
@@ -215,31 +255,90 @@ the map's end even once the level's list is exhausted.
 
 A 512-byte document is 16 beats, so with eight lanes each lane receives one document
 every 128 cycles. With 10-byte elements it holds 51 elements, which take 102 cycles,
-plus at most 16 trie steps for 16 columns, leaving 10 cycles for the window refills,
-the bank swap and the row's completion. The collector needs 2 + ceil(N/4) x 2 lane
-transfers for a row (10 for 16 columns) against 16 input cycles, so it keeps up.
+plus at most 16 trie steps for 16 columns, leaving 10 cycles for the window refills
+and the row's completion. The collector needs 2 + ceil(N/4) x 2 lane transfers for a
+row (10 for 16 columns) against 16 input cycles, so it keeps up.
 
-One beat a cycle holds for every stream in which:
+Rows leave in order, so a long document holds back the rows of the short ones
+behind it, and an 8 KB document of 10-byte elements holds its lane's walker for
+about 1,650 cycles while about 100 documents of 512 bytes arrive. The lane goes on
+taking documents meanwhile, since it needs only 256 free rows, and each short
+document goes to the lane with the fewest queued rows. For eight 8 KB documents
+followed by 512-byte ones, each busy lane takes a short document for every 16 rows
+that its walker frees. The eight walkers free rows faster than the input fills them
+(40 bytes a cycle at 10 bytes every two cycles each, against 32), so the input
+never waits, and at most about 104 documents are in flight against the order FIFO's
+128 entries. The mixed-size run of the testbench is held to 99%, as the sustained
+run is. The measured figures are in the README.
 
-- every document is 512 bytes or longer, elements average 10 bytes or more, and at
-  most 16 columns are requested; and
-- a long document is followed by no more short ones than the order FIFO and the
-  other lanes' banks and row slots can hold while it is walked.
+Ordering model
+~~~~~~~~~~~~~~
 
-An 8 KB document of 10-byte elements takes about 1,650 cycles to walk, while about
-100 documents of 512 bytes arrive. The seven other lanes hold 2 documents each in
-their banks, so the input stalls for such a mix, and the mixed-size run of the
-testbench reports its own beat figure. The measured figures are in the README.
+The dispatcher, the lanes' document stores and row slots, the relays, the order FIFO,
+the collector and the query reload are model-checked in Murphi (``make model``). The
+model has two lanes with rings of four rows, documents of one or two rows, two
+documents held a lane, one row slot and an order FIFO of two entries, so the FIFO,
+the free rows and the descriptors all bind. It finds no row lost, repeated or out of
+order, no beat written over an unwalked ring row, no ``free_rows`` beyond the ring
+and no deadlock. Writing it settled these rules:
 
-Document banks and ECC
+- The count that the lane choice reads must hold every row that a started document
+  may still take. An earlier form took each beat off as it was counted and allowed
+  only for the document being written. Its last beat could then reach the counter
+  after the document had ended, and the model found a document chosen into a lane
+  with one free row too few. The reservation of 256 rows at the first beat, and the
+  started lane sitting out a choice made from older counters, close that.
+- A row must be taken off ``free_rows`` no later than the cycle in which its beat is
+  sent, or its credit can come back first and take the count past 512.
+- Rows are freed in ring order, so the free rows always follow the write pointer,
+  and a lane with 256 free rows can take the longest document without touching an
+  unwalked row.
+- When the drain of a query load is complete (Query load), no document is held and
+  no row is left in any lane, so ``stat_idle`` adds nothing to it. Credits of the
+  last documents can still be on their way, which is harmless.
+- ``cfg_ncols`` and the trie writes pass through the same relay stages as the
+  document beats, so the first document after a commit cannot overtake them.
+
+The model leaves out cycle timing, the window and its stale-word test, oversize
+packets (checked once in a copy of the model) and the collector's overlapped row
+requests, whose order rests on every lane having the same round trip (Relays).
+
+Document store and ECC
 ----------------------
 
-Each lane has two banks of 8 KB, 256 rows of 256 bits. A bank row is two 128-bit
-words, each under a (137,128) odd-weight-column SEC-DED code (Hsiao and Bossen,
-*Orthogonal Latin Square Configuration for LSI Memory Yield and Reliability
-Enhancement*, Section II). Its 9 check bits per word use bits 8:0 (low word) and
-17:9 (high word) of the check macro; bits 33:18 are written with zero, never read in
-function, and are still tested by BIST.
+Each lane has two banks of 8 KB, 256 rows of 256 bits, used together as one
+document store of 512 rows in a ring. Ring row r lies in bank r[0] at macro row
+r[8:1], so even rows are in bank 0 and odd rows in bank 1. Each beat selected for the
+lane (``doc_valid`` and ``doc_sel``) writes the next ring row. A document starts at
+the row after the previous document's last row (row 0 after reset) and wraps modulo
+512, so the store holds several documents at once. The lane keeps a descriptor for
+each document held (rows written, byte length, oversize), at most 32, and the
+dispatcher keeps it from receiving a 33rd.
+
+The walker takes the documents in arrival order and starts one only once its last
+beat is written. Row k of a document is ring row (start + k) mod 512. For example,
+with an 8 KB document A in rows 0 to 255 and a 512-byte document B in rows 256 to
+271, both walked, an 8 KB document C starts at row 272 and ends at row 15, and its
+row 250 is ring row 10.
+
+A bank has one port. When a write and a window read meet on one bank in a cycle, the
+write wins and the read is retried in a later cycle. A document's rows alternate
+between the banks, so the window's two rows always come from different banks, a
+burst of writes uses each bank every other cycle, and a read waits at most one cycle
+for each conflict.
+
+A row is freed once the walker's cursor has left it, and when the document's row is
+finished every row of it not yet freed is freed. The cursor is used rather than the
+window base, because the window can read ahead into a later row for a key chunk and
+come back to the cursor's row. The cursor never goes back, so rows are freed in ring
+order and each exactly once. Freed rows wait in a backlog that sends one
+``doc_credit`` pulse a cycle.
+
+A bank row is two 128-bit words, each under a (137,128) odd-weight-column SEC-DED
+code (Hsiao and Bossen, *Orthogonal Latin Square Configuration for LSI Memory Yield
+and Reliability Enhancement*, Section II). Its 9 check bits per word use bits 8:0
+(low word) and 17:9 (high word) of the check macro; bits 33:18 are written with
+zero, never read in function, and are still tested by BIST.
 
 The parity-check matrix has the identity for the check bits. Data bit j has as its
 column the j-th entry of the list of 9-bit values of odd weight 3 or more, ordered
@@ -247,10 +346,12 @@ by weight and then by value (84 of weight 3, 126 of weight 5, 36 of weight 7, an
 0x1FF). The bank code uses entries 0 to 127. Check bit i is the XOR of the data bits
 whose column has bit i set.
 
-Only words that hold bytes of the current document are checked. A word whose first
-byte lies at or past the document's end is forced to zero and its syndrome ignored,
-because a bank row that this document did not write holds stale or power-up contents.
-Row addresses never wrap. A single-bit error is corrected and counted, and sets the
+A 128-bit word is checked and corrected only when its document offset is below the
+document's length. A word at or past the length is forced to zero and its syndrome
+ignored, because the ring row that holds it belongs to another document or holds
+stale or power-up contents. The test is made on the document offset, never on ring
+row addresses, since a document can wrap past row 511 (C above ends at ring row 15,
+below its first row). A single-bit error is corrected and counted, and sets the
 row's ``corrected`` flag. A double-bit error is counted and sets
 ``bank_uncorrectable``. An error is counted each time its word is read, so a count
 depends on how often the window reads that row, and is at least one. The walk reads
@@ -261,10 +362,10 @@ The trie word uses the same code lengthened to (256,247): 247 data bits in bits
 246:0 and 9 check bits in bits 255:247, with all 247 entries of the list as its data
 columns. The top encodes a node once and writes the code word into all eight tries.
 A single-bit error in a node that the merge uses is corrected and counted, and
-leaves the row's flags alone. A double-bit error in a node that the merge uses is counted and stops the
-lane: the row being decoded and every row the lane produces after it have
-``trie_error`` set, until the next node write. A node that is read ahead but not used
-by the merge raises nothing.
+leaves the row's flags alone. A double-bit error in a node that the merge uses is
+counted and stops the lane: the row being decoded and every row the lane produces
+after it have ``trie_error`` set, until the next node write. A node that is read
+ahead but not used by the merge raises nothing.
 
 Error injection (register INJECT) flips data bit 0, or bits 0 and 1, of the low word
 of the first bank row of the next document dispatched, after encoding. For the trie
@@ -282,14 +383,17 @@ A query is loaded in three steps, with documents still arriving:
    been taken on ``m_axis_row``, because the collector stamps the epoch as a row
    leaves.
 2. For each node, software writes NODE_DATA and NODE_ADDR, then ``QUERY_CMD.write``,
-   which writes the staged node into all eight tries.
+   which writes the staged node into all eight tries unless the node breaks the link
+   rule (Queries).
 3. ``QUERY_CMD.commit`` takes QUERY_CFG.ncols, raises the epoch by one and resumes
-   dispatch.
+   dispatch. A commit that would load a trie breaking the link rule is refused, and
+   the cluster stays in ``loading``. A commit with no node written keeps the previous
+   trie.
 
 Every row is therefore decoded wholly by the old query or wholly by the new one, and
 its epoch tells which. A command is refused with PSLVERR while the previous one is
-in progress (``STATUS.busy``), a node write or commit outside ``loading``, and a
-begin during ``loading``.
+in progress (``STATUS.busy``), a node write or commit outside ``loading``, a begin
+during ``loading``, and a node write or commit that breaks the link rule.
 
 Memory BIST
 -----------
@@ -325,6 +429,16 @@ g drives lanes 2g and 2g+1, and gate 0 also drives the top's own core flops. Eac
 gate's enable comes from a flop on the ungated clock, and its test enable is tied
 low. In ``func``, ``bist`` and ``capture`` every enable is 1. In test mode the APB
 flops are moved onto gate 0's clock by the test clock mux, so every flop shifts.
+
+The lane clock pins lie between about 120 um and 550 um of routed wire from the inner
+corner. A branch padded with buffers to match a longer wire keeps its balance at SS
+but loses about 70 ps of it at FF, because buffers and wire scale differently between
+the corners. The top's tree therefore reaches every lane clock pin through branches
+of equal wire length and equal buffer count from a trunk in the channels, matches the
+lane's insertion delay with the same kinds of cell and wire as the lane's own tree,
+and balances each lane's clock pin against the hub registers that its ports talk to.
+The lanes' and the hub's port registers must sit within 25 ps of each other at SS
+and at FF.
 
 Scan shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -394,10 +508,11 @@ Lane
 
 At the estimate of 29,000 cells (about 4,800 um2 with scan flops) and 8,486 um2 of
 macros, 50% utilization needs 26,600 um2 of core, which at 1:1.6 is 129 um by 206 um.
-The first synthesis set the final figure: 41,300 cells at KEY_WIDTH 8 (about 5,600
-um2 with scan flops) and the same macros give a core of 135.2 um by 215.2 um. The
-width 8 is the smallest accepted, chosen because no width reaches the estimate, and
-it keeps the header, a chunk and an 8-byte value inside the window. The lane stands
+The first synthesis gave 40,030 cells at KEY_WIDTH 8, 43,923 at 16 and 46,593 at 24,
+so KEY_WIDTH is 8 and the planned size is about 41,000 cells a lane (about 5,600 um2
+with scan flops), which with the same macros gives a core of 135.2 um by 215.2 um.
+The width 8 is the smallest accepted, chosen because no width reaches the estimate,
+and it keeps the header, a chunk and an 8-byte value inside the window. The lane stands
 upright with every port on its right long edge.
 
 ========================  ====  ===============  ==========
@@ -419,32 +534,111 @@ edge, with the column buffers next to the row pins.
 Top
 ~~~
 
-The top is a 3:2 rectangle less its upper-right quarter, about 842 um by 561 um
-from the estimated lane and 870.9 um by 578.9 um from the built one. The
-left half holds two rows of three lanes (3 x 129 + 2 x 12 = 411 um wide, 2 x 206 +
-12 = 424 um tall). Under the lower row a spine about 65 um tall carries the APB, BIST
-and test logic beside their pins on the bottom edge, and above the upper row a strip
-about 70 um tall holds the dispatcher's input registers beside the document pins on
-the notch's vertical edge. The lower-right quadrant holds the hub (collector, order
-FIFO and group clock gates) at the inner corner and two lanes to its right. Rows leave
-on the notch's horizontal edge beside the collector. All channels between lanes are
-12 um. Lanes are numbered so that group 0 is the lower-left pair, group 1 the
-upper-left pair, group 2 the two lanes next to the notch's vertical edge and group 3
-the lower-right pair.
+The top synthesized to 27,660 cells, so its planned size is about 28,000 cells
+against the estimate of 16,000. With the document store, the relays set per lane and
+the collector's deeper beat buffer it synthesizes to 36,744 cells (runs/top_floorplan.rst,
+trial 26). It is a 3:2 rectangle less its upper-right quarter. Lanes route M1 to M6,
+so over a lane the top has only M7, which is vertical. Every horizontal run of a
+top-level bus therefore lies in a region that the top owns on every layer (the spine,
+the strip and the hub), and a 12 um channel carries only the vertical last hop to the
+one lane that faces it.
+
+- The long arm (the lower half, full width) holds six upright lanes in one row, each
+  with its 12 um port channel on its right. From the left they are lanes 3, 1, 4, 5,
+  6 and 7, the last at the die's right edge. The spine, about 68 um tall, runs under
+  them along the bottom edge and holds the APB registers and the core control beside
+  their pins, the BIST and test logic, and the spine stages of the relays.
+- The upper-left quarter holds lane 2 (the outer lane, flipped so that its pins lie
+  at its upper end), lane 0, a 12 um gap and the hub, about 149 um wide and the full
+  height of the quarter. The hub holds the dispatcher, the collector, the order FIFO,
+  the row landings and the group clock gates. Its right edge is the notch's vertical
+  edge, where the document pins sit, and its lower right corner is the inner corner,
+  where the row pins start on the notch's horizontal edge. A strip about 80 um tall
+  along the top edge carries lane 2's wires to the hub.
+- Lane 4, under the hub, is fed straight down its port channel, and lane 1 down the
+  channel under the gap beside the hub. Lanes 3, 5, 6 and 7 are reached through the
+  spine, and their wires cross lane 4 on M7 between the hub and the spine. Their row
+  transfers are merged in the spine under lane 4 before they climb.
+- A 12 um channel separates the two rows. Only the row stream from the collector to
+  its pins runs there, right of the inner corner.
+
+The APB registers stay beside their pins because in capture mode they run on the
+core clock and their inputs have half its period, and the core control stays beside
+them because the handshakes' held command and status are bounded to one core
+period. The trie word then climbs to the dispatcher as a register-to-register hop.
+
+The width is six lanes and six channels plus a 1.08 um margin at each side, and the
+height two thirds of it, rounded up to two rows. With the lane of 135.2 um by 215.2
+um that is 888.2 um by 590.2 um, and with the lane of the document store (137.4 um
+by 218.9 um) 898.6 um by 598.9 um, or 538,100 um2. Groups are stacked or
+side-by-side pairs: group 0 is lanes 0 and 1, group 1 lanes 2 and 3, group 2 lanes 4
+and 5 and group 3 lanes 6 and 7.
+
+The wire budget below counts, from the synthesized netlist, the wires that must cross
+each cut, and the tracks that the layers crossing it offer after the power straps. The
+global-route stage writes the router's own count for each cut
+(``flow/backend/top_budget.tcl``); the last column is trial 26's.
+
+=========================================  ================  ==========================  ==========
+cut                                        wires (netlist)   tracks after straps         global
+                                                                                         route
+=========================================  ================  ==========================  ==========
+a lane's port channel, at its mouth        459 vertical      740 (M3 330, M5 242,        357 to 481
+                                                             M7 168)
+M7 over lane 4, between hub and spine      906 vertical      1,887 (M7)                  618
+spine, right of lane 4's channel           about 720         3,982 (M2 1,614, M4 1,393,  813
+                                           horizontal        M6 975)
+strip, over lane 0                         459 horizontal    4,703 (M2 1,901, M4 1,641,  454
+                                                             M6 1,161)
+row channel, right of the inner corner     260 horizontal    714 (M2 290, M4 248,        164
+                                                             M6 176)
+=========================================  ================  ==========================  ==========
+
+A lane's 459 wires are its broadcast copy (281), its row port and credit (132),
+status and BIST (26), reset, row request and test (4), and scan (16). The 906 wires
+over lane 4 are those that the flow buffers at both ends of the crossing: the
+broadcast and the reset and BIST control to the spine stages, the spine lanes' merged
+row transfers (130) and their status (60), their requests, and the core control's
+trie word, command and status to and from the hub. The spine right of lane 4 carries
+the broadcast to lanes 5, 6 and 7 and their row transfers and status. Cells take
+about half of M2 and M4 in the spine, the hub and the strip, which the router's
+counts above leave out.
 
 Relays
 ~~~~~~
 
-The farthest lane is about 730 um of wire from the hub. A buffered ASAP7 wire at SS
-costs about 0.1 ns per 100 um, so a hop of 350 um uses about 0.35 ns plus a register's
-clock-to-output and setup. The broadcast and each lane's row port therefore get one
-relay register for each 350 um or so, two on the longest paths, and every lane
-interface is latency-insensitive (a credit or a request per document and row), so a
-relay stage changes only latency. The trie write and column count go through the
-same relay stages as the document beats, so a lane never sees a document ahead of the
-configuration that was committed before it. Each lane's inputs and outputs are registered at
-its port. Its port budget is 0.70 ns of the period outside the lane, which leaves
-0.48 ns inside for the pin-to-register wire and the uncertainty.
+The farthest lane, lane 7, is about 1 mm of wire from the hub. A buffered ASAP7 wire
+at SS costs about 0.1 ns per 100 um, so a hop of 350 um uses about 0.35 ns plus a
+register's clock-to-output and setup, and each lane port gets as many relay stages
+as its own distance needs. Every lane interface is latency-insensitive (a credit or a
+request per row and document), so a relay stage changes only latency. The broadcast
+(document beat, lane selects, trie write and column count) runs down a trunk of one
+stage in the hub, one in the spine under lane 4 and one in the spine under lane 6,
+and each lane takes it from one of them through a tail of its own. The trie write and
+column count go through the same stages as the document beats, so a lane never sees
+a document ahead of the configuration that was committed before it. Requests are
+padded so that the request and the row together take six stages for every lane,
+which lets the collector space its requests by row length alone. Reset and BIST
+control reach every lane with the latency of the deepest broadcast. The stage counts
+are one table in the top RTL:
+
+====  ===========  ==========  ==================  ==========  ============
+lane  trunk        tail        broadcast stages    row stages  request
+                                                               stages
+====  ===========  ==========  ==================  ==========  ============
+0     hub          0           1                   1           5
+1     hub          0           1                   1           5
+2     hub          1           2                   2           4
+3     spine        0           2                   2           4
+4     hub          0           1                   1           5
+5     spine        0           2                   2           4
+6     far spine    0           3                   3           3
+7     far spine    1           4                   3           3
+====  ===========  ==========  ==================  ==========  ============
+
+Each lane's inputs and outputs are registered at its port. Its port budget is 0.70
+ns of the period outside the lane, which leaves 0.48 ns inside for the
+pin-to-register wire and the uncertainty.
 
 SRAM read pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -453,16 +647,20 @@ A bank read takes one cycle from the registered address to the corrected window 
 0.218 ns clock-to-output of the macro (typical view, derated 10%), about 0.25 ns for
 the syndrome, its decode and the correcting XOR, and about 0.15 ns of wire in the
 central channel, which leaves about 0.45 ns of the period. The trie read uses the same
-pipeline. Since banks are single-port, a bank is either loaded or walked, never both.
+pipeline. A read that loses its bank to a write is retried (Document store and ECC).
 
 Power and IR
 ~~~~~~~~~~~~
 
-The limit of 3% of the supply per rail at 1.25 times each workload's power is 2.4% at
-the workload's power. It is shared as 0.8% inside a lane and 1.6% in the top's grid,
-because the drops of the two levels add. Lanes route M1 to M6 and carry their grid to
-M6 straps, which are their supply pins. The top routes to M7, with M7 straps over
-everything, and M8 and M9 carry power from bumps on a 50 um pitch over the whole
-outline, VDD and VSS alternating. Macro power follows 3.0, 1.0, 2.5 and 1.5 mW at one
-access per cycle for the 256x128, 256x34, 64x256 and 128x64 macros, and a tenth of
-that when idle, weighted by the access rates of the workload run.
+The limit of 3% of the supply per rail at 1.25 times each workload's power is 2.4%
+at the workload's power. It is shared as 0.8% inside a lane and 1.6% in the top's
+grid, because the drops of the two levels add. The top's 1.6% is 11.2 mV at 0.7 V
+from a bump to every lane supply pin and every top cell, planned as about 3 mV in M9
+and M8, 4 mV in M7 and 4 mV below it. The top's own cells sit in the hub, the spine
+and the strip, whose rails are tapped often enough for the share below M7. Lanes
+route M1 to M6 and carry their grid to M6 straps, which are their supply pins. The
+top routes to M7, with M7 straps over everything, and M8 and M9 carry power from
+bumps on a 50 um pitch over the whole outline, VDD and VSS alternating. Macro power
+follows 3.0, 1.0, 2.5 and 1.5 mW at one access per cycle for the 256x128, 256x34,
+64x256 and 128x64 macros, and a tenth of that when idle, weighted by the access
+rates of the workload run.

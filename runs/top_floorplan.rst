@@ -1,0 +1,95 @@
+Top floorplan around the inner corner
+=====================================
+
+Run 21 left the top 7.5 ns short of the period at SS, on nets that global routing
+sent on detours. The cause was the floorplan: its upper row of three lanes reached
+the hub through the 12 um channel between the rows, about 550 horizontal wires
+against about 425 tracks, because over a lane the top has only M7, which is
+vertical. Thirteen trials on that arrangement moved the figures by no more than a row
+of placement does. The specification's Floorplan section now describes the new
+arrangement: six lanes along the long arm over the spine, lanes 2 and 0 and the hub in
+the upper-left quarter, and every horizontal run in the spine, the strip or the hub.
+
+These trials ran in a scratch build from the top's synthesis of the RTL named in each
+row, on run 21's lane views (135.2 by 215.2 um), at 4 threads. The figures are the
+flow's: placed setup at SS with ideal clocks, then setup at SS and hold at FF after
+the clock tree, and at global route on its own parasitics. CUGR's overflow is in its
+own units and compares only between these trials.
+
+=====  =============================================  =========  ========  =========  ========  =========
+trial  what changed                                   crossings  placed    clock tree global    overflow
+                                                      over       WNS (ps)  WNS / hold route WNS
+                                                      lane 4                          (ps)
+=====  =============================================  =========  ========  =========  ========  =========
+21     run 21, the old floorplan                      (949 over  -996      -559 /     -8,425    86,271
+                                                      lanes)               -94
+23     new arrangement, per-lane relays (commit       1,256      -548      -301 /     -5,260    30,544
+       e26fd62), APB and core control as placed                            -141
+24     APB registers and core control in the hub      913        -1,101    (not run)
+26     spine lanes' rows merged in the spine (commit  906        -337      -154 /     -4,304    11,711
+       c3f5e41), core control and APB beside their                         -1
+       pins, collector held above the landings,
+       crossings over the middle of lane 4
+=====  =============================================  =========  ========  =========  ========  =========
+
+Trial 23
+--------
+
+The new arrangement cut CUGR's overflow to a third of run 21's. Setup at global route
+was still -5.3 ns, and the worst paths were the crossings themselves:
+
+::
+
+  5839.1 7094.6 ^ hop_land_398/Y (BUFx4f_ASAP7_75t_R)      (u_relay_doc_hub to u_relay_doc_spine)
+
+The crossing buffers sat across the whole width of lane 4, and those within a few um
+of its edges were routed down the channels beside it on M3 and M5: only 469 of the
+1,256 crossings used M7 over the lane (25% of its tracks), and hop_net_398's guides
+spanned 350 by 520 um. The router's guides through the hub's lower edge showed 5,519
+of the collector's own nets there, since the placer had spread its logic into the
+band of the row landings, and the spine under lane 4 held 2,143 of the APB block's
+nets. The row ports of the four spine lanes were 580 of the 1,256 crossings.
+
+Trial 24
+--------
+
+The APB registers and the core control moved into the hub, which would have replaced
+about 390 handshake wires by the 82 APB port wires. Placement read -1.1 ns: in
+capture mode the APB registers run on the core clock and their inputs have half the
+period (588 ps), and at 300 um from their pins ``apb_paddr`` missed by 656 ps. The
+APB block and the core control therefore stay beside their pins in the spine, and the
+trie word climbs to the dispatcher over lane 4 as a register-to-register hop.
+
+Trial 26
+--------
+
+The spine lanes' row transfers are merged in the spine under lane 4 (RTL change, see
+the specification's Relays section), the collector's registers are held above the row
+landings, and the crossings lie over the middle 105 um of lane 4. Crossings fell to
+906 and overflow to 11,711. The wire budget of the global-route stage
+(``flow/backend/top_budget.tcl``) shows every cut well inside its tracks on average:
+
+::
+
+  lane 4 port channel at its mouth           460 of   740 tracks ( 62%): M3 213/330, M5 141/242, M7 106/168
+  M7 over lane 4, between hub and spine      618 of  1887 tracks ( 33%): M7 618/1887
+  spine, right of lane 4's channel           813 of  3982 tracks ( 20%): M2 0/1614, M4 528/1393, M6 285/975
+  strip, over lane 0                         454 of  4703 tracks ( 10%): M2 3/1901, M4 288/1641, M6 163/1161
+  row channel, right of the inner corner     164 of   714 tracks ( 23%): M2 3/290, M4 101/248, M6 60/176
+
+The overflow that is left lies in two places on the congestion picture
+(``dbmd_cluster_congestion_t26.png``): the hub's lower third, where the broadcast's
+hub stage, the row landings and the collector meet, and the spine under lane 4, where
+the APB block, the core control, the spine stages and the crossings' landing
+buffers meet. 288 of the 906 crossings still left M7. The worst path at global route
+is the broadcast from the hub stage to lanes 1 and 4, one net per bit with
+branches down both channels:
+
+::
+
+  79.6 1022.6 ^ wire43301/Y (BUFx24_ASAP7_75t_R)
+  4952.1 5974.7 ^ u_lane1/doc_data[51] (dbmd_lane)
+
+CUGR's routes still stop repair after global routing (RSZ-0074), so these nets keep
+the buffering that placement gave them for a Steiner route, and a detour through the
+congested hub costs nanoseconds.
