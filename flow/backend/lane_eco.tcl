@@ -87,6 +87,24 @@ proc worst_slew {pin} {
 }
 
 # Mean late clock arrival over every register clock pin
+# Register leaves: net, driver position and the mean late arrival of its
+# registers
+proc register_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set registers [leaf_registers $net]
+    if {[$net getSigType] ne "CLOCK" || ![llength $registers]} {
+      continue
+    }
+    set arrival 0.0
+    foreach iterm $registers {
+      set arrival [expr {$arrival + [get_property [sta_pin $iterm] arrival_max_rise]}]
+    }
+    lappend leaves [list $net {*}[iterm_center [net_driver $net]] [expr {$arrival / [llength $registers]}]]
+  }
+  return $leaves
+}
+
 proc mean_arrival {} {
   set sum 0.0
   set count 0
@@ -221,8 +239,38 @@ if {$phase eq "edit"} {
     if {$worst <= $::env(ECO_CLOCK_SLEW)} {
       continue
     }
+    # Without SRAM clock pins, each register over the limit joins the nearest
+    # leaf whose registers arrive within the port spread of it. Run 22 left a
+    # register on a tree level's net, 40 um from the net's other loads, at
+    # 128.5 ps of slew.
     if {![llength $macros]} {
-      flow_status "$design ECO: [$net getName] has [format %.1f $worst] ps of clock slew and no SRAM clock pin to move, left as it is"
+      set leaves [register_leaves]
+      foreach iterm $registers {
+        set pin [sta_pin $iterm]
+        if {[worst_slew $pin] <= $::env(ECO_CLOCK_SLEW)} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        lassign [iterm_center $iterm] x y
+        set best ""
+        foreach leaf $leaves {
+          lassign $leaf leaf_net leaf_x leaf_y leaf_arrival
+          set distance [dbu [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+          if {$leaf_net ne $net && abs($leaf_arrival - $arrival) <= $::env(ECO_PORT_SPREAD)
+              && $distance <= $::env(ECO_LEAF_DISTANCE) && ($best eq "" || $distance < [lindex $best 1])} {
+            set best [list $leaf_net $distance $leaf_arrival]
+          }
+        }
+        if {$best eq ""} {
+          flow_status "$design ECO: [$net getName] has [format %.1f [worst_slew $pin]] ps of clock slew at [get_full_name $pin] and no leaf near it, left as it is"
+          continue
+        }
+        lassign $best leaf_net distance leaf_arrival
+        $iterm disconnect
+        $iterm connect $leaf_net
+        flow_status [format "%s ECO: %s from %s to %s (%+.1f ps), %.1f um away, for clock slew" \
+          $design [get_full_name $pin] [$net getName] [$leaf_net getName] [expr {$leaf_arrival - $arrival}] $distance]
+      }
       continue
     }
 

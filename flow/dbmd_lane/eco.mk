@@ -8,7 +8,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 # limit (5% of the period, 58.8 ps)
 export ECO_CLOCK_SLEW    = 60
 export ECO_PORT_SPREAD   = 30
-export ECO_LEAF_DISTANCE = 25
+
+# Run 22's late BIST fail register (+81 ps) had no leaf within 25 um that
+# arrives in time
+export ECO_LEAF_DISTANCE = 40
 
 # Cells tried for a leaf buffer whose SRAM clock pins have moved away
 export ECO_LEAF_CELLS = BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \

@@ -56,8 +56,8 @@ module dbmd_cluster
 
   function automatic int tail_stages(input int lane);
     case (lane)
-      2, 7:    return 1;
-      default: return 0;
+      1, 2, 4, 7: return 1;
+      default:    return 0;
     endcase
   endfunction
 
@@ -1018,9 +1018,11 @@ module dbmd_cluster
     end
   end
 
-  // At most one spine lane sending
+  // At most one spine lane sending. The check also waits for the reset port,
+  // since at power-up the synchronized reset and the relays hold random values
+  // until the first clock edge with the reset port low.
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert ((spine_sending & (spine_sending - 1'b1)) == '0);
     end
   end
