@@ -1018,11 +1018,12 @@ module dbmd_cluster
     end
   end
 
-  // At most one spine lane sending. The check also waits for the reset port,
-  // since at power-up the synchronized reset and the relays hold random values
-  // until the first clock edge with the reset port low.
+  // At most one spine lane sending, in the functional modes. The check also
+  // waits for the reset port, since at power-up the synchronized reset and the
+  // relays hold random values until the first clock edge with the reset port
+  // low. In test modes the lanes' row registers hold scan data.
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && rst_n) begin
+    if (core_rst_n && rst_n && !test_mode) begin
       assert ((spine_sending & (spine_sending - 1'b1)) == '0);
     end
   end
