@@ -40,6 +40,8 @@ lane    16     repair margins, smaller clock leaf clusters  routed      +5.2    
 lane    17     no state machine recoding, hold margin 20    routed      +8.5     0           +11.1  0         0        46,392
 lane    17     run 17 with the ECO stage (slew, SRAM clock  routed      +11.7    0           +11.2  0         0        46,431
                leaves, port registers), three sessions
+lane    22     document store, credit per row (commit       routed      +11.0    0           +11.8  0         0        50,330
+               e26fd62), outline 137.4 x 218.9 um
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
 top     3      static straps cut in the flow constraints    placed      -78.2    n/a                               31,615
@@ -95,6 +97,12 @@ top     21a    lane 5 facing the notch, group 2 and 3       global      -5558   
         to     relays at the hub's corner (top_congestion)  route       to       to          to     to
         21c                                                             -8683    -1,631,782  -535   110,179
                                                                                                     (CUGR)
+top     23     floorplan around the inner corner, relays    global      -5260    -912,214    -103   30,544             43,488
+               per lane (commit e26fd62; top_floorplan)     route                                   (CUGR)
+top     24     APB block and core control in the hub        placed      -1101    -1,129,311                        41,920
+top     26     spine lanes' rows merged before they climb,  global      -4304    -515,042    -56.1  11,711             42,884
+               collector held above the landings            route                                   (CUGR)
+               (commit c3f5e41)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:
@@ -117,3 +125,5 @@ Records:
   relays and the lane crossings that followed, and the change to CUGR.
 - ``scan_chain_map.rst``: the scan chain map and the chain flush.
 - ``ir.rst``: static IR per workload.
+- ``top_floorplan.rst``: the top rearranged around the inner corner, its wire
+  budget at global route and trials 23 to 26.

@@ -17,9 +17,9 @@ the clock tree, and at global route on its own parasitics. CUGR's overflow is in
 own units and compares only between these trials.
 
 =====  =============================================  =========  ========  =========  ========  =========
-trial  what changed                                   crossings  placed    clock tree global    overflow
-                                                      over       WNS (ps)  WNS / hold route WNS
-                                                      lane 4                          (ps)
+trial  what changed                                   crossings  placed    clock      global    overflow
+                                                      over       WNS (ps)  tree WNS   route
+                                                      lane 4               / hold     WNS (ps)
 =====  =============================================  =========  ========  =========  ========  =========
 21     run 21, the old floorplan                      (949 over  -996      -559 /     -8,425    86,271
                                                       lanes)               -94
@@ -30,6 +30,10 @@ trial  what changed                                   crossings  placed    clock
        c3f5e41), core control and APB beside their                         -1
        pins, collector held above the landings,
        crossings over the middle of lane 4
+27     26 with stages of their own for lanes 1 and 4  974        -746      -148 /     -5,402    15,666
+       at the hub's lower corners, the collector                           -2
+       spread over 120 um, APB and core control
+       under lane 1 (commit 44e1e04; not kept)
 =====  =============================================  =========  ========  =========  ========  =========
 
 Trial 23
@@ -93,3 +97,27 @@ branches down both channels:
 CUGR's routes still stop repair after global routing (RSZ-0074), so these nets keep
 the buffering that placement gave them for a Steiner route, and a detour through the
 congested hub costs nanoseconds.
+
+Trial 27
+--------
+
+Trial 27 gave lanes 1 and 4 a broadcast stage of their own at the head of their
+channels, spread the collector's registers over 120 um of the hub's height, and
+moved the APB block and the core control under lane 1, to leave the spine under lane
+4 to the relays and the crossings. Every change went the wrong way:
+
+- The spread collector's read pointer reached its 14 entries over 120 um, and its
+  own control paths missed by 746 ps at placement (``u_collector/read_pointer`` to
+  ``u_collector/buffered``); the flow's repair brought that back at the clock tree.
+- The core control's wires to the hub now ran 150 um along the spine before they
+  climbed, and some crossed lane 1 instead of lane 4 (the blue columns over lane 1
+  in ``dbmd_cluster_congestion_t27.png``); the spine left of lane 4 carried 1,252
+  wires against 584 in trial 26.
+- Lane 4's own stage did not help its broadcast: ``u_relay_lane4_doc`` to lane 4
+  read -4.83 ns at global route, since its wires still detoured around the hub's
+  congestion.
+
+Overflow rose to 15,666 and setup at global route fell to -5.40 ns, so the tree
+returns to trial 26's arrangement. What trial 27 showed is that the collector
+should stay compact, and that its head flags, which its control reads every cycle,
+belong in a small array beside that control rather than in the wide buffer.

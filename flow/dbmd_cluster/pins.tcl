@@ -72,12 +72,11 @@ set row_names [ports_in_order {m_axis_row_tvalid m_axis_row_tready m_axis_row_tl
 set row_x [snap_up [expr {$mid_x + 2.0}] 0.192]
 place_pin_row $row_names {M5 M7} right $row_x [expr {$mid_y - 0.120}]
 
-# Bottom edge under lane 1, left of the lane below the hub, whose part of the
-# spine takes the relays and the crossings: APB and BIST, then the test
+# Bottom edge under the lane below the hub: APB and BIST, then the test
 # controls and the top's own chains
-set apb_lane_x [expr {$core_x0 + $pitch}]
+set hub_lane_x [expr {$core_x0 + 2 * $pitch}]
 set bottom_names [ports_in_order {pclk presetn apb_* mbist_*}]
-set x [snap_up [expr {$apb_lane_x + 30.0}] 0.192]
+set x [snap_up [expr {$hub_lane_x + 30.0}] 0.192]
 set x [place_pin_row $bottom_names {M5 M7} right $x [expr {$die_y0 + 0.120}]]
 set test_names {test_mode scan_en}
 foreach chain {32 33 34 35} {

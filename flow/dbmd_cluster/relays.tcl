@@ -146,17 +146,11 @@ proc place_flops {label flops x0 y0 x1 y1} {
 # lanes 0 and 1 and above the crossing to the spine.
 set halo 1.2
 set spine_high [expr {$core_y0 + 36.0}]
-place_flops hub_doc [relay_stage u_relay_doc_hub 0] [expr {$hub_x0 + $halo}] [expr {$row_y1 + 62}] [expr {$hub_x0 + 52}] [expr {$row_y1 + 116}]
+place_flops hub_doc [relay_stage u_relay_doc_hub 0] [expr {$hub_x0 + $halo}] [expr {$row_y1 + 26}] [expr {$hub_x0 + 52}] [expr {$row_y1 + 80}]
 place_flops spine_doc [relay_stage u_relay_doc_spine 0] [expr {$under_x0 + 40}] $spine_high [expr {$under_x0 + 75}] [expr {$spine_y1 - 2}]
 place_flops far_doc [relay_stage u_relay_doc_far 0] [expr {[lindex $lane(6) 0] + 40}] $spine_high [expr {[lindex $lane(6) 0] + 75}] [expr {$spine_y1 - 2}]
 place_flops lane2_doc [relay_stage u_relay_lane2_doc 0] [expr {[lindex $lane(0) 0] + 40}] [expr {$strip_y0 + $halo}] [expr {[lindex $lane(0) 0] + 75}] [expr {$strip_y0 + 28}]
 place_flops lane7_doc [relay_stage u_relay_lane7_doc 0] [expr {[lindex $lane(7) 0] + 60}] $spine_high [expr {[lindex $lane(7) 0] + 95}] [expr {$spine_y1 - 2}]
-
-# Lanes 1 and 4 take the broadcast through a stage of their own at the head
-# of their channels, the hub's lower corners, so that no net of the hub's
-# stage runs down both channels at once
-place_flops lane1_doc [relay_stage u_relay_lane1_doc 0] [expr {$hub_x0 + $halo}] [expr {$row_y1 + 26}] [expr {$hub_x0 + 40}] [expr {$row_y1 + 58}]
-place_flops lane4_doc [relay_stage u_relay_lane4_doc 0] [expr {$hub_x1 - 40}] [expr {$row_y1 + 26}] [expr {$hub_x1 - $halo}] [expr {$row_y1 + 58}]
 
 # Row landings along the hub's lower edge, in the order in which their wires
 # arrive: lanes 0 and 1 from the gap on the left, the spine lanes' merged
@@ -188,10 +182,10 @@ place_flops lane2_row [relay_stage u_relay_lane2_row 1] [expr {$hub_x0 + $halo}]
 place_flops lane2_row_strip [relay_stage u_relay_lane2_row 0] [expr {[lindex $lane(0) 0] + 80}] [expr {$strip_y0 + $halo}] [expr {[lindex $lane(0) 0] + 115}] [expr {$strip_y0 + 28}]
 
 # The collector's buffer and output registers right of the hub's stage and
-# above the landings and the two lanes' stages, between the landings and the
-# row pins at the inner corner, spread over 120 um of height. Left to the placer, its logic filled the band of the landings and
+# above the landings, between the landings and the row pins at the inner
+# corner. Left to the placer, its logic filled the band of the landings and
 # took 5,500 of the 17,700 nets that global routing ran through it.
-place_bank u_collector/* [expr {$hub_x0 + 54}] [expr {$row_y1 + 60}] [expr {$hub_x1 - 20}] [expr {$row_y1 + 180}]
+place_bank u_collector/* [expr {$hub_x0 + 54}] [expr {$row_y1 + 26}] [expr {$hub_x1 - 2}] [expr {$row_y1 + 112}]
 
 # Spine stages of the rows, at most about 350 um of wire apart, the last
 # under lane 4 so that the climb over it is one hop
@@ -205,8 +199,6 @@ place_flops lane7_row_far [relay_stage u_relay_lane7_row 0] [expr {[lindex $lane
 # Core control in the spine beside the APB registers. The handshakes' held
 # command and status between them are bounded to one core period, and in
 # capture mode the APB registers run on the core clock with half a period
-# from their pins, so both stay by the pins on the bottom edge, under lane 1,
-# which leaves the spine under lane 4 to the relays and the crossings. The
-# trie word then climbs to the dispatcher over lane 4 as one
-# register-to-register hop.
-place_bank u_core_control/* [expr {[lindex $lane(1) 0] + 62}] [expr {$core_y0 + 3}] [expr {[lindex $lane(1) 2] - 2}] [expr {$spine_high - 3}]
+# from their pins, so both stay by the pins on the bottom edge. The trie word
+# then climbs to the dispatcher over lane 4 as one register-to-register hop.
+place_bank u_core_control/* [expr {$under_x0 + 60}] [expr {$core_y0 + 3}] [expr {$under_x1 - 4}] [expr {$spine_high - 3}]

@@ -56,8 +56,8 @@ module dbmd_cluster
 
   function automatic int tail_stages(input int lane);
     case (lane)
-      1, 2, 4, 7: return 1;
-      default:    return 0;
+      2, 7:    return 1;
+      default: return 0;
     endcase
   endfunction
 
