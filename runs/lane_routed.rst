@@ -284,4 +284,90 @@ The figures went to ``runs/signoff.csv`` (``--record``). The shift workload's
 variant (``-D workload=-shift -D workload_mode=shift --only power,ir``) gave 16.0
 mW and a drop of 0.197% on VDD and 0.248% on VSS.
 
+Run 22: the document store
+--------------------------
+
+The lane's two banks became one 512-row document store with a credit per row
+(commit e26fd62; the lane's RTL has not changed since). The lane was built again
+from synthesis in a clean clone at 8 threads (``make views-lane NUM_CORES=8``). Synthesis gave 44,414 cells against
+40,941, most of the difference being the 32-entry document queue, and the outline
+grew to 137.4 by 218.9 um (30,069 um2, inside the goal of 27,600 to 30,600 um2).
+
+========================  ==========================================
+stage                     figures
+========================  ==========================================
+placed                    -31.8 ps, TNS -169.3 ps at WC, 49.2%
+clock tree                setup +16.9 ps, hold +17.3 ps
+global route              setup +14.4 ps at SS, hold +19.6 ps at FF
+detailed route            0 violations
+ECO, after                setup +11.0 ps at SS, hold +11.8 ps at FF,
+                          50,330 cells, 7.08% hold buffers
+========================  ==========================================
+
+Its whole sign-off run (``signoff run signoff/dbmd_lane.toml --record``) passed 25
+checks and failed two:
+
+::
+
+  FAIL  clocks       7 of 20 items passed, 741 s
+        fail port_skew/func/SS/clk: 0.074461 ns (at most 0.0588), g_bank[1].u_store/u_high/u_compare/fail$_SDFFE_PP0P_/CLK at 0.316, mean 0.2416; 1 of 440 port registers over
+        fail slew/func/TT: 128.51 ps (at most 60), u_bank_read/data[131]$_SDFF_PN0_/CLK; 1 of 6023 pins over
+  FAIL  gatesim      0 of 24 items passed, 967 s
+        fail synth/test=workload: fails from seed2, seed3: %Error: dbmd_cluster.sv:1024: Assertion failed in dbmd_tb.dut: 'assert' failed.
+
+The ECO had left both registers as they were. The BIST fail register at +81 ps had
+no leaf within the 25 um that the ECO searched, and ``u_bank_read/data[131]`` hung
+on a tree level's net (``clknet_6_9__leaf_clk``, a BUFx12 with six loads) 40 um from
+the net's other loads, which the ECO's slew repair skipped because that net drives
+no SRAM clock pin. The ECO now searches 40 um, and moves a register over the slew
+limit to the nearest leaf whose registers arrive within 30 ps of it:
+
+::
+
+  ECO: g_bank[1].u_store/u_high/u_compare/fail$_SDFFE_PP0P_/CLK from clknet_leaf_37_clk (+81.1 ps) to clknet_leaf_28_clk (+25.1 ps), 25.3 um away
+  ECO: u_bank_read/data[131]$_SDFF_PN0_/CLK from clknet_6_9__leaf_clk to clknet_leaf_553_clk (-3.3 ps), 31.1 um away, for clock slew
+
+The gate-level runs failed on the top's new spine-merge assertion at the first clock
+edge: with random initial state (seeds 2 and 3) the top's synchronized reset and
+relays start at random values. The assertion now also waits for the reset port.
+
+Run 22e: the ECO with the two moves
+-----------------------------------
+
+The ECO stage ran again on run 22's routed database with the changes above (commit
+44e1e04). Both registers moved, the clock slew at the slow corner fell to 56.8 ps
+with no pin over 60, and the port registers came within -21.7 to +31.2 ps of the
+mean. Detailed routing left 0 violations. The whole sign-off run then passed the
+clocks check (20 of 20) and the gate-level runs, and failed on hold:
+
+::
+
+  FAIL  slack        64 of 72 items passed, 438 s
+        fail hold/func/FF: -0.022014 ns (at least 0), u_bank_read/data[133]$_SDFF_PN0_/QN to u_bank_read/data[228]$_SDFF_PN0_/SI; 13 of 13100 endpoints miss, by 0.1753 ns in all
+
+The flow's final report shows the same path: the launching register is clocked at
+140.7 ps and the capturing one at 225.6 ps at FF. Taking ``u_bank_read/data[131]``
+off the tree level's net made that net lighter, so the leaves under it, and the bank
+read registers on them, now arrive earlier. The ECO repairs hold in its edit
+session on the parasitics extracted before its changes, so it did not see the
+shift. The next step is a hold repair on the moved tree's estimate inside the edit
+session, or a leaf buffer for such a register in place of the move, which leaves
+the tree level's load as it was.
+
+=====================================  ==========================================
+figure                                 run 22e, whole run
+=====================================  ==========================================
+setup, worst of all modes and corners  +8.5 ps (SS)
+hold, worst                            -22.0 ps at FF (13 scan-in endpoints)
+clock-pin slew, port skew              within 60 ps and 58.8 ps (clocks passes)
+power, decode workload                 44.1 mW at TT
+IR drop, decode workload               VDD 0.514%, VSS 0.440% (limit 0.8)
+DRC, LVS, routing                      pass
+mutants                                26 of 30, 18 of 20 in control
+cells                                  50,336 after the ECO, SLVT 27.9%, hold
+                                       buffers 7.38%, utilization 52.1% (run 22)
+=====================================  ==========================================
+
+The picture is run 22e's routed lane.
+
 .. image:: dbmd_lane_routed.png

@@ -10,59 +10,60 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 
 ![routed lane](runs/dbmd_lane_routed.png)
 
-**Status: the lane is signed off, the top is not.** `make signoff` has run end to
-end from a clean checkout of commit 0f23eb2 (runs/top_routed.rst, Run 21). In it
-the lane's whole sign-off run ended SIGNOFF PASS (27 checks), as on run 17 with the
-ECO stage at commit 050a13a (runs/lane_routed.rst). The top's run 21 ended SIGNOFF
-FAIL with 19 checks passed. Two checks failed that were not on the pending list.
-The macros check failed only because the pending list still held a row for it:
-every view of the lane now agrees with its LEF, and the row is removed. The
-clocks check is a new miss, port skew 62.4 ps at FF against 58.8 on the core
-reset synchronizer, and it is now listed. The 8 open checks are all on the list
-(setup, electrical, IR, routing, DRC, LVS, mutants and the record). Setup misses
-by 7.5 ns on nets that the global router sends on detours (run 20: 5.8 ns). Every
-check not yet met stands in `signoff/pending`. RTL freeze is declared (see
-below).
+**Status: the design has changed to Revision 2 of the plan, the lane is re-hardened
+with it, and the top is being rebuilt around its new floorplan; neither level is
+signed off on the present tree.** The lane's two banks are now one 512-row document
+store that holds several documents, with a credit per row, and the dispatcher sends
+each document to the lane with the fewest queued rows; the mixed stream of 8 KB and
+512-byte documents now keeps 100% of input beats (it kept 95.72%). A node write or
+commit that would let a walker loop is refused with PSLVERR. The lane with these
+changes (run 22, commit e26fd62, the lane's RTL unchanged since) routes with 0
+violations. Its whole sign-off run passed 25 checks and failed clocks (one register
+at 128.5 ps of clock slew, one BIST register at 74.5 ps of port skew) and the
+gate-level runs (the top's new assertion). With both fixed, run 22e (the ECO of
+commit 44e1e04 on the same routed lane) passes 26 checks and fails only slack: hold
+at FF misses by 22.0 ps on 13 scan-in paths, because one of the ECO's register moves
+made a tree level's net lighter (runs/lane_routed.rst). The top is rearranged
+around the inner corner of the L (runs/top_floorplan.rst): global-route overflow fell from 86,271 (run 21)
+to 11,711 and the wires crossing the lane under the hub from 1,256 to 906, but setup
+at global route is still -4.3 ns on nets that the router detours through the hub,
+and the top has not been routed on this floorplan. The last routed top is run 21
+(commit 0f23eb2), on the old floorplan and RTL. Every check not yet met stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs named, on the tree of the commit given in the row. The
-lane's run 17 used the flow and settings of commit 048ddb4 with the bench of
-52c6022, and was built again with the same result in the main build at commit
-66b4f97. Its ECO stage, run in three sessions since commit 602f932, and the whole
-sign-off run that passed are at commit 050a13a (runs/lane_routed.rst, Whole
-sign-off run after the ECO). The top's run 18 used the flow of commit 5417e29 on
-lane run 17's views, with the final stage's settings of commit e1a2e69, and its
-whole sign-off run the tree of commit 039a782 (runs/top_routed.rst, Run 18's
-whole sign-off run). Run 19 is the top of commit 43b3792 in the main build, on the
-lane after the ECO (runs/top_routed.rst, Run 19). Run 20 is the top of commit
-c431f49's flow, built in a scratch build from run 19's synthesis, and its whole
-sign-off run and project checks ran on that tree (runs/top_routed.rst, Run 20).
-Run 21 is `make signoff` from a clean checkout of commit 0f23eb2, whose flow is
-the present one; the lane in it is built again from the same inputs and gives the
-same figures (runs/top_routed.rst, Run 21). The top's figures below are run 21's.
+Figures are from the runs named, on the tree of the commit given in the row. Run 22
+is the lane of the document store, built from synthesis in a clean clone of commit
+e26fd62 (the lane's RTL and flow are unchanged through the present commit except for
+its ECO stage, changed at commit 44e1e04 and run again as run 22e on run 22's routed
+database). The top's routed figures are run 21's, `make signoff` from a clean
+checkout of commit 0f23eb2, on the old floorplan and RTL; the rearranged top has
+reached global route only (trials 23 to 27, runs/top_floorplan.rst). The lane's
+run 17 and the top's runs 18 to 21 are recorded in runs/lane_routed.rst and
+runs/top_routed.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: setup met in every mode and corner, +11.7 ps at SS (whole run after the ECO); top (run 21): -7.490 ns at SS in func, from nets on global-route detours (run 20: -5.829 ns) | runs/lane_routed.rst, runs/top_routed.rst |
-| hold at FF | met | lane: +11.2 ps (whole run after the ECO); top (run 21): -59.7 ps at FF and -21.2 ps at SS in func (run 20: -17.6 and -22.7) | runs/lane_routed.rst, runs/top_routed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: +8.5 ps at SS in every mode (run 22e, whole run); top: -7.490 ns at SS in func (run 21, old floorplan), -4.30 ns at global route on the new floorplan (trial 26) | runs/lane_routed.rst, runs/top_floorplan.rst |
+| hold at FF | met | lane: -22.0 ps at FF on 13 scan-in endpoints (run 22e, whole run; run 22 +11.8 ps in the flow); top (run 21): -59.7 ps at FF | runs/lane_routed.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
-| testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` at both levels |
-| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 and 16 (whole run after the ECO), top 23 of 30 (runs 18 to 21) | `signoff run --only mutants`, runs/bench.rst |
+| testbench runs on the RTL | all pass | 12 of 12 on the document-store RTL | `signoff run --only bench` at both levels |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 of 30 and 18 of 20 (run 22e); top 23 of 30 and 19 of 20 on the document-store RTL | `signoff run --only mutants`, runs/bench.rst |
 | coverage of lines and branches | 90% | top 99.7% and 99.2% (runs/bench.rst), lane 99.5% and 99.2% (run 17) | `signoff run --only coverage`, runs/bench.rst |
-| mixed sizes (8 KB among 512-byte documents) | reported | 95.72% | bench `+test=mixed` |
+| mixed sizes (8 KB among 512-byte documents) | 99% (locked goal) | 100.00% with the document store (95.72% with two banks) | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
-| cells per lane | about 29,000 | 40,941 synthesized, 46,615 placed after the ECO, at KEY_WIDTH 8 | runs/lane_key_width.rst, runs/lane_routed.rst |
-| cells at the top | about 16,000 | 36,092 placed and 44,880 in sign-off's count (run 21), with buffers, scan, lane crossings, the tree and 5,823 hold buffers | runs/top_routed.rst |
-| lane outline, 1:1.6 at 50% | 129 x 206 um estimated | 135.2 x 215.2 um, 51.9% after the ECO (`make utilization`) | runs/lane_routed.rst |
-| top outline, 3:2 less a quarter, 12 um channels | about 842 x 561 um | 870.9 x 578.9 um, 11.904 um channels; wide buses cross the lanes on M7 | runs/top_placed.rst, runs/top_congestion.rst |
-| skew in the core domain across the hierarchy | 100 ps | 228.2 ps in func at SS (run 21, `make timing-checks`; run 20: 215.5 ps); the lane alone 101.7 ps (whole run after the ECO) | runs/top_routed.rst |
-| hold buffers | under 10% lane, 8% top | lane 7.44% of cell area after the ECO, top 5.56% (run 21) | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | lane 28.9% after the ECO, top 11.6% (run 21) | `make slvt-share` |
-| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane decode 0.976% and shift 0.310% (`make ir-workloads`), and sign-off's IR check passes both; top (run 21) decode 5.049% on VSS at 193.2 mW and shift 4.404% on VDD at 107.5 mW, sign-off's check 4.66% and 3.53% against 1.6% (run 20: 4.244% and 4.127%) | runs/ir.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (whole run after the ECO, and again in run 21's clean run); top: 589 router violations left, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21; run 20: 579, 4 of 23, 3 of 10 and 22) | runs/lane_routed.rst, runs/top_routed.rst |
-| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 21 on commit 0f23eb2: lane SIGNOFF PASS; top SIGNOFF FAIL, 19 passed (macros on a stale pending row, clocks port skew 62.4 ps against 58.8, 8 open); every step ran by 4 h 38 min, the last step run again after an outside stop | runs/top_routed.rst |
-| chain flush, BIST, four-state on netlists | pass | all three, and the scan map, pass on run 21's final netlist with the lane's after the ECO, and on runs 18 to 20 (`make sim-checks`) | runs/top_routed.rst |
+| cells per lane | about 29,000 estimated; about 41,000 planned from the first synthesis | 44,414 synthesized and 50,330 after the ECO with the document store (run 22) | runs/lane_routed.rst |
+| cells at the top | about 16,000 estimated; about 28,000 planned from the first synthesis | 36,744 synthesized with the relays per lane and the deeper collector buffer, 42,884 placed (trial 26); run 21 (old RTL) 44,880 in sign-off's count | runs/top_floorplan.rst |
+| lane outline, 1:1.6 at 50% | die 27,600 to 30,600 um2 (locked goal) | 137.4 x 218.9 um, 30,069 um2, 52.1% (run 22, `make utilization`) | runs/lane_routed.rst |
+| top outline, 3:2 less a quarter, 12 um channels | die at most 540,000 um2 (locked goal) | 888.2 x 590.2 um (524,200 um2) on run 21's lane, 898.6 x 598.9 um (538,100 um2) with run 22's; 11.904 um channels | runs/top_floorplan.rst |
+| skew in the core domain across the hierarchy | 100 ps | 228.2 ps in func at SS (run 21, `make timing-checks`; run 20: 215.5 ps); the lane alone 101.7 ps (run 17); not run on the rearranged top | runs/top_routed.rst |
+| hold buffers | under 10% lane, 8% top | lane 7.38% of cell area (run 22), top 5.56% (run 21) | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | lane 27.9% (run 22), top 11.6% (run 21) | `make slvt-share` |
+| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane: sign-off's IR check 0.514% on VDD and 0.440% on VSS at the decode workload against 0.8% (run 22e), and `make ir-workloads` 0.976% and 0.310% on run 17 (not run on run 22e); top (run 21) decode 5.049% on VSS at 193.2 mW and shift 4.404% on VDD at 107.5 mW, sign-off's check 4.66% and 3.53% against 1.6% (run 20: 4.244% and 4.127%) | runs/ir.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (run 22e); top: 589 router violations left, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21; run 20: 579, 4 of 23, 3 of 10 and 22) | runs/lane_routed.rst, runs/top_routed.rst |
+| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | not run on the present tree; the last was run 21 on commit 0f23eb2 (old RTL and floorplan): lane SIGNOFF PASS, top SIGNOFF FAIL with 19 passed | runs/top_routed.rst |
+| chain flush, BIST, four-state on netlists | pass | pass on run 21's final netlists (old RTL); not run on the present tree, since they need the routed top (`make sim-checks`) | runs/top_routed.rst |
 
 ## Layout of the repository
 
@@ -104,97 +105,65 @@ Murphi model needs the Debian package `rumur`, which `make model` does not insta
 
 Closed:
 
-- The specification, interface and review table (doc/), and the Murphi model of
-  the ordering protocol and the query reload drain (`make model`: 7.4 million
-  states, no error or deadlock).
-- Full-size RTL of both levels with KEY_WIDTH set to 8 from the first synthesis.
-  The test modes have no path from port to port: PRDATA and PSLVERR are registers,
-  tready and the row stream's tvalid follow the reset port only outside test mode,
-  the scan enable is held low by the test strap in the functional modes, and
-  scan_out is held low outside test mode.
-- RTL freeze, declared with the RTL of commit 95dc2f7, which every later commit
-  keeps (see below).
-- The self-checking testbench: all twelve runs pass on the RTL, the workload keeps
-  100% of input beats, coverage is over 99% at both levels and runs in CI. The
-  shift run checks each group against its shift schedule, so it also passes on the
-  lane's final netlist and on a stitched top netlist. Both configurations have a
-  shift IR workload variant (`-D workload=-shift -D workload_mode=shift`).
-- Constraints of both levels in all four modes; `signoff run --early` passes at
-  both levels.
-- The lane partition, signed off: run 17 with the ECO stage (`make eco-lane`,
-  which repairs slew, gives the SRAM clock pins of three leaves their own buffer
-  and moves two late port registers, then routes again in a session of its own)
-  passes its whole sign-off run, SIGNOFF PASS with 27 checks, at commit 050a13a.
-  Setup +11.7 ps and hold +11.2 ps over every mode and corner, DRC, LVS and
-  routing clean, clock-pin slew 43.3 ps, port skew 10.9 ps, IR 0.780% at 42.8 mW.
-  Its hold buffers are 7.44% of cell area, SLVT 28.9% and utilization 51.9%
-  (runs/lane_routed.rst).
-- The netlist simulations on the routed top (`make sim-checks`): the scan map,
-  the chain flush through all 36 chains with each group shifting only in its own
-  phase, memory BIST on all 72 macros and the four-state reset pass on run 21's
-  final netlist with the lane's after the ECO, as on runs 18 to 20
-  (runs/top_routed.rst).
-- The top's clock tree: group gates copied next to their loads on a trunk placed
-  by script, and balanced to the lane's latency with units within 58.1 ps at SS
-  (runs/top_clock_tree.rst).
-- The top's pins are as wide as their layers' wires and sit on their own tracks;
-  the document pins on the notch edge no longer break the routing, DRC or LVS
-  checks (run 20).
-- `make signoff` from a clean checkout: run end to end on commit 0f23eb2 (run 21,
-  runs/top_routed.rst). Every step had run by 4 h 38 min; the command was stopped
-  from outside during the last step's last result, and that step (`make
-  physical-checks`) was run again on its own in the same build. The lane's whole
-  run passed, and the top's ended as listed below.
-- The lane macro's view in the top's database: the macros check passes on run 21,
-  since the top's synthesis key holds the lane's abstract (commit b57eb61).
-- The top's outline: `make utilization` passes on run 21 (64.6% of the real
-  core, rows one row below the die's centre line).
+- The specification, interface and review table (doc/) on Revision 2 of the plan,
+  and the Murphi model of the ordering protocol with the document store, credits
+  per row, the lane choice and the query reload drain (`make model`: 8,831,112
+  states in 107 s, no error or deadlock; what it leaves out is in model/README.rst).
+- Full-size RTL of both levels with KEY_WIDTH 8. The lane's banks form one 512-row
+  document store with rows interleaved across the banks, up to 32 documents a lane,
+  stale words judged on the document offset and a credit for each row that the
+  walker leaves. The dispatcher sends each document to the lane with the fewest
+  queued rows among those with 256 free rows. Node writes and commits that would
+  leave a backward or outside link are refused with PSLVERR. Relays are set per
+  lane by its distance in the new floorplan, and the spine lanes' row transfers are
+  merged in the spine, with an assertion that at most one sends at a time.
+- The self-checking testbench: all twelve runs pass on the RTL; the workload, the
+  mixed stream and the absent-key query keep 100.00% of input beats, and the mixed
+  run asserts 99%. New cases cover a document across the end of the store, short
+  documents in rows that long ones freed, oversize packets behind queued documents
+  and eight refused trie writes and commits (runs/bench.rst).
+- The lane re-hardened with the document store (run 22): 0 router violations, setup
+  +11.0 ps at SS and hold +11.8 ps at FF after its ECO stage, outline 137.4 by 218.9
+  um (30,069 um2 against the goal of 27,600 to 30,600).
+- The top's floorplan around the inner corner (runs/top_floorplan.rst): scripts
+  that find the lanes, pins and relays by query, a wire budget of each region from
+  the netlist in the specification, and the global-route stage's own count against
+  it (`flow/backend/top_budget.tcl`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top routes and streams but is not clean. Run 21's whole sign-off run ended
-  SIGNOFF FAIL with 19 checks passed: macros only on its stale pending row (now
-  removed), and clocks on a new miss, the core reset synchronizer's port skew of
-  62.4 ps at FF against 58.8. Setup misses by up to 7.5 ns at SS on nets that CUGR
-  sends on detours, with no repair after global routing, which CUGR's routes stop
-  (RSZ-0074). Detailed routing leaves 589 violations, mostly shorts where global
-  routes cross the lanes on layers that the lanes block; the routing check passes
-  4 of 22 rules, DRC 3 of 9 and LVS finds 21 shorts there. The electrical check
-  finds 1,880 slew pins. IR from the bumps is 4.66% against 1.6%.
-- Ten trials at global route after run 19 and three after run 21 made nothing
-  better for certain (runs/top_congestion.rst). The best, 21c, has lane 5 face the
-  notch and stands the group 2 and 3 relays at the hub's corner: overflow 73,783
-  and WNS -5.56 ns against run 21's 86,271 and -8.42 ns, but TNS nearly doubled,
-  and the row channel over columns 0 and 1 stays full. Placements that differ by
-  one row move the overflow by 10% and TNS by a factor of two. The top's demand in
-  the row channel needs a change of plan, not of settings.
-- The checks across the hierarchy fail on run 21 (`make timing-checks`): flat
-  setup -7.51 ns, hold -132.0 ps in capture and -106.1 ps in shift, core-domain
-  skew 228.2 ps against 100, and port register spread 192.6 ps against 25. The
-  tree balances each lane's clock pin to the mean of all units, not to the hub
-  registers of its own ports.
-- The top's grid: the flow's own analysis of run 19 puts 15 of its 26 mV in the
-  row channel's rails and their taps; the variants tried come to 2.4% at best
-  (runs/ir.rst). None is in the flow yet.
-- The top's clock tree needs 5,823 hold buffers in run 21 (5,812 in run 20) and
-  leaves about 0.8 ns of latency at SS: the lane's tree scales less
-  from SS to FF than the top's pads and repeaters, so no single balance holds at
-  both corners.
-- Mutation testing at the top: 23 of 30 against a bar of 26; the survivors change
-  no output, need a macro fault, or change only what the specification leaves
-  free. A fault hook in the memory models does not pass the design check.
-- Eight 8 KB documents among 512-byte ones keep 95.72% of input beats, short of
-  one beat a cycle; the specification states the mixes that hold.
-- A trie with indices outside the loaded nodes can leave a lane walking forever.
-- The lane is 40,941 cells against the estimate of 29,000, at the smallest
-  accepted KEY_WIDTH. The locked planned sizes are twice the estimates, which is
-  listed for the lock.
+- The lane's hold at FF after its ECO (run 22e): -22.0 ps on 13 scan-in endpoints;
+  the ECO's hold repair has to see the tree it has just changed.
+- The top on the new floorplan has reached global route only. Trial 26 keeps every
+  region within its tracks on average, but leaves 11,711 overflow in the hub's lower
+  third and the spine under lane 4, and setup at -4.30 ns at SS on nets that the
+  router detours there; CUGR's routes still stop repair after global routing
+  (RSZ-0074), and FastRoute had not finished its overflow iterations after 30
+  minutes on the same design. The routed figures in `signoff/pending` are run 21's,
+  on the old floorplan and RTL.
+- The top's clock tree with branches of equal wire length and buffer count (the
+  plan's R16) is not in the flow yet; run 21's tree fails the skew (228.2 ps
+  against 100), port-register spread (192.6 ps against 25) and sign-off's clocks
+  check.
+- The top's grid planned by layer (M7 straps denser over the lanes that carry no
+  bundle) is not built; run 21's IR is 4.66% against 1.6%.
+- The top has no ECO stage.
+- Mutation testing at the top: 23 of 30 against a bar of 26. The three survivors
+  that need a macro fault cannot be reached from the bench: forcing a macro output
+  fails the design check, and the mutation runs simulate the flattened design, in
+  which a macro has no pin to force.
+- The collector's assignment of merged rows to its requests is checked by the
+  bench's row comparison only; a version that re-requested a lane early still
+  passed the bench, so a check of the request order is still to be written.
 
 ## RTL freeze
 
-RTL freeze is declared with the RTL of commit 95dc2f7: the lane's and the top's
-RTL under rtl/ as they stand there, which passes the bench, coverage and mutants
-in CI and the lane's whole sign-off run (run 17). From here on an RTL change
+RTL freeze was declared with the RTL of commit 95dc2f7. Since then an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
-message and in the record of the run that follows it. The top's congestion may
-call for such a change, for example fewer bits between the strip and the hub.
+message and in the record of the run that follows it. Revision 2 of the plan
+changed the RTL for three such reasons: the mixed-stream run at 95.72% and the
+malformed-trie finding (commit e26fd62), and the global route of the new
+floorplan, whose crossings over the lane under the hub called for the merged spine
+rows (commit c3f5e41, runs/top_floorplan.rst). The merge's assertion was then
+narrowed twice after the gate-level runs of lane run 22 failed on it (commits 44e1e04
+and 6ce6e2f).
