@@ -368,6 +368,9 @@ cells                                  50,336 after the ECO, SLVT 27.9%, hold
                                        buffers 7.38%, utilization 52.1% (run 22)
 =====================================  ==========================================
 
+The shift workload's variant (``-D workload=-shift -D workload_mode=shift --only
+power,ir``) gave 16.8 mW and a drop of 0.211% on VDD and 0.265% on VSS.
+
 The picture is run 22e's routed lane.
 
 .. image:: dbmd_lane_routed.png

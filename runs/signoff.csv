@@ -16,3 +16,4 @@ dbmd_lane,setup_slack_ns,0.008506
 dbmd_lane,synth_cells,44405
 dbmd_lane,timed_endpoints,52971
 dbmd_lane,wire_length_um,428984
+dbmd_lane-shift,power_mw,16.8041
