@@ -121,3 +121,12 @@ Overflow rose to 15,666 and setup at global route fell to -5.40 ns, so the tree
 returns to trial 26's arrangement. What trial 27 showed is that the collector
 should stay compact, and that its head flags, which its control reads every cycle,
 belong in a small array beside that control rather than in the wide buffer.
+
+FastRoute on trial 26
+---------------------
+
+Since CUGR's routes stop the repair after global routing (RSZ-0074), trial 26's clock
+tree was routed again with FastRoute (``-congestion_iterations 30``) and the repair
+switched on, in the scratch build only. FastRoute's first pass left overflow and it
+began its 30 extra iterations; after 9 of them and about 30 minutes it was stopped,
+with no figure written. The flow keeps CUGR.
