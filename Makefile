@@ -176,13 +176,21 @@ $(STAMPS)/dbmd_lane/route.done: $(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_lan
 
 # Slew repair, clock leaves and late port registers on the routed database,
 # routed again in a session of its own on the route stage's threads, then the
-# threshold-voltage repair on the extracted wires in a third
+# threshold-voltage repair on the extracted wires in a third. Hold is read
+# again on the ECO's own extracted wires, and a miss there gets one more round.
+LANE_ECO_RUN = $(LANE_ORFS) $(LANE_ECO) run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl
 eco-lane: $(STAMPS)/dbmd_lane/eco.done
 $(STAMPS)/dbmd_lane/eco.done: $(STAMPS)/dbmd_lane/eco.key $(STAMPS)/dbmd_lane/route.done
 	rm -f $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_eco_grt.odb $(LANE_RESULTS)/5_2_eco_routed.odb
-	$(LANE_ORFS) $(LANE_ECO) ECO_PHASE=edit run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl RUN_LOG_NAME_STEM=5_2_eco_edit
-	$(LANE_ORFS) $(LANE_ECO) ECO_PHASE=route NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl RUN_LOG_NAME_STEM=5_2_eco_route
-	$(LANE_ORFS) $(LANE_ECO) ECO_PHASE=tune run RUN_SCRIPT=$(BACKEND)/lane_eco.tcl RUN_LOG_NAME_STEM=5_2_eco_tune
+	$(LANE_ECO_RUN) ECO_PHASE=edit RUN_LOG_NAME_STEM=5_2_eco_edit
+	$(LANE_ECO_RUN) ECO_PHASE=route NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=5_2_eco_route
+	$(LANE_ECO_RUN) ECO_PHASE=tune RUN_LOG_NAME_STEM=5_2_eco_tune
+	rm -f $(LANE_RESULTS)/5_2_eco_grt.odb
+	$(LANE_ECO_RUN) ECO_PHASE=mend RUN_LOG_NAME_STEM=5_2_eco_mend
+	if [ -f $(LANE_RESULTS)/5_2_eco_grt.odb ]; then \
+	  $(LANE_ECO_RUN) ECO_PHASE=route NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=5_2_eco_mend_route && \
+	  $(LANE_ECO_RUN) ECO_PHASE=tune RUN_LOG_NAME_STEM=5_2_eco_mend_tune; \
+	fi
 	$(LANE_ORFS) $(LANE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 

@@ -7,7 +7,9 @@ source $::env(COMMON_FLOW)/setup.tcl
 # routed database and writes 5_2_eco_grt.odb. "route" routes that in a session
 # of its own, as the route stage does, writes 5_2_eco_routed.odb, and then
 # extracts it. "tune" reads that database with the extracted parasitics and
-# takes back by threshold voltage what the new wires cost. The swaps need
+# takes back by threshold voltage what the new wires cost. "mend" then reads
+# hold on the ECO's own routed wires and, where it misses, repairs it and
+# writes 5_2_eco_grt.odb again for one more route and tune. The swaps need
 # every wire held off its net (below), and a wire that the extractor has
 # reordered comes back wrong: on run 17's database, extraction and then
 # detaching and attaching every wire took check_drc from 85 to 58,205 markers
@@ -15,13 +17,14 @@ source $::env(COMMON_FLOW)/setup.tcl
 # through the same via), which the first ECO database carried into sign-off's
 # routing, DRC and LVS checks.
 set phase $::env(ECO_PHASE)
-if {$phase ni {edit route tune}} {
-  utl::error FLW 890 "ECO_PHASE is $phase, not edit, route or tune"
+if {$phase ni {edit route tune mend}} {
+  utl::error FLW 890 "ECO_PHASE is $phase, not edit, route, tune or mend"
 }
 switch $phase {
   edit  { load_design 5_2_route_before_eco.odb 5_1_grt.sdc }
   route { load_design 5_2_eco_grt.odb 5_1_grt.sdc }
   tune  { load_design 5_2_eco_routed.odb 5_1_grt.sdc }
+  mend  { load_design 5_2_route.odb 5_1_grt.sdc }
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -46,6 +49,9 @@ switch $phase {
     foreach name [sta::scenes] {
       read_spef -corner $name $::env(OBJECTS_DIR)/5_2_eco_after.spef
     }
+  }
+  mend {
+    read_extracted $::env(OBJECTS_DIR)/5_2_eco_mend.spef
   }
 }
 
@@ -190,18 +196,90 @@ proc report_figures {label} {
   flow_status [format "%s ECO %s: %d cells, %.0f um2, %.2f%% in hold buffers" $design $label $cells $area [expr {100.0 * $hold_area / $area}]]
 }
 
+proc placement_snapshot {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $placed
+}
+
+proc net_pins_snapshot {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]
+  }
+  return $pins
+}
+
+# Legalization and new global routes for what an edit session changed, against
+# the cells and net pins recorded before it
+proc reroute_changes {placed_before pins_before} {
+  upvar #0 block block design design
+  # Legalization moves only new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Nets whose pins changed or moved
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]} {
+      dict set touched $name $net
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [lrange [dict get $placed_before $name] 1 end] eq [list {*}[$inst getLocation] [$inst getOrient]]
+        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $placed_before]}]
+  flow_status "$design ECO: $added cells added, $moved new, resized or moved, [dict size $touched] nets changed"
+
+  # The detailed router does not take a routed block incrementally: with only
+  # the changed nets' wires destroyed, its first pass ended with 1,796,095
+  # violations and then crashed. Every signal wire goes, and the router starts
+  # from the updated guides as the route stage did.
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
 if {$phase eq "edit"} {
   report_figures "before"
 
   # What the edits are measured against
-  set placed_before {}
-  foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set pins_before {}
-  foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]
-  }
+  set placed_before [placement_snapshot]
+  set pins_before [net_pins_snapshot]
 
   global_route -start_incremental
 
@@ -363,62 +441,7 @@ if {$phase eq "edit"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-  # Legalization moves only new and resized cells
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-
-  # Nets whose pins changed or moved
-  set touched {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]} {
-      dict set touched $name $net
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name] && [lrange [dict get $placed_before $name] 1 end] eq [list {*}[$inst getLocation] [$inst getOrient]]
-        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  set added [expr {[llength [$block getInsts]] - [dict size $placed_before]}]
-  flow_status "$design ECO: $added cells added, $moved new, resized or moved, [dict size $touched] nets changed"
-
-  # The detailed router does not take a routed block incrementally: with only
-  # the changed nets' wires destroyed, its first pass ended with 1,796,095
-  # violations and then crashed. Every signal wire goes, and the router starts
-  # from the updated guides as the route stage did.
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  reroute_changes $placed_before $pins_before
   orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb
   exit
 }
@@ -440,6 +463,30 @@ if {$phase eq "route"} {
   flow_status "$design ECO: detailed routing left [detailed_route_num_drvs] violations"
   orfs_write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
   read_extracted $::env(OBJECTS_DIR)/5_2_eco_after.spef
+  exit
+}
+
+# Hold on the ECO's own routed wires. The edit session reads the wires of the
+# first route, and a register moved off a tree level's net leaves that net's
+# old parasitics in place: run 22e met hold there and missed it by 22 ps at
+# the fast corner once routed.
+if {$phase eq "mend"} {
+  report_figures "before mend"
+  set worst 1e9
+  foreach name [sta::scenes] {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] min]])}]
+  }
+  if {$worst >= 0} {
+    flow_status [format "%s ECO: hold met at every corner on the ECO's wires (%.1f ps), no further round" $design $worst]
+    exit
+  }
+
+  set placed_before [placement_snapshot]
+  set pins_before [net_pins_snapshot]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  reroute_changes $placed_before $pins_before
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb
   exit
 }
 
