@@ -120,3 +120,56 @@ Open: a balance that holds at both corners, for example by pads that scale like
 the lane's tree, or by balancing at FF as well, which would cut the hold buffers at
 the lane interfaces, and the long latency itself (about 0.87 ns at SS), of which
 the derates take 5% on each side of every path that splits early on the trunk.
+
+Equal steps from a delay line
+-----------------------------
+
+Review finding R16 asks for branches of equal wire length and buffer count, built
+from the lane's own kind of cell and wire, so that the balance holds at SS and FF.
+The pads of trial 10 scale by 0.5 from SS to FF and the lane's tree by 0.66, which
+is why no single setting of trial 10 balanced both corners. The tree is now built
+as follows (flow/backend/top_clock_trunk.tcl, top_clock_balance.tcl and the clock
+section of flow/dbmd_cluster/backend.mk):
+
+1. A delay line of BUFx12_L stages, 30 um apart, stands at the root (511.1, 292.0
+   um, the inner corner). Each kind of branch (lane pins, register taps, group
+   gates, the test clock mux) starts from a stage of its own.
+2. Every lane clock pin and every register tap is reached over nine BUFx12_L steps,
+   six of 73.6 um along the row channel to a split point and three of 62.4 um up or
+   down its leg, with no pads. Register taps group at most 150 sinks within 70 um.
+3. After the tree builder, the top's registers are aligned to the lanes' port
+   registers at both corners: each kind of branch moves by whole delay stages, the
+   spare stages past the last branch are dropped, and the last repeater of each
+   register branch is sized from the lane's buffer family. The lanes' port
+   registers are taken to arrive at a fixed time after the lane's clock pin
+   (``CLOCK_LANE_PORT_LATENCY``), read from the routed lane's own timing.
+
+The first trial was made in a scratch build only, on trial 23's placed netlist and
+run 21's lane views, at four threads. Figures are the flow's own at the clock tree
+stage (placement parasitics, clock wires at M5) and after global routing:
+
+==========================================  ===============  ===============
+figure                                      SS               FF
+==========================================  ===============  ===============
+port register spread by lane, after the     55.1 to 72.9 ps  50.8 to 64.5 ps
+tree builder
+port register spread by lane, trimmed       18.2 to 22.6 ps  13.3 to 18.0 ps
+top registers against lane port registers   38.2 ps          27.4 ps
+(skew)
+top register units from the lanes' port     -12.7 to +4.7    -17.6 to +6.8
+registers, trimmed                          ps               ps
+setup and hold after the tree and repair    -323.6 ps,       
+                                            hold -0.1 ps
+global route, setup WNS                     -4,401.7 ps      -4,150.8 ps
+global route, hold WNS                      -49.4 ps         -62.2 ps
+hold buffers, share of cell area            3.07%
+==========================================  ===============  ===============
+
+The trimmed spread and skew meet the targets at the clock tree stage (25 ps and 100
+ps), and the hold buffers fell from 7.69% (trial 10's arrangement on trial 23) to
+3.07%. After global routing the balance drifts to 23 to 52 ps at SS, since the clock
+wires detour through the congested channels like every other net, and hold misses
+by 60.7 ps at FF, with shift hold at -39 ps at the scan inputs of lanes 4 and 6.
+The tree has not been run under make, nor on the lane of the document store, whose
+port register latency must be read again before ``CLOCK_LANE_PORT_LATENCY`` is
+valid for it.

@@ -8,8 +8,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CORNERS = slow fast
 
 # Clock tree
-# Regional taps and a trunk placed by script, leaf trees from the tree
-# builder, then pads on the trunk against the routed lane's clock latency
+# Lane and register branches of equal steps placed by script, leaf trees from
+# the tree builder, then the registers trimmed against the lanes' port
+# registers
 export FLOW_SDC               = $(TOP_SDC)
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/backend/top_clock_trunk.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/backend/top_clock_balance.tcl
@@ -19,6 +20,43 @@ export CTS_CLUSTER_SIZE       = 12
 export CTS_CLUSTER_DIAMETER   = 25
 export HOLD_SLACK_MARGIN      = 0
 export SKIP_REPORT_METRICS    = 1
+
+# Longest step between two repeaters of the trunk, and the steps from the
+# delay line to every lane pin and register tap
+export CLOCK_REPEATER_STEP = 75
+export CLOCK_BRANCH_STEPS  = 9
+
+# Delay line at the root: stages of 30 um, and the stage that each kind of
+# branch starts from. The balance after the tree builder moves each kind by
+# whole stages and drops the spare stages past the last branch.
+export CLOCK_DELAY_STEP     = 30
+export CLOCK_DELAY_SPARE    = 3
+export CLOCK_HOOK_MUX       = 1
+export CLOCK_HOOK_LANES     = 6
+export CLOCK_HOOK_GATES     = 7
+export CLOCK_HOOK_REGISTERS = 12
+
+# Register branches share a step with at most one other branch
+export CLOCK_BRANCH_FANOUT = 2
+
+# Register taps: groups of at most 150 sinks within 70 um, and a group under
+# 24 sinks joins a neighbour within 60 um
+export CLOCK_TAP_SINKS    = 150
+export CLOCK_TAP_SPAN     = 70
+export CLOCK_TAP_SMALLEST = 24
+export CLOCK_TAP_MERGE    = 60
+
+# Late arrival of the lane's port registers after its clock pin, at the slow
+# and fast corners, from the routed lane's own timing session. The lane
+# view's clock tree window (172 to 284 ps at the slow corner) spans every
+# lane register, not only those at the ports, so it only bounds these.
+export CLOCK_LANE_PORT_LATENCY = slow 241.6 259.8 fast 143.8 157.1
+
+# Trim cells for the register branches and the delay line, the lane's own
+# buffer with the other buffers of its library
+export CLOCK_TRIM_CELLS = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
+	BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+	BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
