@@ -52,6 +52,7 @@ TOP_HOOKS   = $(filter-out %/bumps.tcl,$(wildcard $(PROJECT_ROOT)/flow/dbmd_clus
 SETTINGS    = $(NUM_CORES) $(DONT_USE) $(FLOW_HOME)
 LANE_LEF    = $(LANE_RESULTS)/dbmd_lane.lef
 LANE_LIBS   = $(LANE_RESULTS)/dbmd_lane_slow.lib $(LANE_RESULTS)/dbmd_lane_fast.lib
+LANE_PORTS  = $(LANE_RESULTS)/dbmd_lane_slow.ports $(LANE_RESULTS)/dbmd_lane_fast.ports
 
 .PHONY: all lane top synth-lane floorplan-lane gplace-lane place-lane abstract-lane \
 	cts-lane grt-lane route-lane eco-lane final-lane views-lane \
@@ -101,7 +102,7 @@ $(eval $(call stage_key,dbmd_cluster,synth,$(TOP_RTL) $(PROJECT_ROOT)/flow/dbmd_
 $(STAMPS)/dbmd_cluster/synth.key: | $(STAMPS)/dbmd_lane/$(LANE_VIEWS_FROM).done
 $(eval $(call stage_key,dbmd_cluster,floorplan,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL) $(LANE_LEF),synth))
 $(eval $(call stage_key,dbmd_cluster,place,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL),floorplan))
-$(eval $(call stage_key,dbmd_cluster,cts,$(TOP_BACKEND_CONFIG) $(BACKEND)/clock_tree.tcl $(BACKEND)/clock_repair.tcl $(BACKEND)/top_clock_trunk.tcl $(BACKEND)/top_clock_balance.tcl $(LANE_LIBS),place))
+$(eval $(call stage_key,dbmd_cluster,cts,$(TOP_BACKEND_CONFIG) $(BACKEND)/clock_tree.tcl $(BACKEND)/clock_repair.tcl $(BACKEND)/top_clock_trunk.tcl $(BACKEND)/top_clock_balance.tcl $(LANE_LIBS) $(LANE_PORTS),place))
 $(eval $(call stage_key,dbmd_cluster,grt,$(TOP_BACKEND_CONFIG) $(BACKEND)/route_prepare.tcl $(BACKEND)/route_status.tcl $(BACKEND)/top_route_status.tcl $(BACKEND)/top_budget.tcl,cts))
 $(eval $(call stage_key,dbmd_cluster,route,$(TOP_BACKEND_CONFIG) $(STAMPS)/route_cores,grt))
 $(eval $(call stage_key,dbmd_cluster,final,$(TOP_BACKEND_CONFIG) $(BACKEND)/final_report.tcl $(BACKEND)/final_layers.tcl,route))
@@ -313,7 +314,7 @@ bumps: $(STAMPS)/dbmd_cluster/floorplan.done
 # Two branches at a time keep the peak near 30 GB.
 SIGNOFF_CORES ?= 8
 OWN_CHECKS    := sim-checks timing-checks physical-checks
-SIGNOFF_STEPS := signoff-lane signoff-lane-shift signoff-top signoff-top-shift $(OWN_CHECKS)
+SIGNOFF_STEPS := signoff-lane signoff-lane-shift signoff-top signoff-top-shift $(OWN_CHECKS) handoff
 SHIFT_WORKLOAD = -D workload=-shift -D workload_mode=shift --only power,ir
 
 .PHONY: signoff signoff-lane signoff-lane-shift signoff-top signoff-top-shift bumps
@@ -327,7 +328,7 @@ signoff:
 	step views-lane; \
 	step signoff-lane signoff-lane-shift & step final-top & wait; \
 	step signoff-top & step signoff-top-shift sim-checks timing-checks & wait; \
-	step physical-checks
+	step physical-checks handoff
 	@passed=0; failed=0; \
 	for step in views-lane final-top $(SIGNOFF_STEPS); do \
 	  verdict=$$(cat build/signoff/$$step.verdict 2>/dev/null || echo FAILED); \
@@ -350,3 +351,5 @@ signoff-lane-shift: final-lane
 
 signoff-top-shift: final-top
 	signoff run signoff/dbmd_cluster.toml $(SHIFT_WORKLOAD) -j $(SIGNOFF_CORES)
+
+include $(PROJECT_ROOT)/flow/handoff.mk

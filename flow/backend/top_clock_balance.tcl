@@ -8,13 +8,10 @@ set block [ord::get_db_block]
 set ::corners {slow fast}
 set corners $::corners
 
-# Late arrival of the lane's port registers after its clock pin, by corner
+# Late arrival of the lane's port registers after its clock pin, by corner,
+# as the lane's views stage wrote it. The figures must lie inside the lane
+# view's own clock tree window.
 array set ::lane_port {}
-foreach {corner early late} $::env(CLOCK_LANE_PORT_LATENCY) {
-  set ::lane_port($corner) [list $early $late]
-}
-
-# The figures must lie inside the lane view's own clock tree window
 foreach corner $corners {
   set view ""
   foreach file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
@@ -25,9 +22,13 @@ foreach corner $corners {
   set stream [open $view]
   set text [read $stream]
   close $stream
+  set stream [open [file rootname $view].ports]
+  lassign [gets $stream] early late
+  close $stream
+  set ::lane_port($corner) [list $early $late]
+
   regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> shortest
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest
-  lassign $::lane_port($corner) early late
   if {$early < 0.95 * $shortest || $late > 1.05 * $longest} {
     error "lane port registers at $early to $late ps at the $corner corner lie outside the lane view's clock tree, $shortest to $longest ps"
   }

@@ -46,12 +46,6 @@ export CLOCK_TAP_SPAN     = 70
 export CLOCK_TAP_SMALLEST = 24
 export CLOCK_TAP_MERGE    = 60
 
-# Late arrival of the lane's port registers after its clock pin, at the slow
-# and fast corners, from the routed lane's own timing session. The lane
-# view's clock tree window (172 to 284 ps at the slow corner) spans every
-# lane register, not only those at the ports, so it only bounds these.
-export CLOCK_LANE_PORT_LATENCY = slow 241.6 259.8 fast 143.8 157.1
-
 # Trim cells for the register branches and the delay line, the lane's own
 # buffer with the other buffers of its library
 export CLOCK_TRIM_CELLS = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
