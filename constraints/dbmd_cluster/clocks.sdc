@@ -45,7 +45,7 @@ if {$sdc_mode eq "shift"} {
                 lappend gates $gate
             }
         }
-        foreach cell [get_cells -quiet [list u_clock_gate$group/u_icg clkgate${group}_copy_*]] {
+        foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" [list u_clock_gate$group/u_icg clkgate${group}_copy_*]] {
             set gate [get_full_name [get_pins -of_objects $cell -filter "direction == output"]]
             if {[lsearch -exact $gates $gate] < 0} {
                 lappend gates $gate
