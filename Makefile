@@ -301,6 +301,15 @@ runs-excerpts:
 	  cp $$dir/placed.png runs/$${level}_placed.png; \
 	done
 
+# Setup and hold by mode and corner at both levels, and each workload's IR,
+# from the last sign-off runs, for runs/timing_modes.rst
+MODE_TABLE_LEVELS ?= dbmd_lane dbmd_cluster
+.PHONY: mode-table
+mode-table:
+	@mkdir -p build/reports
+	python3 checks/reports/mode_table.py --signoff build/signoff $(addprefix --level ,$(MODE_TABLE_LEVELS)) \
+	  --label '$(RUN_LABEL)' --output build/reports/timing_modes.rst
+
 # Bump feed points of the top for the sign-off IR check, from its floorplan.
 # The result is committed as signoff/dbmd_cluster_bumps.toml.
 bumps: $(STAMPS)/dbmd_cluster/floorplan.done
