@@ -33,9 +33,11 @@ run                               what it checks                                
 ``+test=ecc``                     bank and trie injection, counters, clear,
                                   interrupt, errors in unused nodes
 ``+test=backpressure``            rows held until the order FIFO and the row    133 documents held at 8 columns,
-                                  slots are full, oversize packets behind       131 at 16, 130 at 20
+                                  slots are full, oversize packets behind       131 at 16, 130 at 20; 1,014 rows
                                   queued documents, documents waiting for
-                                  room in full stores
+                                  room in full stores, and sixteen rounds of
+                                  rows requested back to back with one lane
+                                  asked twice in a row
 ``+test=reload``                  query reload with documents in flight,        304 rows, epoch 14, 8 refusal
                                   refused commands, address map, a column       cases
                                   count over 32, refused node writes and
@@ -171,6 +173,59 @@ One more set puts a wanted inline value in a row that is still being read. An
 element that ends two rows on moves the window by two rows, which leaves the new
 high row unread, and the next element starts near the end of its row with its
 value past byte 24. The walker must then wait in VALUE for that row.
+
+Rows requested back to back
+---------------------------
+
+The collector asks a lane for its next row only once that lane's previous row has
+arrived, and it tells the rows of lanes 3, 5, 6 and 7 apart on their merged spine
+port by the order of its requests. A copy of the collector without the first rule
+passed all twelve runs. The lane counts its requests and sends a further row three
+cycles after the last transfer of the one before, so an early request only moves a
+row when the same lane is asked twice within T + 3 cycles (T transfers a row) and a
+row of another lane is asked for right behind. The rotation of the lane choice never
+put two finished rows of one lane next to each other in any run. A debug copy of the
+RTL counted 1 to 17 early requests in each of nine runs and never two lanes sending
+in the same cycle.
+
+The backpressure run now ends with sixteen rounds, eight at 4 columns and eight at
+none. In each round the output is held, sixteen one-row documents fill the beat
+buffer, seven slow documents (1 KB of 4-byte null elements) take seven lanes, and
+the eighth lane, which has no queued row, takes the next two documents. The one
+behind goes to the first slow lane. Once released, the collector asks for the ten
+rows back to back. The debug copy confirmed that the eighth lane was 4, 5, 6, 7, 0,
+1, 2, 3 in each half, that up to four spine requests were outstanding at once (the
+depth of the collector's spine order queue), and orders such as 5, 6, 7, 3 and
+7, 3, 5. The rows are checked against the model as usual. In addition, the eight
+rows of eight lanes in a round must leave within 7 x (6 + T) cycles, or they cannot
+have been requested while others were on their way. They took 28 cycles at
+4 columns and 14 at none.
+
+=========================================  ======================================================
+collector                                  first error
+=========================================  ======================================================
+as designed                                none, BENCH PASS
+a lane asked again before its row arrived  header of round 0 at 4 columns, second of two in the
+                                           eighth lane: code of column 19 expected 0 got 28
+the same for spine lanes only, spine-      the same in round 1 (eighth lane 5)
+merge assertion taken out
+a merged row taken as the reply of the     header of round 7 at no columns, second of two in the
+lowest-numbered spine lane in flight       eighth lane: bytes expected 0 got 20
+a merged row taken as the reply of the     release after 8 columns: 128 rows missing (this run
+newest spine request                       failed before this change too)
+one request outstanding at a time          eight rows of eight lanes took 105 cycles (70 or more)
+=========================================  ======================================================
+
+Apart from the newest-request copy, each failing copy passed all twelve runs of the
+bench before this change. The first two rows of the table were run through
+``signoff run --only bench``, the others in quick Verilator builds of the same bench.
+With the assertion in place, the spine-only copy stops on the spine-merge assertion
+first, but the port check does not depend on it. Which lane takes a document is not
+seen at the ports, so the lane pattern of a round rests on the lane choice as
+specified. A change of the rotation that lost the repeated lane would weaken the case
+without failing it. The backpressure run now simulates 81.2 us (35.1 us before) in
+2.7 s, and the twelve runs took 17.8 s together (``signoff run --only design,bench``,
+14 of 14 and 16 of 16).
 
 Checks seen to fail
 -------------------

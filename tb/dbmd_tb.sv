@@ -260,6 +260,7 @@ module dbmd_tb;
   bit row_prev_user;
   bit row_prev_last;
   int rows_received = 0;
+  longint header_cycle[int];
   int row_ready_mode = 0;
   int row_ready_pct = 100;
   bit [31:0] codes_seen = 0;
@@ -366,6 +367,7 @@ module dbmd_tb;
           end else if (m_axis_row_tready) begin
             e = exp_q[0];
             if (row_beat < e.beats.size()) begin
+              if (row_beat == 0) header_cycle[e.seq] = cycle;
               mask = (row_beat == 0) ? e.care : '1;
               if (((m_axis_row_tdata ^ e.beats[row_beat]) & mask) != 0) begin
                 fail(beat_difference(e, row_beat));
@@ -1590,6 +1592,101 @@ module dbmd_tb;
       row_ready_mode = 1;
       row_ready_pct = 50;
       wait_rows(40000, "release after the oversize packets");
+
+      run_spine_order();
+    endtask
+
+    // Spine rows requested back to back
+
+    // Null elements under two-byte keys, four bytes each, then the four columns.
+    // The walker takes an element every two cycles, so the document is walked 16
+    // times slower than it arrives.
+    function automatic bytes_t slow_doc(int bytes);
+      bytes_t d;
+      bytes_t key;
+      bytes_t none;
+      int count;
+      count = 0;
+      while (d.size() + 44 <= bytes) begin
+        key = '{8'h21 + 8'(count / 64), 8'h30 + 8'(count % 64)};
+        put_element(d, T_NULL, key, none);
+        count++;
+      end
+      for (int c = 0; c < 4; c++) put_element(d, T_INT32, number_key(c), random_bytes(4));
+      return d;
+    endfunction
+
+    // A round leaves ten finished rows in the lanes behind a full beat buffer and then
+    // releases the output, so that the collector asks for them back to back. With the
+    // output held, sixteen one-row documents go two to a lane and fill the buffer, and
+    // seven slow documents take seven lanes in rotation. The eighth lane has no queued
+    // row, so it takes the next two documents (the second after a gap, or the lane
+    // would sit out the choice), and the document behind them goes to the first slow
+    // lane. The eighth lane therefore moves on by one lane each round. A collector
+    // that asked the eighth lane again before its first row had arrived would get the
+    // second row late, on top of the row behind it.
+    task automatic spine_round(int ncols, int round);
+      int base;
+      int transfers;
+      int rows_before;
+      longint span;
+      string label;
+
+      wait_rows(20000, "spine order drain");
+      core_cycles(300);
+      label = $sformatf("spine order, %0d columns, round %0d", ncols, round);
+      base = seq_next;
+      rows_before = rows_received;
+      row_ready_mode = 2;
+
+      // Beat buffer
+      for (int batch = 0; batch < 2; batch++) begin
+        for (int i = 0; i < 8; i++) send(make_packet(flat_doc(3), $sformatf("%s, buffer filler %0d", label, 8 * batch + i), 0));
+        wait_sent(2000, label);
+        core_cycles(100);
+      end
+
+      // Slow lanes
+      for (int i = 0; i < 7; i++) send(make_packet(slow_doc(1024), $sformatf("%s, slow document %0d", label, i), 0, 0));
+      send(make_packet(flat_doc(4), $sformatf("%s, first of two in the eighth lane", label), 0));
+      wait_sent(2000, label);
+      core_cycles(4);
+      send(make_packet(flat_doc(range(0, 4)), $sformatf("%s, second of two in the eighth lane", label), 0));
+      send(make_packet(flat_doc(range(1, 3)), $sformatf("%s, behind the eighth lane", label), 0));
+      wait_sent(2000, label);
+
+      // A slow document of 250 elements takes about 500 cycles to walk
+      core_cycles(1500);
+      if (rows_received != rows_before) fail($sformatf("%s: rows left while m_axis_row_tready was low", label));
+      row_ready_mode = 0;
+      wait_rows(5000, label);
+
+      // A lane answers a request no sooner than six relay stages and the row's own
+      // transfers later. Eight rows of eight lanes that leave closer together than
+      // that must have been asked for while others were still on their way.
+      transfers = 2 + 2 * ((ncols + 3) / 4);
+      if (header_cycle.exists(base + 16) && header_cycle.exists(base + 23)) begin
+        span = header_cycle[base + 23] - header_cycle[base + 16];
+        if (span >= 7 * (6 + transfers))
+          fail($sformatf("%s: eight rows of eight lanes took %0d cycles, as if requested one at a time (%0d or more)", label,
+                         span, 7 * (6 + transfers)));
+        $display("%s: eight rows of eight lanes in %0d cycles", label, span);
+      end
+    endtask
+
+    task automatic run_spine_order();
+      dbmd_key root;
+      dbmd_query q;
+      root = new(text(""));
+      for (int c = 0; c < 4; c++) void'(root.add_path($sformatf("k%03d", c), c));
+      q = build_query(root, 4, key_width);
+      load_query(q);
+      for (int round = 0; round < 8; round++) spine_round(4, round);
+
+      // Rows of no columns are two transfers, so twice as many requests are on their way
+      q.ncols = 0;
+      load_query(q);
+      for (int round = 0; round < 8; round++) spine_round(0, round);
     endtask
 
     // Query reload
