@@ -1,9 +1,11 @@
 Dublino-BMD decoder cluster: interface
 ======================================
 
-This document lists what is seen at the ports and registers of ``dbmd_cluster`` and
-of its lane partition ``dbmd_lane``. The behaviour behind them is in the
-specification (doc/spec.rst).
+The cluster ``dbmd_cluster`` takes documents on one 256-bit AXI4-Stream and sends
+rows on another. It is configured over APB3 on its own clock, and two static inputs
+select memory BIST and scan test. Its eight lane partitions ``dbmd_lane`` talk only to the top,
+through registers at their ports. The behaviour behind the ports is given in the
+specification.
 
 Top ports
 ---------
@@ -72,10 +74,10 @@ shift      1              1            0               staggered shift
 =========  =============  ===========  ==============  ==============================
 
 ``mbist_mode`` and ``test_mode`` change only while the cluster is idle or in reset.
-In test mode the resets reach the logic directly, bypassing their synchronizers, and
-``s_axis_doc_tready`` and ``m_axis_row_tvalid`` no longer fall with ``rst_n`` itself
-but only with their registers a cycle later, so that no path runs from a reset port
-to an output.
+In test mode the resets reach the logic directly, bypassing their synchronizers.
+``s_axis_doc_tready`` and ``m_axis_row_tvalid`` then fall with their registers a
+cycle after ``rst_n`` rather than with ``rst_n`` itself, so that no path runs from a
+reset port to an output.
 
 Registers
 ---------
@@ -85,10 +87,10 @@ with PSLVERR, and a write there is ignored with PSLVERR. Unused bits read 0. Eve
 APB transfer completes in its second cycle, except one that starts within three
 pclk cycles of ``presetn`` rising, which PREADY holds until the block's reset
 synchronizer has released. PREADY is low while ``presetn`` is low. PRDATA and
-PSLVERR are registers, loaded in the cycle before the last cycle of the transfer (the
-setup cycle, or a waited access cycle), so a read returns the state of that cycle, a
-refused write is decided there too, and no path runs from an APB input to an APB
-output. Both are 0 outside the access phase.
+PSLVERR are registers. They are loaded in the cycle before the last cycle of the
+transfer (the setup cycle, or a waited access cycle), so a read returns the state of
+that cycle and a refused write is decided there too. No path therefore runs from an
+APB input to an APB output. Both are 0 outside the access phase.
 
 =======  ============  ====  =======================================================
 address  name          type  fields
@@ -101,25 +103,38 @@ address  name          type  fields
                              23:16 epoch, 29:24 ncols (committed)
 0x00C    QUERY_CFG     RW    5:0 ncols, 0 to 32, taken at commit
 0x010    NODE_ADDR     RW    5:0 node index for the next write command
-0x020    NODE_DATA0-7  RW    node word bits 32w+31:32w at 0x020 + 4w; word 7 is
-         (to 0x03C)          ignored and reads back what was written
-0x040    QUERY_CMD     WO    0 begin, 1 write, 2 commit; one bit a write, reads 0
+0x020    NODE_DATA0-7  RW    node word bits 32w+31:32w at 0x020 + 4w, with word 7
+         (to 0x03C)          ignored but read back as written
+0x040    QUERY_CMD     WO    0 begin, 1 write, 2 commit (one bit a write), reads 0
 0x044    ECC_CORR      RO    15:0 corrected errors since the last clear, saturating
 0x048    ECC_UNCORR    RO    15:0 uncorrectable errors since the last clear, saturating
 0x04C    ECC_CLEAR     WO    0 clears both counters
-0x050    INJECT        RW    0 bank single, 1 bank double, 2 trie single, 3 trie double;
-                             each bit clears when applied
+0x050    INJECT        RW    0 bank single, 1 bank double, 2 trie single, 3 trie double,
+                             each bit cleared when applied
 0x060    BIST_CTRL     WO    0 start (bist mode only, else PSLVERR)
 0x064    BIST_FAIL0    RO    fail bits 31:0
 0x068    BIST_FAIL1    RO    fail bits 63:32
 0x06C    BIST_FAIL2    RO    fail bits 71:64
 0x070    IRQ_STATUS    RW1C  0 uncorrectable error, 1 BIST done, 2 command done
-0x074    IRQ_ENABLE    RW    same bits; ``apb_irq`` is the OR of status and enable
+0x074    IRQ_ENABLE    RW    same bits (``apb_irq`` is the OR of status and enable)
 =======  ============  ====  =======================================================
 
-BIST fail bit 9l+m belongs to lane l and macro m: 0 and 1 bank 0 low and high data,
-2 and 3 bank 1 low and high data, 4 and 5 bank 0 and bank 1 check, 6 the trie, 7 and
-8 the even and odd column buffers.
+BIST fail bit 9l+m belongs to lane l and macro m, so lane 0 has bits 0 to 8 and
+lane 7 bits 63 to 71.
+
+=====  ==================================
+m      macro
+=====  ==================================
+0      bank 0, low data
+1      bank 0, high data
+2      bank 1, low data
+3      bank 1, high data
+4      bank 0, check
+5      bank 1, check
+6      trie
+7      even column buffer
+8      odd column buffer
+=====  ==================================
 
 ``STATUS.idle`` is high when no document is held and every row has left.
 ``STATUS.busy`` is high from a QUERY_CMD write until the core has finished it.
@@ -132,20 +147,21 @@ pclk cycles late.
 Trie write check
 ~~~~~~~~~~~~~~~~
 
-Node fields are those of the specification (Queries): child 205:200, cont 211:206,
-last 212, kids 214 and klen 199:192. Let i be NODE_ADDR and KW the built KEY_WIDTH.
-``QUERY_CMD.write`` is refused with PSLVERR, and has no effect, when the staged node
-has any of:
+Node fields are those of the specification (Queries), with child in bits 205:200,
+cont in 211:206, last in 212, kids in 214 and klen in 199:192. Let i be NODE_ADDR
+and KW the built KEY_WIDTH. ``QUERY_CMD.write`` is refused with PSLVERR, and has no
+effect, when the staged node has any of these:
 
-- kids = 1 and child <= i;
+- kids = 1 and child <= i
 - klen > KW, and cont <= i or cont + ceil(klen / KW) - 2 > 63 (the chain's last
-  node);
-- last = 0 and i = 63.
+  node)
+- last = 0 and i = 63
 
 Later chunk nodes of a key, the ones reached through cont, carry last = 1 and no
 links (specification, Queries), so they add no link. From the begin on, the APB
-block records which nodes were written and the highest link of every accepted write:
-child when kids = 1, the chain's last node when klen > KW, and i + 1 when last = 0.
+block records which nodes were written and the highest link of every accepted write.
+The links of a write are child when kids = 1, the chain's last node when klen > KW,
+and i + 1 when last = 0.
 A node written again with a lower link leaves the higher one in the record. With N
 the highest index written plus one, ``QUERY_CMD.commit`` is refused with PSLVERR,
 and has no effect (the cluster stays in ``loading`` and the epoch does not move),
@@ -162,41 +178,42 @@ case                                      outcome
 QUERY_CMD write while ``busy``            refused with PSLVERR, no effect
 write or commit outside ``loading``       refused with PSLVERR, no effect
 begin while ``loading``                   refused with PSLVERR, no effect
-node write that breaks a link rule        refused with PSLVERR, no effect; the node
-                                          stays as before and is not recorded as
-                                          written
-commit after writes that leave a gap      refused with PSLVERR, no effect; the
+node write that breaks a link rule        refused with PSLVERR, no effect, and the
+                                          node stays as before and is not recorded
+                                          as written
+commit after writes that leave a gap      refused with PSLVERR, no effect, and the
 below N or a link at N or above           cluster stays in ``loading`` with the
                                           epoch unchanged
-commit with no node written since begin   accepted; the previous trie stays
-a node written twice since the begin      the later write is in the tries; the
+commit with no node written since begin   accepted, and the previous trie stays
+a node written twice since the begin      the later write is in the tries, and the
                                           higher of the two writes' links stays
                                           in the record for the commit
-APB write of NODE_DATA during a write     takes effect; the command in progress uses
-command                                   the data staged when it was issued
+APB write of NODE_DATA during a write     takes effect, but the command in progress
+command                                   uses the data staged when it was issued
 QUERY_CFG written before begin            only the value at commit counts
-documents arriving during a begin         the document in progress is accepted whole;
-                                          the next waits with ``tready`` low until the
-                                          commit
-a real bank error on the injected word    the word decodes as the sum of both; a
+documents arriving during a begin         the document in progress is accepted
+                                          whole, and the next waits with ``tready``
+                                          low until the commit
+a real bank error on the injected word    the word decodes as the sum of both, so a
                                           single plus a single in other bits is
                                           uncorrectable
 INJECT bank and trie bits together        each applies at its own next event
-ECC_CLEAR and an error in one cycle       the clear wins; that error is not counted
+ECC_CLEAR and an error in one cycle       the clear wins and that error is not
+                                          counted
 IRQ_STATUS clear and a new event in one   the new event sets the bit
 cycle
 BIST_CTRL.start during a run              ignored (no error)
-``m_axis_row_tready`` low at reset        ``tvalid`` is low from reset; no beat is lost
-                                          since none is held
-``rst_n`` during an APB command           the command is abandoned with cmd_error; it
-                                          may or may not have taken effect in the core,
-                                          which is reset anyway
+``m_axis_row_tready`` low at reset        ``tvalid`` is low from reset, and no beat
+                                          is lost since none is held
+``rst_n`` during an APB command           the command is abandoned with cmd_error.
+                                          It may or may not have taken effect in the
+                                          core, which is reset anyway.
 ``presetn`` during an APB command         a command that has reached the core
-                                          completes; one that has not is lost
+                                          completes, and one that has not is lost
 a beat's write and a window read on one   the write wins and the read is retried a
-bank in one cycle                         cycle later; only latency changes
+bank in one cycle                         cycle later, which changes only latency
 rows of a lane freed faster than one a    the credits wait in the lane's backlog and
-cycle                                     leave one a cycle; none is lost
+cycle                                     leave one a cycle, and none is lost
 a credit, a start and the rows given      all are counted in that cycle
 back after a last beat, for one lane
 ``row_done`` and a start for one lane in  both are counted in that cycle
@@ -216,20 +233,21 @@ port                   bits  dir    meaning
 ``rst_n``              1     in     synchronous reset, active low
 ``doc_valid``          1     in     broadcast beat valid
 ``doc_sel``            1     in     the beat is for this lane
-``doc_data``           256   in     beat data; in a trie write, the code word
+``doc_data``           256   in     beat data, or the code word in a trie write
 ``doc_last``           1     in     last beat of the document
 ``doc_bytes``          6     in     bytes in the last beat, 0 to 32
-``doc_inject``         2     in     with the first beat: flip bit 0, or bits 0 and 1,
-                                    of the low word after encoding
+``doc_inject``         2     in     with the first beat, flips bit 0, or bits 0 and
+                                    1, of the low word after encoding
 ``doc_credit``         1     out    one-cycle pulse for each ring row freed, at most one
                                     a cycle
 ``cfg_trie_we``        1     in     write ``doc_data`` into the trie at ``cfg_trie_addr``
 ``cfg_trie_addr``      6     in     trie address
 ``cfg_ncols``          6     in     committed column count, static while documents
                                     are held
-``row_done``           1     out    one-cycle pulse when a row is finished and stored;
-                                    it also ends a document held
-``row_req``            1     in     one-cycle pulse: send the oldest finished row
+``row_done``           1     out    one-cycle pulse when a row is finished and stored,
+                                    which also ends a document held
+``row_req``            1     in     one-cycle pulse that asks for the oldest finished
+                                    row
 ``row_valid``          1     out    row transfer valid, never stalled
 ``row_data``           128   out    row transfer
 ``row_last``           1     out    last transfer of the row
@@ -241,7 +259,7 @@ port                   bits  dir    meaning
 ``bist_mode``          1     in     macros under BIST control
 ``bist_valid``         1     in     a BIST operation this cycle
 ``bist_we``            1     in     write (else read and compare)
-``bist_addr``          8     in     address; macros ignore addresses past their depth
+``bist_addr``          8     in     address (macros ignore addresses past their depth)
 ``bist_data``          1     in     background bit, written to or expected in every bit
 ``bist_clear``         1     in     clears the fail bits, at the start of a run
 ``bist_fail``          9     out    sticky fail bit per macro
@@ -252,9 +270,9 @@ port                   bits  dir    meaning
 =====================  ====  =====  =================================================
 
 A row goes out as 2 + 2 x ceil(N/4) transfers on consecutive cycles from the lane's
-register after it sees ``row_req``: the low and high halves of the header, then the
-columns in pairs, low column in bits 63:0. The lane leaves the header's sequence and
-epoch bits (231:192) zero and the collector fills them. A lane holds up to 16 finished
+register after it sees ``row_req``. The low and high halves of the header come
+first, then the columns in pairs, the low column in bits 63:0. The lane leaves the
+header's sequence and epoch bits (231:192) zero, and the collector fills them. A lane holds up to 16 finished
 rows of up to 16 columns, or 8 of up to 32, and stops walking when it has no free
 row slot. Its document store starts with 512 free rows, and the lane sends one
 ``doc_credit`` for every row that it wrote, once the walker has left the row or the

@@ -8,14 +8,11 @@ AXI4-Stream, in the order the documents arrived. The columns are chosen by a que
 a small trie of keys that software loads over APB.
 
 The cluster is built in ASAP7 at 850 MHz (1.176 ns at the SS corner, 0.63 V, 100 C).
-It has two levels: the lane partition ``dbmd_lane``, hardened once and placed eight
-times as ``u_lane0`` to ``u_lane7``, and the top ``dbmd_cluster``, which holds the
+It has two levels. The lane partition ``dbmd_lane`` is hardened once and placed
+eight times as ``u_lane0`` to ``u_lane7``, and the top ``dbmd_cluster`` holds the
 dispatcher, the row collector, the APB registers, the memory BIST controller and the
-clock, reset and test control. A chip carries four clusters.
-
-Ports and registers are listed in the interface document (doc/interface.rst). This
-document gives the behaviour behind them, the floorplan and clocking, and the sizes
-and margins that the implementation is built to.
+clock, reset and test control. A chip carries four clusters. The ports and registers
+are specified in the interface document.
 
 Documents
 ---------
@@ -41,8 +38,8 @@ code  type       value size           column (see Rows)
 ====  =========  ===================  ===========================================
 1     double     8                    the 8 value bytes
 2     string     L                    inline up to 8 bytes, else offset and length
-3     map        L                    offset and length; descended by the query
-4     array      L                    offset and length; never descended
+3     map        L                    offset and length, descended by the query
+4     array      L                    offset and length, never descended
 5     binary     L                    inline up to 8 bytes, else offset and length
 6     bool       1                    the value byte
 7     null       0                    none, the null bit is set
@@ -72,14 +69,20 @@ Malformed documents
 
 The walker checks every element that it visits, that is every element of the root
 map and of each map that it descends into. Elements inside a skipped value are not
-read. A visited element makes the document malformed when:
+read. A visited element makes the document malformed in these cases:
 
-- its type code is 0 or above 9 (flag ``bad_type``);
-- its header, key or value runs past the end of its parent, the parent being the
-  enclosing map or, at the root, the document (flag ``bad_length``); a map's end
-  is its value's end, so a map whose L runs past its parent is caught here;
-- descending into it would need a ninth stack level (flag ``bad_depth``); a well
-  formed query is never deeper than eight levels, so this flags a bad query.
+==============  ====================================================================
+flag            visited element
+==============  ====================================================================
+``bad_type``    its type code is 0 or above 9
+``bad_length``  its header, key or value runs past the end of its parent (the
+                enclosing map, or the document at the root)
+``bad_depth``   descending into it would need a ninth stack level
+==============  ====================================================================
+
+A map's end is its value's end, so a map whose L runs past its parent sets
+``bad_length``. A well-formed query is never deeper than eight levels, so
+``bad_depth`` points to a bad query.
 
 A packet of more than 8192 bytes sets the flag ``oversize`` and is not walked. Only
 its first 256 beats are stored, and the lane drops the rest up to ``tlast``, so the
@@ -94,8 +97,8 @@ Queries
 A query names up to 32 columns by key paths, such as ``user.nm``. It is held as a
 trie of at most 64 nodes, and every lane holds a copy in its trie macro.
 
-Keys at one map level form a sibling list: the nodes of a list sit at consecutive
-trie addresses, in ascending key order, and the last one is marked. A key longer than
+Keys at one map level form a sibling list. Its nodes sit at consecutive trie
+addresses, in ascending key order, and the last one is marked. A key longer than
 KEY_WIDTH bytes is held as a chain of chunk nodes. The first chunk node stands in the
 sibling list and carries the key length. Its ``cont`` index points to the node with
 the next KEY_WIDTH bytes, and any further chunk nodes of the key follow that one at
@@ -110,8 +113,8 @@ A node is one 247-bit word:
 =========  =====  ==============================================================
 bits       name   meaning
 =========  =====  ==============================================================
-191:0      chunk  key bytes of this chunk, byte 0 in bits 7:0; bytes at and above
-                  KEY_WIDTH, and past the key's end, are zero
+191:0      chunk  key bytes of this chunk, byte 0 in bits 7:0, with bytes at and
+                  above KEY_WIDTH, and past the key's end, zero
 199:192    klen   key length in bytes, 0 to 255 (first chunk node only)
 205:200    child  index of the first node of the child list
 211:206    cont   index of the next chunk node of this key
@@ -131,8 +134,8 @@ Every link of a node must point forward and stay inside the loaded nodes: the ch
 list, the key chain and the step to the next sibling (node i + 1 while ``last`` is
 0). The merge only follows links, so such a trie cannot make a walker loop. The APB
 block checks each node as it is written, and each commit against the nodes written
-since the begin, and refuses a write or commit that breaks the rule (the interface
-document gives the exact conditions under QUERY_CMD). For example, take a query of
+since the begin, and refuses a write or commit that breaks the rule. The exact
+conditions are given in the interface document (Trie write check). For example, take a query of
 keys ``a`` and ``b`` in nodes 0 and 1 whose node 1 leaves its list open. It links to
 node 2, and with only nodes 0 and 1 written since the begin the commit is refused,
 because node 2 may still hold a node of the query before.
@@ -203,7 +206,7 @@ The offset is the byte offset of the value's first byte from the start of the
 document. When any of the flags bad_type, bad_length, bad_depth, oversize,
 bank_uncorrectable or trie_error is set, every column of the row is missing (null
 bit set, code 0, zero data) whatever was matched before the error. The flag
-``corrected`` is information only: the row is good.
+``corrected`` is for information only, and its row is good.
 
 Throughput and ordering
 -----------------------
@@ -234,8 +237,8 @@ The counts follow this rule:
   pulse from the lane.
 
 A credit or ``row_done`` that arrives late through its relay only keeps the lane's
-count low for longer, so the relays need no sizing beyond the counters' width. For
-no bubble at a document boundary, the choice for the next document is made two
+count low for longer, so the relays need no sizing beyond the counters' width. To
+avoid a bubble at a document boundary, the choice for the next document is made two
 cycles ahead from registered counters. A lane started since those counters were read
 sits that choice out, because its count does not yet show the rows its start took.
 Credits, returned rows and ``row_done`` only raise a count, and the FIFO only drains,
@@ -269,7 +272,7 @@ that its walker frees. The eight walkers free rows faster than the input fills t
 (40 bytes a cycle at 10 bytes every two cycles each, against 32), so the input
 never waits, and at most about 104 documents are in flight against the order FIFO's
 128 entries. The mixed-size run of the testbench is held to 99%, as the sustained
-run is. The measured figures are in the README.
+run is. The measured figures are in the run record Testbench runs.
 
 Ordering model
 ~~~~~~~~~~~~~~
@@ -337,8 +340,8 @@ order and each exactly once. Freed rows wait in a backlog that sends one
 A bank row is two 128-bit words, each under a (137,128) odd-weight-column SEC-DED
 code (Hsiao and Bossen, *Orthogonal Latin Square Configuration for LSI Memory Yield
 and Reliability Enhancement*, Section II). Its 9 check bits per word use bits 8:0
-(low word) and 17:9 (high word) of the check macro; bits 33:18 are written with
-zero, never read in function, and are still tested by BIST.
+(low word) and 17:9 (high word) of the check macro. Bits 33:18 are written with
+zero and never read in function, but BIST still tests them.
 
 The parity-check matrix has the identity for the check bits. Data bit j has as its
 column the j-th entry of the list of 9-bit values of odd weight 3 or more, ordered
@@ -358,13 +361,13 @@ depends on how often the window reads that row, and is at least one. The walk re
 every row that holds part of a visited element, together with rows read ahead, so a
 word that lies wholly inside a skipped value may go unread and unflagged.
 
-The trie word uses the same code lengthened to (256,247): 247 data bits in bits
-246:0 and 9 check bits in bits 255:247, with all 247 entries of the list as its data
+The trie word uses the same code lengthened to (256,247), with 247 data bits in bits
+246:0 and 9 check bits in bits 255:247, and all 247 entries of the list as its data
 columns. The top encodes a node once and writes the code word into all eight tries.
 A single-bit error in a node that the merge uses is corrected and counted, and
 leaves the row's flags alone. A double-bit error in a node that the merge uses is
-counted and stops the lane: the row being decoded and every row the lane produces
-after it have ``trie_error`` set, until the next node write. A node that is read
+counted and stops the lane. The row being decoded and every row that the lane
+produces after it have ``trie_error`` set, until the next node write. A node that is read
 ahead but not used by the merge raises nothing.
 
 Error injection (register INJECT) flips data bit 0, or bits 0 and 1, of the low word
@@ -391,21 +394,24 @@ A query is loaded in three steps, with documents still arriving:
    trie.
 
 Every row is therefore decoded wholly by the old query or wholly by the new one, and
-its epoch tells which. A command is refused with PSLVERR while the previous one is
-in progress (``STATUS.busy``), a node write or commit outside ``loading``, a begin
-during ``loading``, and a node write or commit that breaks the link rule.
+its epoch tells which. These commands are refused with PSLVERR:
+
+- any command while the previous one is in progress (``STATUS.busy``)
+- a node write or commit outside ``loading``
+- a begin during ``loading``
+- a node write or commit that breaks the link rule
 
 Memory BIST
 -----------
 
 In ``bist`` mode (``mbist_mode`` high, ``test_mode`` low) the input stream is held
 off (``s_axis_doc_tready`` low) and the BIST controller runs March C- on every macro
-of every lane in parallel, with ECC bypassed:
-up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). The
+of every lane in parallel, with ECC bypassed. Its six march elements are up (w0),
+up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up (r0). The
 controller steps addresses 0 to 255, and a macro ignores addresses at and above its
 depth. Each macro has a sticky fail bit. The run starts when ``mbist_mode`` rises and
-again on BIST_CTRL.start; ``mbist_done`` rises at its end and ``mbist_fail`` is the OR
-of the 72 fail bits. The results stay until the next run or reset. Document contents
+again on BIST_CTRL.start. ``mbist_done`` rises at its end, and ``mbist_fail`` is the
+OR of the 72 fail bits. The results stay until the next run or reset. Document contents
 and the trie are lost, so the query is loaded again after BIST.
 
 Clocks
@@ -481,24 +487,25 @@ reset directly.
 =============  ==================  ======================================================
 reset          minimum length      effect
 =============  ==================  ======================================================
-``rst_n``      50 ns (43 core      every core register: documents and rows in flight are
-               cycles, 5 pclk)     dropped, the order FIFO, credits, counters, epoch and
-                                   column count clear, and the query must be loaded
-                                   again. The APB block sees the core in reset (STATUS),
-                                   refuses commands with PSLVERR, and abandons one in
-                                   flight with STATUS.cmd_error.
-``presetn``    50 ns (5 pclk,      every APB register: staged node, INJECT, IRQ enable
-               43 core cycles)     and status. The core goes on decoding with its
-                                   committed query. A command that the core has already
-                                   taken completes; its acknowledgement is ignored.
+``rst_n``      50 ns (43 core      Clears every core register. Documents and rows in
+               cycles, 5 pclk)     flight are dropped, the order FIFO, credits,
+                                   counters, epoch and column count clear, and the query
+                                   must be loaded again. The APB block sees the core in
+                                   reset (STATUS), refuses commands with PSLVERR, and
+                                   abandons one in flight with STATUS.cmd_error.
+``presetn``    50 ns (5 pclk,      Clears every APB register (staged node, INJECT, IRQ
+               43 core cycles)     enable and status). The core goes on decoding with
+                                   its committed query. A command that the core has
+                                   already taken completes, and its acknowledgement is
+                                   ignored.
 =============  ==================  ======================================================
 
 The lengths cover the two-flop synchronizer and the sampling of the other domain's
 reset state through its own synchronizer (two periods of the slower clock and one
 more of margin), and the relay pipeline to the lanes. No port accepts a transfer
-while the logic behind it is in reset: ``s_axis_doc_tready`` stays low while the core
-or any lane is in reset and for 8 cycles after, ``m_axis_row_tvalid`` is low, and APB
-transfers are not answered while ``presetn`` is low.
+while the logic behind it is in reset. ``s_axis_doc_tready`` stays low while the core
+or any lane is in reset and for 8 cycles after. ``m_axis_row_tvalid`` is low in
+reset, and APB transfers are not answered while ``presetn`` is low.
 
 Floorplan and sizes
 -------------------
@@ -508,21 +515,31 @@ Lane
 
 At the estimate of 29,000 cells (about 4,800 um2 with scan flops) and 8,486 um2 of
 macros, 50% utilization needs 26,600 um2 of core, which at 1:1.6 is 129 um by 206 um.
-The first synthesis gave 40,030 cells at KEY_WIDTH 8, 43,923 at 16 and 46,593 at 24,
-so KEY_WIDTH is 8 and the planned size is about 41,000 cells a lane (about 5,600 um2
-with scan flops), which with the same macros gives a core of 135.2 um by 215.2 um.
-The width 8 is the smallest accepted, chosen because no width reaches the estimate,
-and it keeps the header, a chunk and an 8-byte value inside the window. The lane stands
-upright with every port on its right long edge.
+The first synthesis of the lane gave these counts (run record Lane size against
+KEY_WIDTH):
 
-========================  ====  ===============  ==========
-macro                     each  size (um)        area (um2)
-========================  ====  ===============  ==========
-``fakeram_256x128``       4     16.72 x 84.00    5,618
-``fakeram7_256x34``       2     8.93 x 42.00     750
-``fakeram7_64x256``       1     33.25 x 46.80    1,556
-``fakeregfile_128x64``    2     8.36 x 33.60     562
-========================  ====  ===============  ==========
+=========  =================
+KEY_WIDTH  synthesized cells
+=========  =================
+8          40,030
+16         43,923
+24         46,593
+=========  =================
+
+No width reaches the estimate, so KEY_WIDTH is 8, the smallest accepted. It also
+keeps the header, a chunk and an 8-byte value inside the window. The planned size is
+then about 41,000 cells a lane (about 5,600 um2 with scan flops), which with the same
+macros gives a core of 135.2 um by 215.2 um. The lane stands upright with every port
+on its right long edge.
+
+========================  ========  ===============  ==========
+macro                     per lane  size (um)        area (um2)
+========================  ========  ===============  ==========
+``fakeram_256x128``       4         16.72 x 84.00    5,618
+``fakeram7_256x34``       2         8.93 x 42.00     750
+``fakeram7_64x256``       1         33.25 x 46.80    1,556
+``fakeregfile_128x64``    2         8.36 x 33.60     562
+========================  ========  ===============  ==========
 
 The four data macros stand in two columns of two (bank 0 above bank 1). The left
 column is mirrored so that both columns' pins face a central channel about 30 um
@@ -534,10 +551,7 @@ edge, with the column buffers next to the row pins.
 Top
 ~~~
 
-The top synthesized to 27,660 cells, so its planned size is about 28,000 cells
-against the estimate of 16,000. With the document store, the relays set per lane and
-the collector's deeper beat buffer it synthesizes to 36,744 cells (runs/top_floorplan.rst,
-trial 26). It is a 3:2 rectangle less its upper-right quarter. Lanes route M1 to M6,
+The top is a 3:2 rectangle less its upper-right quarter. Lanes route M1 to M6,
 so over a lane the top has only M7, which is vertical. Every horizontal run of a
 top-level bus therefore lies in a region that the top owns on every layer (the spine,
 the strip and the hub), and a 12 um channel carries only the vertical last hop to the
@@ -567,17 +581,24 @@ core clock and their inputs have half its period, and the core control stays bes
 them because the handshakes' held command and status are bounded to one core
 period. The trie word then climbs to the dispatcher as a register-to-register hop.
 
+The top synthesized to 27,660 cells (top run 18, in the run record Top routing,
+first pass), so its planned size is about 28,000 cells against the estimate of 16,000.
+With the document store, the relays set per lane and the collector's deeper beat
+buffer it synthesizes to 36,744 cells (trial 26, in the run record Top floorplan
+around the inner corner).
+
 The width is six lanes and six channels plus a 1.08 um margin at each side, and the
-height two thirds of it, rounded up to two rows. With the lane of 135.2 um by 215.2
-um that is 888.2 um by 590.2 um, and with the lane of the document store (137.4 um
-by 218.9 um) 898.6 um by 598.9 um, or 538,100 um2. Groups are stacked or
-side-by-side pairs: group 0 is lanes 0 and 1, group 1 lanes 2 and 3, group 2 lanes 4
-and 5 and group 3 lanes 6 and 7.
+height two thirds of it, rounded up to two rows. With the planned lane of 135.2 um
+by 215.2 um (the lane views of top run 21) that is 888.2 um by 590.2 um, and with the
+lane of the document store (137.4 um by 218.9 um, lane run 22) 898.6 um by 598.9 um,
+or 538,100 um2. Each shift group is a stacked or side-by-side pair of lanes, group g
+holding lanes 2g and 2g+1 (group 0 is lanes 0 and 1, group 3 lanes 6 and 7).
 
 The wire budget below counts, from the synthesized netlist, the wires that must cross
 each cut, and the tracks that the layers crossing it offer after the power straps. The
 global-route stage writes the router's own count for each cut
-(``flow/backend/top_budget.tcl``); the last column is trial 26's.
+(``flow/backend/top_budget.tcl``), and the last column gives that count on trial 26
+(Top floorplan around the inner corner).
 
 =========================================  ================  ==========================  ==========
 cut                                        wires (netlist)   tracks after straps         global
@@ -644,7 +665,8 @@ SRAM read pipeline
 ~~~~~~~~~~~~~~~~~~
 
 A bank read takes one cycle from the registered address to the corrected window row:
-0.218 ns clock-to-output of the macro (typical view, derated 10%), about 0.25 ns for
+0.218 ns clock-to-output of the macro (an estimate from its typical-only view,
+derated 10%), about 0.25 ns for
 the syndrome, its decode and the correcting XOR, and about 0.15 ns of wire in the
 central channel, which leaves about 0.45 ns of the period. The trie read uses the same
 pipeline. A read that loses its bank to a write is retried (Document store and ECC).
