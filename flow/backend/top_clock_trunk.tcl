@@ -786,32 +786,71 @@ foreach tap $::taps {
 set tolerance [expr {0.6 * $::grid_step}]
 set branches [dict create]
 set unreached {}
-foreach tap $::taps {
-  lassign $tap iterm tap_x tap_y tap_name
-  set kind [dict get $tap_kind $tap_name]
-  set hook [dict get $hooks [expr {$kind eq "control" ? "registers" : $kind}]]
-  set origin [delay_point $hook]
-  set polyline [path_to [expr {$hook % 2}] $tap_x $tap_y]
-  lset polyline end [list $tap_x $tap_y]
+# Steps of equal length cannot reach every point of a narrow channel: along
+# the row channel a tap 1.8 steps from its origin is out of reach in nine
+# steps. Such a tap moves along free cells, up to CLOCK_TAP_SHIFT, to the
+# nearest place that a branch reaches, and its leaf tree covers the rest.
+set tap_shifts {{0 0}}
+set shift_limit [expr {$::env(CLOCK_TAP_SHIFT) * $dbu}]
+for {set shift $::grid_step} {$shift <= $shift_limit} {incr shift $::grid_step} {
+  lappend tap_shifts [list $shift 0] [list -$shift 0] [list 0 $shift] [list 0 -$shift]
+}
+proc branch_to {origin polyline tap_x tap_y} {
+  upvar 1 branch_steps branch_steps register_step register_step tolerance tolerance
   set along [step_along $origin $polyline $register_step]
   if {[llength $along] > $branch_steps || ([llength $along] == $branch_steps && [distance {*}[lindex $along end] $tap_x $tap_y] > $tolerance)} {
-    lappend unreached [format "%s at %.1f %.1f um, %d steps out" $tap_name [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}] [llength $along]]
-    continue
+    return [list out [llength $along]]
   }
   array unset reach
   grid_search $tap_x $tap_y [expr {int($branch_steps * $register_step / $::grid_step) + 2}] reach
-  set found ""
-  for {set head_count [expr {min([llength $along], $branch_steps - 1)}]} {$head_count >= 0 && $found eq ""} {incr head_count -1} {
+  for {set head_count [expr {min([llength $along], $branch_steps - 1)}]} {$head_count >= 0} {incr head_count -1} {
     set head [lrange $along 0 [expr {$head_count - 1}]]
     lassign [expr {$head_count == 0 ? $origin : [lindex $head end]}] cx cy
     set tries 3000
     set tail [tail_search $cx $cy $tap_x $tap_y [expr {$branch_steps - $head_count}] $register_step reach tries]
     if {[lindex $tail 0] eq "ok"} {
-      set found [concat $head [lindex $tail 1]]
+      return [list ok [concat $head [lindex $tail 1]]]
+    }
+  }
+  return [list none]
+}
+foreach tap $::taps {
+  lassign $tap iterm tap_x tap_y tap_name
+  set kind [dict get $tap_kind $tap_name]
+  set hook [dict get $hooks [expr {$kind eq "control" ? "registers" : $kind}]]
+  set origin [delay_point $hook]
+  set found ""
+  set outcome ""
+  foreach shift $tap_shifts {
+    lassign $shift shift_x shift_y
+    set x [expr {$tap_x + $shift_x}]
+    set y [expr {$tap_y + $shift_y}]
+    if {![point_free $x $y]} {
+      continue
+    }
+    set polyline [path_to [expr {$hook % 2}] $x $y]
+    lset polyline end [list $x $y]
+    set outcome [branch_to $origin $polyline $x $y]
+    if {[lindex $outcome 0] eq "ok"} {
+      set found [lindex $outcome 1]
+      if {$shift_x != 0 || $shift_y != 0} {
+        flow_status [format "%s clock trunk: tap %s moved by %.1f, %.1f um to reach it in %d steps" $::env(DESIGN_NAME) \
+          $tap_name [expr {$shift_x / $dbu}] [expr {$shift_y / $dbu}] $branch_steps]
+      }
+      set tap_x $x
+      set tap_y $y
+      break
+    }
+    if {[lindex $outcome 0] eq "out"} {
+      break
     }
   }
   if {$found eq ""} {
-    lappend unreached [format "%s at %.1f %.1f um, no turn found" $tap_name [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}]]
+    if {[lindex $outcome 0] eq "out"} {
+      lappend unreached [format "%s at %.1f %.1f um, %d steps out" $tap_name [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}] [lindex $outcome 1]]
+    } else {
+      lappend unreached [format "%s at %.1f %.1f um, no turn found" $tap_name [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}]]
+    }
     continue
   }
   lassign [expr {[llength $found] ? [lindex $found end] : $origin}] last_x last_y

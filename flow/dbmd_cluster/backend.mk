@@ -46,6 +46,9 @@ export CLOCK_TAP_SPAN     = 70
 export CLOCK_TAP_SMALLEST = 24
 export CLOCK_TAP_MERGE    = 60
 
+# A tap that no branch of equal steps reaches moves by up to this much
+export CLOCK_TAP_SHIFT    = 40
+
 # Trim cells for the register branches and the delay line, the lane's own
 # buffer with the other buffers of its library
 export CLOCK_TRIM_CELLS = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \

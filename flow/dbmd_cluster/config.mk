@@ -48,6 +48,11 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY         = 0.55
+
+# Repair buffers a long net along its straight route, which can cross the
+# notch. With the lane of the document store one such buffer sat 26 um inside
+# it, past the legalizer's default reach (DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/inputs.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
 export PRE_RESIZE_TCL        = $(TOP_FLOW)/hops.tcl
