@@ -42,6 +42,11 @@ lane    17     run 17 with the ECO stage (slew, SRAM clock  routed      +11.7   
                leaves, port registers), three sessions
 lane    22     document store, credit per row (commit       routed      +11.0    0           +11.8  0         0        50,330
                e26fd62), outline 137.4 x 218.9 um
+lane    22e    ECO with the two register moves on run 22    routed      +8.5     0           -22.0  0         0        50,336
+               (commit 44e1e04), whole sign-off run
+lane    23     ECO reads hold again on its own wires and    routed      +9.0     0           +10.9  0         0        50,355
+               routes once more (commit 901ebac), whole
+               sign-off run: SIGNOFF PASS
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
 top     3      static straps cut in the flow constraints    placed      -78.2    n/a                               31,615
@@ -103,6 +108,8 @@ top     24     APB block and core control in the hub        placed      -1101   
 top     26     spine lanes' rows merged before they climb,  global      -4304    -515,042    -56.1  11,711             42,884
                collector held above the landings            route                                   (CUGR)
                (commit c3f5e41)
+top     28     lane run 22e's views, clock tree of equal    global      -2715    -576,406    -35.9  14,140             42,982
+               steps (commit 86054d5 and 83d9015)           route                                   (CUGR)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

@@ -374,3 +374,52 @@ power,ir``) gave 16.8 mW and a drop of 0.211% on VDD and 0.265% on VSS.
 The picture is run 22e's routed lane.
 
 .. image:: dbmd_lane_routed.png
+
+Run 23: hold read again on the ECO's own wires
+----------------------------------------------
+
+The ECO stage now ends with a fourth session, ``mend``, which extracts the routed
+ECO database and reads hold at every corner. Where hold misses, it repairs it with
+the ECO's margin, legalizes only the new cells and routes once more, and the tune
+session follows again (``flow/backend/lane_eco.tcl``, commit 901ebac). Run 23 is
+``make views-lane`` in a clean clone of that commit, on run 22's build up to the
+routed database, so the synthesis, placement, clock tree and routing are run 22's
+and the ECO ran whole under make. Its edit, route and tune sessions repeated run
+22e exactly (hold -22.0 ps at FF). The mend session then found 15 endpoints under
+the margin and inserted 19 hold buffers:
+
+::
+
+  STATUS: dbmd_lane ECO before mend, fast: setup WNS 287.1 ps, hold WNS -22.0 ps
+  [INFO RSZ-0046] Found 15 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 19 hold buffers.
+  STATUS: dbmd_lane ECO: detailed routing left 0 violations
+  STATUS: dbmd_lane ECO after, slow: setup WNS 9.0 ps, hold WNS 29.4 ps
+  STATUS: dbmd_lane ECO after, fast: setup WNS 287.7 ps, hold WNS 10.9 ps
+
+The views were written again at commit eb6d426, and the whole
+sign-off run, ``signoff run signoff/dbmd_lane.toml -j 8 --record``, passed:
+
+::
+
+  SIGNOFF PASS dbmd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==========================================
+figure                                 run 23, whole run
+=====================================  ==========================================
+setup, worst of all modes and corners  +9.0 ps (SS)
+hold, worst                            +10.9 ps (FF), shift hold the same
+power, decode workload                 44.1 mW at TT
+IR drop, decode workload               VDD 0.52%, VSS 0.44% (limit 0.8)
+shift workload                         16.8 mW, VDD 0.21%, VSS 0.26%
+DRC, LVS, routing, clocks, gate-level  pass
+mutants                                26 of 30, 18 of 20 in control
+cells                                  50,539 (``make slvt-share``), SLVT 27.9%,
+                                       hold buffers 7.41%, utilization 52.1%
+=====================================  ==========================================
+
+Setup and hold of every mode and corner are in timing_modes.rst. The register
+clock slew at the slow corner, which the ECO judges against typical's limit of
+60 ps, read 60.4 ps on two pins after the mend round; sign-off's clocks check, at
+typical, passed 20 of 20. A scratch copy of the same commands on run 22e's
+database, outside make, gave the same figures (hold +10.9 ps, setup +9.0 ps).

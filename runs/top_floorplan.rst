@@ -130,3 +130,67 @@ tree was routed again with FastRoute (``-congestion_iterations 30``) and the rep
 switched on, in the scratch build only. FastRoute's first pass left overflow and it
 began its 30 extra iterations; after 9 of them and about 30 minutes it was stopped,
 with no figure written. The flow keeps CUGR.
+
+Trial 28: the lane of the document store and the equal-step tree
+-----------------------------------------------------------------
+
+Trial 28 is trial 26's arrangement built on run 22e's lane views (137.4 by 218.9 um)
+with the clock tree of equal steps (runs/top_clock_tree.rst), at four threads in a
+scratch build of commit 86054d5 and its two fixes below. Synthesis gave 36,744 cells
+and placement 42,982 (46.5% of the core). Two stages stopped on the first attempt:
+
+- Detailed placement could not legalize ``wire45405``, a buffer that repair had put
+  26 um inside the notch on the straight route of ``row_req[7]`` (DPL-0036). The
+  legalizer may now move a cell 80 um.
+- The trunk found no branch of nine equal steps to the register tap
+  ``clkgate0_copy_83`` in the row channel, 1.8 steps from its delay stage. In a
+  channel 12 um high no sum of nine 74.6 um steps lands there. Such a tap now moves
+  along free cells by up to 40 um (this one by 20 um).
+
+At the clock tree stage the port register spread per lane is 52.9 ps at SS, which
+is the lane's own span: its 440 port registers arrive 208.0 to 260.9 ps after its
+clock pin on run 22e's views, which trial 28 read (207.6 to 260.0 on run 23's), and
+without four BIST and test registers 220 to 247 ps.
+The top cannot meet the 25 ps spread until the lane's port registers are closer.
+Skew of the top's registers against the lanes' port registers is 117.6 ps at SS.
+
+Global route:
+
+::
+
+  Total wire overflow:   14140
+  dbmd_cluster global route, slow: setup WNS -2715.4 ps, TNS -576405.7 ps, hold WNS -6.9 ps
+  dbmd_cluster global route, fast: setup WNS -2530.1 ps, TNS -295517.2 ps, hold WNS -35.9 ps
+
+  lane 1 port channel at its mouth           447 of   740 tracks ( 60%): M3 215/330, M5 136/242, M7 96/168
+  lane 4 port channel at its mouth           456 of   740 tracks ( 62%): M3 211/330, M5 138/242, M7 107/168
+  M7 over lane 4, between hub and spine      565 of  1912 tracks ( 30%): M7 565/1912
+  spine, right of lane 4's channel           803 of  4017 tracks ( 20%): M2 0/1628, M4 533/1405, M6 270/984
+
+Overflow is in the same places as in trial 26 (``dbmd_cluster_congestion_t28.png``):
+the collector's block in the hub, the spine under lane 4, and the mouths of the
+channels of lanes 1 and 4 at the hub's lower corners. The worst paths are single
+wires. The broadcast bit from the hub stage to lanes 1 and 4 (``net43579``) has
+guides that leave lane 1's pin downwards, run along the die's lower edge to x =
+735 um, climb to the row channel and come back along it to the hub, about 1.5 mm
+for a Steiner length of about 400 um. ``scan_in[5]`` to lane 0 detours the same way.
+
+::
+
+  71.1 1178.8 ^ wire43580/Y (BUFx16f_ASAP7_75t_R)
+  3411.5 4590.3 ^ u_lane1/doc_data[78] (dbmd_lane)
+  -2696.8   slack (VIOLATED)
+
+.. image:: dbmd_cluster_congestion_t28.png
+
+FastRoute on trial 28 once more, with ten extra iterations (``-congestion_iterations
+10``) and the flow's repair after global routing switched on, in a scratch copy of
+trial 28's clock tree: the iterations ended after about 15 minutes, with much more
+overflow than CUGR's, spread thinly over M2 and M3, where the lanes leave the top no
+tracks. The run was stopped in the repair that followed.
+
+::
+
+  M2             4585822        809273           17.65%             3 /  1 / 56557
+  M3             5918635       1110870           18.77%             1 /  6 / 141651
+  Total         25872776       3717592           14.37%            10 / 17 / 264657

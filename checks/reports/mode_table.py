@@ -54,15 +54,15 @@ def main():
     lines.append("=============  ========  ======  ==========  ==========")
     lines += [
         "",
-        "=============  ========  ==========  ===============  ==============",
-        "level          workload  power (mW)  worst IR drop    run verdict",
-        "=============  ========  ==========  ===============  ==============",
+        "=============  ========  ==========  =============",
+        "level          workload  power (mW)  worst IR drop",
+        "=============  ========  ==========  =============",
     ]
     for level, workload, verdict, values, path in workloads:
         power = figure(values, "power_mw", path)
         drop = figure(values, "ir_drop_pct", path)
-        lines.append(f"{level:<13}  {workload:<8}  {power:>10.1f}  {drop:>14.3f}%  {verdict:<14}")
-    lines.append("=============  ========  ==========  ===============  ==============")
+        lines.append(f"{level:<13}  {workload:<8}  {power:>10.1f}  {drop:>12.3f}%")
+    lines.append("=============  ========  ==========  =============")
     options.output.write_text("\n".join(lines) + "\n")
 
 
