@@ -88,6 +88,24 @@ worst at the group 2 relay in the row channel, 342.1, 290.5 um) and 4.404% on VD
 shift (107.5 mW); sign-off's own check read 4.22% and 4.66% at decode and 3.53% and
 3.16% at shift. The maps above are still run 20's.
 
+Lane run 23, the lane of the document store, ``make ir-workloads`` in the main build
+after its whole sign-off run and the shift variant's power and IR run (commit
+eb6d426). The lane maps ``ir_dbmd_lane_decode.png`` and ``ir_dbmd_lane_shift.png``
+are now run 23's. The top's part of the target failed for want of a routed top and
+its sign-off power.
+
+============  ========  ========  ===========  ===========  =====
+level         workload  power     VDD x 1.25   VSS x 1.25   limit
+============  ========  ========  ===========  ===========  =====
+dbmd_lane     decode    21.6 mW   0.645%       0.552%       1.0%
+dbmd_lane     shift     11.3 mW   0.261%       0.331%       1.0%
+============  ========  ========  ===========  ===========  =====
+
+Both rails of both workloads are worst at the lane's right edge (135.8, 68.8 um at
+decode, 136.1, 96.4 um at shift).
+Sign-off's own check of run 23 reads 0.52% on VDD and 0.44% on VSS at decode (44.1
+mW in its own power model) and 0.21% and 0.26% at shift (16.8 mW), against 0.8%.
+
 Trial on the placed databases
 -----------------------------
 
