@@ -17,9 +17,9 @@ needs to place and connect the block, and cite the two by section for their figu
 The top is not signed off on the present tree. Its last routed database is run 21
 (commit 0f23eb2), built on an older floorplan and RTL with a smaller outline and
 other pin positions. The present floorplan has reached global route only, in trials
-23 to 27, and those trials used run 21's lane, which is smaller than the present
-lane of run 22. We therefore keep apart the facts that rest on the scripts of the
-present floorplan and the figures that come from a run:
+23 to 31, of which trials 28 to 31 used the lane of the document store. The lane
+itself is signed off (run 23). We therefore keep apart the facts that rest on the
+scripts of the present floorplan and the figures that come from a run:
 
 ==========================================  ==============================================
 facts                                       source
@@ -359,31 +359,31 @@ chip follow.
 - The top is not signed off. The last routed top is run 21 (commit 0f23eb2, old
   floorplan and RTL), and its whole sign-off run ended SIGNOFF FAIL with 19 checks
   passed.
-- The present floorplan has reached global route only, and only on run 21's smaller
-  lane. Trial 26, whose arrangement the scripts now hold, left 11,711 overflow in the
-  hub's lower third and the spine under lane 4, and setup at -4.30 ns at SS at
-  global route. Trial 27 was worse and was not kept. The outline with run 22's lane
-  has not been built.
+- The present floorplan has reached global route only. Trial 28, on the lane of the
+  document store and with the clock tree of equal steps, left 14,140 overflow in
+  the hub's collector, the spine under lane 4 and the mouths of the channels of
+  lanes 1 and 4, and setup at -2.72 ns at SS at global route (runs/top_floorplan.rst).
 - Run 21 misses setup by 7.490 ns at SS in func and hold by 59.7 ps at FF. Its
   router left 582 violations, its DRC passed 3 of 9 rules, its LVS found 21 shorts,
   and 1,880 pins exceed the slew limit.
 - Run 21's clock tree gives 228.2 ps of core-domain skew across the hierarchy
   against 100 ps, 192.6 ps of port-register spread at FF against the specification's
   limit (Clocks), and 62.4 ps of port skew at FF in sign-off's clocks check. The
-  tree of equal branches that the specification plans is not in the flow yet, so the
-  insertion delays given above will change.
+  tree of equal steps is now in the flow but has not been judged after routing, so
+  the insertion delays given above will change. The port-register spread cannot
+  meet its limit until the lane's own port registers come closer, since they span
+  52.4 ps at SS in run 23.
 - Sign-off's IR check of run 21 reads 4.22% on VDD and 4.66% on VSS at the decode
   workload and 3.53% and 3.16% at the shift workload, against the top's share. The
   grid planned by layer is not built, and until it is the chip cannot count on the
   cluster staying within its share.
-- The top has no ECO stage after routing. The lane after its ECO (run 22e) misses
-  hold by 22.0 ps at FF on 13 scan-in endpoints.
+- The top has no ECO stage after routing. The lane's ECO stage ends with a second
+  hold repair on its own routed wires, and the lane after it (run 23) passes its
+  whole sign-off run.
 - The chain flush, BIST and four-state runs passed on run 21's final netlists (old
   RTL) only, and the chain map is that of run 19.
-- The committed bump list (signoff/dbmd_cluster_bumps.toml) was written on run 21's
-  outline. Its points lie 1.08 um off the strap centres of the present scripts and
-  its notch is that of the older outline, so ``make bumps`` must write it again on
-  the present floorplan.
+- The bump list (signoff/dbmd_cluster_bumps.toml) is written from the present
+  floorplan, 162 bumps a rail, and no IR run has used it yet.
 - The die in the database is the full rectangle, with the notch blocked on all
   layers. An abstract written from it would cover the notch, so the chip would need
   an abstract with the L's outline, or must let the DMA engine overlap the

@@ -145,8 +145,8 @@ Open (each stands in `signoff/pending` with its figure):
   until the lane's own port registers come closer: they span 52.4 ps at SS (27 ps
   without four BIST and test registers).
 - The top's grid planned by layer is not built; run 21's IR is 4.66% against 1.6%.
-  The bump list (`signoff/dbmd_cluster_bumps.toml`) was written on run 21's
-  outline and must be written again from the present floorplan (`make bumps`).
+  The bump list (`signoff/dbmd_cluster_bumps.toml`) is written again from the
+  present floorplan (`make bumps` on trial 31's floorplan, 162 bumps a rail).
 - The top has no ECO stage.
 - Mutation testing at the top: 23 of 30 against a bar of 26, not run again with the
   bench's newest case. The three survivors that need a macro fault cannot be reached
