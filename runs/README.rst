@@ -110,6 +110,8 @@ top     26     spine lanes' rows merged before they climb,  global      -4304   
                (commit c3f5e41)
 top     28     lane run 22e's views, clock tree of equal    global      -2715    -576,406    -35.9  14,140             42,982
                steps (commit 86054d5 and 83d9015)           route                                   (CUGR)
+top     30     trial 28 with a taller collector block (not  global      -28495   -8,843,141  -2164  270,519            43,703
+               kept)                                        route                                   (CUGR)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

@@ -194,3 +194,30 @@ tracks. The run was stopped in the repair that followed.
   M2             4585822        809273           17.65%             3 /  1 / 56557
   M3             5918635       1110870           18.77%             1 /  6 / 141651
   Total         25872776       3717592           14.37%            10 / 17 / 264657
+
+Trial 30: a taller collector block
+----------------------------------
+
+Trial 28's worst overflow sits on the collector's block, 89 by 86 um above the
+landings, which holds its 14-entry beat buffer of 258 bits. Trial 30 gave the block
+144 um of the hub's height instead of 86 (``flow/dbmd_cluster/relays.tcl``, scratch
+build only), to halve the wires per track over it. It went the wrong way by far:
+
+::
+
+  Total wire overflow:   270519
+  [INFO GRT-0018] Total wirelength: 4025534 um
+  dbmd_cluster global route, slow: setup WNS -28495.0 ps, TNS -8843140.7 ps, hold WNS -2544.0 ps
+
+The register columns are filled from the bottom of the box upward, so the taller
+box gave a block as many registers high and fewer columns wide, and its read
+multiplexers then gathered every entry over the whole height. The congestion
+picture (``dbmd_cluster_congestion_t30.png``) shows the overflow spread from the
+landings to the top of the block and into the spine, and the clock wires detoured
+with the rest (3.1 ns of setup skew between two registers of the test control).
+Placement already read -1.94 ns, on the trie write check's paths in the APB block
+(``u_apb_registers/node_word`` to ``link_top``), which lie in the spine and were
+moved only by the placer's response to the new block. The change is not kept: the
+collector's block stays as in trial 28.
+
+.. image:: dbmd_cluster_congestion_t30.png
