@@ -275,7 +275,7 @@ control, of 20               19               19             19           14
 ===========================  ===============  =============  ===========  =====
 
 With the rounds of rows requested back to back (above), ``signoff run
-signoff/dbmd_cluster.toml --only mutants -j 4`` at commit 22d4190 gave the same
+signoff/dbmd_cluster.toml --only mutants -j 4`` at commit 7ce4814 gave the same
 figures, 23 of 30 and 19 of 20, with the same survivors.
 
 Mutant 10 (``dbmd_dispatcher.sv:67``, ``wins[i]`` stuck at 1 in the lane choice

@@ -43,7 +43,7 @@ runs/top_routed.rst.
 | hold at FF | met | lane: +10.9 ps at FF in every mode, shift included (run 23, whole run); top: -35.9 ps at global route (trial 28), -59.7 ps routed (run 21) | runs/timing_modes.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 on the document-store RTL, with the rounds of rows requested back to back | `signoff run --only bench` at both levels |
-| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 of 30 and 18 of 20 (run 23); top 23 of 30 and 19 of 20 (at commit 22d4190, with the bench's newest case) | `signoff run --only mutants`, runs/bench.rst |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 of 30 and 18 of 20 (run 23); top 23 of 30 and 19 of 20 (at commit 7ce4814, with the bench's newest case) | `signoff run --only mutants`, runs/bench.rst |
 | coverage of lines and branches | 90% | lane 99.6% and 99.3% (run 23); top 99.7% and 99.2% (runs/bench.rst) | `signoff run --only coverage` |
 | mixed sizes (8 KB among 512-byte documents) | 99% (locked goal) | 100.00% with the document store (95.72% with two banks) | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
