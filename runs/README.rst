@@ -112,6 +112,8 @@ top     28     lane run 22e's views, clock tree of equal    global      -2715   
                steps (commit 86054d5 and 83d9015)           route                                   (CUGR)
 top     30     trial 28 with a taller collector block (not  global      -28495   -8,843,141  -2164  270,519            43,703
                kept)                                        route                                   (CUGR)
+top     31     the present tree under make on lane run      global      -3742    -574,832    -29.7  14,254             43,020
+               23's views (commit 3b92263)                  route                                   (CUGR)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

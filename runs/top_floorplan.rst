@@ -221,3 +221,37 @@ moved only by the placer's response to the new block. The change is not kept: th
 collector's block stays as in trial 28.
 
 .. image:: dbmd_cluster_congestion_t30.png
+
+Trial 31: the present tree under make
+-------------------------------------
+
+Trial 31 is ``make floorplan-top``, ``make bumps`` and ``make grt-top`` at four
+threads in a clean clone of commit 3b92263, on lane run 23's views (the signed-off
+lane) copied into its build. The floorplan scripts are trial 28's, so the figures
+show how far the lane's own ECO round and views move the top. Placement read
+-435.9 ps (trial 28: -445.8 ps) with 43,020 cells, and the clock tree was built and
+repaired to -140.8 ps, with 4,655 hold buffers. At global route:
+
+::
+
+  Total wire overflow:   14254
+  dbmd_cluster global route, slow: setup WNS -3742.2 ps, TNS -574831.6 ps, hold WNS -14.6 ps
+  dbmd_cluster global route, fast: setup WNS -3528.1 ps, TNS -289163.0 ps, hold WNS -29.7 ps
+
+  -3742.2 u_relay_doc_hub/q[40]$_DFF_P_ -> u_lane1
+  -3651.3 u_relay_doc_hub/q[40]$_DFF_P_ -> u_lane4
+
+The overflow and the cuts' use are within 1% of trial 28's, and the worst paths are
+the same broadcast bits from the hub stage to lanes 1 and 4. Which of them detours
+furthest changes from run to run, so setup at global route moved from -2.72 to
+-3.74 ns with no change in the floorplan. What these trials leave is the cause
+itself: the mouths of the channels of lanes 1 and 4 meet the hub at its two lower
+corners, where the broadcast, the lanes' row ports, the landings and the row
+channel's own traffic share the same gcells, and CUGR's answer is a detour of a
+millimetre that no repair after it can buffer (RSZ-0074). The next trials should
+move wires out of those corners rather than spread cells: for example a
+broadcast stage for lanes 1 and 4 placed inside the hub at the channel's axis, so
+that the bits climb straight down the channel, and the landings of lanes 1 and 4
+moved away from the corners along the hub's lower edge.
+
+.. image:: dbmd_cluster_congestion_t31.png
