@@ -33,7 +33,7 @@ e26fd62; the lane's RTL and flow up to routing are unchanged through the present
 commit), its ECO stage ran whole under make at commit 901ebac, and its views and
 whole sign-off run were made at commit eb6d426. The top's routed figures are run
 21's, `make signoff` from a clean checkout of commit 0f23eb2, on the old floorplan
-and RTL. The rearranged top has reached global route only (trials 23 to 30,
+and RTL. The rearranged top has reached global route only (trials 23 to 31,
 runs/top_floorplan.rst). Earlier runs are in runs/lane_routed.rst and
 runs/top_routed.rst.
 
@@ -58,7 +58,7 @@ runs/top_routed.rst.
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane (run 23): sign-off's check 0.52% on VDD and 0.44% on VSS at the decode workload against 0.8%, shift 0.21% and 0.26%; `make ir-workloads` 0.645% decode and 0.331% shift; top (run 21) 5.049% decode and 4.404% shift | runs/ir.rst, runs/lane_routed.rst |
 | routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (run 23); top: 589 router violations, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21) | runs/lane_routed.rst, runs/top_routed.rst |
 | `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | not run on the present tree, since the top is not routed; the lane's whole sign-off run and its shift run pass (run 23); the last `make signoff` was run 21 on commit 0f23eb2 (lane SIGNOFF PASS, top SIGNOFF FAIL with 19 passed) | runs/lane_routed.rst, runs/top_routed.rst |
-| chain flush, BIST, four-state on netlists | pass | pass on run 21's final netlists (old RTL); they need the routed top (`make sim-checks`) and were not run on the present tree | runs/top_routed.rst |
+| chain flush, BIST, four-state on netlists | pass | `make sim-checks` passes on lane run 23's final netlist with the top's netlist after its clock tree (trial 31, commit 3b92263): 36 chains of 1,502 to 2,490 flops flushed in their own phases, BIST on 72 macros, no unknown on 45 control bits; the final top netlist does not exist yet | runs/scan_chain_map.rst |
 
 ## Layout of the repository
 
@@ -152,8 +152,9 @@ Open (each stands in `signoff/pending` with its figure):
   newest case. The three survivors that need a macro fault cannot be reached
   from the bench: forcing a macro output fails the design check, and the mutation
   runs simulate the flattened design, in which a macro has no pin to force.
-- `make signoff` has not run on the present tree, nor have `make sim-checks`,
-  `make timing-checks` or `make handoff`, which need the routed top.
+- `make signoff` has not run on the present tree, nor have `make timing-checks` or
+  `make handoff`, which need the routed top. `make sim-checks` passed on the top's
+  clock-tree netlist (trial 31) and must run again on the final one.
 
 ## RTL freeze
 
