@@ -117,7 +117,7 @@ that run does not exist yet.
      - lane clock pins at 120 um to 550 um of wire from the inner corner. Branches padded with buffers to match at SS are about 70 ps apart at FF against the 25 ps port-register spread.
      - high
      - branches of equal wire length and buffer count from a trunk in the channels, the lane's own cell and wire types, the spread held at SS and FF
-     - open until the skew and port-spread script (``make timing-checks``) and sign-off's clocks check run at SS and FF on the revised top. Run 21, before the change, gave 192.6 ps at FF.
+     - open until the skew and port-spread script (``make timing-checks``) and sign-off's clocks check run at SS and FF on the revised top. Run 21, before the change, gave 192.6 ps at FF. The tree is in the flow (Top clock tree, Equal steps from a delay line). At its stage in trial 31 every lane's spread is 52.4 ps at SS, which is the lane's own span of its port registers, so the lane's port registers must come closer before the 25 ps can be met.
    * - L1
      - eight 8 KB documents among 512-byte ones keep 95.72% of input beats. The specification listed the mixes that keep one beat a cycle, which eased requirement 3, and the run passed.
      - high
@@ -132,7 +132,7 @@ that run does not exist yet.
      - the upper row of three lanes reached the hub through the 12 um channel between the rows, about 550 horizontal wires against about 425 tracks. Global route sent 600 to 900 nets on detours, and setup missed by about 7.5 ns through run 21 and thirteen trials.
      - high
      - the top rearranged around the inner corner, with horizontal runs only in the spine, the strip and the hub, and the other lanes' wires crossing lane 4 on M7
-     - open. Global route of the revised top is held to each region's wire budget (Top floorplan around the inner corner). Trial 26 keeps every cut within its tracks on average, with 11,711 overflow left in the hub's lower third and the spine under lane 4, and setup at -4.3 ns at global route.
+     - open. Global route of the revised top is held to each region's wire budget (Top floorplan around the inner corner). Trial 31 keeps every cut within its tracks on average, with 14,254 overflow left in the collector's block, the spine under lane 4 and the mouths of the channels of lanes 1 and 4, and setup at -3.7 ns at global route.
    * - L4
      - the top's tree balanced every lane to a mean, and its pads and repeaters scale 0.5 from SS to FF against 0.66 for the lane's tree, so lanes balanced at SS arrive 40 to 90 ps late at FF. Run 21 has 192.6 ps port-register spread at FF and 228.2 ps skew at SS.
      - high
