@@ -114,6 +114,8 @@ top     30     trial 28 with a taller collector block (not  global      -28495  
                kept)                                        route                                   (CUGR)
 top     31     the present tree under make on lane run      global      -3742    -574,832    -29.7  14,254             43,020
                23's views (commit 3b92263)                  route                                   (CUGR)
+top     32     trial 31 with lane 0 flipped (not kept)      global      -3591    -714,887    -36.1  17,184
+                                                            route                                   (CUGR)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

@@ -255,3 +255,28 @@ that the bits climb straight down the channel, and the landings of lanes 1 and 4
 moved away from the corners along the hub's lower edge.
 
 .. image:: dbmd_cluster_congestion_t31.png
+
+Trial 32: lane 0 flipped
+------------------------
+
+Trial 31's guides put 1,393 nets through the 30 by 30 um corner at the hub's lower
+left (280 to 310 um in x and y), 1.2 to 1.7 times the tracks on every layer, and
+lane 0's pins face the hub from the lowest 110 um of the lane, beside that corner.
+Trial 32 flipped lane 0 (MX), so that its pins face the hub's empty upper half, and
+landed its rows beside them (scratch build of commit b212571, eight threads). The
+clock tree stage stopped once on ``ODB-0373`` (repair tried to connect a pin to a
+hop's dont_touch net on lane 0's new scan input paths) and was run again with pin
+swapping and gate cloning off. At global route:
+
+::
+
+  Total wire overflow:   17184
+  dbmd_cluster global route, slow: setup WNS -3591.0 ps, TNS -714887.0 ps, hold WNS -8.7 ps
+  lane 0 pins, across the gap to the hub     625 of  6556 tracks ( 10%)
+
+The corner still carried 1,444 nets. Lane 0's own wires had been a small part of
+them: the corner's nets are mostly placement's buffered long nets (651) and the
+crossings' hops (296), and the hub stage's broadcast now passes it twice as often
+(226 nets against 117) on its way up to lane 0. The flip is not kept. The corner's
+load comes from the hops over lane 4 that turn left into the hub and from long nets
+between the hub and the spine, which is where the next trial should act.
