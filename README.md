@@ -18,10 +18,11 @@ passed, setup +9.0 ps at SS and hold +10.9 ps at FF in every mode
 on the wires it has just routed and repairs what the re-route cost, which took run
 22e's -22.0 ps at FF to +10.9 ps. The top is rearranged around the inner corner of
 the L and has reached global route only (runs/top_floorplan.rst). On the lane of the
-document store with the clock tree of equal steps (trial 28) setup at global route
-is -2.72 ns at SS and the router leaves 14,140 overflow in the hub's collector, the
-spine under lane 4 and the mouths of the channels of lanes 1 and 4, where its
-detours turn 400 um nets into 1.5 mm ones. The last routed top is run 21 (commit
+document store with the clock tree of equal steps, setup at global route is -2.72
+ns (trial 28) to -3.74 ns (trial 31, the present tree under make) at SS, and the
+router leaves about 14,200 overflow in the hub's collector, the spine under lane 4
+and the mouths of the channels of lanes 1 and 4, where its detours turn 400 um nets
+into 1.5 mm ones. The last routed top is run 21 (commit
 0f23eb2), on the old floorplan and RTL. Every check not yet met stands in
 `signoff/pending`.
 
