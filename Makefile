@@ -1,6 +1,11 @@
 # Implementation flow of dbmd_lane and dbmd_cluster on OpenROAD-flow-scripts
 
-NUM_CORES ?= 4
+# Threads of the checks, and of each level's flow. Placement and the clock tree
+# repeat exactly only at a fixed thread count, so each level's count is pinned
+# and held in its stage keys: the lane at eight, the top at four.
+NUM_CORES  ?= 4
+LANE_CORES ?= 8
+TOP_CORES  ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -27,10 +32,10 @@ TOP_SDC      ?= $(PROJECT_ROOT)/constraints/dbmd_cluster/flow.sdc
 
 ORFS = mkdir -p $(BUILD) && cd $(BUILD) && $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/config.mk \
+	DONT_USE_CELLS='$(DONT_USE)'
+LANE_ORFS = $(ORFS) NUM_CORES=$(LANE_CORES) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/config.mk \
 	LANE_SOURCES='$(LANE_SOURCES)' LANE_SDC=$(LANE_SDC)
-TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_cluster/config.mk \
+TOP_ORFS  = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_cluster/config.mk \
 	TOP_SOURCES='$(TOP_SOURCES)' TOP_SDC=$(TOP_SDC)
 
 # Layout pictures colour the cells of these instance patterns, first match wins
@@ -49,7 +54,8 @@ LANE_RTL    = $(LANE_SOURCES) $(LANE_SDC)
 TOP_RTL     = $(TOP_SOURCES) $(TOP_SDC)
 LANE_HOOKS  = $(wildcard $(PROJECT_ROOT)/flow/dbmd_lane/*.tcl)
 TOP_HOOKS   = $(filter-out %/bumps.tcl,$(wildcard $(PROJECT_ROOT)/flow/dbmd_cluster/*.tcl))
-SETTINGS    = $(NUM_CORES) $(DONT_USE) $(FLOW_HOME)
+dbmd_lane_SETTINGS    = $(LANE_CORES) $(DONT_USE) $(FLOW_HOME)
+dbmd_cluster_SETTINGS = $(TOP_CORES) $(DONT_USE) $(FLOW_HOME)
 LANE_LEF    = $(LANE_RESULTS)/dbmd_lane.lef
 LANE_LIBS   = $(LANE_RESULTS)/dbmd_lane_slow.lib $(LANE_RESULTS)/dbmd_lane_fast.lib
 LANE_PORTS  = $(LANE_RESULTS)/dbmd_lane_slow.ports $(LANE_RESULTS)/dbmd_lane_fast.ports
@@ -77,7 +83,7 @@ define stage_key
 $(STAMPS)/$(1)/$(2).key: FORCE $(if $(4),$(STAMPS)/$(1)/$(4).key)
 	@mkdir -p $$(@D)
 	@new=$$$$(mktemp $$@.XXXXXX); \
-	{ cat $(3) /dev/null $(if $(4),$(STAMPS)/$(1)/$(4).key,| sed '/^# Floorplan/,$$$$d'); echo '$(SETTINGS)'; } | sha256sum >$$$$new; \
+	{ cat $(3) /dev/null $(if $(4),$(STAMPS)/$(1)/$(4).key,| sed '/^# Floorplan/,$$$$d'); echo '$($(1)_SETTINGS)'; } | sha256sum >$$$$new; \
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
