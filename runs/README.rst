@@ -144,6 +144,9 @@ top     43     41 with the crossings' hub ends in the hub   global      -7599   
                (not kept)                                   route                                   (CUGR)
 top     44     39 with lane 1's buffers at the hub's lower  global      -7021    -1,487,647  -26.8  929
                left edge (not kept)                         route                                   (CUGR)
+top     45     39 with the hub's stage in two copies, the   global      -5627    -498,927    -35.4  499
+               east one over lane 4's channel (RTL,         route                                   (CUGR)
+               not kept)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:
@@ -167,4 +170,4 @@ Records:
 - ``scan_chain_map.rst``: the scan chain map and the chain flush.
 - ``ir.rst``: static IR per workload.
 - ``top_floorplan.rst``: the top rearranged around the inner corner, its wire
-  budget at global route and trials 23 to 26.
+  budget at global route and trials 23 to 45.

@@ -498,3 +498,60 @@ hub stage's bits to lane 4. It is not kept. In every trial that adds wires or
 cells to the hub's lower half, the row channel or the spine, the router sends a
 different set of single nets round the die, so the next trial should take wires
 out of those regions rather than move them between them.
+
+Trial 45: the hub's stage in two copies
+---------------------------------------
+
+Trial 45 takes the broadcast across lane 4 out at the RTL (reason: the nets of
+three or more pins that span lane 4 in trial 39). The hub's stage holds the beat
+twice: a west copy on the hub's left for lanes 0, 1 and 2, and an east copy on the
+hub's right edge, above lane 4's channel, for lane 4 and the spine stage, so that
+no net of either has pins in both lane 1's channel and lane 4's. Latency and
+behaviour are unchanged, and the design check and all bench runs pass on it
+(``signoff run --only design,bench`` on the changed tree). The collector's box
+ends 12 um short of the hub's right edge to leave the east copy its columns. It
+was built from synthesis in a scratch clone of commit 8bf10df with the change,
+at four threads, on lane run 23's views (37,239 cells synthesized, 44,181 placed,
+setup -500.4 ps at placement against trial 39's -433.0 ps).
+
+::
+
+  dbmd_cluster 282 registers of hub_doc placed in 300.8 325.3 351.6 379.3
+  dbmd_cluster 284 registers of east_doc placed in 437.3 325.3 448.1 379.3
+  dbmd_cluster lane crossings: 886 wires buffered at both ends (513 spine-hub, 373 hub-spine)
+  dbmd_cluster clock tree built and repaired: setup -143.5 ps, hold -0.1 ps
+  Total wire overflow:   499
+  dbmd_cluster global route, slow: setup WNS -5626.8 ps, TNS -498926.8 ps, hold WNS -10.7 ps
+  dbmd_cluster global route, fast: setup WNS -4798.1 ps, TNS -245024.8 ps, hold WNS -35.4 ps
+
+  lane 4 port channel at its mouth           559 of   740 tracks ( 76%): M3 265/330, M5 171/242, M7 123/168
+
+The same classification of nets as above, on the global-route databases of
+trial 39 (under make) and trial 45:
+
+==================================  =========================  =========================
+nets                                trial 39: nets, detoured,  trial 45: nets, detoured,
+                                    excess wire                excess wire
+==================================  =========================  =========================
+span no lane, 2 pins                31,672, 3, 2 mm            32,083, 6, 4 mm
+span no lane, 3 or more pins        16,079, 7, 4 mm            16,878, 232, 148 mm
+span a lane across, 2 pins          244, 1, 0 mm               223, 6, 2 mm
+span a lane across, 3 or more pins  593, 139, 104 mm           308, 44, 28 mm
+span a lane upright, 2 pins         922, 5, 3 mm               902, 58, 38 mm
+==================================  =========================  =========================
+
+The split did what it was for: the nets that span a lane from side to side fell
+from 593 to 308, those sent round from 139 to 44, and no broadcast bit from the
+hub to lanes 1 and 4 is among the worst paths. But 168 of the 232 nets now sent
+round are lane 4's own bits, driven from the east copy's buffers at the head of
+lane 4's channel (430 to 450 um in x, 290 to 310 um in y), and 37 more are lane 0's
+and lane 1's from the gap. Lane 4's channel carried 559 nets at its mouth against
+444 in trial 39: the east copy above it drew about 100 of the crossings to the
+spine down the channel instead of over lane 4 on M7, and the channel then had no
+room left for the lane's own bits. The worst paths are lane 7's and lane 6's row
+relays into the spine's merged row register by way of a crossing, then the spine
+stage's bits to lane 5. TNS improved (-498.9 ns against -609.4 ns) and WNS fell to
+-5.63 ns, so the change is not kept. A 12 um channel holds one lane's ports at
+about 62% of its tracks, and nothing else should be made to enter it. A second
+copy of the hub's stage should stand over the crossings' columns rather than over
+a channel, which needs room that the collector's block now takes.
