@@ -97,7 +97,7 @@ $(eval $(call stage_key,dbmd_lane,grt,$(LANE_BACKEND_CONFIG) $(BACKEND)/route_st
 $(eval $(call stage_key,dbmd_lane,route,$(LANE_BACKEND_CONFIG) $(STAMPS)/route_cores,grt))
 $(eval $(call stage_key,dbmd_lane,eco,$(LANE_ECO_CONFIG) $(BACKEND)/lane_eco.tcl $(STAMPS)/route_cores,route))
 $(eval $(call stage_key,dbmd_lane,final,$(LANE_BACKEND_CONFIG) $(BACKEND)/final_report.tcl,eco))
-$(eval $(call stage_key,dbmd_lane,views,$(BACKEND)/views.tcl $(LANE_SDC),final))
+$(eval $(call stage_key,dbmd_lane,views,$(BACKEND)/views.tcl $(BACKEND)/lef_cutout.tcl $(LANE_SDC),final))
 # The top takes the lane's views where it uses them: its synthesis sees the lane
 # as a black box but writes the lane's abstract into its database, which the
 # floorplan reads, and the clock tree takes the lane's latency from the Liberty

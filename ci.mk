@@ -9,7 +9,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The steps run side by side, each with its own log, and the last line counts
 # their verdicts, so one failed step does not hide the others.
-CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top
+CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top lef-cutout-test
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -60,3 +60,11 @@ $(STAMPS)/dbmd_cluster/synth_early.done: $(TOP_SOURCES) $(PROJECT_ROOT)/flow/dbm
 	WORK=$(TOP_EARLY_DIR) OUT=$(TOP_EARLY_NETLIST) SOURCES='$(TOP_EARLY_SOURCES)' \
 	  yosys -q -c flow/dbmd_cluster/synth_early.tcl -l $(TOP_EARLY_DIR)/synth.log
 	@touch $@
+
+# The lane's abstract is written with its signal pins cut out of the
+# obstructions on their layers (flow/backend/lef_cutout.tcl); this tests the
+# cut on a small block
+.PHONY: lef-cutout-test
+lef-cutout-test:
+	PROJECT_ROOT=$(PROJECT_ROOT) LEF_TEST_DIR=$(BUILD)/lef_cutout_test \
+	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/flow/backend/lef_cutout_test.tcl

@@ -53,6 +53,10 @@ close $stream
 flow_status [format "%s %s view: %d port registers at %.1f to %.1f ps after the clock pin" \
   $::env(DESIGN_NAME) $view [dict size $port_registers] $early $late]
 if {$view eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  source $::env(PROJECT_ROOT)/flow/backend/lef_cutout.tcl
+  lassign [lef_pin_cutouts $lef] before after
+  flow_status "$::env(DESIGN_NAME) abstract: signal pins cut out of $before obstructions on their layers, $after rectangles"
 }
 flow_status "$::env(DESIGN_NAME) $view view written from the routed database"

@@ -88,5 +88,8 @@ if {$view eq "slow"} {
   puts -nonewline $stream [join $written \n]
   close $stream
   flow_status "$::env(DESIGN_NAME) abstract: $cut obstructions cut back to the L, notch from ($notch_x, $notch_y) um left free"
+  source $::env(PROJECT_ROOT)/flow/backend/lef_cutout.tcl
+  lassign [lef_pin_cutouts $lef] before after
+  flow_status "$::env(DESIGN_NAME) abstract: signal pins cut out of $before obstructions on their layers, $after rectangles"
 }
 flow_status "$::env(DESIGN_NAME) $view view written for the hand-off"
