@@ -2,10 +2,10 @@
 
 # Threads of the checks, and of each level's flow. Placement and the clock tree
 # repeat exactly only at a fixed thread count, so each level's count is pinned
-# and held in its stage keys: the lane at eight, the top at four.
+# and held in its stage keys: eight threads at each level.
 NUM_CORES  ?= 4
 LANE_CORES ?= 8
-TOP_CORES  ?= 4
+TOP_CORES  ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
