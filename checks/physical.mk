@@ -33,7 +33,7 @@ IR_WORKLOADS        ?= decode shift
 
 PHYSICAL_OPENROAD = timeout 1800 openroad -threads 2 -no_init -no_splash -exit
 
-.PHONY: slvt-share hold-buffer-share utilization ir-workloads physical-checks ir-pictures
+.PHONY: slvt-share hold-buffer-share utilization ir-workloads physical-checks ir-pictures pin-cutouts
 
 # $(call physical_run,script,level,database,settings): one check on one level;
 # a miss is counted and the next level still runs
@@ -86,12 +86,18 @@ ir-workloads:
 	done; \
 	test $$failed -eq 0
 
+# The lane's pin cut-outs hold no shape of another net in its routed layout
+PHYSICAL_LANE_LEF ?= $(PHYSICAL_ROOT)/build/flow/results/asap7/dbmd_lane/base/dbmd_lane.lef
+pin-cutouts:
+	timeout 1200 openroad -python -exit -no_init -threads 1 $(PHYSICAL_CHECKS)/pin_cutouts.py \
+	  $(PHYSICAL_LANE_ODB) $(PHYSICAL_LANE_LEF)
+
 physical-checks:
 	@failed=0; \
-	for target in slvt-share hold-buffer-share utilization ir-workloads; do \
+	for target in slvt-share hold-buffer-share utilization ir-workloads pin-cutouts; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
 	done; \
-	echo "physical checks: $$failed of 4 targets failed"; \
+	echo "physical checks: $$failed of 5 targets failed"; \
 	test $$failed -eq 0
 
 # The maps committed to runs/, from the last ir-workloads run on final data
