@@ -350,6 +350,16 @@ empty in the GDS, as in any stock ASAP7 block. Each mode has its SDC under
 constraints/dbmd_cluster. No abstract or timing view of the top has been written
 from a routed database of the present floorplan.
 
+The abstracts are written by OpenROAD's write_abstract_lef with one obstruction
+over the whole outline on each layer that the block uses. That obstruction would
+also cover the block's own pins, so the flow cuts each signal pin, grown by one
+track pitch of its layer on every side, out of the obstructions on the pin's layer
+(flow/backend/lef_cutout.tcl), and the views stage fails if any signal pin is still
+covered. The lane's pins are on M4 at its edge, so the cut-outs reach the edge and
+a router at the next level comes in on M4 from outside. ``make pin-cutouts`` reads
+the routed lane and fails if a shape of any other net, a special wire or an
+instance lies open in a cut-out.
+
 Known limits and open items
 ---------------------------
 
