@@ -88,14 +88,15 @@ Murphi model needs the Debian package `rumur`, which `make model` does not insta
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, `signoff run --early` on both levels, and `make lef-cutout-test` |
 | `make final-lane`, `make views-lane` | the lane to GDS (clock tree, routing, the ECO stage `eco-lane`, fill, final report), then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make place-top`, `make cts-top` ... `make final-top` | the top on the routed lane's views (`LANE_VIEWS_FROM=abstract` starts it on the placed lane's) |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the shift workload's power and IR run of each (`-D workload=-shift -D workload_mode=shift --only power,ir`), and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks`; the lane's runs go beside the top's flow, and the top's whole run beside its shift run and the netlist and timing checks (about 30 GB at the peak) |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the shift workload's power and IR run of each (`-D workload=-shift -D workload_mode=shift --only power,ir`), and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks` (SLVT share, hold buffers, utilization, `make ir-workloads` and `make pin-cutouts`); the lane's runs go beside the top's flow, and the top's whole run beside its shift run and the netlist and timing checks (about 30 GB at the peak) |
 | `make bumps` | the top's bump feed points for the IR check (`signoff/dbmd_cluster_bumps.toml`) |
 | `make handoff` | the hand-off views of both levels and their manifest in build/handoff, from the routed databases (`RUN_LABEL` names the run); `make signoff` ends with it |
 | `make mode-table` | setup and hold by mode and corner and each workload's IR from the last sign-off reports (runs/timing_modes.rst) |
 | `make model` | the Murphi models |
+| `make lef-cutout-test` | the test of the abstracts' pin cut-outs on a small block (one of `make ci`) |
 
 `.ci/run` installs what the checks need and calls `make ci`.
 
