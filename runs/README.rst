@@ -47,6 +47,9 @@ lane    22e    ECO with the two register moves on run 22    routed      +8.5    
 lane    23     ECO reads hold again on its own wires and    routed      +9.0     0           +10.9  0         0        50,355
                routes once more (commit 901ebac), whole
                sign-off run: SIGNOFF PASS
+lane    24     make signoff on an empty build (commit       routed      +9.0     0           +10.9  0         0        50,355
+               05aa458, views at b2dc5df with the pin
+               cut-outs): repeats run 23
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
 top     3      static straps cut in the flow constraints    placed      -78.2    n/a                               31,615

@@ -423,3 +423,67 @@ clock slew at the slow corner, which the ECO judges against typical's limit of
 60 ps, read 60.4 ps on two pins after the mend round; sign-off's clocks check, at
 typical, passed 20 of 20. A scratch copy of the same commands on run 22e's
 database, outside make, gave the same figures (hold +10.9 ps, setup +9.0 ps).
+
+Run 24: make signoff on an empty build
+--------------------------------------
+
+Run 24 is ``make signoff RUN_LABEL="run 24"`` in the main checkout on an empty
+build folder, started at 18:31 on commit 05aa458. The lane's stages through its
+final report ran as they stand at that commit, and nothing in their inputs has
+changed since. Two commits came in while the lane was being routed, before its
+views stage ran: b2dc5df, which cuts the lane's signal pins out of its abstract's
+obstructions (below), and b025f19, which sets the top's flow at eight threads.
+make's stage keys take the content of each stage's inputs, so the views stage
+ran with the cut-outs and was run again once the top's first sub-make saw the new
+key; the top is built from that abstract.
+
+The lane repeated run 23 at every stage, at eight threads:
+
+=====================================  ==========================================
+stage (time of its status line)        run 24
+=====================================  ==========================================
+synthesis (18:35)                      44,414 cells, 13,951 um2 with macros
+placement (18:47)                      setup -31.8 ps at WC, 42,615 cells, 49.2%
+clock tree (18:51)                     setup +16.9 ps, hold +17.3 ps
+global route (19:05)                   setup +14.4 ps at SS, hold +19.6 ps at FF
+detailed route                         0 violations, 67 minutes
+ECO edit, route and tune (21:33)       35 cells added; route 61 minutes; setup
+                                       +8.5 ps at SS, hold -22.0 ps at FF
+ECO mend (22:55)                       19 hold buffers; route 70 minutes; setup
+                                       +9.0 ps at SS, hold +10.9 ps at FF
+final report (23:01)                   setup +9.0 ps at SS, hold +10.9 ps at FF,
+                                       50,355 cells, 7.10% in hold buffers
+views (23:02 to 23:06)                 440 port registers at 207.6 to 260.0 ps
+                                       after the clock pin at SS; the M4
+                                       obstruction cut into 919 rectangles
+=====================================  ==========================================
+
+Each of the ECO's two route sessions routes the whole lane again (18,249
+violations at the router's first pass, as many as the first route), so the
+lane's three detailed routes take 3 hours 18 minutes of the lane's 4 hours 31
+minutes.
+
+The abstract's pin cut-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_abstract_lef -bloat_occupied_layers`` writes one obstruction over the
+whole outline on each layer that the lane uses, and on M4 that rectangle also
+covers all 459 of the lane's signal pins, which sit at its right edge. The top's
+router could reach a pin only through that obstruction. In an earlier start of
+this run, on the uncut abstract, whose databases were lost with the machine
+they were on, the top's detailed route had ended with 903 violations after its
+sixth pass (809 shorts, 89 end-of-line keep-outs), all of them at the lanes'
+pin edges. The views stage now cuts each signal pin, grown by one M4 pitch
+(48 nm) on every side, out of the obstructions on its layer
+(``flow/backend/lef_cutout.tcl``), and fails if a signal pin is still covered.
+``make lef-cutout-test``, one of ``make ci``, tests the cut on a small block,
+and its check reports all five pins of the uncut block as covered.
+
+A cut-out is sound only if the lane draws nothing of another net there. ``make
+pin-cutouts`` (one of ``make physical-checks``) reads the routed lane and the
+abstract and fails if a wire, via, special wire or instance of another net lies
+open in a cut-out. On run 24's final database it found 512 shapes of the pins'
+own nets in the 459 cut-outs and none of another net. On the same database it
+fails when the pins' own shapes are counted as intrusions (``CUTOUT_MUTATE=1``),
+and with an uncut abstract (written from the lane's global-route database),
+where no shape lies open.
