@@ -487,3 +487,22 @@ own nets in the 459 cut-outs and none of another net. On the same database it
 fails when the pins' own shapes are counted as intrusions (``CUTOUT_MUTATE=1``),
 and with an uncut abstract (written from the lane's global-route database),
 where no shape lies open.
+
+The lane's whole sign-off run, ``signoff run signoff/dbmd_lane.toml -j 8``,
+started by ``make signoff`` beside the top's flow, passed:
+
+::
+
+  SIGNOFF PASS dbmd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  ==========================================
+figure                                 run 24, whole run
+=====================================  ==========================================
+setup, hold                            +9.0 ps (SS), +10.9 ps (FF)
+power, decode workload                 44.1 mW at TT
+IR drop, decode workload               VDD 0.516%, VSS 0.442% (limit 0.8)
+mutants                                26 of 30, 18 of 20 in control
+coverage                               lines 99.551%, branches 99.268%
+=====================================  ==========================================
+
+Its shift workload run was still going when this record was written.

@@ -12,9 +12,13 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 
 **Status: the lane is signed off on the present tree, the top is not.** The lane
 of Revision 2 of the plan (one 512-row document store, a credit per row, the trie
-write check) passes its whole sign-off run: run 23, SIGNOFF PASS with 28 checks
-passed, setup +9.0 ps at SS and hold +10.9 ps at FF in every mode
-(runs/lane_routed.rst, runs/timing_modes.rst). Its ECO stage now reads hold again
+write check) passes its whole sign-off run: run 24, `make signoff` on an empty
+build, SIGNOFF PASS with 29 checks passed, setup +9.0 ps at SS and hold +10.9 ps
+at FF in every mode, repeating run 23 at every stage (runs/lane_routed.rst,
+runs/timing_modes.rst). Its abstract now has its signal pins cut out of the
+obstructions on their layer, which the top's router had to cross to reach them.
+Run 24's top was still in its flow, at placement, when this README was last
+written, so no routed figure of the present floorplan is recorded yet. Its ECO stage now reads hold again
 on the wires it has just routed and repairs what the re-route cost, which took run
 22e's -22.0 ps at FF to +10.9 ps. The top is rearranged around the inner corner of
 the L and has reached global route only (runs/top_floorplan.rst). On the lane of the
@@ -28,7 +32,11 @@ into 1.5 mm ones. The last routed top is run 21 (commit
 
 ## Targets and results
 
-Figures are from the runs named. Run 23 is the lane of the document store: its
+Figures are from the runs named. Run 24 is `make signoff RUN_LABEL="run 24"` on an
+empty build folder, started on commit 05aa458; its lane stages through the final
+report are unchanged through the present commit, and its views and top run with
+commits b2dc5df (the pin cut-outs) and b025f19 (the top's flow at eight threads).
+Its lane repeats run 23's figures. Run 23 is the lane of the document store: its
 synthesis, placement, clock tree and routing are run 22's (a clean clone of commit
 e26fd62; the lane's RTL and flow up to routing are unchanged through the present
 commit), its ECO stage ran whole under make at commit 901ebac, and its views and
@@ -40,15 +48,15 @@ runs/top_routed.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: +9.0 ps at SS in every mode (run 23, whole run); top: -3.73 ns at global route on the new floorplan with overflow 314 (trial 39, commit 446f12d; trial 28 read -2.72 ns with 14,140 overflow), -7.490 ns routed on the old one (run 21) | runs/timing_modes.rst, runs/top_floorplan.rst |
-| hold at FF | met | lane: +10.9 ps at FF in every mode, shift included (run 23, whole run); top: -39.8 ps at global route (trial 39), -59.7 ps routed (run 21) | runs/timing_modes.rst, runs/top_routed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: +9.0 ps at SS in every mode (runs 23 and 24, whole run); top: -3.73 ns at global route on the new floorplan with overflow 314 (trial 39, commit 446f12d; trial 28 read -2.72 ns with 14,140 overflow), -7.490 ns routed on the old one (run 21) | runs/timing_modes.rst, runs/top_floorplan.rst |
+| hold at FF | met | lane: +10.9 ps at FF in every mode, shift included (runs 23 and 24, whole run); top: -39.8 ps at global route (trial 39), -59.7 ps routed (run 21) | runs/timing_modes.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 on the document-store RTL, with the rounds of rows requested back to back | `signoff run --only bench` at both levels |
-| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 of 30 and 18 of 20 (run 23); top 23 of 30 and 19 of 20 (at commit 7ce4814, with the bench's newest case) | `signoff run --only mutants`, runs/bench.rst |
-| coverage of lines and branches | 90% | lane 99.6% and 99.3% (run 23); top 99.7% and 99.2% (runs/bench.rst) | `signoff run --only coverage` |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 of 30 and 18 of 20 (runs 23 and 24); top 23 of 30 and 19 of 20 (at commit 7ce4814, with the bench's newest case) | `signoff run --only mutants`, runs/bench.rst |
+| coverage of lines and branches | 90% | lane 99.6% and 99.3% (runs 23 and 24); top 99.7% and 99.2% (runs/bench.rst) | `signoff run --only coverage` |
 | mixed sizes (8 KB among 512-byte documents) | 99% (locked goal) | 100.00% with the document store (95.72% with two banks) | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
-| cells per lane | about 29,000 estimated; about 41,000 planned from the first synthesis | 44,405 synthesized, 50,355 after the ECO (run 23) | runs/lane_routed.rst |
+| cells per lane | about 29,000 estimated; about 41,000 planned from the first synthesis | 44,405 synthesized, 50,355 after the ECO (runs 23 and 24) | runs/lane_routed.rst |
 | cells at the top | about 16,000 estimated; about 28,000 planned from the first synthesis | 36,744 synthesized with the relays per lane and the deeper collector buffer, 42,982 placed (trial 28) | runs/top_floorplan.rst |
 | lane outline, 1:1.6 at 50% | die 27,600 to 30,600 um2 (locked goal) | 137.4 x 218.9 um, 30,069 um2, 52.1% (run 23, `make utilization`) | runs/lane_routed.rst |
 | top outline, 3:2 less a quarter, 12 um channels | die at most 540,000 um2 (locked goal) | 898.6 x 598.9 um (538,100 um2) with the lane of run 22; 11.904 um channels | runs/top_floorplan.rst |
@@ -58,7 +66,7 @@ runs/top_routed.rst.
 | SLVT share | at most 35% of cells | lane 27.9% (run 23), top 11.6% (run 21) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane (run 23): sign-off's check 0.52% on VDD and 0.44% on VSS at the decode workload against 0.8%, shift 0.21% and 0.26%; `make ir-workloads` 0.645% decode and 0.331% shift; top (run 21) 5.049% decode and 4.404% shift | runs/ir.rst, runs/lane_routed.rst |
 | routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (run 23); top: 589 router violations, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21) | runs/lane_routed.rst, runs/top_routed.rst |
-| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | not run on the present tree, since the top is not routed; the lane's whole sign-off run and its shift run pass (run 23); the last `make signoff` was run 21 on commit 0f23eb2 (lane SIGNOFF PASS, top SIGNOFF FAIL with 19 passed) | runs/lane_routed.rst, runs/top_routed.rst |
+| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 24 on an empty build: the lane's views and whole sign-off run pass (SIGNOFF PASS, 29 passed); its top was still in its flow when this README was last written; the last finished `make signoff` was run 21 on commit 0f23eb2 (lane SIGNOFF PASS, top SIGNOFF FAIL with 19 passed) | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state on netlists | pass | `make sim-checks` passes on lane run 23's final netlist with the top's netlist after its clock tree (trial 31, commit 3b92263): 36 chains of 1,502 to 2,490 flops flushed in their own phases, BIST on 72 macros, no unknown on 45 control bits; the final top netlist does not exist yet | runs/scan_chain_map.rst |
 
 ## Layout of the repository
@@ -121,9 +129,13 @@ Closed:
   run asserts 99%. The backpressure run now asks for rows back to back with one
   lane asked twice in a row, which catches a collector that re-requests a lane
   early or assigns a merged row to the wrong request (runs/bench.rst).
-- The lane, run 23: SIGNOFF PASS in its whole sign-off run and its shift workload
-  run, with the ECO stage that reads hold again on its own wires
-  (runs/lane_routed.rst). `make ir-workloads` gives 0.645% (decode) and 0.331%
+- The lane, run 23 and again run 24 (`make signoff` on an empty build): SIGNOFF
+  PASS in its whole sign-off run (29 checks in run 24), with the ECO stage that
+  reads hold again on its own wires (runs/lane_routed.rst).
+- The lane's abstract with its 459 signal pins cut out of the M4 obstruction, one
+  pitch round each; the views stage fails if a pin is still covered, `make
+  lef-cutout-test` (in `make ci`) tests the cut, and `make pin-cutouts` finds no
+  shape of another net open in a cut-out of the routed lane (run 24). `make ir-workloads` gives 0.645% (decode) and 0.331%
   (shift) at 1.25 times the power against 1.0%.
 - Hand-off scripts: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF
   (one corner a session, clock ports undriven), the netlist, SPEF and the flat SDC
@@ -160,8 +172,11 @@ Open (each stands in `signoff/pending` with its figure):
   newest case. The three survivors that need a macro fault cannot be reached
   from the bench: forcing a macro output fails the design check, and the mutation
   runs simulate the flattened design, in which a macro has no pin to force.
-- `make signoff` has not run on the present tree, nor have `make timing-checks` or
-  `make handoff`, which need the routed top. `make sim-checks` passed on the top's
+- `make signoff` has not finished on the present tree: run 24's top was in its
+  flow when this README was last written, so `make timing-checks`, `make handoff`
+  and the top's sign-off run have not run on it. The lane's ECO stage routes the
+  whole lane twice (61 and 70 minutes in run 24), which is most of the lane's
+  4.5 hours; an incremental route of the ECO's nets would shorten it. `make sim-checks` passed on the top's
   clock-tree netlist (trial 31) and must run again on the final one.
 
 ## RTL freeze
