@@ -505,4 +505,5 @@ mutants                                26 of 30, 18 of 20 in control
 coverage                               lines 99.551%, branches 99.268%
 =====================================  ==========================================
 
-Its shift workload run was still going when this record was written.
+The shift workload's variant (``-D workload=-shift -D workload_mode=shift --only
+power,ir``) gave 16.81 mW and a drop of 0.209% on VDD and 0.265% on VSS.

@@ -17,8 +17,10 @@ build, SIGNOFF PASS with 29 checks passed, setup +9.0 ps at SS and hold +10.9 ps
 at FF in every mode, repeating run 23 at every stage (runs/lane_routed.rst,
 runs/timing_modes.rst). Its abstract now has its signal pins cut out of the
 obstructions on their layer, which the top's router had to cross to reach them.
-Run 24's top was still in its flow, at placement, when this README was last
-written, so no routed figure of the present floorplan is recorded yet. Its ECO stage now reads hold again
+Run 24's top was still in its flow when this README was last written: placed at
+00:00 with setup -433.0 ps at SS (ideal clocks, 43,019 cells, 46.5% utilization)
+and building its clock tree, so no routed figure of the present floorplan is
+recorded yet. Its ECO stage now reads hold again
 on the wires it has just routed and repairs what the re-route cost, which took run
 22e's -22.0 ps at FF to +10.9 ps. The top is rearranged around the inner corner of
 the L and has reached global route only (runs/top_floorplan.rst). On the lane of the
