@@ -4,6 +4,15 @@
 # obstruction. This rewrites the LEF with each signal pin's shape, grown by its
 # layer's pitch, cut out of the obstructions on its layer, and then checks that
 # no signal pin overlaps an obstruction on its layer.
+#
+# The obstructions on a layer with cut-outs are given the layer's minimum
+# width as their design rule width. The router takes an obstruction wider than
+# that for a wide shape, which on M4 needs 72 nm to a parallel wire, and a
+# minimum-width stub on a pin's track is one pitch (48 nm) from the edge of its
+# cut-out, so without it the pin access of the top's router found no access
+# point on any of the lane's pins (DRT-0073). The lane's metal next to the
+# cut-outs and the outline is of minimum width, which make pin-cutouts checks
+# on the routed lane.
 
 # Rectangles of r less the holes, as bands across the holes' edges
 proc lef_subtract {r holes} {
@@ -135,6 +144,11 @@ proc lef_pin_cutouts {path} {
       set section ""
     } elseif {$section eq "obs" && $key eq "LAYER"} {
       set layer [lindex $words 1]
+      if {[dict exists $holes $layer]} {
+        set width [format %.${digits}f [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]]
+        lappend out "    LAYER $layer DESIGNRULEWIDTH $width ;"
+        continue
+      }
     } elseif {$section eq "obs" && $key eq "RECT" && [dict exists $holes $layer]} {
       set r {}
       foreach v [lrange $words 1 4] {

@@ -50,6 +50,15 @@ expect "M4 obstruction area in nm2" [dict get $area M4] [expr {400000000 - 5 * 2
 expect "M3 obstruction area in nm2" [dict get $area M3] 400000000
 expect "M6 obstruction area in nm2" [dict get $area M6] 400000000
 
+# Only the obstructions of the layer with cut-outs take the minimum width as
+# their design rule width
+set rule [dict create]
+foreach box [$master getObstructions] {
+  dict set rule [[$box getTechLayer] getName] [$box getDesignRuleWidth]
+}
+expect "design rule width of the M4 obstructions" [dict get $rule M4] 24
+expect "design rule width of the M3 obstructions" [dict get $rule M3] -1
+
 # A LEF without obstructions or signal pins is refused
 set path $work/empty.lef
 set stream [open $path w]
