@@ -356,9 +356,13 @@ also cover the block's own pins, so the flow cuts each signal pin, grown by one
 track pitch of its layer on every side, out of the obstructions on the pin's layer
 (flow/backend/lef_cutout.tcl), and the views stage fails if any signal pin is still
 covered. The lane's pins are on M4 at its edge, so the cut-outs reach the edge and
-a router at the next level comes in on M4 from outside. ``make pin-cutouts`` reads
-the routed lane and fails if a shape of any other net, a special wire or an
-instance lies open in a cut-out.
+a router at the next level comes in on M4 from outside. The obstructions on a
+layer with cut-outs carry the layer's minimum width as their design rule width
+(``DESIGNRULEWIDTH 0.024`` on M4), since a router that takes them for wide shapes
+keeps 72 nm from them and finds no access point on the pins. ``make pin-cutouts``
+reads the routed lane and fails if a shape of any other net, a special wire or an
+instance lies open in a cut-out, or if a shape wider than the minimum width lies
+within 72 nm of a cut-out or of the outline.
 
 Known limits and open items
 ---------------------------

@@ -488,6 +488,52 @@ fails when the pins' own shapes are counted as intrusions (``CUTOUT_MUTATE=1``),
 and with an uncut abstract (written from the lane's global-route database),
 where no shape lies open.
 
+Pin access at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 24's top, built on that abstract, stopped in its global route stage at the
+router's pin access: ``[ERROR DRT-0073] No access point for
+u_lane0/bist_addr[0] (dbmd_lane)``, and the same for u_lane2, the first pin of
+each of the two classes of lane instance (R0 and MX). In a scratch session on
+the top's clock tree database, the router's pin-access debugging
+(``detailed_route_debug -pa -pa_markers``, run in the GUI with its pauses
+skipped under gdb) printed the markers of each access point it tried on that
+pin:
+
+- planar access to the east, the only way out of the lane: a spacing-table
+  marker between the stub on the pin's track and the obstruction one pitch
+  above and below (48 nm), since the obstruction is wider than 25 nm and M4's
+  spacing table asks 72 nm of a wide shape;
+- planar access to the west: a short where the stub, one pitch past the pin's
+  end, meets the edge of the cut-out;
+- via access to M5: shorts with the M5 obstruction over the lane.
+
+Two changes were tried on that database by copying the lane's master with new
+M4 obstructions and running ``pin_access`` on the copy:
+
+=================================================  =============================
+M4 obstructions of the copy                        result
+=================================================  =============================
+cut-outs of one pitch (the abstract of run 24)     no access point (DRT-0073)
+cut-outs of one pitch along the pin and 72 nm      every pin reached, but
+across it                                          ``pin-cutouts`` fails: 20
+                                                   vias of other nets lie open
+                                                   in the larger cut-outs
+cut-outs of one pitch, obstructions with a design  every one of the 4,416 lane
+rule width of 24 nm                                pins has an access point
+=================================================  =============================
+
+The views stage now writes the obstructions of each layer with cut-outs as
+``LAYER M4 DESIGNRULEWIDTH 0.024``, so the router keeps its minimum spacing to
+them (commit 4c26f1d), and ``make lef-cutout-test`` checks that design rule
+width on its small block (it fails when the views stage leaves it out). The
+design rule width is sound only if the lane has no wide metal where the top may
+draw, so ``make pin-cutouts`` now also fails on a shape wider than the minimum
+width within the wide spacing (72 nm on M4) of a cut-out or of the outline. On
+run 24's final database it found 587 shapes there, all of the minimum width,
+with no shape of another net in a cut-out, and it fails with
+``CUTOUT_MUTATE=1``, which also counts every shape as wide.
+
 The lane's whole sign-off run, ``signoff run signoff/dbmd_lane.toml -j 8``,
 started by ``make signoff`` beside the top's flow, passed:
 
