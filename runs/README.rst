@@ -8,6 +8,8 @@ the figures are the flow's own, setup at SS and hold at FF with propagated clock
 (global route on its parasitics, the routed run on its extraction), and the routed
 lane's also agree with its first whole sign-off run (lane_routed.rst). A stage
 marked stopped is where the run ended, and its figures are from the stage before.
+At the top, rows R24 and R25 are the tops of ``make signoff`` run 24 and ``make
+final-top`` run 25, and the other numbers are runs and trials of the top's own.
 The records beside this file give the causes and fixes.
 
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
@@ -150,6 +152,20 @@ top     44     39 with lane 1's buffers at the hub's lower  global      -7021   
 top     45     39 with the hub's stage in two copies, the   global      -5627    -498,927    -35.4  499
                east one over lane 4's channel (RTL,         route                                   (CUGR)
                not kept)
+top     R24    make signoff run 24's top (commit 05aa458,   global      -143.4   n/a         -0.1
+               views at b2dc5df with the pin cut-outs)      route
+                                                            stopped
+                                                            (pin
+                                                            access)
+top     R25    make final-top on commit 4c26f1d (design     global      -3732    -609,406    -39.8  314                43,019
+               rule width on the lane's cut layer),         route                                   (CUGR)
+               stopped after global route: repeats trial
+               39
+top     46     run 24's clock tree database, lane master    detailed
+               copied to R25's abstract, routed in a        route
+               scratch build (timing not valid, the lanes   running
+               untimed): 14,968 router violations after
+               the first pass
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

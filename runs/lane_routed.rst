@@ -515,17 +515,23 @@ M4 obstructions and running ``pin_access`` on the copy:
 M4 obstructions of the copy                        result
 =================================================  =============================
 cut-outs of one pitch (the abstract of run 24)     no access point (DRT-0073)
-cut-outs of one pitch along the pin and 72 nm      every pin reached, but
-across it                                          ``pin-cutouts`` fails: 20
+cut-outs of one pitch along the pin and 72 nm      every pin has access points
+across it                                          (the run was stopped in the
+                                                   pattern stage), but
+                                                   ``pin-cutouts`` fails: 20
                                                    vias of other nets lie open
                                                    in the larger cut-outs
-cut-outs of one pitch, obstructions with a design  every one of the 4,416 lane
-rule width of 24 nm                                pins has an access point
+cut-outs of one pitch, obstructions with a design  pin access completes, on
+rule width of 24 nm                                the 4,416 pins of the top's
+                                                   classes of instance
 =================================================  =============================
 
 The views stage now writes the obstructions of each layer with cut-outs as
 ``LAYER M4 DESIGNRULEWIDTH 0.024``, so the router keeps its minimum spacing to
-them (commit 4c26f1d), and ``make lef-cutout-test`` checks that design rule
+them (commit 4c26f1d; its message counts the 4,416 pins of pin access as lane
+pins, but they are the pins of every class of instance at the top, cells
+included). Run 25's global route, under make on that abstract, completed pin
+access (DRT-0166). ``make lef-cutout-test`` checks that design rule
 width on its small block (it fails when the views stage leaves it out). The
 design rule width is sound only if the lane has no wide metal where the top may
 draw, so ``make pin-cutouts`` now also fails on a shape wider than the minimum

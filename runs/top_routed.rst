@@ -625,3 +625,41 @@ times each workload's power (``make ir-workloads``): the lane 0.976% and 0.310%,
 passing, and the top 5.049% at decode (193.2 mW, worst on VSS at the group 2
 relay in the row channel, 342.1, 290.5 um; run 20: 4.244%) and 4.404% on VDD at
 shift (107.5 mW), against 2.0%.
+
+Runs 24 and 25, and trial 46: the rearranged top to detailed routing
+--------------------------------------------------------------------
+
+Run 24's top (``make signoff RUN_LABEL="run 24"``, on run 24's lane views with
+the pin cut-outs) was the first top of the rearranged floorplan built under make
+past global placement. It placed and built its clock tree, then stopped in its
+global route stage at the router's pin access, with no access point on any lane
+pin (DRT-0073). The cause and the fix, the lane abstract's design rule width
+(commit 4c26f1d), are in lane_routed.rst (Run 24, Pin access at the top).
+
+Run 25 is ``make final-top`` on commit 4c26f1d, on the same lane database with
+its views written again. It repeated run 24 at every stage up to global route,
+and its global route matches trial 39's (commit 446f12d) figure for figure, so
+the abstract's obstructions moved nothing before detailed routing:
+
+::
+
+  dbmd_cluster synthesized: 36744 cells, 124778 um2 with macros
+  dbmd_cluster placed: WNS -433.0 ps, TNS -227823.7 ps at WC, 43019 cells, utilization 46.5%
+  dbmd_cluster clock balance after trimming, slow: port register spread by lane 52.4 52.4 52.4 52.4 52.4 52.4 52.4 52.4 ps, skew of the top's registers and the lanes' port registers 119.6 ps (881.2 to 1000.8)
+  dbmd_cluster clock balance after trimming, fast: port register spread by lane 42.7 42.7 42.7 42.7 42.7 42.7 44.4 42.7 ps, skew of the top's registers and the lanes' port registers 106.4 ps (540.4 to 646.8)
+  dbmd_cluster clock tree built and repaired: setup -143.4 ps, hold -0.1 ps
+  Total wire overflow:   314
+  dbmd_cluster global route, slow: setup WNS -3732.1 ps, TNS -609405.6 ps, hold WNS -30.6 ps
+  dbmd_cluster global route, fast: setup WNS -3494.8 ps, TNS -363435.6 ps, hold WNS -39.8 ps
+
+Run 25 was stopped once its global route was written, because its detailed
+route and trial 46's would not both fit in the machine's memory (the top's
+router peaked at 26.6 GB).
+
+Trial 46 routed the same placement in a scratch build ahead of run 25: run 24's
+clock tree database with the lane master copied to the new abstract's M4
+obstructions (cut-outs of one pitch, design rule width 24 nm), through the
+flow's global and detailed route stages at seven threads. Its global route
+gave the same overflow (314) and wire length (2,271,214 um) as run 25. Its
+timing figures are not used: the copied master has no Liberty cell of its own
+name, so the lanes were not timed in that build.

@@ -15,20 +15,19 @@ of Revision 2 of the plan (one 512-row document store, a credit per row, the tri
 write check) passes its whole sign-off run: run 24, `make signoff` on an empty
 build, SIGNOFF PASS with 29 checks passed, setup +9.0 ps at SS and hold +10.9 ps
 at FF in every mode, repeating run 23 at every stage (runs/lane_routed.rst,
-runs/timing_modes.rst). Its abstract now has its signal pins cut out of the
-obstructions on their layer, which the top's router had to cross to reach them.
-Run 24's top was still in its flow when this README was last written: placed at
-00:00 with setup -433.0 ps at SS (ideal clocks, 43,019 cells, 46.5% utilization)
-and building its clock tree, so no routed figure of the present floorplan is
-recorded yet. Its ECO stage now reads hold again
-on the wires it has just routed and repairs what the re-route cost, which took run
-22e's -22.0 ps at FF to +10.9 ps. The top is rearranged around the inner corner of
-the L and has reached global route only (runs/top_floorplan.rst). On the lane of the
-document store with the clock tree of equal steps, setup at global route is -2.72
-ns (trial 28) to -3.74 ns (trial 31, the present tree under make) at SS, and the
-router leaves about 14,200 overflow in the hub's collector, the spine under lane 4
-and the mouths of the channels of lanes 1 and 4, where its detours turn 400 um nets
-into 1.5 mm ones. The last routed top is run 21 (commit
+runs/timing_modes.rst). Its abstract has its signal pins cut out of the M4
+obstruction, and since commit 4c26f1d that obstruction carries the minimum width
+as its design rule width: run 24's top had stopped at the router's pin access
+with no access point on any lane pin, because the router kept a wide shape's
+72 nm from the obstruction one pitch away. Run 25 (`make final-top` on that
+commit) then repeated run 24's top to global route, which is trial 39's to the
+figure: setup -433.0 ps placed, -143.4 ps after the clock tree and -3.73 ns at
+global route at SS, overflow 314. Its detailed route has not run under make;
+trial 46 routes the same placement in a scratch build and had 14,968 violations
+after the router's first pass, against 1,062,324 on the old floorplan (run 21),
+and was still routing when this README was last written (runs/top_routed.rst).
+The setup at global route comes from nets that the global router sends round
+(runs/top_floorplan.rst). The last routed top under make is run 21 (commit
 0f23eb2), on the old floorplan and RTL. Every check not yet met stands in
 `signoff/pending`.
 
@@ -37,7 +36,9 @@ into 1.5 mm ones. The last routed top is run 21 (commit
 Figures are from the runs named. Run 24 is `make signoff RUN_LABEL="run 24"` on an
 empty build folder, started on commit 05aa458; its lane stages through the final
 report are unchanged through the present commit, and its views and top run with
-commits b2dc5df (the pin cut-outs) and b025f19 (the top's flow at eight threads).
+commits b2dc5df (the pin cut-outs) and b025f19 (the top's flow at eight threads);
+its top stopped at pin access in global routing. Run 25 is `make final-top` on
+commit 4c26f1d on run 24's lane, stopped after its global route (runs/top_routed.rst).
 Its lane repeats run 23's figures. Run 23 is the lane of the document store: its
 synthesis, placement, clock tree and routing are run 22's (a clean clone of commit
 e26fd62; the lane's RTL and flow up to routing are unchanged through the present
@@ -50,7 +51,7 @@ runs/top_routed.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: +9.0 ps at SS in every mode (runs 23 and 24, whole run); top: -3.73 ns at global route on the new floorplan with overflow 314 (trial 39, commit 446f12d; trial 28 read -2.72 ns with 14,140 overflow), -7.490 ns routed on the old one (run 21) | runs/timing_modes.rst, runs/top_floorplan.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: +9.0 ps at SS in every mode (runs 23 and 24, whole run); top: -3.73 ns at global route on the new floorplan with overflow 314 (run 25 under make at commit 4c26f1d, the same as trial 39; trial 28 read -2.72 ns with 14,140 overflow), -7.490 ns routed on the old one (run 21) | runs/timing_modes.rst, runs/top_floorplan.rst |
 | hold at FF | met | lane: +10.9 ps at FF in every mode, shift included (runs 23 and 24, whole run); top: -39.8 ps at global route (trial 39), -59.7 ps routed (run 21) | runs/timing_modes.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 on the document-store RTL, with the rounds of rows requested back to back | `signoff run --only bench` at both levels |
@@ -67,8 +68,8 @@ runs/top_routed.rst.
 | hold buffers | under 10% lane, 8% top | lane 7.41% of cell area (run 23), top 5.56% (run 21) | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | lane 27.9% (run 23), top 11.6% (run 21) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane (run 23): sign-off's check 0.52% on VDD and 0.44% on VSS at the decode workload against 0.8%, shift 0.21% and 0.26%; `make ir-workloads` 0.645% decode and 0.331% shift; top (run 21) 5.049% decode and 4.404% shift | runs/ir.rst, runs/lane_routed.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (run 23); top: 589 router violations, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21) | runs/lane_routed.rst, runs/top_routed.rst |
-| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 24 on an empty build: the lane's views and whole sign-off run pass (SIGNOFF PASS, 29 passed); its top was still in its flow when this README was last written; the last finished `make signoff` was run 21 on commit 0f23eb2 (lane SIGNOFF PASS, top SIGNOFF FAIL with 19 passed) | runs/lane_routed.rst, runs/top_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (run 23); top: 589 router violations, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21, old floorplan); on the new floorplan 14,968 violations after the router's first pass (trial 46, not finished) | runs/lane_routed.rst, runs/top_routed.rst |
+| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 24 on an empty build: the lane's views and whole sign-off run pass (SIGNOFF PASS, 29 passed); its top stopped at pin access in global routing, and run 25's top (`make final-top`) reached global route; the last finished `make signoff` was run 21 on commit 0f23eb2 (lane SIGNOFF PASS, top SIGNOFF FAIL with 19 passed) | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state on netlists | pass | `make sim-checks` passes on lane run 23's final netlist with the top's netlist after its clock tree (trial 31, commit 3b92263): 36 chains of 1,502 to 2,490 flops flushed in their own phases, BIST on 72 macros, no unknown on 45 control bits; the final top netlist does not exist yet | runs/scan_chain_map.rst |
 
 ## Layout of the repository
@@ -135,9 +136,13 @@ Closed:
   PASS in its whole sign-off run (29 checks in run 24), with the ECO stage that
   reads hold again on its own wires (runs/lane_routed.rst).
 - The lane's abstract with its 459 signal pins cut out of the M4 obstruction, one
-  pitch round each; the views stage fails if a pin is still covered, `make
-  lef-cutout-test` (in `make ci`) tests the cut, and `make pin-cutouts` finds no
-  shape of another net open in a cut-out of the routed lane (run 24). `make ir-workloads` gives 0.645% (decode) and 0.331%
+  pitch round each, and the minimum width as the obstruction's design rule width,
+  so that the top's pin access completes (run 25's global route), where run 24's
+  found no access point on the lane pins; the views stage fails if a pin is still covered, `make
+  lef-cutout-test` (in `make ci`) tests the cut and the design rule width, and
+  `make pin-cutouts` finds no shape of another net open in a cut-out of the routed
+  lane and no shape wider than the minimum width near a cut-out or the outline
+  (run 24). `make ir-workloads` gives 0.645% (decode) and 0.331%
   (shift) at 1.25 times the power against 1.0%.
 - Hand-off scripts: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF
   (one corner a session, clock ports undriven), the netlist, SPEF and the flat SDC
@@ -174,9 +179,12 @@ Open (each stands in `signoff/pending` with its figure):
   newest case. The three survivors that need a macro fault cannot be reached
   from the bench: forcing a macro output fails the design check, and the mutation
   runs simulate the flattened design, in which a macro has no pin to force.
-- `make signoff` has not finished on the present tree: run 24's top was in its
-  flow when this README was last written, so `make timing-checks`, `make handoff`
-  and the top's sign-off run have not run on it. The lane's ECO stage routes the
+- `make signoff` has not finished on the present tree: run 24's top stopped at
+  pin access, and run 25's top was stopped after its global route, so the top's
+  detailed route under make, `make timing-checks`, `make handoff` and the top's
+  sign-off run have not run on the present floorplan. A whole `make signoff` from
+  an empty build takes longer than one working session (the lane about 4.5 hours,
+  the top about 3 hours, the top's sign-off run about 80 minutes). The lane's ECO stage routes the
   whole lane twice (61 and 70 minutes in run 24), which is most of the lane's
   4.5 hours; an incremental route of the ECO's nets would shorten it. `make sim-checks` passed on the top's
   clock-tree netlist (trial 31) and must run again on the final one.
