@@ -87,7 +87,7 @@ that run does not exist yet.
      - after shift, the gate enables still hold the shift pattern, so groups get different capture pulse counts
      - high
      - a test controller samples ``scan_en`` and drives the flops' scan enable. The gates close around each change, then give exactly two capture pulses, then shift from phase 0.
-     - ``shift`` (capture pulse counts per group)
+     - ``shift`` (capture pulse counts per group), and ``make scan-capture`` on the netlists (pulses per group and the captured state against the RTL)
    * - S4
      - two long keys sharing a 16-byte first chunk, of which the second returns null, and a 200-byte key that needs 13 levels
      - high

@@ -70,7 +70,7 @@ runs/top_routed.rst.
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane (run 23): sign-off's check 0.52% on VDD and 0.44% on VSS at the decode workload against 0.8%, shift 0.21% and 0.26%; `make ir-workloads` 0.645% decode and 0.331% shift; top (run 21) 5.049% decode and 4.404% shift | runs/ir.rst, runs/lane_routed.rst |
 | routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (run 23); top: 589 router violations, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21, old floorplan); on the new floorplan 14,968 violations after the router's first pass (trial 46, not finished) | runs/lane_routed.rst, runs/top_routed.rst |
 | `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 24 on an empty build: the lane's views and whole sign-off run pass (SIGNOFF PASS, 29 passed); its top stopped at pin access in global routing, and run 25's top (`make final-top`) reached global route; the last finished `make signoff` was run 21 on commit 0f23eb2 (lane SIGNOFF PASS, top SIGNOFF FAIL with 19 passed) | runs/lane_routed.rst, runs/top_routed.rst |
-| chain flush, BIST, four-state on netlists | pass | `make sim-checks` passes on lane run 23's final netlist with the top's netlist after its clock tree (trial 31, commit 3b92263): 36 chains of 1,502 to 2,490 flops flushed in their own phases, BIST on 72 macros, no unknown on 45 control bits; the final top netlist does not exist yet | runs/scan_chain_map.rst |
+| chain flush, BIST, four-state, scan capture on netlists | pass | `make sim-checks` passes on lane run 23's final netlist with the top's netlist after its clock tree (trial 31, commit 3b92263): 36 chains of 1,502 to 2,490 flops flushed in their own phases, BIST on 72 macros, no unknown on 45 control bits; `make scan-capture` (now the last of `make sim-checks`) passes on lane run 24's final netlist with run 24's top after its clock tree: two capture pulses in every group, shift again from group 0, 58,039 unloaded bits equal to the RTL's (seeds 1 to 3); the final top netlist does not exist yet | runs/scan_chain_map.rst |
 
 ## Layout of the repository
 
@@ -82,7 +82,7 @@ runs/top_routed.rst.
 | `model` | Murphi model of the ordering protocol and the query reload (`make model`) |
 | `constraints` | SDC of each level by mode (func, bist, capture, shift) and the flow's SDC |
 | `flow` | implementation scripts: setup, scan, floorplan, pins, macros, grid, placement, and (`flow/backend`) clock tree, routing, reports and views |
-| `sim` | netlist simulations: scan chain map and flush, memory BIST, four-state reset |
+| `sim` | netlist simulations: scan chain map and flush, memory BIST, four-state reset, scan load, capture and unload |
 | `checks` | the project's own checks: flat timing, skew and port spread (`checks/timing`), SLVT, hold buffers, utilization and IR (`checks/physical`) |
 | `signoff` | sign-off configuration of each level, locked limits and the pending list |
 | `doc` | specification, interface, design review |
