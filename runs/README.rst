@@ -165,7 +165,7 @@ top     46     run 24's clock tree database, lane master    detailed
                copied to R25's abstract, routed in a        route
                scratch build (timing not valid, the lanes   running
                untimed): 14,968 router violations after
-               the first pass
+               the first pass, 1,105 after the fourth
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

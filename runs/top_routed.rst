@@ -663,3 +663,19 @@ flow's global and detailed route stages at seven threads. Its global route
 gave the same overflow (314) and wire length (2,271,214 um) as run 25. Its
 timing figures are not used: the copied master has no Liberty cell of its own
 name, so the lanes were not timed in that build.
+
+Trial 46's detailed route, at seven threads, after each pass of the router:
+
+=====  ==========  ========  =================================================
+pass   violations  minutes   note
+=====  ==========  ========  =================================================
+0      14,968      62        run 21, the old floorplan: 1,062,324
+1      3,222       81
+2      2,402       17
+3      1,105       10
+=====  ==========  ========  =================================================
+
+The router's peak was 27.3 GB. The earlier start of run 24, on the uncut
+abstract, had ended its sixth pass with 903 violations, all at the lanes' pin
+edges; trial 46 was still routing its later passes when this record was last
+written, so its violations have not yet been classified by place.
