@@ -161,11 +161,12 @@ top     R25    make final-top on commit 4c26f1d (design     global      -3732   
                rule width on the lane's cut layer),         route                                   (CUGR)
                stopped after global route: repeats trial
                39
-top     46     run 24's clock tree database, lane master    detailed
-               copied to R25's abstract, routed in a        route
-               scratch build (timing not valid, the lanes   running
-               untimed): 14,968 router violations after
-               the first pass, 1,105 after the fourth
+top     46     run 24's clock tree database, lane master    routed      (not                                  963
+               copied to R25's abstract, routed in a        (scratch)   valid)
+               scratch build (the lanes untimed, so no
+               timing): 14,968 router violations after
+               the first pass, 963 after the last, 666 of
+               them at the lanes' pin edges
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

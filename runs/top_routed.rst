@@ -673,9 +673,44 @@ pass   violations  minutes   note
 1      3,222       81
 2      2,402       17
 3      1,105       10
+4      1,035       4
+5      972         3
+6      963         2         the flow's last pass; 3 hours in all
 =====  ==========  ========  =================================================
 
-The router's peak was 27.3 GB. The earlier start of run 24, on the uncut
-abstract, had ended its sixth pass with 903 violations, all at the lanes' pin
-edges; trial 46 was still routing its later passes when this record was last
-written, so its violations have not yet been classified by place.
+The router's peak was 27.3 GB. The 963 violations by kind and place, where a
+pin edge is within 1.5 um of the box of a lane's pins and "over" is elsewhere
+inside a lane's outline (classified from 5_route_drc.rpt):
+
+=======================  =====  ========  ====
+violation                layer  pin edge  over
+=======================  =====  ========  ====
+short                    M4     207       20
+short                    M6     162       211
+short                    M5     135       20
+short                    M3     31        20
+short                    M2     16        20
+end-of-line keep-out     M4     53
+metal spacing            M4     28
+end-of-line spacing      M4     28
+other                    M5 to  6         6
+                         M7,
+                         V6
+=======================  =====  ========  ====
+
+Of the shorts, 746 are between a top net and a lane, that is the lane's
+obstructions, and 98 between two top nets. By lane, lane 1 has 305 at its pin
+edge and 107 over it, then lanes 3 and 4. The earlier start of run 24, on the
+uncut abstract, had ended its sixth pass with 903 violations, all at the lanes'
+pin edges. Trial 46 has 666 there and 297 over the lanes, so the cut-outs and
+the design rule width took about a quarter of the pin-edge violations away, and
+not their cause. A typical M4 short is a top wire on the track next to a
+pin's (``net44046`` at 152.016 um beside lane 1's pin at 151.968 um), inside the
+cut-out and 83 nm past its inner end into the obstruction: the cut-out's free
+tracks beside each pin let the router come into the lane there. A cut-out of
+the minimum spacing across the pin (24 nm), which leaves the next tracks
+covered, is the next thing to try: with the same design rule width it also
+completed pin access on run 24's clock tree database (a master copy in a
+scratch session), and it has not been routed. The M6 shorts over lanes 1, 4 and 5 are top wires that
+cross the lanes on M6, which the lanes obstruct. Trial 46's routed database is
+in a scratch build only and was not taken through the final stage.

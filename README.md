@@ -23,10 +23,10 @@ with no access point on any lane pin, because the router kept a wide shape's
 commit) then repeated run 24's top to global route, which is trial 39's to the
 figure: setup -433.0 ps placed, -143.4 ps after the clock tree and -3.73 ns at
 global route at SS, overflow 314. Its detailed route has not run under make;
-trial 46 routes the same placement in a scratch build and had 14,968 violations
-after the router's first pass, against 1,062,324 on the old floorplan (run 21),
-and 1,105 after its fourth, and was still routing when this README was last
-written (runs/top_routed.rst).
+trial 46 routed the same placement in a scratch build: 14,968 violations after
+the router's first pass (1,062,324 on the old floorplan, run 21) and 963 after
+its last, 666 of them at the lanes' pin edges and 297 over the lanes, nearly all
+shorts of top wires with the lanes' obstructions (runs/top_routed.rst).
 The setup at global route comes from nets that the global router sends round
 (runs/top_floorplan.rst). The last routed top under make is run 21 (commit
 0f23eb2), on the old floorplan and RTL. Every check not yet met stands in
@@ -69,7 +69,7 @@ runs/top_routed.rst.
 | hold buffers | under 10% lane, 8% top | lane 7.41% of cell area (run 23), top 5.56% (run 21) | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | lane 27.9% (run 23), top 11.6% (run 21) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | lane (run 23): sign-off's check 0.52% on VDD and 0.44% on VSS at the decode workload against 0.8%, shift 0.21% and 0.26%; `make ir-workloads` 0.645% decode and 0.331% shift; top (run 21) 5.049% decode and 4.404% shift | runs/ir.rst, runs/lane_routed.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (run 23); top: 589 router violations, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21, old floorplan); on the new floorplan 14,968 violations after the router's first pass and 1,105 after its fourth (trial 46, not finished) | runs/lane_routed.rst, runs/top_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (run 23); top: 589 router violations, routing 4 of 22 rules, DRC 3 of 9 rules and LVS 21 shorts (run 21, old floorplan); on the new floorplan 963 router violations, 666 at the lanes' pin edges (trial 46, a scratch build of run 25's placement) | runs/lane_routed.rst, runs/top_routed.rst |
 | `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 24 on an empty build: the lane's views and whole sign-off run pass (SIGNOFF PASS, 29 passed); its top stopped at pin access in global routing, and run 25's top (`make final-top`) reached global route; the last finished `make signoff` was run 21 on commit 0f23eb2 (lane SIGNOFF PASS, top SIGNOFF FAIL with 19 passed) | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state, scan capture on netlists | pass | `make sim-checks` passes on lane run 23's final netlist with the top's netlist after its clock tree (trial 31, commit 3b92263): 36 chains of 1,502 to 2,490 flops flushed in their own phases, BIST on 72 macros, no unknown on 45 control bits; `make scan-capture` (now the last of `make sim-checks`) passes on lane run 24's final netlist with run 24's top after its clock tree: two capture pulses in every group, shift again from group 0, 58,039 unloaded bits equal to the RTL's (seeds 1 to 3); the final top netlist does not exist yet | runs/scan_chain_map.rst |
 
