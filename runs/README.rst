@@ -183,8 +183,9 @@ Records:
   and the synthesis setting that fixed it.
 - ``top_clock_tree.rst``: the top's clock tree, from the first trials to the gate
   copies on a scripted trunk.
-- ``top_routed.rst``: the top's routed runs, their whole sign-off runs, and run
-  21, ``make signoff`` from a clean checkout.
+- ``top_routed.rst``: the top's routed runs, their whole sign-off runs, run 21,
+  ``make signoff`` from a clean checkout, and runs 24 and 25 and trial 46 on the
+  rearranged floorplan.
 - ``top_congestion.rst``: why the top's channels overflowed, the placement of the
   relays and the lane crossings that followed, and the change to CUGR.
 - ``scan_chain_map.rst``: the scan chain map and the chain flush.

@@ -654,7 +654,7 @@ the abstract's obstructions moved nothing before detailed routing:
 
 Run 25 was stopped once its global route was written, because its detailed
 route and trial 46's would not both fit in the machine's memory (the top's
-router peaked at 26.6 GB).
+router peaked at 27.3 GB).
 
 Trial 46 routed the same placement in a scratch build ahead of run 25: run 24's
 clock tree database with the lane master copied to the new abstract's M4
