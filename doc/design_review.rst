@@ -2,12 +2,12 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, working
-concrete cases through it. A second set of cases, also from reading the plan, came
-later (S1 to S4). Revision 2 of the plan was reviewed the same way (R12 to R16), and
-L1 to L7 are faults found in the work done before it. Each finding below was fixed
-in the plan or the specification unless the row says otherwise, and each is covered
-by a bench run (``+test=NAME``), the Murphi model or a flow run, or marked open where
-that run does not exist yet.
+concrete cases through it (R1 to R11). A second set of cases, also from reading the
+plan, came later (S1 to S4). Revision 2 of the plan was reviewed the same way (R12 to
+R16), and L1 to L7 are faults found in the work done before it. Each finding was fixed
+in the plan or the specification unless its row says otherwise. The last column names
+the bench run (``+test=NAME``), the Murphi model or the flow run that covers it, or
+marks the finding open where that run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ that run does not exist yet.
      - lane port registers 90 ps from the top's mean clock arrival
      - medium
      - the top's tree is balanced to the routed lane's latency, within 25 ps
-     - flat timing and skew scripts (not yet built)
+     - ``make timing-checks`` (port-register spread), open with R16
    * - R11
      - 291 document wires cannot turn down beside the upper group 2 lane
      - high
@@ -82,7 +82,7 @@ that run does not exist yet.
      - eight 8 KB documents, then 512-byte ones, fill every bank by about cycle 2,270, and input stalls
      - medium
      - the document store (the first answer eased requirement 3, see L1)
-     - ``mixed`` asserts 99% and gives 100.00% (Testbench runs)
+     - ``mixed`` asserts 99% and gives 100.00% (run record Testbench runs)
    * - S3
      - after shift, the gate enables still hold the shift pattern, so groups get different capture pulse counts
      - high
@@ -102,7 +102,7 @@ that run does not exist yet.
      - a lane holds 256 unwalked rows and takes an 8,224-byte packet. Its 257th row lands on the oldest queued document with valid check bits, so that row is wrong with no flag.
      - high
      - at most 256 rows of a packet are written, the rest dropped up to tlast, and the row flagged oversize. A start reserves 256 rows.
-     - ``backpressure``, with packets of 8,224 to 12,000 bytes behind a queued 200-row document in every lane, which an RTL writing past row 255 fails, and the oversize copy of the Murphi model (19,652,016 states, no error, in Ordering protocol model)
+     - ``backpressure``, with packets of 8,224 to 12,000 bytes behind a queued 200-row document in every lane, which an RTL writing past row 255 fails, and the oversize copy of the Murphi model (19,652,016 states, no error, in the model notes Ordering protocol model)
    * - R14
      - a child or sibling link that points back (or node 63 with its list open) makes a map holding only ``z`` step between two nodes without consuming the element, and the lane never finishes
      - high
@@ -112,17 +112,17 @@ that run does not exist yet.
      - a 16-row write burst into the bank that the walker reads blocks its refills for 16 cycles. The absent-key query then takes 134 cycles against 128, about 95% of beats.
      - medium
      - rows interleaved across the two banks, so a burst uses each bank every other cycle. A write wins and the read is retried a cycle later.
-     - ``mixed`` and ``absent`` at 100.00% on the document-store RTL (Testbench runs)
+     - ``mixed`` and ``absent`` at 100.00% on the document-store RTL (run record Testbench runs)
    * - R16
      - lane clock pins at 120 um to 550 um of wire from the inner corner. Branches padded with buffers to match at SS are about 70 ps apart at FF against the 25 ps port-register spread.
      - high
      - branches of equal wire length and buffer count from a trunk in the channels, the lane's own cell and wire types, the spread held at SS and FF
-     - open until the skew and port-spread script (``make timing-checks``) and sign-off's clocks check run at SS and FF on the revised top. Run 21, before the change, gave 192.6 ps at FF. The tree is in the flow (Top clock tree, Equal steps from a delay line). At its stage in trial 31 every lane's spread is 52.4 ps at SS, which is the lane's own span of its port registers, so the lane's port registers must come closer before the 25 ps can be met.
+     - open until the skew and port-spread script (``make timing-checks``) and sign-off's clocks check run at SS and FF on the revised top. Run 21, before the change, gave 192.6 ps at FF. The tree is in the flow (run record Top clock tree, section Equal steps from a delay line). At its stage in trial 31 every lane's spread is 52.4 ps at SS, which is the lane's own span of its port registers, so the lane's port registers must come closer before the 25 ps can be met.
    * - L1
      - eight 8 KB documents among 512-byte ones keep 95.72% of input beats. The specification listed the mixes that keep one beat a cycle, which eased requirement 3, and the run passed.
      - high
      - the restriction is removed, since requirement 3 covers every mix of documents of 512 bytes or more. The document store has a credit per row, and each document goes to the lane with the fewest queued rows.
-     - ``mixed`` asserts 99% and gives 100.00% of 9,760 beats, and on the two-bank RTL it fails at 95.72% (Testbench runs)
+     - ``mixed`` asserts 99% and gives 100.00% of 9,760 beats, and on the two-bank RTL it fails at 95.72% (run record Testbench runs)
    * - L2
      - a loaded trie whose child or continuation index points outside the loaded nodes leaves a lane walking forever, and the specification gave no outcome
      - high
@@ -132,12 +132,12 @@ that run does not exist yet.
      - the upper row of three lanes reached the hub through the 12 um channel between the rows, about 550 horizontal wires against about 425 tracks. Global route sent 600 to 900 nets on detours, and setup missed by about 7.5 ns through run 21 and thirteen trials.
      - high
      - the top rearranged around the inner corner, with horizontal runs only in the spine, the strip and the hub, and the other lanes' wires crossing lane 4 on M7
-     - open. Global route of the revised top is held to each region's wire budget (Top floorplan around the inner corner). Trial 31 keeps every cut within its tracks on average, with 14,254 overflow left in the collector's block, the spine under lane 4 and the mouths of the channels of lanes 1 and 4, and setup at -3.7 ns at global route.
+     - open. Global route of the revised top is held to each region's wire budget (run record Top floorplan around the inner corner). Trial 31 keeps every cut within its tracks on average, with 14,254 overflow left in the collector's block, the spine under lane 4 and the mouths of the channels of lanes 1 and 4, and setup at -3.7 ns at global route.
    * - L4
-     - the top's tree balanced every lane to a mean, and its pads and repeaters scale 0.5 from SS to FF against 0.66 for the lane's tree, so lanes balanced at SS arrive 40 to 90 ps late at FF. Run 21 has 192.6 ps port-register spread at FF and 228.2 ps skew at SS.
+     - the top's tree balanced every lane to a mean, and its pads and repeaters scale 0.5 from SS to FF against 0.66 for the lane's tree, so lanes balanced at SS arrive 40 to 90 ps late at FF (trial 9 in the run record Top clock tree). Run 21 has 192.6 ps port-register spread at FF and 228.2 ps skew at SS.
      - high
      - the tree of R16
-     - open until ``make timing-checks`` and sign-off's clocks check run on the revised top. Run 21 fails both (signoff/pending).
+     - open until ``make timing-checks`` and sign-off's clocks check run on the revised top. Run 21 fails both, and both stand in the pending list.
    * - L5
      - the top's grid fed the relays and crossings in the 12 um row channel through one M6 pair, and run 21 gives 5.049% decode IR at 1.25 times the power against 2.0%
      - high
@@ -152,4 +152,4 @@ that run does not exist yet.
      - 23 of 30 top mutants caught against a bar of 26 (top runs 18 to 21). Of the seven survivors two are equivalent, three need a macro fault that no input makes, and two change only latency or macro contents in shift.
      - medium
      - not fixed, because the macro-fault mutants need a fault hook that the design check refuses. The survivors are listed with their reasons.
-     - ``signoff run`` mutants on the revised RTL (23 of 30), open in signoff/pending
+     - ``signoff run`` mutants on the revised RTL (23 of 30), open in the pending list

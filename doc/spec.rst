@@ -7,12 +7,12 @@ document the cluster emits one row of up to 32 requested columns on a second 256
 AXI4-Stream, in the order the documents arrived. The columns are chosen by a query,
 a small trie of keys that software loads over APB.
 
-The cluster is built in ASAP7 at 850 MHz (1.176 ns at the SS corner, 0.63 V, 100 C).
-It has two levels. The lane partition ``dbmd_lane`` is hardened once and placed
+The cluster is built in ASAP7 for 850 MHz at the SS corner (0.63 V, 100 C). It has
+two levels. The lane partition ``dbmd_lane`` is hardened once and placed
 eight times as ``u_lane0`` to ``u_lane7``, and the top ``dbmd_cluster`` holds the
 dispatcher, the row collector, the APB registers, the memory BIST controller and the
-clock, reset and test control. A chip carries four clusters. The ports and registers
-are specified in the interface document.
+clock, reset and test control. A chip carries four clusters. The interface document
+gives the ports and registers, and this document the behaviour behind them.
 
 Documents
 ---------
@@ -62,7 +62,7 @@ whose only element is the string ``nm`` of 3 bytes::
 Here the map length 12 is one byte more than its content. Under a query for
 ``user.nm`` the walker descends into ``user``, finds one byte where a header needs two,
 and flags the document malformed. Under a query for ``id`` alone, ``user`` is skipped
-by its length, the stray byte is never read, and the row is good.
+by its length, the stray byte is not read, and the row is good.
 
 Malformed documents
 ~~~~~~~~~~~~~~~~~~~
@@ -81,7 +81,7 @@ flag            visited element
 ==============  ====================================================================
 
 A map's end is its value's end, so a map whose L runs past its parent sets
-``bad_length``. A well-formed query is never deeper than eight levels, so
+``bad_length``. A well-formed query is no deeper than eight levels, so
 ``bad_depth`` points to a bad query.
 
 A packet of more than 8192 bytes sets the flag ``oversize`` and is not walked. Only
@@ -104,7 +104,7 @@ sibling list and carries the key length. Its ``cont`` index points to the node w
 the next KEY_WIDTH bytes, and any further chunk nodes of the key follow that one at
 consecutive addresses, so the walker can read them ahead like siblings. The later
 chunk nodes hold only their key bytes, with ``last`` = 1 and klen, child, cont, kids,
-leaf and col zero, and software writes them that way. Chunk nodes are never shared
+leaf and col zero, and software writes them that way. Chunk nodes are not shared
 between keys, so two keys with a long common prefix each have their own chain. The
 key length says where the chain ends, at node cont + ceil(klen / KEY_WIDTH) - 2.
 
@@ -126,7 +126,7 @@ bits       name   meaning
 =========  =====  ==============================================================
 
 The root list starts at node 0. Trie depth, counted in map levels, is at most 8. The
-column count N (0 to 32) is set with the query, and columns N to 31 are never written.
+column count N (0 to 32) is set with the query, and columns N to 31 are not written.
 With N = 0 no key is matched and each row is a header alone. The KEY_WIDTH of the
 built design is read from the HWCFG register, and software splits keys by it.
 
@@ -134,11 +134,11 @@ Every link of a node must point forward and stay inside the loaded nodes: the ch
 list, the key chain and the step to the next sibling (node i + 1 while ``last`` is
 0). The merge only follows links, so such a trie cannot make a walker loop. The APB
 block checks each node as it is written, and each commit against the nodes written
-since the begin, and refuses a write or commit that breaks the rule. The exact
-conditions are given in the interface document (Trie write check). For example, take a query of
-keys ``a`` and ``b`` in nodes 0 and 1 whose node 1 leaves its list open. It links to
-node 2, and with only nodes 0 and 1 written since the begin the commit is refused,
-because node 2 may still hold a node of the query before.
+since the begin, and refuses a write or commit that breaks the rule. The interface
+document gives the exact conditions (section Trie write check). For example, take a
+query of keys ``a`` and ``b`` in nodes 0 and 1 whose node 1 leaves its list open. It
+links to node 2, and with only nodes 0 and 1 written since the begin the commit is
+refused, because node 2 may still hold a node of the query before.
 
 Matching
 ~~~~~~~~
@@ -247,7 +247,7 @@ so a choice made ahead is still good when it is used.
 The lane number is written into the order FIFO one cycle after the document's first
 beat is taken, from a register, so that ``s_axis_doc_tvalid`` reaches nothing beyond
 the dispatcher in its cycle. The dispatcher counts that write as already made when it
-decides whether the FIFO has room, so the FIFO can never overflow. An armed error
+decides whether the FIFO has room, so the FIFO cannot overflow. An armed error
 injection is disarmed in the same delayed cycle, and a document started in that cycle
 gets no injection.
 
@@ -270,7 +270,7 @@ document goes to the lane with the fewest queued rows. For eight 8 KB documents
 followed by 512-byte ones, each busy lane takes a short document for every 16 rows
 that its walker frees. The eight walkers free rows faster than the input fills them
 (40 bytes a cycle at 10 bytes every two cycles each, against 32), so the input
-never waits, and at most about 104 documents are in flight against the order FIFO's
+does not wait, and at most about 104 documents are in flight against the order FIFO's
 128 entries. The mixed-size run of the testbench is held to 99%, as the sustained
 run is. The measured figures are in the run record Testbench runs.
 
@@ -298,7 +298,8 @@ and no deadlock. Writing it settled these rules:
   unwalked row.
 - When the drain of a query load is complete (Query load), no document is held and
   no row is left in any lane, so ``stat_idle`` adds nothing to it. Credits of the
-  last documents can still be on their way, which is harmless.
+  last documents may still be on their way, and since they only raise counts the
+  drain does not wait for them.
 - ``cfg_ncols`` and the trie writes pass through the same relay stages as the
   document beats, so the first document after a commit cannot overtake them.
 
@@ -341,7 +342,7 @@ A bank row is two 128-bit words, each under a (137,128) odd-weight-column SEC-DE
 code (Hsiao and Bossen, *Orthogonal Latin Square Configuration for LSI Memory Yield
 and Reliability Enhancement*, Section II). Its 9 check bits per word use bits 8:0
 (low word) and 17:9 (high word) of the check macro. Bits 33:18 are written with
-zero and never read in function, but BIST still tests them.
+zero and not read in function, but BIST still tests them.
 
 The parity-check matrix has the identity for the check bits. Data bit j has as its
 column the j-th entry of the list of 9-bit values of odd weight 3 or more, ordered
@@ -352,7 +353,7 @@ whose column has bit i set.
 A 128-bit word is checked and corrected only when its document offset is below the
 document's length. A word at or past the length is forced to zero and its syndrome
 ignored, because the ring row that holds it belongs to another document or holds
-stale or power-up contents. The test is made on the document offset, never on ring
+stale or power-up contents. The test is made on the document offset, not on ring
 row addresses, since a document can wrap past row 511 (C above ends at ring row 15,
 below its first row). A single-bit error is corrected and counted, and sets the
 row's ``corrected`` flag. A double-bit error is counted and sets
@@ -394,12 +395,9 @@ A query is loaded in three steps, with documents still arriving:
    trie.
 
 Every row is therefore decoded wholly by the old query or wholly by the new one, and
-its epoch tells which. These commands are refused with PSLVERR:
-
-- any command while the previous one is in progress (``STATUS.busy``)
-- a node write or commit outside ``loading``
-- a begin during ``loading``
-- a node write or commit that breaks the link rule
+its epoch tells which. A command out of this order, or one issued while the previous
+command is still in progress, is refused with PSLVERR and has no effect. The
+interface document lists each case (section Requests that meet).
 
 Memory BIST
 -----------
@@ -473,7 +471,8 @@ has 8 chains, each ending on a lockup latch that is open while the clock is low.
 the top, chain 8g+k runs through lane 2g chain k and then lane 2g+1 chain k, and
 chains 32 to 35 hold the top's own flops. No chain crosses a group, and none ends on
 a synchronizer's first stage. The chain map records each chain's group, lanes,
-length and polarity (ASAP7's scan flop has only an inverted output).
+length and polarity (ASAP7's scan flop has only an inverted output), and the run
+record Scan chain map and flush holds the present map.
 
 Resets
 ------
@@ -551,30 +550,32 @@ edge, with the column buffers next to the row pins.
 Top
 ~~~
 
-The top is a 3:2 rectangle less its upper-right quarter. Lanes route M1 to M6,
-so over a lane the top has only M7, which is vertical. Every horizontal run of a
-top-level bus therefore lies in a region that the top owns on every layer (the spine,
-the strip and the hub), and a 12 um channel carries only the vertical last hop to the
-one lane that faces it.
+The top is a 3:2 rectangle less its upper-right quarter. Lanes route M1 to M6 and
+the top routes up to M7, while M8 and M9 carry only power (Power and IR). Over a lane
+the top therefore has only M7, which is vertical. Every horizontal run of a top-level
+bus lies in a region that the top owns on every layer (the spine, the strip and the
+hub). The channels between lanes are 12 um wide, and each carries only the vertical
+last hop to the one lane that faces it.
 
 - The long arm (the lower half, full width) holds six upright lanes in one row, each
-  with its 12 um port channel on its right. From the left they are lanes 3, 1, 4, 5,
+  with its port channel on its right. From the left they are lanes 3, 1, 4, 5,
   6 and 7, the last at the die's right edge. The spine, about 68 um tall, runs under
   them along the bottom edge and holds the APB registers and the core control beside
   their pins, the BIST and test logic, and the spine stages of the relays.
 - The upper-left quarter holds lane 2 (the outer lane, flipped so that its pins lie
-  at its upper end), lane 0, a 12 um gap and the hub, about 149 um wide and the full
-  height of the quarter. The hub holds the dispatcher, the collector, the order FIFO,
-  the row landings and the group clock gates. Its right edge is the notch's vertical
-  edge, where the document pins sit, and its lower right corner is the inner corner,
-  where the row pins start on the notch's horizontal edge. A strip about 80 um tall
-  along the top edge carries lane 2's wires to the hub.
+  at its upper end), lane 0, a gap of one channel width and the hub, about 149 um
+  wide and the full height of the quarter. The hub holds the dispatcher, the
+  collector, the order FIFO, the row landings and the group clock gates. Its right
+  edge is the notch's vertical edge, where the document pins sit, and its lower right
+  corner is the inner corner, where the row pins start on the notch's horizontal
+  edge. A strip about 80 um tall along the top edge carries lane 2's wires to the
+  hub.
 - Lane 4, under the hub, is fed straight down its port channel, and lane 1 down the
   channel under the gap beside the hub. Lanes 3, 5, 6 and 7 are reached through the
   spine, and their wires cross lane 4 on M7 between the hub and the spine. Their row
   transfers are merged in the spine under lane 4 before they climb.
-- A 12 um channel separates the two rows. Only the row stream from the collector to
-  its pins runs there, right of the inner corner.
+- A channel of the same width separates the two rows. Only the row stream from the
+  collector to its pins runs there, right of the inner corner.
 
 The APB registers stay beside their pins because in capture mode they run on the
 core clock and their inputs have half its period, and the core control stays beside
@@ -588,17 +589,18 @@ buffer it synthesizes to 36,744 cells (trial 28, in the run record Top floorplan
 around the inner corner).
 
 The width is six lanes and six channels plus a 1.08 um margin at each side, and the
-height two thirds of it, rounded up to two rows. With the planned lane of 135.2 um
-by 215.2 um (the lane views of top run 21) that is 888.2 um by 590.2 um, and with the
-lane of the document store (137.4 um by 218.9 um, lane run 22) 898.6 um by 598.9 um,
-or 538,100 um2. Each shift group is a stacked or side-by-side pair of lanes, group g
-holding lanes 2g and 2g+1 (group 0 is lanes 0 and 1, group 3 lanes 6 and 7).
+height two thirds of it, rounded up to two rows. With the planned lane (the lane
+views of top run 21) that is 888.2 um by 590.2 um, and with the lane of the document
+store (137.4 um by 218.9 um, lane run 22) 898.6 um by 598.9 um, or 538,100 um2. Each
+shift group is a stacked or side-by-side pair of lanes, group g holding lanes 2g and
+2g+1 (group 0 is lanes 0 and 1, group 3 lanes 6 and 7).
 
 The wire budget below counts, from the synthesized netlist, the wires that must cross
 each cut, and the tracks that the layers crossing it offer after the power straps. The
 global-route stage writes the router's own count for each cut
 (``flow/backend/top_budget.tcl``), and the last column gives that count on trial 33,
-the first whose router also routes M2 (Top floorplan around the inner corner).
+the first whose router also routes M2 (run record Top floorplan around the inner
+corner).
 
 =========================================  ================  ==========================  ==========
 cut                                        wires (netlist)   tracks after straps         global
@@ -636,7 +638,7 @@ request per row and document), so a relay stage changes only latency. The broadc
 (document beat, lane selects, trie write and column count) runs down a trunk of one
 stage in the hub, one in the spine under lane 4 and one in the spine under lane 6,
 and each lane takes it from one of them through a tail of its own. The trie write and
-column count go through the same stages as the document beats, so a lane never sees
+column count go through the same stages as the document beats, so a lane does not see
 a document ahead of the configuration that was committed before it. Requests are
 padded so that the request and the row together take six stages for every lane,
 which lets the collector space its requests by row length alone. Reset and BIST
@@ -664,12 +666,20 @@ pin-to-register wire and the uncertainty.
 SRAM read pipeline
 ~~~~~~~~~~~~~~~~~~
 
-A bank read takes one cycle from the registered address to the corrected window row:
-0.218 ns clock-to-output of the macro (an estimate from its typical-only view,
-derated 10%), about 0.25 ns for
-the syndrome, its decode and the correcting XOR, and about 0.15 ns of wire in the
-central channel, which leaves about 0.45 ns of the period. The trie read uses the same
-pipeline. A read that loses its bank to a write is retried (Document store and ECC).
+A bank read takes one cycle from the registered address to the corrected window row.
+The period is spent as follows at SS:
+
+=====================================================  ==========================
+step                                                   time (ns)
+=====================================================  ==========================
+macro clock-to-output, typical-only view derated 10%   0.218, an estimate
+syndrome, its decode and the correcting XOR            about 0.25
+wire in the central channel                            about 0.15
+left of the period                                     about 0.45
+=====================================================  ==========================
+
+The trie read uses the same pipeline. A read that loses its bank to a write is
+retried (Document store and ECC).
 
 Power and IR
 ~~~~~~~~~~~~
@@ -679,10 +689,10 @@ at the workload's power. It is shared as 0.8% inside a lane and 1.6% in the top'
 grid, because the drops of the two levels add. The top's 1.6% is 11.2 mV at 0.7 V
 from a bump to every lane supply pin and every top cell, planned as about 3 mV in M9
 and M8, 4 mV in M7 and 4 mV below it. The top's own cells sit in the hub, the spine
-and the strip, whose rails are tapped often enough for the share below M7. Lanes
-route M1 to M6 and carry their grid to M6 straps, which are their supply pins. The
-top routes to M7, with M7 straps over everything, and M8 and M9 carry power from
-bumps on a 50 um pitch over the whole outline, VDD and VSS alternating. Macro power
+and the strip, whose rails are tapped often enough for the share below M7. Each lane
+carries its grid to M6 straps, which are its supply pins. The top puts M7 straps over
+everything, and M8 and M9 carry power from bumps on a 50 um pitch over the whole
+outline, VDD and VSS alternating. Macro power
 follows 3.0, 1.0, 2.5 and 1.5 mW at one access per cycle for the 256x128, 256x34,
 64x256 and 128x64 macros, and a tenth of that when idle, weighted by the access
 rates of the workload run.
