@@ -50,6 +50,7 @@ LANE_BACKEND_CONFIG = $(LANE_CONFIG) $(PROJECT_ROOT)/flow/dbmd_lane/backend.mk
 LANE_ECO_CONFIG = $(LANE_BACKEND_CONFIG) $(PROJECT_ROOT)/flow/dbmd_lane/eco.mk
 TOP_CONFIG  = $(PROJECT_ROOT)/flow/dbmd_cluster/config.mk
 TOP_BACKEND_CONFIG = $(TOP_CONFIG) $(PROJECT_ROOT)/flow/dbmd_cluster/backend.mk
+TOP_ECO_CONFIG = $(TOP_BACKEND_CONFIG) $(PROJECT_ROOT)/flow/dbmd_cluster/eco.mk
 LANE_RTL    = $(LANE_SOURCES) $(LANE_SDC)
 TOP_RTL     = $(TOP_SOURCES) $(TOP_SDC)
 LANE_HOOKS  = $(wildcard $(PROJECT_ROOT)/flow/dbmd_lane/*.tcl)
@@ -62,7 +63,7 @@ LANE_PORTS  = $(LANE_RESULTS)/dbmd_lane_slow.ports $(LANE_RESULTS)/dbmd_lane_fas
 
 .PHONY: all lane top synth-lane floorplan-lane gplace-lane place-lane abstract-lane \
 	cts-lane grt-lane route-lane eco-lane final-lane views-lane \
-	synth-top floorplan-top place-top cts-top grt-top route-top final-top \
+	synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top \
 	ci-flow clean clean-lane clean-top FORCE
 
 all: final-top
@@ -111,7 +112,8 @@ $(eval $(call stage_key,dbmd_cluster,place,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_T
 $(eval $(call stage_key,dbmd_cluster,cts,$(TOP_BACKEND_CONFIG) $(BACKEND)/clock_tree.tcl $(BACKEND)/clock_repair.tcl $(BACKEND)/top_clock_trunk.tcl $(BACKEND)/top_clock_balance.tcl $(LANE_LIBS) $(LANE_PORTS),place))
 $(eval $(call stage_key,dbmd_cluster,grt,$(TOP_BACKEND_CONFIG) $(BACKEND)/route_prepare.tcl $(BACKEND)/route_status.tcl $(BACKEND)/top_route_status.tcl $(BACKEND)/top_budget.tcl,cts))
 $(eval $(call stage_key,dbmd_cluster,route,$(TOP_BACKEND_CONFIG) $(STAMPS)/route_cores,grt))
-$(eval $(call stage_key,dbmd_cluster,final,$(TOP_BACKEND_CONFIG) $(BACKEND)/final_report.tcl $(BACKEND)/final_layers.tcl,route))
+$(eval $(call stage_key,dbmd_cluster,eco,$(TOP_ECO_CONFIG) $(BACKEND)/top_eco.tcl $(STAMPS)/route_cores,route))
+$(eval $(call stage_key,dbmd_cluster,final,$(TOP_BACKEND_CONFIG) $(BACKEND)/final_report.tcl $(BACKEND)/final_layers.tcl,eco))
 
 # Cell count and area of a synthesized block, for the status file
 synth_status = awk -v block=$(1) '/cells$$/ {cells = $$1} /Chip area for top module/ {area = $$NF} \
@@ -160,7 +162,7 @@ LANE_ECO = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/eco.mk
 $(STAMPS)/route_cores: FORCE
 	@mkdir -p $(@D)
 	@echo $(ROUTE_CORES) | cmp -s - $@ || echo $(ROUTE_CORES) >$@
-$(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_lane/eco.key $(STAMPS)/dbmd_cluster/route.key: $(STAMPS)/route_cores
+$(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_lane/eco.key $(STAMPS)/dbmd_cluster/route.key $(STAMPS)/dbmd_cluster/eco.key: $(STAMPS)/route_cores
 
 cts-lane: $(STAMPS)/dbmd_lane/cts.done
 $(STAMPS)/dbmd_lane/cts.done: $(STAMPS)/dbmd_lane/cts.key $(STAMPS)/dbmd_lane/place.done
@@ -249,13 +251,28 @@ $(STAMPS)/dbmd_cluster/grt.done: $(STAMPS)/dbmd_cluster/grt.key $(STAMPS)/dbmd_c
 	$(TOP_ORFS) $(TOP_BACKEND) do-5_1_grt
 	@touch $@
 
+# As at the lane, the router's database keeps its own name and the ECO writes
+# the one that fill reads
 route-top: $(STAMPS)/dbmd_cluster/route.done
 $(STAMPS)/dbmd_cluster/route.done: $(STAMPS)/dbmd_cluster/route.key $(STAMPS)/dbmd_cluster/grt.done
-	$(TOP_ORFS) $(TOP_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) $(TOP_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_before_eco.odb
+	@touch $@
+
+# Slew, setup and hold repaired on the extracted routed top, and the changed
+# nets routed again around the wires that stay
+TOP_ECO_RUN = $(TOP_ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_cluster/eco.mk run RUN_SCRIPT=$(BACKEND)/top_eco.tcl
+eco-top: $(STAMPS)/dbmd_cluster/eco.done
+$(STAMPS)/dbmd_cluster/eco.done: $(STAMPS)/dbmd_cluster/eco.key $(STAMPS)/dbmd_cluster/route.done
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_eco_grt.odb
+	$(TOP_ECO_RUN) ECO_PHASE=extract RUN_LOG_NAME_STEM=5_2_eco_extract
+	$(TOP_ECO_RUN) ECO_PHASE=edit RUN_LOG_NAME_STEM=5_2_eco_edit
+	$(TOP_ECO_RUN) ECO_PHASE=route NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=5_2_eco_route
+	$(TOP_ORFS) $(TOP_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 final-top: $(STAMPS)/dbmd_cluster/final.done
-$(STAMPS)/dbmd_cluster/final.done: $(STAMPS)/dbmd_cluster/final.key $(STAMPS)/dbmd_cluster/route.done
+$(STAMPS)/dbmd_cluster/final.done: $(STAMPS)/dbmd_cluster/final.key $(STAMPS)/dbmd_cluster/eco.done
 	$(TOP_ORFS) $(TOP_BACKEND) do-finish
 	$(TOP_ORFS) $(TOP_BACKEND) do-gds
 	$(TOP_ORFS) $(TOP_BACKEND) PICTURE_GROUPS='$(TOP_PICTURE_GROUPS)' run RUN_SCRIPT=$(BACKEND)/final_report.tcl RUN_LOG_NAME_STEM=final_report
