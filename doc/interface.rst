@@ -61,6 +61,24 @@ Each document gives one row of 1 + ceil(N/4) beats, N being the committed column
 count. ``tvalid`` is never dropped within a row once raised, and the data of a beat
 holds while ``tready`` is low. Rows leave in document order.
 
+Latency
+~~~~~~~
+
+Latency is otherwise free, but a document decoded alone has a bound, which also
+holds the walker to its cost per element. When the cluster is idle and
+``m_axis_row_tready`` is high, the header beat of a document's row is taken at most
+40 + W + R cycles after the document's last beat. R is the number of 32-byte rows
+that the document fills, which allows for window refills. W is the walk time: two
+cycles for each element and one more for each further KEY_WIDTH bytes of its key,
+plus one cycle for each KEY_WIDTH bytes, or part, of every query key at the root
+that the document lacks and that sorts before its last key. The bound covers
+documents whose elements all sit at the root with values of at most 8 bytes (no
+string, binary, map or array).
+
+For example, 48 elements with 17-byte keys and null values at KEY_WIDTH 8 give
+W = 48 x 4 = 192 and fill 912 bytes (R = 29), so their row's header follows within
+261 cycles.
+
 Modes
 ~~~~~
 

@@ -260,30 +260,45 @@ Mutants
 -------
 
 The figures come from ``signoff run signoff/dbmd_cluster.toml --only mutants -j 4``
-with the default draw. The first run on the revised RTL was made with the bench
-above less the documents that wait for room, and the second with the whole bench.
-The RTL moved a little between the two, so some mutant numbers differ, and the
-places of the survivors are the same in both. The earlier figures are those of the two-bank RTL
-(commit 95a8faf) with the bench before this change.
+with the default draw. The two-bank RTL is commit 95a8faf with the bench before
+the document store. The first run on the revised RTL lacked the documents that
+wait for room, and the run at commit 7ce4814 had the whole bench. A run at commit
+41001f3 gave the same figures and survivors. The last column is the bench with the
+idle latency case below, run on the RTL of commit 41001f3, which is unchanged in
+the commit that adds the case.
 
-===========================  ===============  =============  ===========  =====
-draw                         two-bank RTL     revised RTL,   revised RTL  bar
-                                              first run
-===========================  ===============  =============  ===========  =====
-all modules, of 30           23               22             23           26
-control, of 20               19               19             19           14
-===========================  ===============  =============  ===========  =====
+===========================  ============  ============  ==========  ============  =====
+draw                         two-bank RTL  revised RTL,  commit      idle latency  bar
+                                           first run     7ce4814     case
+===========================  ============  ============  ==========  ============  =====
+all modules, of 30           23            22            23          23            26
+control, of 20               19            19            19          20            14
+===========================  ============  ============  ==========  ============  =====
 
-With the rounds of rows requested back to back (above), ``signoff run
-signoff/dbmd_cluster.toml --only mutants -j 4`` at commit 7ce4814 gave the same
-figures, 23 of 30 and 19 of 20, with the same survivors.
+Mutant 102 (``dbmd_match_fetch.sv:370``, ``chunk_walk`` stuck at 1 in
+``chunk_walking`` of lane 7) restarts the later-chunk stream once more after each
+chunk walk, so every key of three chunks or more costs one cycle over the walker's
+rate. The cluster stays input-bound with it, so no throughput run sees it. We
+decided that the walker's rate should be visible at the ports, and the interface
+notes now give a latency bound for a flat document decoded alone (section Latency). The absent
+run checks it after its throughput part, on eight documents of each of four shapes,
+one to each lane. Shape 2 (48 keys of 17 bytes) catches 102:
 
-Mutant 10 (``dbmd_dispatcher.sv:67``, ``wins[i]`` stuck at 1 in the lane choice
-made between starts) lets a lane win that is not a candidate. It survived the
-first run, since every run offered documents only while some lane had room. The
-documents that wait for room in full stores catch it, because one of them is then
-written into a lane with 56 free rows over a queued document. These survivors are
-left (numbers of the second run):
+.. code-block:: text
+
+   absent: idle latency of shape 3, 512 bytes: 149 to 154 cycles, limit 173
+   absent: idle latency of shape 2, 912 bytes: 222 to 227 cycles, limit 261
+   absent: idle latency of shape 1, 576 bytes: 175 to 180 cycles, limit 202
+   absent: idle latency of shape 0, 336 bytes: 128 to 133 cycles, limit 147
+   BENCH FAIL: idle latency shape 2, document 3: header beat 272 cycles after the last beat, limit 261
+
+The first four lines are the passing run, and the last is mutant 102's absent run
+in the mutants run above (its ``runs/102.log``), which lists it as caught by
+``test=absent``. Without the mutant, shape 2 gives 222 to 227 cycles over the
+eight lanes. The case adds about 1.2 s to the absent run, and the twelve runs
+took 32.6 s together in ``signoff run signoff/dbmd_cluster.toml --only
+design,bench -j 4`` on a loaded machine (both checks pass). These survivors are
+left:
 
 =====  ================================================  ==================================================
 no.    place                                             why it survives
@@ -292,42 +307,59 @@ no.    place                                             why it survives
        0 in ``header_fits``                              only counts when ``pair_fits`` holds, and then
                                                          ``room_short`` is never negative
 2      dbmd_window.sv:140, ``land_distance == 2``        a row landing two rows ahead during a one-row
-       inverted                                          step is dropped and read again, which only costs
-                                                         latency. With it the workload, absent and mixed
-                                                         runs still give 100.00%.
-8      dbmd_secded_decode.sv:33, ``flip[94]`` stuck at   needs a single-bit error at data bit 94 of a bank
-       0 in ``single_error``                             word, but injection flips bits 0 and 1 only
+       inverted (lane 3)                                 step is dropped and read again. Only string
+                                                         elements of about a row show it, and those
+                                                         documents are input-bound at any walker rate.
+8      dbmd_secded_decode.sv:33, ``flip[94]`` stuck at   needs a single-bit error at bit 94 of lane 5's
+       0 in ``single_error``                             low bank word, which no input makes (below)
 9      dbmd_match_fetch.sv:358, bit 1 of                 equivalent: the slot compare with 1 then also
        ``stage2_slot`` stuck at 0                        matches slot 3, which a later chunk read never
                                                          uses
-13     dbmd_mem_column.sv:30, ``shift`` stuck at 0 in    lets the column buffer write in shift mode, but
-       ``macro_write``                                   test_mode changes only while the cluster is
-                                                         idle, when no write is pending, and rows are
-                                                         written again before they are read
-16     dbmd_bist_compare.sv:29, ``|read_data`` stuck at  needs a macro fault
-       0 in ``mismatch``
+13     dbmd_mem_column.sv:30, ``shift`` stuck at 0 in    changes no output in use: test_mode changes
+       ``macro_write`` (lane 7)                          only while the cluster is idle, when no column
+                                                         write is pending, and rows are written again
+                                                         before they are read
+16     dbmd_bist_compare.sv:29, ``|read_data`` stuck at  needs a BIST read of 0 that returns a 1, which
+       0 in ``mismatch``                                 only a macro fault gives (below)
 27     dbmd_bist_controller.sv:125, ``bist_we`` stuck    every read of March C- becomes a write of the
        at 1                                              value it expects, which a fault-free macro
                                                          already holds, so only a macro fault shows it
-101    dbmd_match_fetch.sv:370, ``chunk_walk`` stuck at  the later-chunk stream restarts once more after a
-       1 in ``chunk_walking`` (control)                  chunk walk ends, which costs one cycle before the
-                                                         next long key. With it the three throughput runs
-                                                         give 100.00%.
 =====  ================================================  ==================================================
 
-Mutants 2, 13 and 101 change only latency, or macro contents in shift mode, and
-the interface leaves both free. No user of the cluster sees them, so we see no
-reason to change the RTL for them.
+We measured mutant 2 with a debug copy of the bench that sent one document at a
+time. For 24 string elements of exactly 32 bytes, lane 3's header came 93 cycles
+after the last beat against 82 without the mutant, and no other lane changed.
+Catching it would take a bound of exactly two cycles an element for such
+documents, but the RTL itself takes 2.1 to 2.4 cycles an element for string elements
+of 30 to 38 bytes, because of window refills. A bound that tight would fix the window's
+refill timing to the cycle, which no user needs, because eight lanes at 2.5 cycles
+an element still take about 100 bytes a cycle against the input's 32.
 
-The three that need a macro fault (8, 16, 27) cannot be reached from this bench.
-A force on a macro output from the bench is refused by the design check. On a copy
-of the checkout with one such force in tb/dbmd_tb.sv it reported ``fail
-bench/inside: 2 places where the bench reaches inside the design``. The mutant
-runs also simulate the design as Yosys flattens it, where a macro model is only an
-array such as ``\u_lane0.g_bank[0].u_store.u_check.u_macro.mem``, so no path to a
-macro pin exists there. Without the two equivalent mutants and these three, at
-most 25 of the 30 can be caught, and 23 once the three latency and shift-mode ones
-are left too, so the bar of 26 is out of reach on this draw.
+For 16 and 27 we looked for a BIST read that sees other data than it expects,
+using the ports alone, and found none. Every run, whether started by
+``mbist_mode`` rising, by BIST_CTRL.start, after a core reset or after
+``mbist_mode`` fell in mid-run, begins with element 0 writing 0 to every address of
+every macro before its first read. While a lane's registered ``bist_mode`` is high
+its wrappers give the macro pins to BIST operations alone, and ``bist_mode`` rises
+two cycles ahead of the first ``bist_valid`` through the same relays, so no
+functional write lands between. The only port that blocks macro writes is the scan
+shift inhibit (``test_mode`` and ``scan_en``). Raising it in a run is outside the
+modes of the interface, and it holds the macros in exactly the cycles in which the
+flops shift, so on a netlist the controller's own state is replaced by chain data
+and no outcome can be predicted. A force on a macro output is refused by the
+design check (``fail bench/inside``), and the mutants run simulates a macro as an
+array such as ``\u_lane0.g_bank[0].u_store.u_check.u_macro.mem`` with no pin to
+force. The bench therefore checks BIST only on fault-free macros, as before:
+``mbist_done``, ``mbist_fail`` low, STATUS bits 5 to 7, BIST_FAIL0 to BIST_FAIL2
+zero and the interrupt after each run.
+
+Mutant 8 has no route either. Every bank row is written whole in one cycle, with
+its check bits encoded from the same beat, and injection flips bits 0 and 1 of the
+low word only. An interrupted BIST run leaves words of all ones, whose syndrome is
+the column of bit 58, not 94, but the window reads only rows that the current
+document wrote and masks the words past its end. Without the two equivalent
+mutants, the three that need a fault, mutant 2 and mutant 13, at most 23 of the 30
+can be caught on this draw, which is the present figure, under the bar of 26.
 
 Coverage
 --------

@@ -1068,6 +1068,78 @@ module dbmd_tb;
       $display("FIGURE absent_beat_pct %0.2f", beat_pct());
       check_every_cycle("absent");
       $display("absent: %0d beats, %0d rows", beats_accepted, rows_received);
+
+      // row latency on an idle cluster, under this query first
+      for (int shape = 3; shape >= 0; shape--) check_idle_latency(shape);
+    endtask
+
+    // Row latency on an idle cluster
+
+    // Shape 0 has 4-byte keys. Shapes 1 and 2 have keys of two and three chunks
+    // that share all but their last byte with query keys, so every compare reaches
+    // the last chunk. Shape 3 is the absent-key document, where the list steps over
+    // 15 short query keys that the document lacks.
+    function automatic bytes_t latency_doc(int shape, output int walk_cycles);
+      bytes_t d;
+      bytes_t key;
+      bytes_t none;
+      if (shape == 3) begin
+        walk_cycles = 2 * 51 + 15;
+        return flat_doc(50);
+      end
+      walk_cycles = 0;
+      for (int i = 0; i < 48; i++) begin
+        if (shape == 0) key = number_key(i);
+        else key = joined(filled(8'h70, shape * key_width), le_bytes(8'h20 + i, 1));
+        if (shape == 2) put_element(d, T_NULL, key, none);
+        else put_element(d, T_BOOL, key, random_bytes(1));
+        walk_cycles += 2 + ((key.size() > key_width) ? (key.size() - 1) / key_width : 0);
+      end
+      return d;
+    endfunction
+
+    function automatic dbmd_query latency_query(int shape);
+      dbmd_key root;
+      dbmd_key n;
+      if (shape == 0) return workload_query(key_width);
+      root = new(text(""));
+      for (int i = 0; i < 16; i++) begin
+        n = root.child(joined(filled(8'h70, shape * key_width), le_bytes(8'h20 + 3 * i, 1)));
+        n.leaf = 1;
+        n.col = i;
+      end
+      return build_query(root, 16, key_width);
+    endfunction
+
+    // One document at a time, so that rotation gives each lane one
+    task automatic check_idle_latency(int shape);
+      bytes_t d;
+      string label;
+      int walk_cycles;
+      int seq;
+      longint limit;
+      longint latency;
+      longint shortest;
+      longint longest;
+      if (shape != 3) load_query(latency_query(shape));
+      shortest = 1 << 30;
+      longest = 0;
+      for (int i = 0; i < 8; i++) begin
+        d = latency_doc(shape, walk_cycles);
+        limit = 40 + walk_cycles + (d.size() + 31) / 32;
+        label = $sformatf("idle latency shape %0d, document %0d", shape, i);
+        seq = seq_next;
+        send(make_packet(d, label, 0, 0));
+        wait_rows(5000, label);
+        latency = header_cycle[seq] - last_beat_cycle;
+        if (latency > limit) fail($sformatf("%s: header beat %0d cycles after the last beat, limit %0d", label, latency, limit));
+        if (latency < shortest) shortest = latency;
+        if (latency > longest) longest = latency;
+        if (i == 7)
+          $display("absent: idle latency of shape %0d, %0d bytes: %0d to %0d cycles, limit %0d", shape, d.size(), shortest,
+                   longest, limit);
+        core_cycles(40);
+      end
     endtask
 
     // Random documents
