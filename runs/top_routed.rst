@@ -714,3 +714,46 @@ completed pin access on run 24's clock tree database (a master copy in a
 scratch session), and it has not been routed. The M6 shorts over lanes 1, 4 and 5 are top wires that
 cross the lanes on M6, which the lanes obstruct. Trial 46's routed database is
 in a scratch build only and was not taken through the final stage.
+
+Run 26 and trials 48 and 49: the top routed under make, and its ECO
+--------------------------------------------------------------------
+
+Trial 48 tried the flow's repair after global routing on run 25's clock tree
+database (``SKIP_INCREMENTAL_REPAIR = 0``, otherwise run 25's global route stage,
+four threads, scratch build). CUGR gave run 25's routes again (overflow 314), and
+the repair stopped 14,000 nets into its slew pass:
+
+::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold50414/Y' and net 'net50413' at grid (295545, 153615): found route to 1 pins, expected 2
+
+The net joins three pins within one gcell of the channel beside lane 1, and its
+guides cover only two of them (one on M1, one on M2). The resizer builds its
+trees from the global routes, so a route that CUGR leaves short of a pin stops
+it. This is the fault of the installed OpenROAD with CUGR that earlier trials met
+(public issues on the global router report the same error where a net has pins
+on two layers in one gcell). Repair after global routing therefore stays skipped, and the detoured
+nets are repaired after detailed routing instead, on extracted wires, which need
+no global route trees.
+
+That repair is the new ECO stage (``make eco-top``, ``flow/backend/top_eco.tcl``).
+One session extracts the routed database, a second repairs slew, setup on the
+worst tenth of the failing endpoints and hold on those parasitics, legalizes the
+new and resized cells around the others, destroys the wires of every net whose
+pins changed or moved and routes those nets again globally, and a third routes
+them in detail around the wires that stay. Extraction has a session of its own,
+because the lane's ECO found that wires reordered by the extractor came back
+wrong once detached and attached. Trial 49 ran the first two sessions on trial
+46's routed database (where the lanes are untimed, so its figures show only that
+the steps work): 2,454 cells added, 3,047 new, resized or moved, and 5,042 nets
+to route again.
+
+The M6 shorts that trial 46's table counts over the lanes were read again from
+its report: 148 of the 211 lie within 2 um of a lane's left edge (71 at lane 5,
+40 at lane 4, 19 at lane 1, 14 at lane 6 and 4 at lane 0), across the channel
+from the pins of the lane to their left. They
+are vias from M7 down to M6 just inside the lane's M6 obstruction, which starts
+1.08 um in from the outline, on wires that use that strip to reach the pins of
+the lane next door. The M5 and M6 shorts at the pin edges are the same kind of
+via, 0.24 to 1.08 um inside the outline, where CUGR's guide drops into a gcell
+that straddles the lane's edge.
