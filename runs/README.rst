@@ -167,6 +167,18 @@ top     46     run 24's clock tree database, lane master    routed      (not    
                timing): 14,968 router violations after
                the first pass, 963 after the last, 666 of
                them at the lanes' pin edges
+top     48     R25's clock tree with repair after global    global      n/a
+               route (scratch, not kept): RSZ-0074 on a     route
+               CUGR route short of a pin                    stopped
+                                                            (in
+                                                            repair)
+top     49     the ECO's extract and edit sessions on       ECO edit    (not
+               trial 46's routed database (lanes untimed)   (scratch)   valid)
+top     R26    make final-top on commit c661f7f: R25's      routed,     -2692                                 851
+               global route routed under make (963          ECO         (before
+               violations, as trial 46), then the ECO       routed      ECO)
+               stage (setup repaired, 2,970 hold buffers,
+               851 violations after its route)
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

@@ -757,3 +757,49 @@ are vias from M7 down to M6 just inside the lane's M6 obstruction, which starts
 the lane next door. The M5 and M6 shorts at the pin edges are the same kind of
 via, 0.24 to 1.08 um inside the outline, where CUGR's guide drops into a gcell
 that straddles the lane's edge.
+
+Run 26 is ``make final-top`` on commit c661f7f, on run 25's global route (the
+stages before it unchanged). A first start at 07:12 was stopped by the kernel's
+out-of-memory killer in the router's second pass, when a CI run was started
+beside it; the second start at 08:53 ran alone. Its detailed route repeated trial
+46 pass for pass at eight threads (14,968 violations after the first pass, 2,402
+after the third, 963 after the last), so the lane master copy of trial 46 changed
+no routing figure. The ECO stage then ran on the routed database:
+
+::
+
+  dbmd_cluster ECO before, slow: setup WNS -2692.1 ps, hold WNS -130.1 ps
+  dbmd_cluster ECO before, fast: setup WNS -2493.6 ps, hold WNS -103.5 ps
+  dbmd_cluster ECO before: setup TNS -455360.3 ps, 1498 slew and 4 capacitance pins over their limits
+  dbmd_cluster ECO: 3242 cells added, 3553 new, resized or moved, 5425 nets to route again
+  dbmd_cluster ECO at global route, slow: setup WNS 11.3 ps, hold WNS -70.9 ps
+  dbmd_cluster ECO at global route, fast: setup WNS 244.8 ps, hold WNS -53.6 ps
+  dbmd_cluster ECO: detailed routing left 851 violations
+
+On the extracted routed top, setup is -2.69 ns at SS (1,891 failing endpoints),
+better than global route's -3.73 ns. The repair inserted 254 buffers for slew,
+repaired setup on the worst 189 endpoints and added 2,970 hold buffers. The
+figures after it are on global-route parasitics of the changed nets, which read
+setup as met. They are not sign-off figures: the extracted figures after the
+ECO's route come from the final stage, which was still running when this record
+was written, and the top's sign-off run has not been made on run 26.
+
+The ECO's detailed route did not stay local. The router took the whole top again
+from the kept wires, and its passes ran as long as the first route's:
+
+=====  ==========  ========
+pass   violations  minutes
+=====  ==========  ========
+0      24,911      61
+1      1,503       56
+2      1,290       5
+3      901         5
+4      882         3
+5      864
+6      851         2 hours 15 minutes in all
+=====  ==========  ========
+
+The 851 violations, classified as trial 46's: 563 at the lanes' pin edges (260 at
+lane 1, 130 at lane 3, 94 at lane 4) and 288 over the lanes, of which 194 are M6
+shorts at the lanes' left edges. Shorts of M4 at the pin edges fell from 207 to
+180, of M5 from 135 to 116 and of M6 from 162 to 140.

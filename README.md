@@ -22,11 +22,15 @@ with no access point on any lane pin, because the router kept a wide shape's
 72 nm from the obstruction one pitch away. Run 25 (`make final-top` on that
 commit) then repeated run 24's top to global route, which is trial 39's to the
 figure: setup -433.0 ps placed, -143.4 ps after the clock tree and -3.73 ns at
-global route at SS, overflow 314. Its detailed route has not run under make;
-trial 46 routed the same placement in a scratch build: 14,968 violations after
-the router's first pass (1,062,324 on the old floorplan, run 21) and 963 after
-its last, 666 of them at the lanes' pin edges and 297 over the lanes, nearly all
-shorts of top wires with the lanes' obstructions (runs/top_routed.rst).
+global route at SS, overflow 314. Run 26 (`make final-top` on commit c661f7f)
+routed that global route under make, with the router ending at 963 violations
+as trial 46 had in a scratch build, and then ran the new top ECO stage: setup on
+the extracted routed top was -2.69 ns at SS before it, the repair buffered the
+worst endpoints and added 2,970 hold buffers, and its route left 851 violations
+(563 at the lanes' pin edges, 288 over the lanes, nearly all shorts of top wires
+with the lanes' obstructions). Run 26's final stage was still running when these
+figures were written, and the top's sign-off run has not been made on it
+(runs/top_routed.rst).
 The setup at global route comes from nets that the global router sends round
 (runs/top_floorplan.rst). The last routed top under make is run 21 (commit
 0f23eb2), on the old floorplan and RTL. Every check not yet met stands in
@@ -175,15 +179,18 @@ Open (each stands in `signoff/pending` with its figure):
 - The top's grid planned by layer is not built; run 21's IR is 4.66% against 1.6%.
   The bump list (`signoff/dbmd_cluster_bumps.toml`) is written again from the
   present floorplan (`make bumps` on trial 31's floorplan, 162 bumps a rail).
-- The top has no ECO stage.
+- The top's ECO stage (`make eco-top`) runs in the flow since run 26, but its
+  detailed route takes the whole top again (2 hours 15 minutes), and its result
+  after extraction has not been read.
 - Mutation testing at the top: 23 of 30 against a bar of 26, also with the bench's
   newest case. The three survivors that need a macro fault cannot be reached
   from the bench: forcing a macro output fails the design check, and the mutation
   runs simulate the flattened design, in which a macro has no pin to force.
 - `make signoff` has not finished on the present tree: run 24's top stopped at
-  pin access, and run 25's top was stopped after its global route, so the top's
-  detailed route under make, `make timing-checks`, `make handoff` and the top's
-  sign-off run have not run on the present floorplan. A whole `make signoff` from
+  pin access, run 25's top was stopped after its global route, and run 26 routed
+  the top and ran its ECO under make but had not finished its final stage when
+  the session's records were written, so `make timing-checks`, `make handoff` and
+  the top's sign-off run have not run on the present floorplan. A whole `make signoff` from
   an empty build takes longer than one working session (the lane about 4.5 hours,
   the top about 3 hours, the top's sign-off run about 80 minutes). The lane's ECO stage routes the
   whole lane twice (61 and 70 minutes in run 24), which is most of the lane's
