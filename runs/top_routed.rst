@@ -780,9 +780,22 @@ On the extracted routed top, setup is -2.69 ns at SS (1,891 failing endpoints),
 better than global route's -3.73 ns. The repair inserted 254 buffers for slew,
 repaired setup on the worst 189 endpoints and added 2,970 hold buffers. The
 figures after it are on global-route parasitics of the changed nets, which read
-setup as met. They are not sign-off figures: the extracted figures after the
-ECO's route come from the final stage, which was still running when this record
-was written, and the top's sign-off run has not been made on run 26.
+setup as met, wrongly: the final stage's report on the extracted ECO database
+gives
+
+::
+
+  dbmd_cluster routed, slow: setup WNS -2529.7 ps, TNS -314913.3 ps, hold WNS -29.7 ps
+  dbmd_cluster routed, fast: setup WNS -2347.5 ps, TNS -174284.4 ps, hold WNS -22.5 ps
+
+so the ECO took setup from -2.69 to -2.53 ns, TNS from -455 to -315 ns and hold
+from -130.1 to -29.7 ps. The worst paths are still the document relay in the hub
+into lanes 4 and 1 (``u_relay_doc_hub/q[149]`` to lane 4, -2,529.7 ps), and the
+worst slews are at the landing buffers of the lane crossings (``hop_land_585/A``
+at 3,655.7 ps against 320 ps), whose wires are kept out of repair as the
+placement stage left them, so no ECO can buffer them. The top's sign-off run has
+not been made on run 26. The layout picture is
+``dbmd_cluster_routed_run26.png``.
 
 The ECO's detailed route did not stay local. The router took the whole top again
 from the kept wires, and its passes ran as long as the first route's:

@@ -28,9 +28,9 @@ as trial 46 had in a scratch build, and then ran the new top ECO stage: setup on
 the extracted routed top was -2.69 ns at SS before it, the repair buffered the
 worst endpoints and added 2,970 hold buffers, and its route left 851 violations
 (563 at the lanes' pin edges, 288 over the lanes, nearly all shorts of top wires
-with the lanes' obstructions). Run 26's final stage was still running when these
-figures were written, and the top's sign-off run has not been made on it
-(runs/top_routed.rst).
+with the lanes' obstructions). Its final report on the extracted database gives
+setup -2.53 ns at SS and hold -29.7 ps at SS and -22.5 ps at FF; the top's
+sign-off run has not been made on it (runs/top_routed.rst).
 The setup at global route comes from nets that the global router sends round
 (runs/top_floorplan.rst). The last routed top under make is run 21 (commit
 0f23eb2), on the old floorplan and RTL. Every check not yet met stands in
@@ -180,16 +180,16 @@ Open (each stands in `signoff/pending` with its figure):
   The bump list (`signoff/dbmd_cluster_bumps.toml`) is written again from the
   present floorplan (`make bumps` on trial 31's floorplan, 162 bumps a rail).
 - The top's ECO stage (`make eco-top`) runs in the flow since run 26, but its
-  detailed route takes the whole top again (2 hours 15 minutes), and its result
-  after extraction has not been read.
+  detailed route takes the whole top again (2 hours 15 minutes). It took setup
+  from -2.69 to -2.53 ns and hold from -130.1 to -29.7 ps at SS; the lane
+  crossings' wires, kept out of repair, carry slews up to 3.66 ns.
 - Mutation testing at the top: 23 of 30 against a bar of 26, also with the bench's
   newest case. The three survivors that need a macro fault cannot be reached
   from the bench: forcing a macro output fails the design check, and the mutation
   runs simulate the flattened design, in which a macro has no pin to force.
 - `make signoff` has not finished on the present tree: run 24's top stopped at
   pin access, run 25's top was stopped after its global route, and run 26 routed
-  the top and ran its ECO under make but had not finished its final stage when
-  the session's records were written, so `make timing-checks`, `make handoff` and
+  the top and ran its ECO and final stage under make, but `make timing-checks`, `make handoff` and
   the top's sign-off run have not run on the present floorplan. A whole `make signoff` from
   an empty build takes longer than one working session (the lane about 4.5 hours,
   the top about 3 hours, the top's sign-off run about 80 minutes). The lane's ECO stage routes the
