@@ -9,7 +9,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The steps run side by side, each with its own log, and the last line counts
 # their verdicts, so one failed step does not hide the others.
-CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top lef-cutout-test
+CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top lef-cutout-test exception-scope
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -60,6 +60,29 @@ $(STAMPS)/dbmd_cluster/synth_early.done: $(TOP_SOURCES) $(PROJECT_ROOT)/flow/dbm
 	WORK=$(TOP_EARLY_DIR) OUT=$(TOP_EARLY_NETLIST) SOURCES='$(TOP_EARLY_SOURCES)' \
 	  yosys -q -c flow/dbmd_cluster/synth_early.tcl -l $(TOP_EARLY_DIR)/synth.log
 	@touch $@
+
+# Scope of the scan-enable multicycle exception in the top's capture and flow
+# SDC, on the early netlist (checks/timing/exception_scope.tcl): the test
+# controller's own registers at one period, the scan-enable loads at two
+EXCEPTION_SCOPE_DIR  := $(BUILD)/checks/exception_scope
+EXCEPTION_SCOPE_LIBS  = $(sort $(wildcard $(TOP_EARLY_DIR)/*.lib)) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram7_64x256 fakeregfile_128x64, \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+.PHONY: exception-scope
+exception-scope: $(STAMPS)/dbmd_cluster/synth_early.done
+	@mkdir -p $(EXCEPTION_SCOPE_DIR)
+	@status=0; for sdc in capture flow; do \
+	  NETLIST=$(TOP_EARLY_NETLIST) SDC=$(PROJECT_ROOT)/constraints/dbmd_cluster/$$sdc.sdc \
+	    LIB_FILES='$(EXCEPTION_SCOPE_LIBS)' REPORT=$(EXCEPTION_SCOPE_DIR)/$$sdc.txt \
+	    timeout 900 sta -no_init -no_splash -exit $(PROJECT_ROOT)/checks/timing/exception_scope.tcl \
+	    > $(EXCEPTION_SCOPE_DIR)/$$sdc.log 2>&1 || status=1; \
+	  if [ -s $(EXCEPTION_SCOPE_DIR)/$$sdc.txt ]; then grep -E '^(FAIL|exception-scope)' $(EXCEPTION_SCOPE_DIR)/$$sdc.txt; \
+	  else echo "FAIL exception-scope: $$sdc.sdc wrote no report"; tail -n 5 $(EXCEPTION_SCOPE_DIR)/$$sdc.log; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS exception-scope: capture and flow SDC"; else echo "FAIL exception-scope"; fi; \
+	exit $$status
 
 # The lane's abstract is written with its signal pins cut out of the
 # obstructions on their layers (flow/backend/lef_cutout.tcl); this tests the

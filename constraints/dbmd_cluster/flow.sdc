@@ -33,6 +33,7 @@ set_false_path -from [get_clocks pclk] -through $apb_out -to [get_clocks clk]
 set_false_path -from [get_ports {test_mode mbist_mode}]
 
 # The test controller closes every group gate for a core cycle around each change of its scan_en
-# sample, so the sample has two core cycles to reach every scan enable, as in capture.
-set_multicycle_path -setup 2 -from [get_cells {u_test_control*sampled*}]
-set_multicycle_path -hold 1 -from [get_cells {u_test_control*sampled*}]
+# sample, so the sample has two core cycles to reach every scan enable through the scan-enable gate,
+# as in capture. The controller's own registers take it in one cycle.
+set_multicycle_path -setup 2 -from [get_cells {u_test_control*sampled*}] -through [get_pins {u_test_control*u_scan_enable_gate/Y}]
+set_multicycle_path -hold 1 -from [get_cells {u_test_control*sampled*}] -through [get_pins {u_test_control*u_scan_enable_gate/Y}]

@@ -7,6 +7,9 @@
 // after its completion has arrived, so STATUS is current whenever busy is low.
 // Node writes and commits are also checked against the nodes written since the
 // begin, so that every trie link points forward and inside the loaded nodes.
+// The status copy and that record mirror the core, so the APB reset leaves
+// them and a core reset clears them, and the core counts as in reset until
+// the first copy taken after it has arrived.
 module dbmd_apb_registers
   import dbmd_cluster_pkg::*;
 #(
@@ -14,6 +17,7 @@ module dbmd_apb_registers
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_mode,
 
   input  logic [11:0]    apb_paddr,
   input  logic           apb_psel,
@@ -88,6 +92,8 @@ module dbmd_apb_registers
   logic         status_active;
   logic         status_ack_last;
   logic         status_round_end;
+  logic         status_valid;
+  logic         core_seen_in_reset;
 
   dbmd_handshake_receive u_status_receive (
     .clk    (clk),
@@ -103,18 +109,28 @@ module dbmd_apb_registers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_status <= '0;
       status_ack_last <= 1'b0;
       status_fresh <= 1'b0;
     end else begin
-      if (status_take) begin
-        core_status <= status;
-      end
       status_ack_last <= status_ack;
       status_fresh <= status_take;
     end
   end
 
+  // The copy follows the core: cleared while the core is seen in reset and
+  // valid again only with a copy taken after that, and kept across the APB
+  // reset, which leaves the core running
+  always_ff @(posedge clk) begin
+    if (core_in_reset) begin
+      core_status <= '0;
+      status_valid <= 1'b0;
+    end else if (status_take) begin
+      core_status <= status;
+      status_valid <= 1'b1;
+    end
+  end
+
+  assign core_seen_in_reset = core_in_reset || !status_valid;
   assign status_round_end = status_ack_last && !status_ack;
 
   // Software registers
@@ -155,6 +171,7 @@ module dbmd_apb_registers
   } command_state_t;
 
   command_state_t command_state;
+  logic           command_held;
   logic           command_busy;
   logic           command_start;
   logic           command_done;
@@ -226,13 +243,13 @@ module dbmd_apb_registers
   assign command_busy = command_state != COMMAND_IDLE;
   assign command_bits = apb_pwdata[2:0];
   assign command_single = command_bits == 3'b001 || command_bits == 3'b010 || command_bits == 3'b100;
-  assign command_refused = command_busy || core_in_reset ||
+  assign command_refused = command_busy || core_seen_in_reset ||
                            (command_bits != 3'd0 && !command_single) ||
                            (command_bits[0] && core_status.loading) ||
                            ((command_bits[1] || command_bits[2]) && !core_status.loading) ||
                            (command_bits[1] && node_refused) ||
                            (command_bits[2] && commit_refused);
-  assign bist_refused = apb_pwdata[0] && (!bist_mode_seen || core_in_reset);
+  assign bist_refused = apb_pwdata[0] && (!bist_mode_seen || core_seen_in_reset);
 
   assign command_start = write_access && apb_paddr == ADDR_QUERY_CMD && command_single;
   assign command_abandon = core_in_reset && command_state == COMMAND_SEND;
@@ -262,13 +279,23 @@ module dbmd_apb_registers
     .ack       (command_ack)
   );
 
+  // A command in flight when the APB reset comes may still complete in the
+  // core, so busy stays high after the release until a copy taken after a
+  // whole status round has arrived, and that end raises no interrupt
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_state <= COMMAND_IDLE;
+      if (command_busy && !core_in_reset) begin
+        command_state <= COMMAND_ROUND;
+        command_held <= 1'b1;
+      end else begin
+        command_state <= COMMAND_IDLE;
+        command_held <= 1'b0;
+      end
       cmd_error <= 1'b0;
     end else begin
       case (command_state)
         COMMAND_IDLE: begin
+          command_held <= 1'b0;
           if (command_start) begin
             command_state <= COMMAND_SEND;
             cmd_error <= 1'b0;
@@ -298,9 +325,10 @@ module dbmd_apb_registers
     end
   end
 
-  // Record of the loaded nodes, cleared by an accepted begin
+  // Record of the loaded nodes, cleared by an accepted begin and by a core
+  // reset. The APB reset leaves it, as it leaves the nodes in the core.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (core_in_reset) begin
       written <= 64'd0;
       written_top <= 7'd0;
       link_top <= 7'd0;
@@ -430,7 +458,7 @@ module dbmd_apb_registers
 
   assign irq_set[0] = status_fresh && core_status.uncorrectable_event;
   assign irq_set[1] = status_fresh && core_status.bist_done_event;
-  assign irq_set[2] = command_finished;
+  assign irq_set[2] = command_finished && !command_held;
   assign irq_clear = (write_access && apb_paddr == ADDR_IRQ_STATUS) ? apb_pwdata[2:0] : 3'd0;
 
   always_ff @(posedge clk) begin
@@ -449,7 +477,7 @@ module dbmd_apb_registers
   assign status_word = {2'd0, core_status.ncols, core_status.epoch, 7'd0,
                         core_status.trie_error, core_status.bist_fail,
                         core_status.bist_done, core_status.bist_busy,
-                        core_in_reset, cmd_error, command_busy,
+                        core_seen_in_reset, cmd_error, command_busy,
                         core_status.loading, core_status.idle};
 
   always_comb begin
@@ -490,8 +518,10 @@ module dbmd_apb_registers
 
   // A transfer that starts while the reset synchronizer is still releasing
   // waits for this register, so no write lands in a block still in reset.
-  // It is a register so that no path runs from presetn to the APB outputs
-  // when test mode bypasses the synchronizer.
+  // The reset also closes PREADY straight away, so no transfer is answered
+  // while presetn is low. In test mode the tester drives the reset straight
+  // through, and PREADY follows the register alone, so that no path runs
+  // from presetn to the APB outputs.
   always_ff @(posedge clk) begin
     ready <= rst_n;
   end
@@ -513,7 +543,7 @@ module dbmd_apb_registers
   end
 
   assign apb_prdata = read_held;
-  assign apb_pslverr = error_held && ready;
-  assign apb_pready = ready;
+  assign apb_pready = ready && (rst_n || test_mode);
+  assign apb_pslverr = error_held && apb_pready;
 
 endmodule

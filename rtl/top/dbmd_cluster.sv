@@ -318,6 +318,7 @@ module dbmd_cluster
   ) u_apb_registers (
     .clk         (apb_clk),
     .rst_n       (apb_rst_n),
+    .test_mode   (test_mode),
     .apb_paddr   (apb_paddr),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -447,6 +448,7 @@ module dbmd_cluster
     .s_axis_doc_tlast  (s_axis_doc_tlast),
     .s_axis_doc_tvalid (s_axis_doc_tvalid),
     .s_axis_doc_tready (s_axis_doc_tready),
+    .mbist_mode        (mbist_mode),
     .bist_mode         (bist_mode_level),
     .stop              (stop),
     .credit_return     (lane_credit),

@@ -20,6 +20,7 @@ module dbmd_dispatcher #(
   input  logic                         s_axis_doc_tvalid,
   output logic                         s_axis_doc_tready,
 
+  input  logic                         mbist_mode,
   input  logic                         bist_mode,
   input  logic                         stop,
   input  logic [7:0]                   credit_return,
@@ -107,8 +108,10 @@ module dbmd_dispatcher #(
   // Input handshake. The reset also clears tready straight away, so no beat
   // is taken in the cycle in which the reset arrives. In test mode the tester
   // drives the reset straight through, and tready follows its register alone,
-  // so that no path runs from the reset port to tready.
-  assign s_axis_doc_tready = ready && (rst_n || test_mode);
+  // so that no path runs from the reset port to tready. The BIST mode pin
+  // closes tready itself, so no beat is taken once it is high, while its
+  // synchronized level reaches the register three cycles later.
+  assign s_axis_doc_tready = ready && (rst_n || test_mode) && !mbist_mode;
   assign accept = s_axis_doc_tvalid && s_axis_doc_tready;
   assign start = accept && !in_document;
   assign in_document_next = in_document ? !(accept && s_axis_doc_tlast) : (accept && !s_axis_doc_tlast);

@@ -43,8 +43,13 @@ module dbmd_test_control (
   end
 
   // Gated with the strap, so that the functional modes' case analysis holds
-  // every scan enable low
-  assign scan_enable = sampled && test_mode;
+  // every scan enable low. The gate is a named cell, so that the constraints
+  // can give its loads, and only them, the two cycles of a change.
+  AND2x2_ASAP7_75t_R u_scan_enable_gate (
+    .A (sampled),
+    .B (test_mode),
+    .Y (scan_enable)
+  );
 
   always_ff @(posedge clk) begin
     if (hold_reset) begin
