@@ -94,21 +94,27 @@ shift      1              1            0               staggered shift
 ``mbist_mode`` and ``test_mode`` change only while the cluster is idle or in reset.
 In test mode the resets reach the logic directly, bypassing their synchronizers.
 ``s_axis_doc_tready`` and ``m_axis_row_tvalid`` then fall with their registers a
-cycle after ``rst_n`` rather than with ``rst_n`` itself, so that no path runs from a
-reset port to an output.
+cycle after ``rst_n``, and PREADY a cycle after ``presetn``, rather than with the
+reset itself, so that no path runs from a reset port to an output.
 
 Registers
 ---------
 
 Registers are 32 bits on word addresses. A read of an address not listed returns 0
-with PSLVERR, and a write there is ignored with PSLVERR. Unused bits read 0. Every
-APB transfer completes in its second cycle, except one that starts within three
-pclk cycles of ``presetn`` rising, which PREADY holds until the block's reset
-synchronizer has released. PREADY is low while ``presetn`` is low. PRDATA and
-PSLVERR are registers. They are loaded in the cycle before the last cycle of the
-transfer (the setup cycle, or a waited access cycle), so a read returns the state of
-that cycle and a refused write is decided there too. No path therefore runs from an
-APB input to an APB output. Both are 0 outside the access phase.
+with PSLVERR, and a write there is ignored with PSLVERR. Unused bits read 0. A write
+to an RO register, or to ECC_CLEAR or BIST_CTRL without bit 0, is ignored without
+PSLVERR, and a WO register reads 0 without PSLVERR.
+
+Every APB transfer completes in its second cycle, except one that starts within
+three pclk cycles of ``presetn`` rising, which PREADY holds until the block's reset
+synchronizer has released. PREADY is low while ``presetn`` is low, from the moment
+it falls, because the synchronizer clears at once. A transfer held across
+``presetn`` is answered in the same way once the synchronizer has released, and a
+held write then takes effect. PRDATA and PSLVERR are registers. They are loaded in
+the cycle before the last cycle of the transfer (the setup cycle, or a waited access
+cycle), so a read returns the state of that cycle and a refused write is decided
+there too. No path therefore runs from an APB input to an APB output. Both are 0
+outside the access phase.
 
 =======  ============  ====  =======================================================
 address  name          type  fields
@@ -122,13 +128,19 @@ address  name          type  fields
 0x00C    QUERY_CFG     RW    5:0 ncols, 0 to 32, taken at commit
 0x010    NODE_ADDR     RW    5:0 node index for the next write command
 0x020    NODE_DATA0-7  RW    node word bits 32w+31:32w at 0x020 + 4w, with word 7
-         (to 0x03C)          ignored but read back as written
-0x040    QUERY_CMD     WO    0 begin, 1 write, 2 commit (one bit a write), reads 0
+         (to 0x03C)          ignored. Every bit of the eight words reads back as
+                             written.
+0x040    QUERY_CMD     WO    0 begin, 1 write, 2 commit, reads 0. A write with none
+                             of bits 2:0 set has no effect, and is refused only
+                             while busy or with the core in reset. One with more
+                             than one of them set is refused with PSLVERR.
 0x044    ECC_CORR      RO    15:0 corrected errors since the last clear, saturating
 0x048    ECC_UNCORR    RO    15:0 uncorrectable errors since the last clear, saturating
 0x04C    ECC_CLEAR     WO    0 clears both counters
 0x050    INJECT        RW    0 bank single, 1 bank double, 2 trie single, 3 trie double,
-                             each bit cleared when applied
+                             each bit cleared when applied. With both bits of a
+                             pair set, the double error is applied and both bits
+                             clear.
 0x060    BIST_CTRL     WO    0 start (bist mode only, else PSLVERR)
 0x064    BIST_FAIL0    RO    fail bits 31:0
 0x068    BIST_FAIL1    RO    fail bits 63:32
@@ -154,13 +166,23 @@ m      macro
 8      odd column buffer
 =====  ==================================
 
-``STATUS.idle`` is high when no document is held and every row has left.
-``STATUS.busy`` is high from a QUERY_CMD write until the core has finished it.
+``STATUS.idle`` is high when no document is held, every row has left and every lane
+has sent its last row credit. The last credit can follow the last row by about 300
+core cycles, because the 256 credits of an 8 KB or oversized document leave one a
+cycle. ``STATUS.busy`` is high from a QUERY_CMD write until the core has finished
+it. For a begin, busy stays high until the drain is complete and ``loading`` is set.
 ``STATUS.cmd_error`` is set when a command is abandoned by a core reset and cleared by
-the next accepted command. ``STATUS.core_reset`` is high while the core is in reset,
-as seen through the APB block's synchronizer. The counters and the epoch are core
-registers, copied into the APB block by a handshake, so a read shows them up to 20
-pclk cycles late.
+the next accepted command.
+
+The STATUS fields other than busy, cmd_error and core_reset, ECC_CORR, ECC_UNCORR
+and BIST_FAIL0-2 are core registers, copied into the APB block by a handshake, so a
+read shows them up to 20 pclk cycles late. In the few pclk cycles before the APB
+block sees a core reset they may still show values from before it.
+``STATUS.core_reset`` is high while the APB block sees the core in reset through its
+synchronizer, and stays high until the first copy taken after the core left reset
+has arrived. While it is set the copied fields read 0, and QUERY_CMD writes and
+BIST_CTRL.start are refused with PSLVERR. The copy is kept across ``presetn``, so
+after an APB reset commands are judged on the core's state at once.
 
 Trie write check
 ~~~~~~~~~~~~~~~~
@@ -176,8 +198,10 @@ effect, when the staged node has any of these:
 - last = 0 and i = 63
 
 Later chunk nodes of a key, the ones reached through cont, carry last = 1 and no
-links (specification, Queries), so they add no link. From the begin on, the APB
-block records which nodes were written and the highest link of every accepted write.
+links (specification, Queries), so they add no link. The APB block records which
+nodes were written and the highest link of every accepted write. An accepted begin
+and a core reset clear the record, and ``presetn`` keeps it, so a commit after an
+APB reset is judged on every write since the begin.
 The links of a write are child when kids = 1, the chain's last node when klen > KW,
 and i + 1 when last = 0.
 A node written again with a lower link leaves the higher one in the record. With N
@@ -227,7 +251,13 @@ BIST_CTRL.start during a run              ignored (no error)
                                           It may or may not have taken effect in the
                                           core, which is reset anyway.
 ``presetn`` during an APB command         a command that has reached the core
-                                          completes, and one that has not is lost
+                                          completes, and one that has not is lost.
+                                          STATUS.busy stays high after the release
+                                          until a status copy taken after a whole
+                                          status round has arrived, so commands
+                                          until then are refused as while busy.
+                                          The command's end raises no command-done
+                                          interrupt.
 a beat's write and a window read on one   the write wins and the read is retried a
 bank in one cycle                         cycle later, which changes only latency
 rows of a lane freed faster than one a    the credits wait in the lane's backlog and
@@ -254,8 +284,9 @@ port                   bits  dir    meaning
 ``doc_data``           256   in     beat data, or the code word in a trie write
 ``doc_last``           1     in     last beat of the document
 ``doc_bytes``          6     in     bytes in the last beat, 0 to 32
-``doc_inject``         2     in     with the first beat, flips bit 0, or bits 0 and
-                                    1, of the low word after encoding
+``doc_inject``         2     in     with the first beat, flips bits of the low word
+                                    after encoding (bit 1 flips bits 0 and 1, bit 0
+                                    alone flips bit 0)
 ``doc_credit``         1     out    one-cycle pulse for each ring row freed, at most one
                                     a cycle
 ``cfg_trie_we``        1     in     write ``doc_data`` into the trie at ``cfg_trie_addr``

@@ -80,9 +80,14 @@ flag            visited element
 ``bad_depth``   descending into it would need a ninth stack level
 ==============  ====================================================================
 
+A visited element sets only the first flag that applies, in this order: fewer than
+two bytes left in its parent (``bad_length``), ``bad_type``, the rest of the header,
+key or value past the parent (``bad_length``), an uncorrectable node
+(``trie_error``) and ``bad_depth``.
+
 A map's end is its value's end, so a map whose L runs past its parent sets
-``bad_length``. A well-formed query is no deeper than eight levels, so
-``bad_depth`` points to a bad query.
+``bad_length``. The root map is the first of the eight stack levels. A well-formed
+query is no deeper than eight levels, so ``bad_depth`` points to a bad query.
 
 A packet of more than 8192 bytes sets the flag ``oversize`` and is not walked. Only
 its first 256 beats are stored, and the lane drops the rest up to ``tlast``, so the
@@ -127,8 +132,9 @@ bits       name   meaning
 
 The root list starts at node 0. Trie depth, counted in map levels, is at most 8. The
 column count N (0 to 32) is set with the query, and columns N to 31 are not written.
-With N = 0 no key is matched and each row is a header alone. The KEY_WIDTH of the
-built design is read from the HWCFG register, and software splits keys by it.
+With N = 0 the walker uses no trie node and descends into no map, and each row is a
+header alone. The KEY_WIDTH of the built design is read from the HWCFG register, and
+software splits keys by it.
 
 Every link of a node must point forward and stay inside the loaded nodes: the child
 list, the key chain and the step to the next sibling (node i + 1 while ``last`` is
@@ -214,7 +220,9 @@ Throughput and ordering
 Rows leave in document order. The dispatcher sends each document whole to one lane
 and records the lane in a 128-entry order FIFO. Within a document, and from the last
 beat of one document to the first of the next, it takes a beat every cycle. The
-collector pops the FIFO, waits for that lane's oldest row, and sends it.
+collector pops the FIFO, waits for that lane's oldest row, and sends it. The
+collector also buffers rows, so with the row stream stalled the cluster may take
+somewhat more than 128 documents.
 
 For each lane the dispatcher keeps ``free_rows`` (0 to 512, 512 after reset) and
 ``docs_held`` (0 to 32, 0 after reset). A document may go to a lane that has at least
@@ -296,10 +304,10 @@ and no deadlock. Writing it settled these rules:
 - Rows are freed in ring order, so the free rows always follow the write pointer,
   and a lane with 256 free rows can take the longest document without touching an
   unwalked row.
-- When the drain of a query load is complete (Query load), no document is held and
-  no row is left in any lane, so ``stat_idle`` adds nothing to it. Credits of the
-  last documents may still be on their way, and since they only raise counts the
-  drain does not wait for them.
+- When the drain of a query load is complete (Query load), no document is held, no
+  row is left in any lane and every lane has sent its last row credit. A lane
+  reports idle while its backlog of credits still leaves one a cycle, so the drain
+  waits for a cycle in which no lane sends a credit.
 - ``cfg_ncols`` and the trie writes pass through the same relay stages as the
   document beats, so the first document after a commit cannot overtake them.
 
@@ -356,11 +364,12 @@ ignored, because the ring row that holds it belongs to another document or holds
 stale or power-up contents. The test is made on the document offset, not on ring
 row addresses, since a document can wrap past row 511 (C above ends at ring row 15,
 below its first row). A single-bit error is corrected and counted, and sets the
-row's ``corrected`` flag. A double-bit error is counted and sets
-``bank_uncorrectable``. An error is counted each time its word is read, so a count
-depends on how often the window reads that row, and is at least one. The walk reads
-every row that holds part of a visited element, together with rows read ahead, so a
-word that lies wholly inside a skipped value may go unread and unflagged.
+row's ``corrected`` flag. A double-bit error is counted, sets ``bank_uncorrectable``
+and ends the walk at once, so no walk flag follows it. An error is counted each time
+its word is read, so a count depends on how often the window reads that row, and is
+at least one. The walk reads every row that holds part of a visited element,
+together with rows read ahead, so a word that lies wholly inside a skipped value may
+go unread and unflagged.
 
 The trie word uses the same code lengthened to (256,247), with 247 data bits in bits
 246:0 and 9 check bits in bits 255:247, and all 247 entries of the list as its data
@@ -383,9 +392,9 @@ A query is loaded in three steps, with documents still arriving:
 1. ``QUERY_CMD.begin`` stops dispatch at the next document boundary. The cluster
    finishes every document it holds and sends every row, then reports
    ``STATUS.loading``. The drain is complete when the order FIFO is empty, no row
-   request is outstanding, every lane is idle and the last beat of the last row has
-   been taken on ``m_axis_row``, because the collector stamps the epoch as a row
-   leaves.
+   request is outstanding, every lane is idle with its last row credit sent and the
+   last beat of the last row has been taken on ``m_axis_row``, because the collector
+   stamps the epoch as a row leaves.
 2. For each node, software writes NODE_DATA and NODE_ADDR, then ``QUERY_CMD.write``,
    which writes the staged node into all eight tries unless the node breaks the link
    rule (Queries).
@@ -403,14 +412,18 @@ Memory BIST
 -----------
 
 In ``bist`` mode (``mbist_mode`` high, ``test_mode`` low) the input stream is held
-off (``s_axis_doc_tready`` low) and the BIST controller runs March C- on every macro
-of every lane in parallel, with ECC bypassed. Its six march elements are up (w0),
-up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up (r0). The
-controller steps addresses 0 to 255, and a macro ignores addresses at and above its
-depth. Each macro has a sticky fail bit. The run starts when ``mbist_mode`` rises and
-again on BIST_CTRL.start. ``mbist_done`` rises at its end, and ``mbist_fail`` is the
-OR of the 72 fail bits. The results stay until the next run or reset. Document contents
-and the trie are lost, so the query is loaded again after BIST.
+off from the cycle in which ``mbist_mode`` rises, because the pin closes
+``s_axis_doc_tready`` directly. A document offered in bist mode waits until
+``mbist_mode`` falls. The BIST controller runs March C- on every macro of every lane
+in parallel, with ECC bypassed. Its six march elements are up (w0), up (r0, w1),
+up (r1, w0), down (r0, w1), down (r1, w0) and up (r0). The controller steps
+addresses 0 to 255, and a macro ignores addresses at and above its depth. Each macro
+has a sticky fail bit. The run starts when ``mbist_mode`` rises, or when the core
+leaves reset with ``mbist_mode`` high, and again on BIST_CTRL.start.
+``mbist_done`` rises at its end, and ``mbist_fail`` is the OR of the 72 fail bits.
+The results stay until the next run or reset. Leaving bist mode ends a run at once,
+with ``mbist_done`` and ``mbist_fail`` low. Document contents and the trie are lost,
+so the query is loaded again after BIST.
 
 Clocks
 ------
@@ -431,8 +444,9 @@ a two-flop synchronizer on a level, and is bounded to one core period.
 The core clock reaches the registers through four group clock gates at the hub. Gate
 g drives lanes 2g and 2g+1, and gate 0 also drives the top's own core flops. Each
 gate's enable comes from a flop on the ungated clock, and its test enable is tied
-low. In ``func``, ``bist`` and ``capture`` every enable is 1. In test mode the APB
-flops are moved onto gate 0's clock by the test clock mux, so every flop shifts.
+low. In ``func`` and ``bist`` every enable is 1. In ``capture`` and ``shift`` the
+test controller sets them (Scan shift and capture). In test mode the APB flops are
+moved onto gate 0's clock by the test clock mux, so every flop shifts.
 
 The lane clock pins lie between about 120 um and 550 um of routed wire from the inner
 corner. A branch padded with buffers to match a longer wire keeps its balance at SS
@@ -489,14 +503,21 @@ reset          minimum length      effect
 ``rst_n``      50 ns (43 core      Clears every core register. Documents and rows in
                cycles, 5 pclk)     flight are dropped, the order FIFO, credits,
                                    counters, epoch and column count clear, and the query
-                                   must be loaded again. The APB block sees the core in
-                                   reset (STATUS), refuses commands with PSLVERR, and
-                                   abandons one in flight with STATUS.cmd_error.
-``presetn``    50 ns (5 pclk,      Clears every APB register (staged node, INJECT, IRQ
-               43 core cycles)     enable and status). The core goes on decoding with
-                                   its committed query. A command that the core has
-                                   already taken completes, and its acknowledgement is
-                                   ignored.
+                                   must be loaded again. The APB block shows
+                                   STATUS.core_reset, with the copied core fields at 0,
+                                   until the first status copy taken after the reset
+                                   arrives. Meanwhile it refuses commands and BIST
+                                   starts with PSLVERR, and it abandons a command in
+                                   flight with STATUS.cmd_error.
+``presetn``    50 ns (5 pclk,      Clears the APB registers (staged node, INJECT,
+               43 core cycles)     IRQ_ENABLE and IRQ_STATUS), but keeps the copy of
+                                   the core state and the record of written nodes, so
+                                   commands are judged on the core's state at once. The
+                                   core goes on decoding with its committed query. A
+                                   command that the core has already taken completes
+                                   without a command-done interrupt (interface, Requests
+                                   that meet). An injection that has already reached
+                                   the core still applies to the next document.
 =============  ==================  ======================================================
 
 The lengths cover the two-flop synchronizer and the sampling of the other domain's
