@@ -421,8 +421,8 @@ addresses 0 to 255, and a macro ignores addresses at and above its depth. Each m
 has a sticky fail bit. The run starts when ``mbist_mode`` rises, or when the core
 leaves reset with ``mbist_mode`` high, and again on BIST_CTRL.start.
 ``mbist_done`` rises at its end, and ``mbist_fail`` is the OR of the 72 fail bits.
-The results stay until the next run or reset. Leaving bist mode ends a run at once,
-with ``mbist_done`` and ``mbist_fail`` low. Document contents and the trie are lost,
+The results stay until the next run or reset. Leaving bist mode ends a run in
+progress at once, with ``mbist_done`` and ``mbist_fail`` low. Document contents and the trie are lost,
 so the query is loaded again after BIST.
 
 Clocks

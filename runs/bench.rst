@@ -42,15 +42,22 @@ run                               what it checks                                
                                   refused commands, address map, a column       cases
                                   count over 32, refused node writes and
                                   commits
-``+test=resets``                  each reset alone in mid-traffic, an access
-                                  in the first cycle after each, commands
-                                  across both resets
+``+test=resets``                  each reset alone in mid-traffic, an access    54 tries after rst_n, 12 after
+                                  in the first cycle after each, commands       presetn
+                                  across both resets, a read and a write held
+                                  across presetn and PREADY low from its fall,
+                                  a write and a commit 0 to 5 pclk cycles
+                                  after rst_n in a load, a write or a begin 0
+                                  to 5 pclk cycles after presetn in a load, a
+                                  commit after presetn in a half-written load
 ``+test=reset_min``               both resets at their minimum length, alone    64 offsets of each of three reset
                                   and together, from a random state and in      kinds
                                   each cycle of a begin's crossing
 ``+test=bist``                    March C- in bist mode, a rerun, start         2,578 cycles a run
                                   refused outside bist mode, documents held
-                                  off
+                                  off, an 8 KB document offered as mbist_mode
+                                  rises and held until the query is loaded
+                                  again
 ``+test=shift``                   chain lengths measured three times, shift     36 chains, 55,119 cycles on the
                                   data, capture out of reset, stagger, three    lane's final netlist
                                   capture sequences, pulse counts, captured

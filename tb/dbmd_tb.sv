@@ -204,7 +204,6 @@ module dbmd_tb;
   bit bist_run = 0;
   int core_reset_cycles = 0;
   int core_release_age = 1000;
-  int bist_mode_age = 0;
   int apb_release_age = 1000;
 
   dbmd_query cur_query;
@@ -341,15 +340,13 @@ module dbmd_tb;
     else core_reset_cycles = 0;
     if (!rst_n) core_release_age = 0;
     else if (core_release_age < 1000) core_release_age++;
-    if (!mbist_mode) bist_mode_age = 0;
-    else if (bist_mode_age < 1000) bist_mode_age++;
 
     if (checks_on) begin
       if (core_reset_cycles >= 4 && s_axis_doc_tready) fail("s_axis_doc_tready high while rst_n is low");
       if (core_reset_cycles >= 4 && m_axis_row_tvalid) fail("m_axis_row_tvalid high while rst_n is low");
       if (rst_n && core_release_age <= 10 && s_axis_doc_tready)
         fail($sformatf("s_axis_doc_tready high %0d cycles after rst_n release", core_release_age));
-      if (bist_mode_age > 4 && s_axis_doc_tready) fail("s_axis_doc_tready high in bist mode");
+      if (mbist_mode && s_axis_doc_tready) fail("s_axis_doc_tready high in bist mode");
       if (!bist_run && (mbist_done || mbist_fail)) fail("mbist_done or mbist_fail high outside a BIST run");
       if (bist_run && mbist_fail) fail("mbist_fail high");
       if (src_fire && no_dispatch) fail($sformatf("document beat accepted %s", no_dispatch_why));
@@ -709,11 +706,11 @@ module dbmd_tb;
       if (which == CMD_BEGIN && !expect_refused) load_record.restart();
     endtask
 
+    // The record of written nodes follows the core, so presetn leaves it
     task automatic reset_apb_shadow();
       foreach (staged[i]) staged[i] = 0;
       staged_addr = 0;
       irq_enable = 0;
-      load_record.restart();
     endtask
 
     // Query load
@@ -819,6 +816,7 @@ module dbmd_tb;
       cur_epoch = 0;
       cur_query = unloaded_query;
       no_dispatch = 0;
+      load_record.restart();
     endtask
 
     task automatic core_reset_end();
@@ -826,10 +824,12 @@ module dbmd_tb;
       ->pins_changed;
     endtask
 
-    task automatic apb_reset_begin();
+    task automatic apb_reset_begin(bit hold_transfer = 0);
       presetn = 1'b0;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      if (!hold_transfer) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
       ->pins_changed;
       reset_apb_shadow();
     endtask
@@ -855,6 +855,7 @@ module dbmd_tb;
       scan_in = '0;
       ->pins_changed;
       reset_apb_shadow();
+      load_record.restart();
       core_cycles(20);
       checks_on = 1;
       core_cycles(60);
@@ -2018,6 +2019,12 @@ module dbmd_tb;
       bit refused;
       q = flat_query(10, 10);
       load_query(q);
+
+      // PREADY across presetn, with a read, a write and no transfer under way
+      transfer_across_presetn(0, A_ID, 0, 1, "read of ID");
+      transfer_across_presetn(1, A_QUERY_CFG, 32'h5, 1, "write of QUERY_CFG");
+      expect_reg(A_QUERY_CFG, 32'h5, '1, "QUERY_CFG written across presetn");
+      transfer_across_presetn(0, A_ID, 0, 0, "no transfer");
       row_ready_mode = 1;
       row_ready_pct = 80;
 
@@ -2103,9 +2110,10 @@ module dbmd_tb;
       apb_cycles(6);
       presetn = 1'b1;
       ->pins_changed;
-      // A second begin while the core still drains for the first. The APB block
-      // has lost its copy of the core state, so whether it is refused is open,
-      // and either way the cluster ends up loading.
+      // A second begin while the core still drains for the first. STATUS.busy is
+      // held for a status round after the release, and the copy then shows no
+      // load yet, so whether it is refused depends on when that round ends.
+      // Either way the cluster ends up loading.
       apb_cycles(5);
       apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_BEGIN, d, refused);
       $display("resets: begin right after presetn %s", refused ? "refused" : "accepted");
@@ -2120,6 +2128,195 @@ module dbmd_tb;
       commit_load(q, q.ncols);
       send_flat(40, 12, 10, "document after the load across presetn");
       wait_rows(40000, "after the load across presetn");
+
+      commands_after_core_reset(q);
+      commands_after_apb_reset(q);
+      commit_across_presetn();
+    endtask
+
+    // Drops presetn in the middle of the access cycle of a transfer and holds it low
+    // for six pclk cycles with PSEL and PENABLE kept high. PREADY must be low from
+    // the fall, and the transfer is answered only after the release.
+    task automatic transfer_across_presetn(bit write, bit [11:0] addr, bit [31:0] wdata, bit transfer, string what);
+      string high_at;
+      int waits;
+      if ($realtime != apb_end_time) @(apb_drive);
+      if (transfer) begin
+        apb_paddr = addr;
+        apb_pwrite = write;
+        apb_pwdata = wdata;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        ->pins_changed;
+      end
+      @(apb_drive);
+      if (transfer) begin
+        apb_penable = 1'b1;
+        ->pins_changed;
+      end
+      #(PCLK_NS / 2.0);
+      apb_reset_begin(transfer);
+
+      // PREADY as presetn falls, at the edge that ends the cycle, then through the reset
+      high_at = "";
+      #(EDGE_MARGIN_NS);
+      if (apb_pready) high_at = "as presetn fell";
+      for (int i = 0; i < 6; i++) begin
+        @(apb_sample);
+        if (apb_pready && high_at == "")
+          high_at = (i == 0) ? "at the edge that ends the cycle" : $sformatf("%0d edges into the reset", i + 1);
+      end
+      if (high_at != "") fail($sformatf("%s across presetn: PREADY high %s", what, high_at));
+      @(apb_drive);
+      #(PCLK_NS / 2.0);
+      presetn = 1'b1;
+      ->pins_changed;
+
+      if (transfer) begin
+        waits = 0;
+        forever begin
+          @(apb_sample);
+          if (apb_pready || waits >= 8) break;
+          waits++;
+        end
+        if (!apb_pready) fail($sformatf("%s across presetn: not answered within %0d cycles of the release", what, waits));
+        else if (apb_pslverr) fail($sformatf("%s across presetn: answered with PSLVERR", what));
+        else if (!write && apb_prdata != CHIP_ID)
+          fail($sformatf("%s across presetn: reads %08h after the release, expected %08h", what, apb_prdata, CHIP_ID));
+        @(apb_drive);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        ->pins_changed;
+        apb_end_time = $realtime;
+      end
+    endtask
+
+    // QUERY_CMD.write, then a commit, 0 to 5 pclk cycles after a core reset of
+    // minimum length in a load. The reset ended the load, so both must be refused.
+    // The release is moved over nine phases of pclk, so that some setup cycle falls
+    // in the first cycle in which the APB block sees the core out of reset.
+    task automatic commands_after_core_reset(dbmd_query q);
+      bit [31:0] s;
+      bit [31:0] d;
+      bit refused;
+      for (int phase = 0; phase < 9; phase++) begin
+        for (int offset = 0; offset < 6; offset++) begin
+          wait_status((32'h1 << S_BUSY) | (32'h1 << S_CORE_RESET), 0, 40, "before a core reset in a load", s);
+          begin_load(40);
+          stage_node(q.node[0], 0);
+          @(apb_drive);
+          core_cycles(phase + 1);
+          core_reset_begin();
+          core_cycles(43);
+          core_reset_end();
+          apb_cycles(offset + 1);
+          apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_WRITE, d, refused, 1);
+          if (!refused)
+            fail($sformatf("QUERY_CMD.write %0d pclk cycles after rst_n (phase %0d) accepted, expected refused", offset, phase));
+          apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_COMMIT, d, refused);
+          if (!refused)
+            fail($sformatf("QUERY_CMD.commit after rst_n (phase %0d, write at %0d) accepted, expected refused", phase, offset));
+        end
+      end
+      $display("resets: a write and a commit after rst_n in a load, 54 tries");
+      wait_status((32'h1 << S_BUSY) | (32'h1 << S_CORE_RESET) | (32'h1 << S_LOADING) | (32'h1 << S_CMD_ERROR), 0, 40,
+                  "after the core resets in a load", s);
+    endtask
+
+    // The first transfer 0 to 5 pclk cycles after presetn in a load is a write of the
+    // staged node, which presetn cleared to node 0 of all zeros, or a begin. The
+    // status copy is kept, so the write is accepted and the begin refused.
+    task automatic commands_after_apb_reset(dbmd_query q);
+      bit [31:0] s;
+      bit [31:0] d;
+      bit refused;
+      string refusal;
+      begin_load(40);
+      for (int offset = 0; offset < 6; offset++) begin
+        for (int which = CMD_BEGIN; which <= CMD_WRITE; which++) begin
+          wait_status(32'h1 << S_BUSY, 0, 40, "before presetn in a load", s);
+          @(apb_drive);
+          apb_reset_begin();
+          apb_cycles(5);
+          presetn = 1'b1;
+          ->pins_changed;
+          apb_cycles(offset);
+          apb_transfer(1, A_QUERY_CMD, 32'h1 << which, d, refused, 1);
+          if (which == CMD_BEGIN) begin
+            if (!refused) begin
+              fail($sformatf("QUERY_CMD.begin %0d pclk cycles after presetn in a load accepted, expected refused", offset));
+              load_record.restart();
+            end
+          end else begin
+            refusal = node_refusal(staged_node(), staged_addr, key_width);
+            if (refusal != "") fail($sformatf("the model refuses the zero node at node 0: %s", refusal));
+            if (refused) begin
+              fail($sformatf("QUERY_CMD.write %0d pclk cycles after presetn in a load refused, expected accepted", offset));
+            end else begin
+              dut_trie[staged_addr] = staged_node();
+              load_record.record(staged_node(), staged_addr, key_width);
+            end
+          end
+        end
+      end
+      for (int n = 0; n < q.node_count; n++) write_good_node(q.node[n], n);
+      commit_load(q, q.ncols);
+      send_flat(16, 12, 10, "document after commands across presetn");
+      wait_rows(20000, "after commands across presetn");
+    endtask
+
+    // Ten root keys of one letter, a00 to a09 or b00 to b09
+    function automatic dbmd_query letter_query(string letter);
+      dbmd_key root;
+      root = new(text(""));
+      for (int i = 0; i < 10; i++) void'(root.add_path($sformatf("%s%02d", letter, i), i));
+      return build_query(root, 10, key_width);
+    endfunction
+
+    function automatic bytes_t letter_doc();
+      bytes_t d;
+      for (int letter = 0; letter < 2; letter++)
+        for (int i = 0; i < 10; i++)
+          if (chance(60)) put_element(d, T_INT32, text($sformatf("%c%02d", 8'h61 + letter, i)), random_bytes(4));
+      return d;
+    endfunction
+
+    // presetn after six nodes of a new query, the last of them with its list open.
+    // The record of written nodes survives presetn, so a commit without further
+    // writes must be refused, and the old query's nodes 6 to 9 never go live.
+    task automatic commit_across_presetn();
+      dbmd_query first;
+      dbmd_query second;
+      bit [31:0] s;
+      bit [31:0] d;
+      bit refused;
+      string refusal;
+      first = letter_query("a");
+      second = letter_query("b");
+      load_query(first);
+      begin_load();
+      write_range(second, 0, 5);
+      @(apb_drive);
+      apb_reset_begin();
+      apb_cycles(5);
+      presetn = 1'b1;
+      ->pins_changed;
+      wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, 10, "loading after presetn", s);
+      command(CMD_BEGIN, 1);
+
+      refusal = load_record.commit_refusal();
+      if (refusal == "") fail("presetn in a load: the model accepts a commit of nodes 0 to 5");
+      apb_write(A_QUERY_CFG, 32'd10);
+      apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_COMMIT, d, refused);
+      if (!refused) fail($sformatf("presetn in a load: commit of nodes 0 to 5 accepted, expected refused (%s)", refusal));
+      apb_cycles(30);
+      expect_reg(A_STATUS, {8'h0, 8'(cur_epoch), 16'h1 << S_LOADING}, (32'h1 << S_BUSY) | (32'h1 << S_LOADING) | 32'h00FF_0000,
+                 "STATUS after a commit refused across presetn");
+
+      write_range(second, 0, second.node_count - 1);
+      commit_load(second, second.ncols);
+      for (int i = 0; i < 16; i++) send(make_packet(letter_doc(), $sformatf("document of keys a and b %0d", i), 10));
+      wait_rows(20000, "documents after the load across presetn");
     endtask
 
     // Pulses rst_n, presetn or both at the minimum length from the current time.
@@ -2300,6 +2497,60 @@ module dbmd_tb;
       send_flat(20, 8, 10, "document after BIST");
       wait_rows(20000, "after BIST");
       $display("bist: %0d rows", rows_received);
+
+      document_at_bist_entry();
+    endtask
+
+    // An 8 KB document offered in the cycle in which mbist_mode rises must wait
+    // until BIST is over. BIST destroys the trie, so a begin once BIST is done holds
+    // the document off until the query is loaded again, and its row is then checked
+    // against that query.
+    task automatic document_at_bist_entry();
+      dbmd_query q;
+      bit [31:0] s;
+      int took;
+      longint beats_before;
+      q = flat_query(4, 4);
+      load_query(q);
+      wait_rows(20000, "before the document at BIST entry");
+      wait_status(32'h1 << S_IDLE, 32'h1 << S_IDLE, 100, "idle before BIST entry", s);
+
+      // queued after the source has run in this cycle, so that its first beat and
+      // mbist_mode rise together
+      @(core_drive);
+      #(EDGE_MARGIN_NS);
+      send(make_packet(sized_doc(MAX_DOC_BYTES), "8 KB document offered at BIST entry", 0, 0));
+      beats_before = beats_accepted;
+      @(core_drive);
+      mbist_mode = 1'b1;
+      ->pins_changed;
+      no_dispatch = 1;
+      no_dispatch_why = "in bist mode";
+
+      // the results of the run before stay until this run starts
+      took = 0;
+      while (mbist_done && took < 20) begin
+        @(core_drive);
+        took++;
+      end
+      if (mbist_done) fail("mbist_done stays high after mbist_mode rose");
+      wait_bist_done(20000, "BIST with a document offered", took);
+      if (beats_accepted != beats_before)
+        fail($sformatf("8 KB document offered as mbist_mode rose: %0d beats taken in bist mode", beats_accepted - beats_before));
+      if (!s_axis_doc_tvalid || src_cur == null) fail("8 KB document offered as mbist_mode rose: no longer offered");
+
+      command(CMD_BEGIN);
+      wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, 40, "begin after BIST", s);
+      no_dispatch_why = "while loading after BIST";
+      @(core_drive);
+      mbist_mode = 1'b0;
+      ->pins_changed;
+      core_cycles(20);
+      foreach (dut_trie[i]) dut_trie[i] = 0;
+      for (int n = 0; n < q.node_count; n++) write_good_node(q.node[n], n);
+      commit_load(q, q.ncols);
+      wait_rows(20000, "8 KB document offered at BIST entry");
+      $display("bist: 8 KB document offered at BIST entry taken after the reload");
     endtask
 
     // Scan shift. Every chain ends on lockup latches that are open while its group's

@@ -1,0 +1,104 @@
+Reset, BIST entry and query load at the ports
+=============================================
+
+Four faults at the ports of ``dbmd_cluster`` and one timing exception wider than
+its reason were found on the RTL and constraints of commit e0e1238. Each fault
+came from input that the interface and specification allow. The RTL and the
+constraints were mended in commit 952f016 and the documents in commit c9e7caf, and
+the bench got a test for each fault that fails on the RTL of e0e1238 and passes on
+the mended RTL. The lane's RTL is unchanged.
+
+Faults and causes
+-----------------
+
+======================================  ==============================================
+fault                                   cause and mend
+======================================  ==============================================
+PREADY high at the edge that ends an    ``ready`` is a pclk register of the released
+access cycle in which ``presetn`` fell  APB reset, so it fell only at the first edge
+(a read answered in reset, a write      after ``presetn``. PREADY is now also gated by
+reported done and lost)                 the reset synchronizer's output, as
+                                        ``s_axis_doc_tready`` and
+                                        ``m_axis_row_tvalid`` already were, and in test
+                                        mode by its register alone.
+beats taken in the three cycles after   ``mbist_mode`` reaches the dispatcher's tready
+``mbist_mode`` rises, and the document  register through two synchronizer flops and the
+then decoded from the March background  BIST controller's level register. The pin now
+                                        closes tready itself.
+QUERY_CMD judged on a stale or cleared  The command check read the APB block's copy of
+status copy in the first pclk cycles    the core state, which a core reset did not
+after either reset                      clear and ``presetn`` did. The copy now follows
+                                        the core: a core reset clears it, ``presetn``
+                                        keeps it, and STATUS.core_reset stays high
+                                        (commands refused) until the first copy taken
+                                        after the core reset. A command in flight at
+                                        ``presetn`` keeps busy until a copy taken after
+                                        a whole status round, since the core may still
+                                        complete it.
+commit after ``presetn`` in a           ``presetn`` cleared the record of written nodes
+half-written load accepted, so the      while the core stayed in ``loading``. A core
+tries held nodes of both queries        reset and an accepted begin now clear it, and
+                                        ``presetn`` keeps it.
+two-cycle exception on the scan_en      ``-from`` the sample alone also relaxed the
+sample covering the test controller's   controller's own paths to ``state``, ``phase``
+own one-cycle paths                     and ``gate_enable``. The scan-enable gate is now
+                                        a named cell, and the capture and flow SDC give
+                                        two cycles only ``-through`` its output.
+======================================  ==============================================
+
+Tests
+-----
+
+The cases went into the bench's ``resets`` and ``bist`` runs. Their messages on the
+RTL of e0e1238 (``signoff run --only bench`` on an archive of that commit with the
+new bench):
+
+==========================  =====================================================
+case                        message on e0e1238
+==========================  =====================================================
+PREADY across ``presetn``   ``read of ID across presetn: PREADY high as presetn
+                            fell``, the same for the write of QUERY_CFG and with no
+                            transfer under way
+beats at BIST entry         ``8 KB document offered as mbist_mode rose: 4 beats
+                            taken in bist mode`` (the bench's first beat is offered
+                            in the cycle in which the pin rises), and the per-cycle
+                            check ``s_axis_doc_tready high in bist mode``
+write after ``rst_n``       ``QUERY_CMD.write 1 pclk cycles after rst_n (phase 0)
+                            accepted, expected refused`` in 8 of 54 tries and 3
+                            commits, with the release swept over nine pclk phases
+commands after ``presetn``  ``QUERY_CMD.begin 0 pclk cycles after presetn in a load
+                            accepted, expected refused`` and the write refused, at
+                            offsets 0 to 2
+commit after ``presetn``    ``presetn in a load: commit of nodes 0 to 5 accepted,
+                            expected refused``, and the rows after it decoded by the
+                            mix of both queries
+==========================  =====================================================
+
+On the mended RTL every bench run passes (``signoff run --only design,bench``, 12
+runs). The ``resets`` run now simulates 42 us (13.7 us before) and ``bist`` 18 us
+(10.4 us). The bench's per-cycle check of tready in bist mode allowed four cycles
+after the pin rose and is now exact, and its model keeps the record of written
+nodes across ``presetn``.
+
+The exception's scope has a check of its own, ``make exception-scope`` (in ``make
+ci``). It reads the capture SDC and the flow SDC on the top's early netlist with
+ideal clocks and takes the capture edge of the worst setup path from the sample to
+each of the controller's registers and to each load behind the scan-enable gate. On
+the capture SDC of e0e1238 (with the present netlist) it fails:
+
+.. code-block:: text
+
+   FAIL u_test_control.gate_enable[0]$_SDFF_PN1_: setup capture edge at 2352.00, expected one period (1176.000000)
+   exception-scope: 10 controller registers, 16 scan-enable loads, 10 failed
+
+With the mended SDC all 10 registers are timed at one period and the 16 loads (the
+collector's clock gates, the only ones in the early netlist) at two, with hold at
+zero.
+
+Layout
+------
+
+Only the top's RTL and constraints changed, so the lane comes out as run 24's from
+the same inputs, and the top is laid out again from synthesis (run 27). The machine
+that held run 26's build was replaced, so run 27 starts from an empty build at both
+levels.
