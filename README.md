@@ -36,6 +36,15 @@ The setup at global route comes from nets that the global router sends round
 0f23eb2), on the old floorplan and RTL. Every check not yet met stands in
 `signoff/pending`.
 
+Four faults at the top's ports (PREADY during `presetn`, beats taken as
+`mbist_mode` rises, query commands judged on a stale status copy after either
+reset, and a commit after `presetn` in a half-written load) and a scan-enable
+exception wider than its reason were mended in the top's RTL and constraints at
+commit 952f016, each with a bench case that fails on the RTL before it
+(runs/port_faults.rst). The lane's RTL did not change. Run 26's top figures above
+are on the RTL before that commit; run 27 lays out both levels again from an
+empty build on the mended RTL, and its top has not finished.
+
 ## Targets and results
 
 Figures are from the runs named. Run 24 is `make signoff RUN_LABEL="run 24"` on an
@@ -104,7 +113,8 @@ Murphi model needs the Debian package `rumur`, which `make model` does not insta
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, `signoff run --early` on both levels, and `make lef-cutout-test` |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, `signoff run --early` on both levels, `make lef-cutout-test` and `make exception-scope` |
+| `make exception-scope` | the scope of the scan-enable multicycle path in the top's capture and flow SDC on the early netlist: the test controller's registers at one period, the scan-enable loads at two |
 | `make final-lane`, `make views-lane` | the lane to GDS (clock tree, routing, the ECO stage `eco-lane`, fill, final report), then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make place-top`, `make cts-top` ... `make final-top` | the top on the routed lane's views (`LANE_VIEWS_FROM=abstract` starts it on the placed lane's) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, the shift workload's power and IR run of each (`-D workload=-shift -D workload_mode=shift --only power,ir`), and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks` (SLVT share, hold buffers, utilization, `make ir-workloads` and `make pin-cutouts`); the lane's runs go beside the top's flow, and the top's whole run beside its shift run and the netlist and timing checks (about 30 GB at the peak) |
@@ -132,6 +142,12 @@ Closed:
   leave a backward or outside link are refused with PSLVERR. Relays are set per
   lane by its distance in the new floorplan, and the spine lanes' row transfers are
   merged in the spine, with an assertion that at most one sends at a time.
+- The port faults at reset and BIST entry (runs/port_faults.rst): PREADY is low
+  from the moment `presetn` falls, `mbist_mode` closes `s_axis_doc_tready` itself,
+  the APB block's status copy and record of written nodes follow the core across
+  both resets, and the scan-enable exception reaches only the scan-enable loads.
+  Each fault has a bench case that fails on the RTL of commit e0e1238, and `make
+  exception-scope` fails on the old capture SDC.
 - The self-checking testbench: all twelve runs pass on the RTL; the workload, the
   mixed stream and the absent-key query keep 100.00% of input beats, and the mixed
   run asserts 99%. The backpressure run now asks for rows back to back with one
@@ -158,7 +174,14 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top on the new floorplan has reached global route only. CUGR in this
+- The top's mended RTL (commit 952f016) has not been laid out or signed off:
+  every routed top figure in this file is on the RTL before it. The machine's
+  build was lost twice during run 27; run 27 was started again from an empty
+  build on commit e868b6e's tree and had not reached the top when this was
+  written. The lane's sign-off run must also be made again, since the lane's
+  bench runs take the top's RTL; its functional checks (lock, design, bench,
+  coverage, mutants) passed on the mended RTL.
+- The top on the new floorplan is routed with 851 violations left (run 26). CUGR in this
   OpenROAD left M2 out of every route; the flow now gives it the signal layers
   from one level lower, and overflow fell from 14,254 to 348 on the same tree
   (trial 33, commit b3a5aac), and the crossings' ends spread over twelve rows
@@ -205,6 +228,8 @@ message and in the record of the run that follows it. Revision 2 of the plan
 changed the RTL for three such reasons: the mixed-stream run at 95.72% and the
 malformed-trie finding (commit e26fd62), and the global route of the new
 floorplan, whose crossings over the lane under the hub called for the merged spine
-rows (commit c3f5e41, runs/top_floorplan.rst). The merge's assertion was then
+rows (commit c3f5e41, runs/top_floorplan.rst). The faults at the top's ports
+(commit 952f016) were each shown by a bench case that fails on the RTL before it
+(runs/port_faults.rst). The merge's assertion was then
 narrowed twice after the gate-level runs of lane run 22 failed on it (commits 44e1e04
 and 6ce6e2f).
