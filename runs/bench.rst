@@ -273,6 +273,9 @@ wait for room, and the run at commit 7ce4814 had the whole bench. A run at commi
 41001f3 gave the same figures and survivors. The last column is the bench with the
 idle latency case below, run on the RTL of commit 41001f3, which is unchanged in
 the commit that adds the case.
+The mutants run of ``make ci`` on commit d3ffbd5 (``-j 5``, the mended port RTL
+and the port-fault cases) gave 23 of 30 over all modules and 20 of 20 in control,
+with the same survivors: 0, 2, 8, 9, 13, 16 and 27.
 
 ===========================  ============  ============  ==========  ============  =====
 draw                         two-bank RTL  revised RTL,  commit      idle latency  bar

@@ -69,7 +69,7 @@ runs/top_routed.rst.
 | hold at FF | met | lane: +10.9 ps at FF in every mode, shift included (runs 23 and 24, whole run); top: -39.8 ps at global route (trial 39), -59.7 ps routed (run 21) | runs/timing_modes.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | 12 of 12 on the document-store RTL, with the rounds of rows requested back to back | `signoff run --only bench` at both levels |
-| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 of 30 and 18 of 20 (runs 23 and 24); top 23 of 30 and 20 of 20 (the bench with the idle latency case, on the RTL of commit 41001f3) | `signoff run --only mutants`, runs/bench.rst |
+| mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 of 30 and 18 of 20 (runs 23 and 24); top 23 of 30 and 20 of 20 (`make ci` on commit d3ffbd5, the mended port RTL with the port-fault cases) | `signoff run --only mutants`, runs/bench.rst |
 | coverage of lines and branches | 90% | lane 99.6% and 99.3% (runs 23 and 24); top 99.7% and 99.2% (runs/bench.rst) | `signoff run --only coverage` |
 | mixed sizes (8 KB among 512-byte documents) | 99% (locked goal) | 100.00% with the document store (95.72% with two banks) | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
