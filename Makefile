@@ -2,7 +2,8 @@
 
 # Threads of the checks, and of each level's flow. Placement and the clock tree
 # repeat exactly only at a fixed thread count, so each level's count is pinned
-# and held in its stage keys: eight threads at each level.
+# and held in its stage keys: eight threads at each level, and fourteen for the
+# top's detailed routes (TOP_ROUTE_CORES below).
 NUM_CORES  ?= 4
 LANE_CORES ?= 8
 TOP_CORES  ?= 8
@@ -111,8 +112,8 @@ $(eval $(call stage_key,dbmd_cluster,floorplan,$(TOP_CONFIG) $(TOP_HOOKS) $(COMM
 $(eval $(call stage_key,dbmd_cluster,place,$(TOP_CONFIG) $(TOP_HOOKS) $(COMMON_TCL),floorplan))
 $(eval $(call stage_key,dbmd_cluster,cts,$(TOP_BACKEND_CONFIG) $(BACKEND)/clock_tree.tcl $(BACKEND)/clock_repair.tcl $(BACKEND)/top_clock_trunk.tcl $(BACKEND)/top_clock_balance.tcl $(LANE_LIBS) $(LANE_PORTS),place))
 $(eval $(call stage_key,dbmd_cluster,grt,$(TOP_BACKEND_CONFIG) $(BACKEND)/route_prepare.tcl $(BACKEND)/route_status.tcl $(BACKEND)/top_route_status.tcl $(BACKEND)/top_budget.tcl,cts))
-$(eval $(call stage_key,dbmd_cluster,route,$(TOP_BACKEND_CONFIG) $(STAMPS)/route_cores,grt))
-$(eval $(call stage_key,dbmd_cluster,eco,$(TOP_ECO_CONFIG) $(BACKEND)/top_eco.tcl $(STAMPS)/route_cores,route))
+$(eval $(call stage_key,dbmd_cluster,route,$(TOP_BACKEND_CONFIG) $(STAMPS)/top_route_cores,grt))
+$(eval $(call stage_key,dbmd_cluster,eco,$(TOP_ECO_CONFIG) $(BACKEND)/top_eco.tcl $(STAMPS)/top_route_cores,route))
 $(eval $(call stage_key,dbmd_cluster,final,$(TOP_BACKEND_CONFIG) $(BACKEND)/final_report.tcl $(BACKEND)/final_layers.tcl,eco))
 
 # Cell count and area of a synthesized block, for the status file
@@ -159,10 +160,19 @@ ROUTE_CORES ?= 8
 LANE_BACKEND = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/backend.mk
 LANE_ECO = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/dbmd_lane/eco.mk
 
+# The top's detailed route runs alone on the machine, on TOP_ROUTE_CORES threads
+# (its peak was 27.3 GB on eight), which brings the top's route and ECO route
+# within one working session; its keys hold that number.
+TOP_ROUTE_CORES ?= 14
+
 $(STAMPS)/route_cores: FORCE
 	@mkdir -p $(@D)
 	@echo $(ROUTE_CORES) | cmp -s - $@ || echo $(ROUTE_CORES) >$@
-$(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_lane/eco.key $(STAMPS)/dbmd_cluster/route.key $(STAMPS)/dbmd_cluster/eco.key: $(STAMPS)/route_cores
+$(STAMPS)/top_route_cores: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_ROUTE_CORES) | cmp -s - $@ || echo $(TOP_ROUTE_CORES) >$@
+$(STAMPS)/dbmd_lane/route.key $(STAMPS)/dbmd_lane/eco.key: $(STAMPS)/route_cores
+$(STAMPS)/dbmd_cluster/route.key $(STAMPS)/dbmd_cluster/eco.key: $(STAMPS)/top_route_cores
 
 cts-lane: $(STAMPS)/dbmd_lane/cts.done
 $(STAMPS)/dbmd_lane/cts.done: $(STAMPS)/dbmd_lane/cts.key $(STAMPS)/dbmd_lane/place.done
@@ -255,7 +265,7 @@ $(STAMPS)/dbmd_cluster/grt.done: $(STAMPS)/dbmd_cluster/grt.key $(STAMPS)/dbmd_c
 # the one that fill reads
 route-top: $(STAMPS)/dbmd_cluster/route.done
 $(STAMPS)/dbmd_cluster/route.done: $(STAMPS)/dbmd_cluster/route.key $(STAMPS)/dbmd_cluster/grt.done
-	$(TOP_ORFS) $(TOP_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(TOP_ORFS) $(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_before_eco.odb
 	@touch $@
 
@@ -267,7 +277,7 @@ $(STAMPS)/dbmd_cluster/eco.done: $(STAMPS)/dbmd_cluster/eco.key $(STAMPS)/dbmd_c
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_eco_grt.odb
 	$(TOP_ECO_RUN) ECO_PHASE=extract RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(TOP_ECO_RUN) ECO_PHASE=edit RUN_LOG_NAME_STEM=5_2_eco_edit
-	$(TOP_ECO_RUN) ECO_PHASE=route NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=5_2_eco_route
+	$(TOP_ECO_RUN) ECO_PHASE=route NUM_CORES=$(TOP_ROUTE_CORES) RUN_LOG_NAME_STEM=5_2_eco_route
 	$(TOP_ORFS) $(TOP_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
