@@ -9,7 +9,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The steps run side by side, each with its own log, and the last line counts
 # their verdicts, so one failed step does not hide the others.
-CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top lef-cutout-test exception-scope
+CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top lef-cutout-test exception-scope reset-to-ready
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -82,6 +82,24 @@ exception-scope: $(STAMPS)/dbmd_cluster/synth_early.done
 	  else echo "FAIL exception-scope: $$sdc.sdc wrote no report"; tail -n 5 $(EXCEPTION_SCOPE_DIR)/$$sdc.log; status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS exception-scope: capture and flow SDC"; else echo "FAIL exception-scope"; fi; \
+	exit $$status
+
+# No timed path from presetn to PREADY or PSLVERR with test_mode at 0 or at 1
+# (checks/timing/reset_to_ready.tcl), which the flow's SDC relies on when it
+# cuts that path with test_mode free; presetn must still reach the APB
+# registers through the synchronizer's bypass with test_mode at 1
+RESET_TO_READY_DIR := $(BUILD)/checks/reset_to_ready
+RESET_TO_READY_NETLIST ?= $(TOP_EARLY_NETLIST)
+.PHONY: reset-to-ready
+reset-to-ready: $(STAMPS)/dbmd_cluster/synth_early.done
+	@mkdir -p $(RESET_TO_READY_DIR)
+	@rm -f $(RESET_TO_READY_DIR)/report.txt
+	@NETLIST=$(RESET_TO_READY_NETLIST) LIB_FILES='$(EXCEPTION_SCOPE_LIBS)' REPORT=$(RESET_TO_READY_DIR)/report.txt \
+	  timeout 900 sta -no_init -no_splash -exit $(PROJECT_ROOT)/checks/timing/reset_to_ready.tcl \
+	  > $(RESET_TO_READY_DIR)/run.log 2>&1; status=$$?; \
+	if [ -s $(RESET_TO_READY_DIR)/report.txt ]; then grep -E '^(PASS|FAIL|reset-to-ready)' $(RESET_TO_READY_DIR)/report.txt; \
+	else echo "FAIL reset-to-ready: no report"; tail -n 5 $(RESET_TO_READY_DIR)/run.log; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS reset-to-ready"; else echo "FAIL reset-to-ready"; fi; \
 	exit $$status
 
 # The lane's abstract is written with its signal pins cut out of the

@@ -32,6 +32,13 @@ set_false_path -from [get_clocks pclk] -through $apb_out -to [get_clocks clk]
 # case analysis. Left free here, they would be timed as data against 600 um of wire from the bottom edge.
 set_false_path -from [get_ports {test_mode mbist_mode}]
 
+# PREADY and PSLVERR are closed by the APB reset synchronizer's output. In function mode that output
+# falls with the synchronizer's asynchronous clear, which is not a timed arc, and in test mode the PREADY
+# gate's own test_mode input holds the synchronizer's bypass away from PREADY. With test_mode left free
+# here, the bypass from presetn to both ports is timed as if the two legs met, which no mode allows.
+# make reset-to-ready shows on the netlist that no timed path joins them with test_mode at 0 or at 1.
+set_false_path -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]
+
 # The test controller closes every group gate for a core cycle around each change of its scan_en
 # sample, so the sample has two core cycles to reach every scan enable through the scan-enable gate,
 # as in capture. The controller's own registers take it in one cycle.
