@@ -95,6 +95,40 @@ With the mended SDC all 10 registers are timed at one period and the 16 loads (t
 collector's clock gates, the only ones in the early netlist) at two, with hold at
 zero.
 
+The reset's bypass in the flow
+------------------------------
+
+Trial 50 placed the top of the mended RTL (``make grt-top LANE_VIEWS_FROM=abstract
+TOP_CORES=7`` on commit e4a6254, on run 27's placed lane, stopped once the lane's
+views were written) and read setup -3004.3 ps at WC after placement. The two worst
+paths ran from ``presetn`` through the test-mode arm of the APB reset
+synchronizer's bypass mux (``u_apb_reset_sync``) and the mended PREADY gate to
+``apb_pready`` and ``apb_pslverr``, against the one-core-period bound on the
+resets and the 4,000 ps output delay of the APB outputs. The flow's SDC leaves
+``test_mode`` free, so it joins the bypass, which carries ``presetn`` only with
+``test_mode`` at 1, to the PREADY gate's other input, which holds PREADY to its
+register with ``test_mode`` at 1. No mode has that combination: in function mode
+the synchronizer's output falls with its asynchronous clear, which is not a timed
+arc, and each sign-off mode fixes ``test_mode`` by case analysis. The flow's SDC now
+cuts ``presetn`` to those two ports (commit 0aec9ed).
+
+``make reset-to-ready`` (in ``make ci``) is the proof that the cut path belongs to
+no mode. It reads the top's early netlist with no constraints but a bound of its own
+from ``presetn``, and finds no timed path from ``presetn`` to PREADY or PSLVERR with
+``test_mode`` at 0 or at 1, while with ``test_mode`` at 1 ``presetn`` does reach the
+APB block's registers through the bypass (so the search sees the gates). It passes
+on the early netlist and on the flow's synthesized netlist of trial 50. On a copy
+of the early netlist in which PREADY's gate takes the synchronizer's output itself
+(a PREADY gate with no ``test_mode`` term, made by editing one gate's input) it
+fails:
+
+.. code-block:: text
+
+   PASS test_mode at 0: no timed path from presetn to PREADY or PSLVERR
+   FAIL test_mode at 1: 2 timed paths from presetn to PREADY or PSLVERR
+   PASS test_mode at 1: presetn reaches registers through the bypass (10 paths seen)
+   reset-to-ready: 1 failed
+
 Layout
 ------
 

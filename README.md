@@ -113,8 +113,9 @@ Murphi model needs the Debian package `rumur`, which `make model` does not insta
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, `signoff run --early` on both levels, `make lef-cutout-test` and `make exception-scope` |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, `signoff run --early` on both levels, `make lef-cutout-test`, `make exception-scope` and `make reset-to-ready` |
 | `make exception-scope` | the scope of the scan-enable multicycle path in the top's capture and flow SDC on the early netlist: the test controller's registers at one period, the scan-enable loads at two |
+| `make reset-to-ready` | no timed path from `presetn` to PREADY or PSLVERR on the top's early netlist with `test_mode` at 0 or at 1, the proof behind the flow SDC's cut of that path with `test_mode` free |
 | `make final-lane`, `make views-lane` | the lane to GDS (clock tree, routing, the ECO stage `eco-lane`, fill, final report), then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make place-top`, `make cts-top` ... `make final-top` | the top on the routed lane's views (`LANE_VIEWS_FROM=abstract` starts it on the placed lane's) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, the shift workload's power and IR run of each (`-D workload=-shift -D workload_mode=shift --only power,ir`), and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks` (SLVT share, hold buffers, utilization, `make ir-workloads` and `make pin-cutouts`); the lane's runs go beside the top's flow, and the top's whole run beside its shift run and the netlist and timing checks (about 30 GB at the peak) |
