@@ -99,8 +99,8 @@ The reset's bypass in the flow
 ------------------------------
 
 Trial 50 placed the top of the mended RTL (``make grt-top LANE_VIEWS_FROM=abstract
-TOP_CORES=7`` on commit e4a6254, on run 27's placed lane, stopped once the lane's
-views were written) and read setup -3004.3 ps at WC after placement. The two worst
+TOP_CORES=7`` on commit e4a6254, on run 27's placed lane; it stopped at the clock
+tree, which needs the lane's port arrivals that only the views stage writes) and read setup -3004.3 ps at WC after placement. The two worst
 paths ran from ``presetn`` through the test-mode arm of the APB reset
 synchronizer's bypass mux (``u_apb_reset_sync``) and the mended PREADY gate to
 ``apb_pready`` and ``apb_pslverr``, against the one-core-period bound on the
