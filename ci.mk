@@ -11,8 +11,11 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # their verdicts, so one failed step does not hide the others.
 CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top lef-cutout-test exception-scope reset-to-ready
 
+# The top's early netlist, which three steps read, is made once before they start,
+# so that no two of them write it at once; a step still fails if it is missing.
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory $(STAMPS)/dbmd_cluster/synth_early.done > $(CI_OUT)/synth_early.log 2>&1 || echo "early netlist of the top not made (build/ci/synth_early.log)"
 	@for step in $(CI_STEPS); do \
 	  ( if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then echo passed; else echo FAILED; fi \
 	    > $(CI_OUT)/$$step.verdict ) & \
