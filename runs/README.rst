@@ -52,6 +52,10 @@ lane    23     ECO reads hold again on its own wires and    routed      +9.0    
 lane    24     make signoff on an empty build (commit       routed      +9.0     0           +10.9  0         0        50,355
                05aa458, views at b2dc5df with the pin
                cut-outs): repeats run 23
+lane    27     make views-lane on an empty build (commit    routed      +9.0     0           +10.9  0         0        50,355
+               e868b6e, the top's mended port RTL),
+               whole sign-off run: repeats run 24,
+               SIGNOFF PASS
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
 top     3      static straps cut in the flow constraints    placed      -78.2    n/a                               31,615
@@ -179,6 +183,11 @@ top     R26    make final-top on commit c661f7f: R25's      routed,     -2692   
                violations, as trial 46), then the ECO       routed      ECO)
                stage (setup repaired, 2,970 hold buffers,
                851 violations after its route)
+top     50     the mended port RTL on run 27's placed lane  placed      -3004    -95,845                           43,062
+               (LANE_VIEWS_FROM=abstract, 7 threads,
+               stopped at the clock tree): worst paths
+               from presetn through the reset
+               synchronizer's bypass to PREADY
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

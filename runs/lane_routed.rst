@@ -559,3 +559,51 @@ coverage                               lines 99.551%, branches 99.268%
 
 The shift workload's variant (``-D workload=-shift -D workload_mode=shift --only
 power,ir``) gave 16.81 mW and a drop of 0.209% on VDD and 0.265% on VSS.
+
+Run 27: the lane again on an empty build
+----------------------------------------
+
+Run 27 is ``make views-lane RUN_LABEL="run 27"`` in the main checkout on an empty
+build folder, started at 22:52 on commit e868b6e (the top's mended port RTL; the
+lane's RTL and flow are those of run 24). The machine is faster than run 24's: the
+lane took 2 hours 14 minutes from synthesis to its views, against 4 hours 31
+minutes. Every status line repeated run 24's figure for figure:
+
+=====================================  ==========================================
+stage (time of its status line)        run 27
+=====================================  ==========================================
+synthesis (22:55)                      44,414 cells, 13,951 um2 with macros
+placement (23:03)                      setup -31.8 ps at WC, 42,615 cells, 49.2%
+clock tree (23:06)                     setup +16.9 ps, hold +17.3 ps
+global route (23:14)                   setup +14.4 ps at SS, hold +19.6 ps at FF
+ECO edit, route and tune (00:21)       35 cells added; setup +8.5 ps at SS, hold
+                                       -22.0 ps at FF
+ECO mend (01:00)                       19 hold buffers; setup +9.0 ps at SS, hold
+                                       +10.9 ps at FF
+final report (01:04)                   setup +9.0 ps at SS, hold +10.9 ps at FF
+views (01:05 to 01:07)                 440 port registers at 207.6 to 260.0 ps
+                                       after the clock pin at SS; the M4
+                                       obstruction cut into 919 rectangles
+=====================================  ==========================================
+
+The lane's whole sign-off run, ``make signoff-lane SIGNOFF_CORES=7`` on commit
+7b78515, started beside the top's flow at 01:07, passed with the same figures as
+run 24's:
+
+::
+
+  SIGNOFF PASS dbmd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  ==========================================
+figure                                 run 27, whole run
+=====================================  ==========================================
+setup, hold                            +9.0 ps (SS), +10.9 ps (FF), the same in
+                                       func, bist and capture
+power, decode workload                 44.1 mW at TT
+IR drop, decode workload               VDD 0.516%, VSS 0.442% (limit 0.8)
+mutants                                26 of 30, 18 of 20 in control
+coverage                               lines 99.551%, branches 99.268%
+=====================================  ==========================================
+
+The lane's bench takes the top's RTL, so this run is the lane's bench on the mended
+port RTL.
