@@ -64,8 +64,11 @@ if {$phase eq "edit"} {
   repair_design_helper
 
   # Setup is repaired on the worst endpoints only, since the misses of
-  # detoured crossings reach thousands of endpoints
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) -verbose
+  # detoured crossings reach thousands of endpoints. No buffer is removed, as
+  # in the flow's repairs (flow/dbmd_cluster/backend.mk): a crossing's end
+  # buffers sit on the kept crossing wires.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) \
+    -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # Legalization moves only new and resized cells

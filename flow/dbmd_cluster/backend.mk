@@ -19,6 +19,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 12
 export CTS_CLUSTER_DIAMETER   = 25
 export HOLD_SLACK_MARGIN      = 0
+# Timing repair removes no buffer: removing one of a lane crossing's end buffers
+# would join its loads or its driver to the kept crossing wire, which the
+# database refuses (ODB-0373 on hop_net_129 in run 27's clock-tree repair)
+export SKIP_BUFFER_REMOVAL    = 1
 export SKIP_REPORT_METRICS    = 1
 
 # Longest step between two repeaters of the trunk, and the steps from the
