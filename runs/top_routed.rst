@@ -816,3 +816,44 @@ The 851 violations, classified as trial 46's: 563 at the lanes' pin edges (260 a
 lane 1, 130 at lane 3, 94 at lane 4) and 288 over the lanes, of which 194 are M6
 shorts at the lanes' left edges. Shorts of M4 at the pin edges fell from 207 to
 180, of M5 from 135 to 116 and of M6 from 162 to 140.
+
+Run 27: the top of the mended port RTL
+--------------------------------------
+
+Run 27's top is ``make final-top RUN_LABEL="run 27"`` on lane run 27's views
+(runs/lane_routed.rst). Its first start, on commit 7b78515 at 01:07, stopped in
+the clock tree's timing repair:
+
+::
+
+  [ERROR ODB-0373] Attempt to connect iterm to dont_touch net hop_net_129
+
+The repair's buffer removal took out one of a lane crossing's end buffers, which
+joins the buffer's other pin to the kept crossing wire. Runs 25 and 26 did not
+stop on it; in run 27 a crossing lies on the worst path (the core reset's
+test-mode bypass into the core's event counters, ``hop_launch_129`` to
+``hop_land_129``). Since commit 08772df the top's repairs remove no buffer
+(``SKIP_BUFFER_REMOVAL`` in its backend configuration and
+``-skip_buffer_removal`` in the ECO's setup repair). The second start, at 02:00,
+continued from the placed database with these figures:
+
+===============================  ==============================  ===========================
+stage (time of its status line)  run 27                          run 25 (RTL of 4c26f1d)
+===============================  ==============================  ===========================
+synthesis (01:09)                36,738 cells, 119,104 um2
+placement (01:33)                setup -735.4 ps at WC, 42,886   -433.0 ps
+                                 cells, 46.5%
+clock tree (02:08)               setup -145.4 ps, hold -0.1 ps   -143.4 ps, -0.1 ps
+global route (02:11)             setup -3,711.3 ps at SS (TNS    -3,732 ps (TNS -609,406
+                                 -569,169 ps), hold -6.0 ps at   ps), overflow 314
+                                 SS and -27.4 ps at FF,
+                                 overflow 239
+===============================  ==============================  ===========================
+
+The placed worst path is the core reset's test-mode bypass from ``rst_n`` through
+three lane crossings into ``u_core_control/corrected_events[1]`` (-731.4 ps against
+the one-core-period bound on the resets). The flow's SDC holds the scan-enable
+multicycle path as written, ``-from`` the sample ``-through``
+``u_test_control/u_scan_enable_gate/Y`` (read in the written
+``2_floorplan.sdc``). The detailed route started at 02:12 on 14 threads
+(``TOP_ROUTE_CORES``, commit e4a6254).
