@@ -42,8 +42,16 @@ reset, and a commit after `presetn` in a half-written load) and a scan-enable
 exception wider than its reason were mended in the top's RTL and constraints at
 commit 952f016, each with a bench case that fails on the RTL before it
 (runs/port_faults.rst). The lane's RTL did not change. Run 26's top figures above
-are on the RTL before that commit; run 27 lays out both levels again from an
-empty build on the mended RTL, and its top has not finished.
+are on the RTL before that commit. Run 27 lays out both levels again from an
+empty build on the mended RTL: its lane repeats run 24 at every stage and passes
+its whole sign-off run again (SIGNOFF PASS, 29 checks, commit 7b78515;
+runs/lane_routed.rst), and its top reached global route with setup -3.71 ns at SS
+and overflow 239 (run 25: -3.73 ns, 314) and was in detailed routing when this
+was written (runs/top_routed.rst). On the way, the flow's SDC got a cut of the
+path from `presetn` through the reset synchronizer's test-mode bypass to PREADY,
+which no mode has (commit 0aec9ed, with `make reset-to-ready` as its proof), and
+the top's timing repairs stopped removing buffers, one of which sat on a kept
+lane-crossing wire (commit 08772df).
 
 ## Targets and results
 
@@ -175,13 +183,12 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top's mended RTL (commit 952f016) has not been laid out or signed off:
-  every routed top figure in this file is on the RTL before it. The machine's
-  build was lost twice during run 27; run 27 was started again from an empty
-  build on commit e868b6e's tree and had not reached the top when this was
-  written. The lane's sign-off run must also be made again, since the lane's
-  bench runs take the top's RTL; its functional checks (lock, design, bench,
-  coverage, mutants) passed on the mended RTL.
+- The top's mended RTL (commit 952f016) has not been routed to the end or
+  signed off: every routed top figure in this file is on the RTL before it.
+  Run 27's top stands at detailed routing (started 02:12 on 14 threads); its
+  ECO, final stage, the top's sign-off run, `make sim-checks`, `make
+  timing-checks`, `make physical-checks` and `make handoff` remain. The lane's
+  sign-off run was made again on run 27 and passes.
 - The top on the new floorplan is routed with 851 violations left (run 26). CUGR in this
   OpenROAD left M2 out of every route; the flow now gives it the signal layers
   from one level lower, and overflow fell from 14,254 to 348 on the same tree
@@ -215,10 +222,14 @@ Open (each stands in `signoff/pending` with its figure):
   pin access, run 25's top was stopped after its global route, and run 26 routed
   the top and ran its ECO and final stage under make, but `make timing-checks`, `make handoff` and
   the top's sign-off run have not run on the present floorplan. A whole `make signoff` from
-  an empty build takes longer than one working session (the lane about 4.5 hours,
-  the top about 3 hours, the top's sign-off run about 80 minutes). The lane's ECO stage routes the
-  whole lane twice (61 and 70 minutes in run 24), which is most of the lane's
-  4.5 hours; an incremental route of the ECO's nets would shorten it. `make sim-checks` passed on the top's
+  an empty build takes longer than one working session (run 24: the lane about 4.5 hours,
+  the top about 3 hours to global route, the top's sign-off run about 80 minutes;
+  run 27 on a faster machine: the lane 2 hours 14 minutes, its sign-off run 35 minutes,
+  the top 1 hour to global route, and then the top's detailed route and the ECO's,
+  each about 2 to 3 hours in run 26). The top's detailed routes run on 14 threads
+  since commit e4a6254, alone on the machine. The lane's ECO stage routes the
+  whole lane twice (61 and 70 minutes in run 24, 27 and 36 minutes in run 27); an
+  incremental route of the ECO's nets would shorten it. `make sim-checks` passed on the top's
   clock-tree netlist (trial 31) and must run again on the final one.
 
 ## RTL freeze
