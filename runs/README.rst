@@ -56,6 +56,9 @@ lane    27     make views-lane on an empty build (commit    routed      +9.0    
                e868b6e, the top's mended port RTL),
                whole sign-off run: repeats run 24,
                SIGNOFF PASS
+lane    28     make signoff on an empty build of a new      routed      +9.0     0           +10.9  0         0        50,355
+               machine (commit 4609776): repeats run 27,
+               SIGNOFF PASS
 top     1      lane run 3 views, strip region ignored       placed      -3,088   n/a                               30,858
 top     2      dispatcher input registers in the strip      placed      -3,076   n/a                               31,943
 top     3      static straps cut in the flow constraints    placed      -78.2    n/a                               31,615

@@ -607,3 +607,51 @@ coverage                               lines 99.551%, branches 99.268%
 
 The lane's bench takes the top's RTL, so this run is the lane's bench on the mended
 port RTL.
+
+Run 28: the lane once more on an empty build
+--------------------------------------------
+
+Run 28 is ``make signoff RUN_LABEL="run 28" SIGNOFF_CORES=7`` in the main checkout
+on an empty build folder of a new machine, started at 03:50 on commit 4609776 (the
+lane's RTL and flow are those of run 27). A CI run in a clean clone shared the
+machine for its first 20 minutes. The lane took 2 hours 26 minutes from synthesis
+to its views, and every status line repeated run 27's:
+
+=====================================  ==========================================
+stage (time of its status line)        run 28
+=====================================  ==========================================
+synthesis (03:52)                      44,414 cells, 13,951 um2 with macros
+placement (04:01)                      setup -31.8 ps at WC, 42,615 cells, 49.2%
+clock tree (04:05)                     setup +16.9 ps, hold +17.3 ps
+global route (04:14)                   setup +14.4 ps at SS, hold +19.6 ps at FF
+ECO edit, route and tune (05:30)       35 cells added; setup +8.5 ps at SS, hold
+                                       -22.0 ps at FF
+ECO mend (06:10)                       19 hold buffers; setup +9.0 ps at SS, hold
+                                       +10.9 ps at FF
+final report (06:14)                   setup +9.0 ps at SS, hold +10.9 ps at FF
+views (06:15 to 06:17)                 440 port registers at 207.6 to 260.0 ps
+                                       after the clock pin at SS; the M4
+                                       obstruction cut into 919 rectangles
+=====================================  ==========================================
+
+The lane's whole sign-off run (the ``signoff-lane`` step of ``make signoff``,
+beside the top's flow) passed again, and the shift workload's power and IR run
+(``signoff-lane-shift``) passed its two checks:
+
+::
+
+  SIGNOFF PASS dbmd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  ==========================================
+figure (report.json of each run)       run 28
+=====================================  ==========================================
+setup, hold                            +9.0 ps (SS), +10.9 ps (FF), the same in
+                                       func, bist and capture; shift +334.3 ps
+                                       and +10.9 ps
+power, decode workload                 44.1 mW at TT
+IR drop, decode workload               0.516% on the worse rail (limit 0.8)
+power, shift workload                  16.8 mW
+IR drop, shift workload                0.265% on the worse rail
+mutants                                26 of 30, 18 of 20 in control
+coverage                               lines 99.551%, branches 99.268%
+=====================================  ==========================================
