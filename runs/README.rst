@@ -191,6 +191,10 @@ top     50     the mended port RTL on run 27's placed lane  placed      -3004   
                stopped at the clock tree): worst paths
                from presetn through the reset
                synchronizer's bypass to PREADY
+top     R28    make signoff on an empty build (commit       routed,     -2636.6  -255,941    -38.8            678  51,933
+               4609776): the mended port RTL on lane run    ECO
+               28's views, detailed route 790 violations,
+               then the ECO stage
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:
