@@ -57,8 +57,8 @@ runs/README.rst.
 | cells at the top | about 16,000 estimated; about 28,000 planned from the first synthesis | 36,738 synthesized, 42,886 placed, 51,933 routed after the ECO | runs/top_routed.rst |
 | lane outline, 1:1.6 at 50% | die 27,600 to 30,600 um2 (locked goal) | 137.4 x 218.9 um, 30,069 um2, 52.1% (sign-off) | runs/lane_routed.rst |
 | top outline, 3:2 less a quarter, 12 um channels | die at most 540,000 um2 (locked goal) | 898.6 x 598.9 um (538,100 um2) with the lane of run 22; 11.904 um channels | runs/top_floorplan.rst |
-| skew in the core domain across the hierarchy | 100 ps | top: 117.6 ps between the top's registers and the lanes' port registers at SS at the clock tree stage (trial 28, the flow's own figure); `make timing-checks` needs the routed top (run 21: 228.2 ps) | runs/top_floorplan.rst, runs/top_routed.rst |
-| port-register spread | 25 ps | 52.9 ps a lane at SS at the clock tree stage (trial 28), which is the lane's own span of its port registers (207.6 to 260.0 ps after its clock pin, run 23's views) | runs/top_floorplan.rst |
+| skew in the core domain across the hierarchy | 100 ps | 242.0 ps in func at SS (`make timing-checks`): the top's registers at 831.4 to 1,033.7 ps, the lanes' at 885.9 to 1,073.4 ps | runs/top_routed.rst |
+| port-register spread | 25 ps | 202.3 ps at lane 3 in func at SS (`make timing-checks`); the lane's own port registers span 52.4 ps (207.6 to 260.0 ps after its clock pin) | runs/top_routed.rst |
 | hold buffers | under 10% lane, 8% top | lane 7.41% of cell area (run 23), top 5.56% (run 21) | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | lane 27.9% (run 23), top 11.6% (run 21) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | sign-off's check: lane 0.516% (decode) and 0.265% (shift) on the worse rail against 0.8%; top 3.52% on VDD and 3.20% on VSS (decode) against 1.6%, from the bump list, with the top's shift run stopped (below) | runs/lane_routed.rst, runs/ir.rst |
@@ -170,9 +170,14 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   obstructions (runs/top_routed.rst); run 28's have not been classified.
 - Slew at the top: 1,124 pins over 0.32 ns at SS, worst at the lane crossings'
   landing buffers, whose wires are kept out of repair as placement left them.
-- Port skew 61.9 ps at SS against 58.8 (162 of 646 port registers over), clock slew 60.4 ps on 4 pins at TT
-  against 60, and the port-register spread: the lane's own port registers span
-  52.4 ps at SS (207.6 to 260.0 ps after its clock pin).
+- Clocks at the top: port skew 61.9 ps at SS against 58.8 (162 of 646 port
+  registers over) and clock slew 60.4 ps on 4 pins at TT against 60 (sign-off);
+  skew across the hierarchy 242.0 ps against 100 and port-register spread 202.3
+  ps against 25 (`make timing-checks`). The lane's own port registers span 52.4
+  ps.
+- Flat timing with the lanes as netlists (`make timing-checks`): setup -4.01 ns
+  and hold -113.9 ps at SS in func, the hold at lane 5's `bist_mode_q` from the
+  top; shift hold -46.6 ps.
 - IR at the top: 3.52% on VDD and 3.20% on VSS from the bump list at the decode
   workload, against 1.6%; the grid planned by layer is not built (runs/ir.rst).
 - The top's shift workload run (`-D workload=-shift`) stops in its power check:
@@ -182,9 +187,13 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   `+test=shift +shift_ns=20000` (no decode workload before it). The shift test
   before it, which measures all 36 chains three times and checks 83,195 cycles,
   passes, as do `make sim-checks`' flush and the sign-off run's gate-level shift
-  runs, which have no continuous phase. The cause, in the netlist or in the
-  bench's tracking of a chain longer than its measurement windows, has not been
-  found; the top's shift power and IR are therefore not measured.
+  runs, which have no continuous phase. The first wrong bits are those that
+  entered in the tracked shift just before the continuous phase, where the bench
+  drives a new bit every cycle, while its measurement windows hold each bit for
+  four cycles; so either the top's chains take `scan_in` in another cycle than
+  the group-0 pulse that the bench deduces, or the bench tracks them wrongly.
+  The cause has not been found, and the top's shift power and IR are not
+  measured.
 - Mutation testing at the top: 23 of 30 against a bar of 26. The three survivors
   that need a macro fault cannot be reached from the bench: forcing a macro
   output fails the design check, and the mutation runs simulate the flattened
