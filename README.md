@@ -59,9 +59,9 @@ runs/README.rst.
 | top outline, 3:2 less a quarter, 12 um channels | die at most 540,000 um2 (locked goal) | 898.6 x 598.9 um (538,100 um2) with the lane of run 22; 11.904 um channels | runs/top_floorplan.rst |
 | skew in the core domain across the hierarchy | 100 ps | 242.0 ps in func at SS (`make timing-checks`): the top's registers at 831.4 to 1,033.7 ps, the lanes' at 885.9 to 1,073.4 ps | runs/top_routed.rst |
 | port-register spread | 25 ps | 202.3 ps at lane 3 in func at SS (`make timing-checks`); the lane's own port registers span 52.4 ps (207.6 to 260.0 ps after its clock pin) | runs/top_routed.rst |
-| hold buffers | under 10% lane, 8% top | lane 7.41% of cell area (run 23), top 5.56% (run 21) | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | lane 27.9% (run 23), top 11.6% (run 21) | `make slvt-share` |
-| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | sign-off's check: lane 0.516% (decode) and 0.265% (shift) on the worse rail against 0.8%; top 3.52% on VDD and 3.20% on VSS (decode) against 1.6%, from the bump list, with the top's shift run stopped (below) | runs/lane_routed.rst, runs/ir.rst |
+| hold buffers | under 10% lane, 8% top | lane 7.41% of cell area, top 4.96% (`make physical-checks`) | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | lane 27.9%, top 16.9% (`make physical-checks`) | `make slvt-share` |
+| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | sign-off's check: lane 0.516% (decode) and 0.265% (shift) on the worse rail against 0.8%; top 3.52% on VDD and 3.20% on VSS (decode) against 1.6%, from the bump list, with the top's shift run stopped (below); `make ir-workloads` at 1.25 times the power: lane 0.645% (decode) and 0.331% (shift) against 1.0%, top 4.303% (decode) against 2.0%, the top's shift not run | runs/lane_routed.rst, runs/ir.rst |
 | routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (sign-off); top: 678 router violations after the ECO (790 before it), LVS 6 shorts (sign-off), DRC not yet read | runs/lane_routed.rst, runs/top_routed.rst |
 | `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 28 on an empty build: both levels to GDS; lane SIGNOFF PASS (29 checks); the top's sign-off run under way when this was written; the top's shift workload run stops in its power check (below) | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state, scan capture on netlists | pass | `make sim-checks` passes on run 28's final netlists: 36 chains of 1,502 to 2,492 flops flushed in their own phases (40,908 bits compared), BIST on 72 macros with `mbist_fail` low, no unknown on 45 control bits after reset, two capture pulses in every group and 58,041 unloaded bits equal to the RTL's (seed 1); the sign-off run's continuous random shift on the top's netlist fails (Open) | runs/scan_chain_map.rst |
