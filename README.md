@@ -15,12 +15,13 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 4609776) laid out both levels of the present RTL from synthesis to GDS. Its lane
 repeats runs 24 and 27 at every stage and passes its whole sign-off run: SIGNOFF
 PASS with 29 checks, setup +9.0 ps at SS and hold +10.9 ps at FF in every mode
-(runs/lane_routed.rst). Its top is routed with 678 router violations left after
-the ECO stage, and its final report on the extracted database gives setup
--2.64 ns at SS and hold -46.6 ps at SS and -38.8 ps at FF; the worst paths are
-the hub's document relay into lanes 4 and 1, on nets that the global router
-sends round (runs/top_routed.rst, runs/top_floorplan.rst). The top's whole sign-off run was under way when this was written: its setup, hold, slew, clock, LVS and IR checks are open (figures below).
-Every check not yet met stands in `signoff/pending`.
+(runs/lane_routed.rst). Its top is routed with 678 router violations left after the
+ECO stage, and its final report on the extracted database gives setup -2.64 ns at SS
+and hold -46.6 ps at SS and -38.8 ps at FF; the worst paths are the hub's document
+relay into lanes 4 and 1, on nets that the global router sends round
+(runs/top_routed.rst, runs/top_floorplan.rst). The top's whole sign-off run ends
+SIGNOFF OPEN with 21 checks passed: slack, electrical, clocks, routing, DRC, LVS,
+IR, mutants and the record are open, each in `signoff/pending`.
 
 ![routed top, run 28](runs/dbmd_cluster_routed_run28.png)
 
@@ -62,8 +63,8 @@ runs/README.rst.
 | hold buffers | under 10% lane, 8% top | lane 7.41% of cell area, top 4.96% (`make physical-checks`) | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | lane 27.9%, top 16.9% (`make physical-checks`) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | sign-off's check: lane 0.516% (decode) and 0.265% (shift) on the worse rail against 0.8%; top 3.52% on VDD and 3.20% on VSS (decode) against 1.6%, from the bump list, with the top's shift run stopped (below); `make ir-workloads` at 1.25 times the power: lane 0.645% (decode) and 0.331% (shift) against 1.0%, top 4.303% (decode) against 2.0%, the top's shift not run | runs/lane_routed.rst, runs/ir.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (sign-off); top: 678 router violations after the ECO (790 before it), LVS 6 shorts (sign-off), DRC not yet read | runs/lane_routed.rst, runs/top_routed.rst |
-| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 28 on an empty build: both levels to GDS; lane SIGNOFF PASS (29 checks); the top's sign-off run under way when this was written; the top's shift workload run stops in its power check (below) | runs/lane_routed.rst, runs/top_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (sign-off); top: 678 router violations after the ECO (790 before it); sign-off: routing 4 of 16 rules, DRC 3 of 6 rules on 1,080 of 5,400 windows (M6 and M5 bends, one V6 spacing), LVS 6 shorts | runs/lane_routed.rst, runs/top_routed.rst |
+| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 28 on an empty build: both levels to GDS; lane SIGNOFF PASS (29 checks); the top's whole sign-off run SIGNOFF OPEN with 21 checks passed; `make sim-checks` passes, `make timing-checks` and `make physical-checks` fail on the items in Open, `make handoff` writes its 22 files; the top's shift workload run stops in its power check (below) | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state, scan capture on netlists | pass | `make sim-checks` passes on run 28's final netlists: 36 chains of 1,502 to 2,492 flops flushed in their own phases (40,908 bits compared), BIST on 72 macros with `mbist_fail` low, no unknown on 45 control bits after reset, two capture pulses in every group and 58,041 unloaded bits equal to the RTL's (seed 1); the sign-off run's continuous random shift on the top's netlist fails (Open) | runs/scan_chain_map.rst |
 
 ## Layout of the repository
@@ -150,12 +151,15 @@ Closed:
   (one corner a session, clock ports undriven), the netlist, SPEF and the flat SDC
   of each mode for both levels, with a manifest that marks every view resting on the
   typical-only SRAM models as an estimate. The top's abstract leaves the notch free
-  on every layer. It was tried on run 22e's lane and run 21's top only, since the
-  present top is not routed. Integration notes are in doc/integration.rst.
+  on every layer. `make handoff RUN_LABEL="run 28"` wrote its 22 files from run
+  28's routed databases, which are not signed off at the top. Integration notes
+  are in doc/integration.rst.
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
 
-- The top is not signed off. Run 28's top sign-off run: under way when this was written; its open checks are slack, electrical, clocks, LVS, IR and mutants, and its DRC and routing checks had not ended.
+- The top is not signed off. Run 28's whole sign-off run of the top: SIGNOFF OPEN,
+  21 checks passed; open: mutants, routing, IR, DRC, LVS, slack, clocks,
+  electrical and the record.
 - Setup at the top: -2.64 ns at SS after the ECO (run 28). The worst paths are the
   hub's document relay into lanes 4 and 1, on broadcast nets of three or more pins
   that span lane 4 from side to side, whose Steiner branch between the two lanes
@@ -164,8 +168,8 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   stop repair after global routing (RSZ-0074), so the ECO stage repairs on the
   extracted routed top, and its detailed route takes the whole top again (32
   minutes on 14 threads in run 28).
-- Routing at the top: 678 router violations after the ECO and 6 LVS shorts
-  (run 28). Run 26's 851 were classified: two thirds at the lanes' pin edges and
+- Routing at the top: 678 router violations after the ECO, 4 of 16 routing
+  rules, 3 of 6 DRC rules in the sampled windows and 6 LVS shorts (run 28). Run 26's 851 were classified: two thirds at the lanes' pin edges and
   the rest over the lanes, nearly all shorts of top wires with the lanes'
   obstructions (runs/top_routed.rst); run 28's have not been classified.
 - Slew at the top: 1,124 pins over 0.32 ns at SS, worst at the lane crossings'
@@ -198,10 +202,12 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   that need a macro fault cannot be reached from the bench: forcing a macro
   output fails the design check, and the mutation runs simulate the flattened
   design, in which a macro has no pin to force.
-- A whole `make signoff` from an empty build takes most of a working session
-  (run 28: 5 h 50 min to the top's sign-off run; the lane 2 h 26 min, the top 2 h
-  21 min, its sign-off run about 80 min). The lane's ECO stage routes the whole
-  lane twice; an incremental route of the ECO's nets would shorten it.
+- A whole `make signoff` from an empty build takes most of a working session:
+  run 28 took 2 h 26 min for the lane, 2 h 21 min for the top to its final
+  report, and 1 h 46 min for the top's sign-off run, whose DRC windows are most
+  of it. The lane's ECO stage routes the whole lane twice, and the top's ECO
+  routes the whole top again; an incremental route of the ECO's nets would
+  shorten both.
 
 ## RTL freeze
 
