@@ -194,7 +194,8 @@ top     50     the mended port RTL on run 27's placed lane  placed      -3004   
 top     R28    make signoff on an empty build (commit       routed,     -2636.6  -255,941    -38.8            678  51,933
                4609776): the mended port RTL on lane run    ECO
                28's views, detailed route 790 violations,
-               then the ECO stage
+               then the ECO stage; sign-off run SIGNOFF
+               OPEN, 21 checks passed
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:
