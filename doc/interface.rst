@@ -199,9 +199,12 @@ effect, when the staged node has any of these:
 
 Later chunk nodes of a key, the ones reached through cont, carry last = 1 and no
 links (specification, Queries), so they add no link. The APB block records which
-nodes were written and the highest link of every accepted write. An accepted begin
-and a core reset clear the record, and ``presetn`` keeps it, so a commit after an
-APB reset is judged on every write since the begin.
+nodes were written and the highest link of each write. A write enters the record
+when the core acknowledges it, at the end of its crossing. An accepted begin and a
+core reset clear the record, and ``presetn`` keeps it, so a commit after an APB
+reset is judged on every write since the begin that the core acknowledged. A write
+that ``presetn`` cuts off before that acknowledge counts as not written, whether or
+not it reached the core, so the node must be written again before a commit.
 The links of a write are child when kids = 1, the chain's last node when klen > KW,
 and i + 1 when last = 0.
 A node written again with a lower link leaves the higher one in the record. With N

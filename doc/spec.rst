@@ -509,15 +509,16 @@ reset          minimum length      effect
                                    arrives. Meanwhile it refuses commands and BIST
                                    starts with PSLVERR, and it abandons a command in
                                    flight with STATUS.cmd_error.
-``presetn``    50 ns (5 pclk,      Clears the APB registers (staged node, INJECT,
-               43 core cycles)     IRQ_ENABLE and IRQ_STATUS), but keeps the copy of
-                                   the core state and the record of written nodes, so
-                                   commands are judged on the core's state at once. The
-                                   core goes on decoding with its committed query. A
-                                   command that the core has already taken completes
-                                   without a command-done interrupt (interface, Requests
-                                   that meet). An injection that has already reached
-                                   the core still applies to the next document.
+``presetn``    50 ns (5 pclk,      Clears the APB registers (QUERY_CFG, staged node,
+               43 core cycles)     INJECT, IRQ_ENABLE and IRQ_STATUS), but keeps the
+                                   copy of the core state and the record of written
+                                   nodes, so commands are judged on the core's state at
+                                   once. The core goes on decoding with its committed
+                                   query. A command that the core has already taken
+                                   completes without a command-done interrupt
+                                   (interface, Requests that meet). An injection that
+                                   has already reached the core still applies to the
+                                   next document.
 =============  ==================  ======================================================
 
 The lengths cover the two-flop synchronizer and the sampling of the other domain's

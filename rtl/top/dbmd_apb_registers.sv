@@ -235,6 +235,7 @@ module dbmd_apb_registers
   logic [6:0]  written_top;
   logic [6:0]  link_top;
   logic        commit_refused;
+  logic [6:0]  command_link_top;
 
   // The nodes written are exactly 0 to N-1 when written + 1 is a power of two
   assign commit_refused = written != 64'd0 &&
@@ -325,8 +326,19 @@ module dbmd_apb_registers
     end
   end
 
+  // Highest link plus one of the node write being sent, held beside the
+  // sender's copy of the command as the sender holds its data
+  always_ff @(posedge clk) begin
+    if (command_start) begin
+      command_link_top <= node_link_top;
+    end
+  end
+
   // Record of the loaded nodes, cleared by an accepted begin and by a core
-  // reset. The APB reset leaves it, as it leaves the nodes in the core.
+  // reset. The APB reset leaves it, as it leaves the nodes in the core. A node
+  // write counts only once the core has acknowledged it, since the APB reset
+  // can lose a command before it reaches the core; a write that reached the
+  // core in a transfer that the APB reset cut short counts as not written.
   always_ff @(posedge clk) begin
     if (core_in_reset) begin
       written <= 64'd0;
@@ -336,13 +348,13 @@ module dbmd_apb_registers
       written <= 64'd0;
       written_top <= 7'd0;
       link_top <= 7'd0;
-    end else if (command_start && command_bits[1]) begin
-      written[node_address] <= 1'b1;
-      if (7'(node_address) + 7'd1 > written_top) begin
-        written_top <= 7'(node_address) + 7'd1;
+    end else if (command_done && command.write) begin
+      written[command.address] <= 1'b1;
+      if (7'(command.address) + 7'd1 > written_top) begin
+        written_top <= 7'(command.address) + 7'd1;
       end
-      if (node_link_top > link_top) begin
-        link_top <= node_link_top;
+      if (command_link_top > link_top) begin
+        link_top <= command_link_top;
       end
     end
   end
