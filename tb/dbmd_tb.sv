@@ -773,14 +773,19 @@ module dbmd_tb;
     endtask
 
     task automatic commit_load(dbmd_query q, int ncols);
-      bit [31:0] s;
       string refusal;
-      dbmd_query live;
       try_commit(ncols, refusal);
       if (refusal != "") begin
         fail($sformatf("commit of a built query is refused by the model: %s", refusal));
         return;
       end
+      take_commit(q, ncols);
+    endtask
+
+    // Model side of an accepted commit
+    task automatic take_commit(dbmd_query q, int ncols);
+      bit [31:0] s;
+      dbmd_query live;
       live = new();
       live.width = q.width;
       live.ncols = ncols;
@@ -2132,6 +2137,7 @@ module dbmd_tb;
       commands_after_core_reset(q);
       commands_after_apb_reset(q);
       commit_across_presetn();
+      node_write_across_presetn();
     endtask
 
     // Drops presetn in the middle of the access cycle of a transfer and holds it low
@@ -2317,6 +2323,86 @@ module dbmd_tb;
       commit_load(second, second.ncols);
       for (int i = 0; i < 16; i++) send(make_packet(letter_doc(), $sformatf("document of keys a and b %0d", i), 10));
       wait_rows(20000, "documents after the load across presetn");
+    endtask
+
+    // presetn after QUERY_CMD.write of the last node of a load has been answered
+    // without PSLVERR. The write counts only once the core acknowledges it, and the
+    // acknowledge cannot be back in the cycle after the access cycle (n + 2), so a
+    // commit after a fall there must be refused. From n + 3 on it may be back, and an
+    // accepted commit must then load the new query whole. Each position starts from
+    // keys a00 to a09, so a lost node 9 shows as a null column for b09. A position is
+    // the pclk cycle counted from the setup cycle n and the time after its opening edge.
+    task automatic node_write_across_presetn();
+      int fall_cycle[14] = '{2, 2, 2, 3, 3, 4, 5, 6, 7, 7, 7, 8, 8, 12};
+      real fall_ns[14] = '{0.1, 5.0, 9.8, 0.1, 5.0, 5.0, 5.0, 5.0, 0.1, 5.0, 9.8, 0.1, 5.0, 5.0};
+      dbmd_query first;
+      dbmd_query second;
+      bytes_t doc;
+      bit [31:0] s;
+      bit [31:0] d;
+      bit refused;
+      string position;
+      string refusal;
+      string refused_at;
+      string accepted_at;
+      first = letter_query("a");
+      second = letter_query("b");
+      put_element(doc, T_INT32, text("b09"), le_bytes(32'h99, 4));
+      refused_at = "";
+      accepted_at = "";
+
+      foreach (fall_cycle[p]) begin
+        position = $sformatf("n+%0d at %0.1f ns", fall_cycle[p], fall_ns[p]);
+        load_query(first);
+        begin_load();
+        write_range(second, 0, 8);
+
+        // last node and presetn
+        stage_node(second.node[9], 9);
+        wait_status(32'h1 << S_BUSY, 0, 40, "before the last node write", s);
+        apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_WRITE, d, refused);
+        if (refused) fail($sformatf("node write before presetn in %s: refused, expected accepted", position));
+        #(real'(fall_cycle[p] - 2) * PCLK_NS + fall_ns[p] - EDGE_MARGIN_NS);
+        apb_reset_begin();
+        #(5.0 * PCLK_NS);
+        presetn = 1'b1;
+        ->pins_changed;
+
+        // commit straight after the release
+        wait_status((32'h1 << S_LOADING) | (32'h1 << S_BUSY), 32'h1 << S_LOADING, 40,
+                    $sformatf("loading after presetn in %s", position), s);
+        apb_write(A_QUERY_CFG, 32'd10);
+        apb_transfer(1, A_QUERY_CMD, 32'h1 << CMD_COMMIT, d, refused);
+        if (refused) begin
+          refused_at = {refused_at, (refused_at == "") ? "" : ", ", position};
+          refusal = load_record.commit_refusal();
+          if (refusal == "") fail($sformatf("presetn in %s: the model accepts a commit without node 9", position));
+          apb_cycles(30);
+          expect_reg(A_STATUS, {8'h0, 8'(cur_epoch), 16'h1 << S_LOADING},
+                     (32'h1 << S_BUSY) | (32'h1 << S_LOADING) | 32'h00FF_0000,
+                     $sformatf("STATUS after a commit refused across presetn in %s", position));
+          write_good_node(second.node[9], 9);
+          commit_load(second, second.ncols);
+        end else begin
+          accepted_at = {accepted_at, (accepted_at == "") ? "" : ", ", position};
+          if (fall_cycle[p] == 2)
+            fail($sformatf("node write lost to presetn in cycle n+2 (%0.1f ns in): commit accepted, expected refused",
+                           fall_ns[p]));
+
+          // An accepted commit counts the write as acknowledged, so every row must come from b00 to b09
+          dut_trie[9] = second.node[9];
+          load_record.record(second.node[9], 9, key_width);
+          refusal = load_record.commit_refusal();
+          if (refusal != "")
+            fail($sformatf("presetn in %s: the model refuses the whole of keys b00 to b09: %s", position, refusal));
+          take_commit(second, second.ncols);
+        end
+
+        send(make_packet(doc, $sformatf("document of b09 after presetn in %s", position)));
+        wait_rows(20000, $sformatf("document of b09 after presetn in %s", position));
+      end
+      $display("resets: node write across presetn, commit refused for %s and accepted for %s",
+               (refused_at == "") ? "none" : refused_at, (accepted_at == "") ? "none" : accepted_at);
     endtask
 
     // Pulses rst_n, presetn or both at the minimum length from the current time.
