@@ -136,3 +136,38 @@ Only the top's RTL and constraints changed, so the lane comes out as run 24's fr
 the same inputs, and the top is laid out again from synthesis (run 27). The machine
 that held run 26's build was replaced, so run 27 starts from an empty build at both
 levels.
+
+A node write lost to ``presetn``
+--------------------------------
+
+On the RTL of commit 50e132d the APB block entered a ``QUERY_CMD.write`` in its
+record of written nodes when it accepted the transfer. The command then waits a
+pclk cycle in its sender before the request rises, and ``presetn`` in that cycle
+resets the sender, so the core never wrote the node while the record, which
+``presetn`` keeps, still counted it. A commit with no further write was accepted,
+and the tries held the new query's nodes 0 to 8 and the old query's node 9. Since
+commit ee8bbd8 a write enters the record at the end of its handshake, with its
+highest link held from the start of the transfer. A write that ``presetn`` cuts off
+before the acknowledge counts as not written, even when it reached the core.
+
+The bench's ``resets`` run got the case (``node_write_across_presetn``): query
+``a00`` to ``a09`` committed, nodes 0 to 8 of ``b00`` to ``b09`` written, node 9's
+write answered without PSLVERR, then ``presetn`` for 5 pclk cycles from 14
+positions between the cycle after the access cycle (n+2) and n+12, a commit, and a
+document holding only ``b09``. With the bench of commit e3314a5, built by hand with
+Verilator on each RTL:
+
+==========  ==========================================================================
+RTL         result of ``+test=resets``
+==========  ==========================================================================
+50e132d     BENCH FAIL, 9 errors: ``node write lost to presetn in cycle n+2 (0.1 ns
+            in): commit accepted, expected refused``, the same at 5.0 and 9.8 ns, and
+            for each the row of ``b09`` with its column null. The commit was accepted
+            at all 14 positions.
+ee8bbd8     BENCH PASS, 368 rows, 0 errors, 112.0 us simulated (41.9 us before). The
+            commit is refused from n+2 to n+7 and accepted from n+8, where the
+            rows come from ``b00`` to ``b09`` whole.
+==========  ==========================================================================
+
+Only the top's RTL changed, so run 29 keeps run 28's lane and lays out the top
+again from synthesis.

@@ -25,12 +25,13 @@ IR, mutants and the record are open, each in `signoff/pending`.
 
 ![routed top, run 28](runs/dbmd_cluster_routed_run28.png)
 
-The top's RTL and constraints carry the mends of four faults at its ports
+The top's RTL and constraints carry the mends of five faults at its ports
 (PREADY during `presetn`, beats taken as `mbist_mode` rises, query commands
-judged on a stale status copy after either reset, and a commit after `presetn`
-in a half-written load) and of a scan-enable exception wider than its reason,
-each with a bench case that fails on the RTL of commit e0e1238
-(runs/port_faults.rst). The flow's SDC cuts the path from `presetn` through the
+judged on a stale status copy after either reset, a commit after `presetn`
+in a half-written load, and a node write that `presetn` cut off before it reached
+the core still counted as written) and of a scan-enable exception wider than its
+reason, each with a bench case that fails on the RTL before its mend, commit
+e0e1238 or, for the lost node write, 50e132d (runs/port_faults.rst). The flow's SDC cuts the path from `presetn` through the
 reset synchronizer's test-mode bypass to PREADY, which no mode has (`make
 reset-to-ready` is its proof), and the top's timing repairs remove no buffer,
 since one of them sat on a kept lane-crossing wire.
@@ -127,9 +128,11 @@ Closed:
 - The port faults at reset and BIST entry (runs/port_faults.rst): PREADY is low
   from the moment `presetn` falls, `mbist_mode` closes `s_axis_doc_tready` itself,
   the APB block's status copy and record of written nodes follow the core across
-  both resets, and the scan-enable exception reaches only the scan-enable loads.
-  Each fault has a bench case that fails on the RTL of commit e0e1238, and `make
-  exception-scope` fails on the old capture SDC.
+  both resets, a node write enters that record only once the core has acknowledged
+  it, and the scan-enable exception reaches only the scan-enable loads. Each fault
+  has a bench case that fails on the RTL of commit e0e1238 (the node write lost to
+  `presetn` on commit 50e132d), and `make exception-scope` fails on the old capture
+  SDC.
 - The self-checking testbench: all its runs pass on the RTL; the workload, the
   mixed stream and the absent-key query keep 100.00% of input beats, and the mixed
   run asserts 99%. The backpressure run asks for rows back to back with one
