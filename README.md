@@ -222,6 +222,7 @@ malformed-trie finding (commit e26fd62), and the global route of the new
 floorplan, whose crossings over the lane under the hub called for the merged spine
 rows (commit c3f5e41, runs/top_floorplan.rst). The faults at the top's ports
 (commit 952f016) were each shown by a bench case that fails on the RTL before it
-(runs/port_faults.rst). The merge's assertion was then
+(runs/port_faults.rst), as was the node write lost to `presetn` (commit ee8bbd8,
+its case failing on commit 50e132d). The merge's assertion was then
 narrowed twice after the gate-level runs of lane run 22 failed on it (commits 44e1e04
 and 6ce6e2f).
