@@ -66,9 +66,12 @@ if {$phase eq "edit"} {
   # Setup is repaired on the worst endpoints only, since the misses of
   # detoured crossings reach thousands of endpoints. No buffer is removed, as
   # in the flow's repairs (flow/dbmd_cluster/backend.mk): a crossing's end
-  # buffers sit on the kept crossing wires.
+  # buffers sit on the kept crossing wires. No gate is cloned either, since
+  # this OpenROAD's clone move ties the clone's input to the original's net
+  # without checking dont_touch, and a clone of a landing buffer stops the
+  # session on its kept crossing wire (ODB-0373).
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) \
-    -skip_buffer_removal -verbose
+    -skip_buffer_removal -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # Legalization moves only new and resized cells
