@@ -655,3 +655,15 @@ IR drop, shift workload                0.265% on the worse rail
 mutants                                26 of 30, 18 of 20 in control
 coverage                               lines 99.551%, branches 99.268%
 =====================================  ==========================================
+
+Run 29: the lane's sign-off run again
+-------------------------------------
+
+Run 29 changed only the top's RTL, so ``make signoff RUN_LABEL="run 29"`` (commit
+ee8bbd8) found run 28's lane database and views current by their stage keys and
+built nothing for the lane. Its sign-off run and its shift workload run were made
+again on them and passed again (15:22 to 16:01):
+
+::
+
+  SIGNOFF PASS dbmd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
