@@ -196,6 +196,13 @@ top     R28    make signoff on an empty build (commit       routed,     -2636.6 
                28's views, detailed route 790 violations,
                then the ECO stage; sign-off run SIGNOFF
                OPEN, 21 checks passed
+top     R29    the node-write mend (commit ee8bbd8) on run  routed,     -2833.9  -353,315    -17.0            734  52,949
+               28's lane; the ECO stopped on gate cloning   ECO
+               at a kept crossing wire, then make
+               final-top on 692f940 (cloning skipped):
+               detailed route 852 violations, then the
+               ECO stage; sign-off run open, 20 checks
+               passed before its DRC windows
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

@@ -12,18 +12,21 @@ times, and the top `dbmd_cluster`. An offload chip carries four clusters.
 
 **Status: the lane is signed off on the present tree, the top is not.** Run 28
 (`make signoff RUN_LABEL="run 28"` on an empty build of a new machine, commit
-4609776) laid out both levels of the present RTL from synthesis to GDS. Its lane
-repeats runs 24 and 27 at every stage and passes its whole sign-off run: SIGNOFF
-PASS with 29 checks, setup +9.0 ps at SS and hold +10.9 ps at FF in every mode
-(runs/lane_routed.rst). Its top is routed with 678 router violations left after the
-ECO stage, and its final report on the extracted database gives setup -2.64 ns at SS
-and hold -46.6 ps at SS and -38.8 ps at FF; the worst paths are the hub's document
-relay into lanes 4 and 1, on nets that the global router sends round
-(runs/top_routed.rst, runs/top_floorplan.rst). The top's whole sign-off run ends
-SIGNOFF OPEN with 21 checks passed: slack, electrical, clocks, routing, DRC, LVS,
-IR, mutants and the record are open, each in `signoff/pending`.
+4609776) laid out both levels from synthesis to GDS, and its lane passes its whole
+sign-off run: SIGNOFF PASS with 29 checks, setup +9.0 ps at SS and hold +10.9 ps at
+FF in every mode (runs/lane_routed.rst). Run 29 kept that lane, whose RTL has not
+changed since, passed its sign-off run again on it, and laid out the top again from
+synthesis after the APB block's mend of the node-write record (commit ee8bbd8; the
+top's ECO script as of commit 692f940). Run 29's top is routed with 734 router
+violations left after the ECO stage, and its final report on the extracted database
+gives setup -2.83 ns at SS and hold -36.6 ps at SS and -17.0 ps at FF; the worst
+paths are the hub's document relay into lanes 4 and 1, on nets that the global
+router sends round (runs/top_routed.rst, runs/top_floorplan.rst). In the top's whole
+sign-off run 20 checks passed and slack, electrical, clocks, routing, LVS, IR and
+mutants are open, each in `signoff/pending`; its DRC windows were still running when
+this was written, so DRC, the record and the final verdict of run 29 are not given.
 
-![routed top, run 28](runs/dbmd_cluster_routed_run28.png)
+![routed top, run 29](runs/dbmd_cluster_routed_run29.png)
 
 The top's RTL and constraints carry the mends of five faults at its ports
 (PREADY during `presetn`, beats taken as `mbist_mode` rises, query commands
@@ -38,17 +41,20 @@ since one of them sat on a kept lane-crossing wire.
 
 ## Targets and results
 
-Figures are from run 28 unless another run is named: `make signoff RUN_LABEL="run
-28" SIGNOFF_CORES=7` on an empty build of a new machine, started on commit 4609776
-(the RTL, constraints and flow of the present commit). Top figures marked "sign-off"
-come from the top's whole sign-off run in it; figures of the top's flow are its own
-reports. Earlier runs are in runs/lane_routed.rst, runs/top_routed.rst and
+Lane figures are from run 28: `make signoff RUN_LABEL="run 28" SIGNOFF_CORES=7` on
+an empty build of a new machine, started on commit 4609776, whose lane RTL,
+constraints and flow are those of the present commit. Top figures are from run 29:
+`make signoff RUN_LABEL="run 29" SIGNOFF_CORES=7` started on commit ee8bbd8 and
+stopped in the top's ECO stage, then `make final-top` and the top's sign-off steps
+on commit 692f940, the RTL, constraints and flow of the present commit
+(runs/top_routed.rst, Run 29). Top figures marked "sign-off" come from the top's
+whole sign-off run in it; figures of the top's flow are its own reports. Earlier runs are in runs/lane_routed.rst, runs/top_routed.rst and
 runs/README.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: +9.0 ps at SS in every mode (sign-off); top: -2.637 ns at SS in func (sign-off, 657 endpoints, 246.9 ns in all), the hub's document relay into lanes 4 and 1 | runs/lane_routed.rst, runs/top_routed.rst |
-| hold at FF | met | lane: +10.9 ps at FF in every mode, shift included (sign-off); top: -38.8 ps at FF (99 endpoints) and -46.6 ps at SS (16), lane 6's row relay stages (sign-off) | runs/lane_routed.rst, runs/top_routed.rst |
+| clock period at SS, 0.63 V, 100 C | 1.176 ns (850 MHz) | lane: +9.0 ps at SS in every mode (sign-off); top: -2.834 ns at SS in func (sign-off, 788 endpoints, 307.5 ns in all), the hub's document relay into lanes 4 and 1, and -12.0 ps at `s_axis_doc_tready` from the core reset synchronizer | runs/lane_routed.rst, runs/top_routed.rst |
+| hold at FF | met | lane: +10.9 ps at FF in every mode, shift included (sign-off); top: -17.0 ps at FF (82 endpoints) and -18.4 ps at SS (13), lane 6's row relay stages and lane 7's document relay (sign-off; the flow's report gives -36.6 ps at SS on `apb_pwdata` inputs) | runs/lane_routed.rst, runs/top_routed.rst |
 | input beats accepted, sustained workload | 99% (one beat a cycle, 27.2 GB/s) | 100.00% | bench `+test=workload` |
 | testbench runs on the RTL | all pass | lane 15 and top 16 items of the sign-off bench check pass, with the port-fault cases | `signoff run --only bench` at both levels |
 | mutants caught (all modules, control) | 26 of 30, 14 of 20 | lane 26 of 30 and 18 of 20; top 23 of 30 and 20 of 20 (both in their sign-off runs) | `signoff run --only mutants`, runs/bench.rst |
@@ -56,17 +62,17 @@ runs/README.rst.
 | mixed sizes (8 KB among 512-byte documents) | 99% (locked goal) | 100.00% with the document store (95.72% with two banks) | bench `+test=mixed` |
 | mostly absent query keys | reported | 100.00% | bench `+test=absent` |
 | cells per lane | about 29,000 estimated; about 41,000 planned from the first synthesis | 44,414 synthesized, 50,355 after the ECO | runs/lane_routed.rst |
-| cells at the top | about 16,000 estimated; about 28,000 planned from the first synthesis | 36,738 synthesized, 42,886 placed, 51,933 routed after the ECO | runs/top_routed.rst |
+| cells at the top | about 16,000 estimated; about 28,000 planned from the first synthesis | 36,670 synthesized, 43,112 placed, 52,949 routed after the ECO (run 29) | runs/top_routed.rst |
 | lane outline, 1:1.6 at 50% | die 27,600 to 30,600 um2 (locked goal) | 137.4 x 218.9 um, 30,069 um2, 52.1% (sign-off) | runs/lane_routed.rst |
 | top outline, 3:2 less a quarter, 12 um channels | die at most 540,000 um2 (locked goal) | 898.6 x 598.9 um (538,100 um2) with the lane of run 22; 11.904 um channels | runs/top_floorplan.rst |
-| skew in the core domain across the hierarchy | 100 ps | 242.0 ps in func at SS (`make timing-checks`): the top's registers at 831.4 to 1,033.7 ps, the lanes' at 885.9 to 1,073.4 ps | runs/top_routed.rst |
-| port-register spread | 25 ps | 202.3 ps at lane 3 in func at SS (`make timing-checks`); the lane's own port registers span 52.4 ps (207.6 to 260.0 ps after its clock pin) | runs/top_routed.rst |
-| hold buffers | under 10% lane, 8% top | lane 7.41% of cell area, top 4.96% (`make physical-checks`) | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | lane 27.9%, top 16.9% (`make physical-checks`) | `make slvt-share` |
-| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | sign-off's check: lane 0.516% (decode) and 0.265% (shift) on the worse rail against 0.8%; top 3.52% on VDD and 3.20% on VSS (decode) against 1.6%, from the bump list, with the top's shift run stopped (below); `make ir-workloads` at 1.25 times the power: lane 0.645% (decode) and 0.331% (shift) against 1.0%, top 4.303% (decode) against 2.0%, the top's shift not run | runs/lane_routed.rst, runs/ir.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (sign-off); top: 678 router violations after the ECO (790 before it); sign-off: routing 4 of 16 rules, DRC 3 of 6 rules on 1,080 of 5,400 windows (M6 and M5 bends, one V6 spacing), LVS 6 shorts | runs/lane_routed.rst, runs/top_routed.rst |
-| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 28 on an empty build: both levels to GDS; lane SIGNOFF PASS (29 checks); the top's whole sign-off run SIGNOFF OPEN with 21 checks passed; `make sim-checks` passes, `make timing-checks` and `make physical-checks` fail on the items in Open, `make handoff` writes its 22 files; the top's shift workload run stops in its power check (below) | runs/lane_routed.rst, runs/top_routed.rst |
-| chain flush, BIST, four-state, scan capture on netlists | pass | `make sim-checks` passes on run 28's final netlists: 36 chains of 1,502 to 2,492 flops flushed in their own phases (40,908 bits compared), BIST on 72 macros with `mbist_fail` low, no unknown on 45 control bits after reset, two capture pulses in every group and 58,041 unloaded bits equal to the RTL's (seed 1); the sign-off run's continuous random shift on the top's netlist fails (Open) | runs/scan_chain_map.rst |
+| skew in the core domain across the hierarchy | 100 ps | 251.1 ps in capture and 239.9 ps in func at SS (`make timing-checks`, run 29): in func the top's registers at 906.7 to 1,089.3 ps, the lanes' at 908.9 to 1,146.6 ps | runs/top_routed.rst |
+| port-register spread | 25 ps | 177.0 ps at lane 5 in func at SS (`make timing-checks`, run 29); the lane's own port registers span 52.4 ps (207.6 to 260.0 ps after its clock pin) | runs/top_routed.rst |
+| hold buffers | under 10% lane, 8% top | lane 7.41% of cell area, top 5.63% (`make physical-checks`, run 29's top) | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | lane 27.9%, top 14.3% (`make physical-checks`, run 29's top) | `make slvt-share` |
+| static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | sign-off's check: lane 0.516% (decode) and 0.265% (shift) on the worse rail against 0.8%; top 3.40% on VDD and 3.17% on VSS (decode, run 29) against 1.6%, from the bump list, with the top's shift run stopped (below); `make ir-workloads` at 1.25 times the power: lane 0.645% (decode) and 0.331% (shift) against 1.0%, top 4.153% (decode, run 29) against 2.0%, the top's shift not run | runs/lane_routed.rst, runs/ir.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (sign-off); top (run 29): 734 router violations after the ECO (852 before it); sign-off: routing 4 of 16 rules, LVS 6 shorts, DRC not ended when this was written (run 28: 3 of 6 rules on 1,080 of 5,400 windows, M6 and M5 bends and one V6 spacing) | runs/lane_routed.rst, runs/top_routed.rst |
+| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 28 on an empty build: both levels to GDS; lane SIGNOFF PASS (29 checks). Run 29 on run 28's lane: lane SIGNOFF PASS again; the top to GDS after a stop in its ECO stage (runs/top_routed.rst, Run 29); the top's whole sign-off run open (20 checks passed before its DRC windows, which had not ended when this was written); `make sim-checks` passes, `make timing-checks` and `make physical-checks` fail on the items in Open, `make handoff` writes its 22 files; the top's shift workload run stops in its power check (below) | runs/lane_routed.rst, runs/top_routed.rst |
+| chain flush, BIST, four-state, scan capture on netlists | pass | `make sim-checks` passes on run 28's lane and run 29's top netlists: 36 chains of 1,502 to 2,494 flops flushed in their own phases (40,973 bits compared), BIST on 72 macros with `mbist_fail` low, no unknown on 45 control bits after reset, two capture pulses in every group and 58,048 unloaded bits equal to the RTL's (seed 1); the sign-off run's continuous random shift on the top's netlist fails (Open) | runs/scan_chain_map.rst |
 
 ## Layout of the repository
 
@@ -139,8 +145,9 @@ Closed:
   lane asked twice in a row, which catches a collector that re-requests a lane
   early or assigns a merged row to the wrong request (runs/bench.rst).
 - The lane: SIGNOFF PASS in its whole sign-off run (29 checks), in runs 23, 24, 27
-  and 28, the last on an empty build of the present tree (runs/lane_routed.rst).
-- The top laid out to GDS on the present RTL, constraints and flow (run 28), with
+  and 28, the last on an empty build of the present tree, and again in run 29 on run
+  28's lane (runs/lane_routed.rst).
+- The top laid out to GDS on the present RTL, constraints and flow (run 29), with
   its whole sign-off run made; what it leaves open is below.
 - The lane's abstract with its 459 signal pins cut out of the M4 obstruction, one
   pitch round each, and the minimum width as the obstruction's design rule width,
@@ -154,39 +161,46 @@ Closed:
   (one corner a session, clock ports undriven), the netlist, SPEF and the flat SDC
   of each mode for both levels, with a manifest that marks every view resting on the
   typical-only SRAM models as an estimate. The top's abstract leaves the notch free
-  on every layer. `make handoff RUN_LABEL="run 28"` wrote its 22 files from run
-  28's routed databases, which are not signed off at the top. Integration notes
+  on every layer. `make handoff RUN_LABEL="run 29"` wrote its 22 files from run
+  28's routed lane and run 29's routed top, which is not signed off. Integration notes
   are in doc/integration.rst.
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
 
-- The top is not signed off. Run 28's whole sign-off run of the top: SIGNOFF OPEN,
-  21 checks passed; open: mutants, routing, IR, DRC, LVS, slack, clocks,
-  electrical and the record.
-- Setup at the top: -2.64 ns at SS after the ECO (run 28). The worst paths are the
+- The top is not signed off. Run 29's whole sign-off run of the top: 20 checks
+  passed; open: mutants, routing, IR, LVS, slack, clocks and electrical; its DRC
+  windows, the record and its verdict had not ended when this was written (run 28's
+  DRC: 3 of 6 rules on 1,080 windows).
+- Setup at the top: -2.83 ns at SS after the ECO (run 29; run 28 -2.64 ns on the RTL
+  before the node-write mend, with no change to the floorplan or the flow). The worst paths are the
   hub's document relay into lanes 4 and 1, on broadcast nets of three or more pins
   that span lane 4 from side to side, whose Steiner branch between the two lanes
   CUGR sends round the die; buffers of their own for a lane's loads made every
   trial worse (trials 34 to 38 and 40 to 44, runs/top_floorplan.rst). CUGR's routes
   stop repair after global routing (RSZ-0074), so the ECO stage repairs on the
   extracted routed top, and its detailed route takes the whole top again (32
-  minutes on 14 threads in run 28).
-- Routing at the top: 678 router violations after the ECO, 4 of 16 routing
-  rules, 3 of 6 DRC rules in the sampled windows and 6 LVS shorts (run 28). Run 26's 851 were classified: two thirds at the lanes' pin edges and
-  the rest over the lanes, nearly all shorts of top wires with the lanes'
-  obstructions (runs/top_routed.rst); run 28's have not been classified.
-- Slew at the top: 1,124 pins over 0.32 ns at SS, worst at the lane crossings'
-  landing buffers, whose wires are kept out of repair as placement left them.
-- Clocks at the top: port skew 61.9 ps at SS against 58.8 (162 of 646 port
-  registers over) and clock slew 60.4 ps on 4 pins at TT against 60 (sign-off);
-  skew across the hierarchy 242.0 ps against 100 and port-register spread 202.3
-  ps against 25 (`make timing-checks`). The lane's own port registers span 52.4
-  ps.
-- Flat timing with the lanes as netlists (`make timing-checks`): setup -4.01 ns
-  and hold -113.9 ps at SS in func, the hold at lane 5's `bist_mode_q` from the
-  top; shift hold -46.6 ps.
-- IR at the top: 3.52% on VDD and 3.20% on VSS from the bump list at the decode
-  workload, against 1.6%; the grid planned by layer is not built (runs/ir.rst).
+  minutes on 14 threads in run 29). The ECO's setup repair clones no gate, since
+  this OpenROAD's clone move ties a clone's input to a kept crossing wire and
+  stops (run 29).
+- Routing at the top: 734 router violations after the ECO, 4 of 16 routing
+  rules and 6 LVS shorts (run 29); run 28 had 678, and 3 of 6 DRC rules in the
+  sampled windows. Run 26's 851 were classified: two thirds at the lanes' pin edges
+  and the rest over the lanes, nearly all shorts of top wires with the lanes'
+  obstructions (runs/top_routed.rst); those of runs 28 and 29 have not been
+  classified.
+- Slew at the top: 1,140 pins over 0.32 ns at SS, worst at wire buffers beside the
+  lane crossings, whose wires are kept out of repair as placement left them, and 2
+  pins over the capacitance limit (run 29).
+- Clocks at the top: port skew 63.1 ps at SS against 58.8 (1 of 646 port registers
+  over; sign-off, run 29); skew across the hierarchy 251.1 ps against 100 and
+  port-register spread 177.0 ps against 25 (`make timing-checks`). The lane's own
+  port registers span 52.4 ps.
+- Flat timing with the lanes as netlists (`make timing-checks`, run 29): setup
+  -4.26 ns at SS in func, hold -74.1 ps at SS and -75.5 ps at FF at lane 5's
+  `bist_mode_q` from the top; shift hold -62.9 ps at FF.
+- IR at the top: 3.40% on VDD and 3.17% on VSS from the bump list at the decode
+  workload, against 1.6% (run 29); the grid planned by layer is not built
+  (runs/ir.rst).
 - The top's shift workload run (`-D workload=-shift`) stops in its power check:
   on the top's final netlist, the bench's continuous random shift (20 us after
   the shift test) reads wrong bits on the top's own chains 33 to 35 from about
@@ -200,7 +214,9 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   four cycles; so either the top's chains take `scan_in` in another cycle than
   the group-0 pulse that the bench deduces, or the bench tracks them wrongly.
   The cause has not been found, and the top's shift power and IR are not
-  measured.
+  measured. These figures are run 28's; run 29's new top netlist fails the same
+  way (4,956 errors on chains 33 to 35 of 2,483 flops, from 110.05 us of the
+  run), and its chains were not measured further.
 - Mutation testing at the top: 23 of 30 against a bar of 26. The three survivors
   that need a macro fault cannot be reached from the bench: forcing a macro
   output fails the design check, and the mutation runs simulate the flattened
