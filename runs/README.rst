@@ -201,8 +201,8 @@ top     R29    the node-write mend (commit ee8bbd8) on run  routed,     -2833.9 
                at a kept crossing wire, then make
                final-top on 692f940 (cloning skipped):
                detailed route 852 violations, then the
-               ECO stage; sign-off run open, 20 checks
-               passed before its DRC windows
+               ECO stage; sign-off run SIGNOFF OPEN,
+               21 checks passed
 ======  =====  ===========================================  ==========  =======  ==========  =====  ========  ===  ======
 
 Records:

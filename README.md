@@ -21,10 +21,9 @@ top's ECO script as of commit 692f940). Run 29's top is routed with 734 router
 violations left after the ECO stage, and its final report on the extracted database
 gives setup -2.83 ns at SS and hold -36.6 ps at SS and -17.0 ps at FF; the worst
 paths are the hub's document relay into lanes 4 and 1, on nets that the global
-router sends round (runs/top_routed.rst, runs/top_floorplan.rst). In the top's whole
-sign-off run 20 checks passed and slack, electrical, clocks, routing, LVS, IR and
-mutants are open, each in `signoff/pending`; its DRC windows were still running when
-this was written, so DRC, the record and the final verdict of run 29 are not given.
+router sends round (runs/top_routed.rst, runs/top_floorplan.rst). The top's whole
+sign-off run ends SIGNOFF OPEN with 21 checks passed: slack, electrical, clocks,
+routing, DRC, LVS, IR, mutants and the record are open, each in `signoff/pending`.
 
 ![routed top, run 29](runs/dbmd_cluster_routed_run29.png)
 
@@ -70,8 +69,8 @@ runs/README.rst.
 | hold buffers | under 10% lane, 8% top | lane 7.41% of cell area, top 5.63% (`make physical-checks`, run 29's top) | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | lane 27.9%, top 14.3% (`make physical-checks`, run 29's top) | `make slvt-share` |
 | static IR at 1.25 times power | under 3% per rail, shared 1.0% lane and 2.0% top at 1.25 times | sign-off's check: lane 0.516% (decode) and 0.265% (shift) on the worse rail against 0.8%; top 3.40% on VDD and 3.17% on VSS (decode, run 29) against 1.6%, from the bump list, with the top's shift run stopped (below); `make ir-workloads` at 1.25 times the power: lane 0.645% (decode) and 0.331% (shift) against 1.0%, top 4.153% (decode, run 29) against 2.0%, the top's shift not run | runs/lane_routed.rst, runs/ir.rst |
-| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (sign-off); top (run 29): 734 router violations after the ECO (852 before it); sign-off: routing 4 of 16 rules, LVS 6 shorts, DRC not ended when this was written (run 28: 3 of 6 rules on 1,080 of 5,400 windows, M6 and M5 bends and one V6 spacing) | runs/lane_routed.rst, runs/top_routed.rst |
-| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 28 on an empty build: both levels to GDS; lane SIGNOFF PASS (29 checks). Run 29 on run 28's lane: lane SIGNOFF PASS again; the top to GDS after a stop in its ECO stage (runs/top_routed.rst, Run 29); the top's whole sign-off run open (20 checks passed before its DRC windows, which had not ended when this was written); `make sim-checks` passes, `make timing-checks` and `make physical-checks` fail on the items in Open, `make handoff` writes its 22 files; the top's shift workload run stops in its power check (below) | runs/lane_routed.rst, runs/top_routed.rst |
+| routing, DRC, LVS | clean | lane: 0 router violations, routing, DRC and LVS pass (sign-off); top (run 29): 734 router violations after the ECO (852 before it); sign-off: routing 4 of 16 rules, DRC 3 of 7 rules on 1,080 of 5,400 windows (M6 and M5 bends, V2 corner and V6 spacing), LVS 6 shorts | runs/lane_routed.rst, runs/top_routed.rst |
+| `make signoff` from a clean checkout | every level to GDS, sign-off in every mode, the project's checks | run 28 on an empty build: both levels to GDS; lane SIGNOFF PASS (29 checks). Run 29 on run 28's lane: lane SIGNOFF PASS again; the top to GDS after a stop in its ECO stage (runs/top_routed.rst, Run 29); the top's whole sign-off run SIGNOFF OPEN with 21 checks passed; `make sim-checks` passes, `make timing-checks` and `make physical-checks` fail on the items in Open, `make handoff` writes its 22 files; the top's shift workload run stops in its power check (below) | runs/lane_routed.rst, runs/top_routed.rst |
 | chain flush, BIST, four-state, scan capture on netlists | pass | `make sim-checks` passes on run 28's lane and run 29's top netlists: 36 chains of 1,502 to 2,494 flops flushed in their own phases (40,973 bits compared), BIST on 72 macros with `mbist_fail` low, no unknown on 45 control bits after reset, two capture pulses in every group and 58,048 unloaded bits equal to the RTL's (seed 1); the sign-off run's continuous random shift on the top's netlist fails (Open) | runs/scan_chain_map.rst |
 
 ## Layout of the repository
@@ -167,10 +166,9 @@ Closed:
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
 
-- The top is not signed off. Run 29's whole sign-off run of the top: 20 checks
-  passed; open: mutants, routing, IR, LVS, slack, clocks and electrical; its DRC
-  windows, the record and its verdict had not ended when this was written (run 28's
-  DRC: 3 of 6 rules on 1,080 windows).
+- The top is not signed off. Run 29's whole sign-off run of the top: SIGNOFF OPEN,
+  21 checks passed; open: mutants, routing, IR, DRC, LVS, slack, clocks,
+  electrical and the record.
 - Setup at the top: -2.83 ns at SS after the ECO (run 29; run 28 -2.64 ns on the RTL
   before the node-write mend, with no change to the floorplan or the flow). The worst paths are the
   hub's document relay into lanes 4 and 1, on broadcast nets of three or more pins
@@ -183,8 +181,8 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   this OpenROAD's clone move ties a clone's input to a kept crossing wire and
   stops (run 29).
 - Routing at the top: 734 router violations after the ECO, 4 of 16 routing
-  rules and 6 LVS shorts (run 29); run 28 had 678, and 3 of 6 DRC rules in the
-  sampled windows. Run 26's 851 were classified: two thirds at the lanes' pin edges
+  rules, 3 of 7 DRC rules in the sampled windows and 6 LVS shorts (run 29); run 28
+  had 678. Run 26's 851 were classified: two thirds at the lanes' pin edges
   and the rest over the lanes, nearly all shorts of top wires with the lanes'
   obstructions (runs/top_routed.rst); those of runs 28 and 29 have not been
   classified.
