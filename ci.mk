@@ -9,7 +9,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The steps run side by side, each with its own log, and the last line counts
 # their verdicts, so one failed step does not hide the others.
-CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top lef-cutout-test exception-scope reset-to-ready
+CI_STEPS := ci-lock ci-function-lane ci-function-top ci-flow-checks ci-early-top lef-cutout-test exception-scope reset-to-ready metal-gaps-test
 
 # The top's early netlist, which three steps read, is made once before they start,
 # so that no two of them write it at once; a step still fails if it is missing.
@@ -112,3 +112,26 @@ reset-to-ready: $(STAMPS)/dbmd_cluster/synth_early.done
 lef-cutout-test:
 	PROJECT_ROOT=$(PROJECT_ROOT) LEF_TEST_DIR=$(BUILD)/lef_cutout_test \
 	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/flow/backend/lef_cutout_test.tcl
+
+# The metal gap deck (checks/physical/metal_gaps.drc) on two small layouts: a
+# line end 12 nm from a wire on each of M1 to M3 must fail on each layer, and
+# the same at 18 nm must pass
+METAL_GAPS_TEST_DIR := $(BUILD)/checks/metal_gaps_test
+.PHONY: metal-gaps-test
+metal-gaps-test:
+	@rm -rf $(METAL_GAPS_TEST_DIR) && mkdir -p $(METAL_GAPS_TEST_DIR)
+	python3 -B checks/physical/metal_gaps_fixture.py $(METAL_GAPS_TEST_DIR)
+	@status=0; for layout in short_gap legal_gap; do \
+	  timeout 300 klayout -b -r checks/physical/metal_gaps.drc -rd input=$(METAL_GAPS_TEST_DIR)/$$layout.gds -rd top_cell=gaps \
+	    -rd report=$(METAL_GAPS_TEST_DIR)/$$layout.lyrdb -rd threads=1 > $(METAL_GAPS_TEST_DIR)/$$layout.log 2>&1 || status=1; \
+	  python3 -B checks/physical/metal_gaps.py $(METAL_GAPS_TEST_DIR)/$$layout.lyrdb --level $$layout > $(METAL_GAPS_TEST_DIR)/$$layout.txt; \
+	  echo "$$layout exit $$?" >> $(METAL_GAPS_TEST_DIR)/$$layout.txt; cat $(METAL_GAPS_TEST_DIR)/$$layout.txt; \
+	done; \
+	for rule in M1.S.1 M2.S.1 M3.S.1; do \
+	  grep -q "^FAIL metal-gaps short_gap $$rule: 1 gap under 18 nm" $(METAL_GAPS_TEST_DIR)/short_gap.txt || { echo "FAIL metal-gaps-test: $$rule not flagged on short_gap"; status=1; }; \
+	done; \
+	grep -q '^short_gap exit 1$$' $(METAL_GAPS_TEST_DIR)/short_gap.txt || { echo "FAIL metal-gaps-test: short_gap not failed"; status=1; }; \
+	grep -q '^PASS metal-gaps legal_gap$$' $(METAL_GAPS_TEST_DIR)/legal_gap.txt && grep -q '^legal_gap exit 0$$' $(METAL_GAPS_TEST_DIR)/legal_gap.txt \
+	  || { echo "FAIL metal-gaps-test: legal_gap not passed"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "PASS metal-gaps-test"; else echo "FAIL metal-gaps-test"; fi; \
+	exit $$status

@@ -1,5 +1,6 @@
 # Physical targets that signoff does not measure: SLVT share, hold buffers,
-# utilization and static IR for each workload
+# utilization, static IR for each workload, the lane's pin cut-outs and metal
+# gaps at short edges
 
 PHYSICAL_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PHYSICAL_CHECKS := $(PHYSICAL_ROOT)/checks/physical
@@ -33,7 +34,7 @@ IR_WORKLOADS        ?= decode shift
 
 PHYSICAL_OPENROAD = timeout 1800 openroad -threads 2 -no_init -no_splash -exit
 
-.PHONY: slvt-share hold-buffer-share utilization ir-workloads physical-checks ir-pictures pin-cutouts
+.PHONY: slvt-share hold-buffer-share utilization ir-workloads physical-checks ir-pictures pin-cutouts metal-gaps
 
 # $(call physical_run,script,level,database,settings): one check on one level;
 # a miss is counted and the next level still runs
@@ -94,10 +95,10 @@ pin-cutouts:
 
 physical-checks:
 	@failed=0; \
-	for target in slvt-share hold-buffer-share utilization ir-workloads pin-cutouts; do \
+	for target in slvt-share hold-buffer-share utilization ir-workloads pin-cutouts metal-gaps; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
 	done; \
-	echo "physical checks: $$failed of 5 targets failed"; \
+	echo "physical checks: $$failed of 6 targets failed"; \
 	test $$failed -eq 0
 
 # The maps committed to runs/, from the last ir-workloads run on final data
@@ -107,3 +108,22 @@ ir-pictures:
 	    cp $(PHYSICAL_OUT)/ir_$${level}_$$workload.png $(PHYSICAL_ROOT)/runs/ || exit 1; \
 	  done; \
 	done
+
+# Gaps under 18 nm on M1 to M3 over the whole die, at edges of every length
+PHYSICAL_LANE_GDS  ?= $(PHYSICAL_ROOT)/build/flow/results/asap7/dbmd_lane/base/6_final.gds
+PHYSICAL_TOP_GDS   ?= $(PHYSICAL_ROOT)/build/flow/results/asap7/dbmd_cluster/base/6_final.gds
+METAL_GAPS_THREADS ?= 4
+
+# $(call metal_gaps_run,top cell,GDS,folder)
+metal_gaps_run = if timeout 3600 klayout -b -r $(PHYSICAL_CHECKS)/metal_gaps.drc -rd input=$(2) -rd top_cell=$(1) \
+	    -rd report=$(3)/metal_gaps_$(1).lyrdb -rd threads=$(METAL_GAPS_THREADS) > $(3)/metal_gaps_$(1).log 2>&1; then \
+	  python3 -B $(PHYSICAL_CHECKS)/metal_gaps.py $(3)/metal_gaps_$(1).lyrdb --level $(1) > $(3)/metal_gaps_$(1).txt; \
+	  status=$$?; cat $(3)/metal_gaps_$(1).txt; \
+	else echo "FAIL metal-gaps $(1): the deck stopped (see $(3)/metal_gaps_$(1).log)"; status=1; fi; \
+	test $$status -eq 0 || failed=$$((failed + 1));
+
+metal-gaps:
+	@mkdir -p $(PHYSICAL_OUT); rm -f $(PHYSICAL_OUT)/metal_gaps_*; failed=0; \
+	$(call metal_gaps_run,dbmd_lane,$(PHYSICAL_LANE_GDS),$(PHYSICAL_OUT)) \
+	$(call metal_gaps_run,dbmd_cluster,$(PHYSICAL_TOP_GDS),$(PHYSICAL_OUT)) \
+	test $$failed -eq 0

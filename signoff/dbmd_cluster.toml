@@ -21,6 +21,10 @@ synth = "build/flow/results/asap7/dbmd_cluster/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/dbmd_cluster/base/6_final.odb"
 gds = "build/flow/results/asap7/dbmd_cluster/base/6_final.gds"
 
+# Metal gaps at short edges, which the flow's deck does not report
+[decks]
+own = ["checks/physical/metal_gaps.drc"]
+
 # Modes
 [[mode]]
 name = "func"
