@@ -2533,13 +2533,15 @@ module dbmd_tb;
       @(core_drive);
       mbist_mode = 1'b1;
       ->pins_changed;
+      start_cycle = cycle;
       // mbist_mode is static, so documents are offered only once it has settled
       core_cycles(10);
       send_flat(4, 8, 0, "document offered in bist mode");
       core_cycles(30);
       wait_status((32'h1 << S_BIST_BUSY) | (32'h1 << S_BIST_DONE), 32'h1 << S_BIST_BUSY, 12, "STATUS during BIST", s);
       wait_bist_done(20000, "BIST", took);
-      $display("bist: first run done after %0d cycles", took + 40);
+      first_run = int'(cycle - start_cycle);
+      $display("bist: first run done after %0d cycles", first_run);
       wait_status((32'h1 << S_BIST_BUSY) | (32'h1 << S_BIST_DONE) | (32'h1 << S_BIST_FAIL), 32'h1 << S_BIST_DONE, 12,
                   "STATUS after BIST", s);
       expect_reg(A_BIST_FAIL0, 0, '1, "BIST_FAIL0");
@@ -2555,7 +2557,6 @@ module dbmd_tb;
         rerun++;
       end
       if (mbist_done) fail("mbist_done stays high after BIST_CTRL.start");
-      first_run = took + 40;
       start_cycle = cycle - rerun;
       core_cycles(1000);
       apb_write(A_BIST_CTRL, 32'h1);
@@ -2579,12 +2580,88 @@ module dbmd_tb;
       ->pins_changed;
       core_cycles(20);
       foreach (dut_trie[i]) dut_trie[i] = 0;
+      bist_left_mid_run(first_run);
       load_query(q);
       send_flat(20, 8, 10, "document after BIST");
       wait_rows(20000, "after BIST");
       $display("bist: %0d rows", rows_received);
 
       document_at_bist_entry();
+    endtask
+
+    // BIST left part-way through up (w0) has zeroed the trie below the address that
+    // it reached and kept the loaded nodes from there on. A commit with no node
+    // written keeps that trie, so the keys of nodes 32 to 35 and 60 to 63 show
+    // whether BIST wrote the upper half of the trie.
+    task automatic bist_left_mid_run(int run_cycles);
+      dbmd_query full;
+      bytes_t key;
+      bytes_t d;
+      bit [31:0] s;
+      longint rise;
+      int step;
+      int start;
+      int drop;
+      int lowest;
+      int highest;
+
+      // one root list of 64 leaves
+      full = new();
+      full.ncols = 32;
+      full.node_count = MAX_NODES;
+      for (int n = 0; n < MAX_NODES; n++) begin
+        key = number_key(n);
+        foreach (key[b]) full.node[n][8 * b +: 8] = key[b];
+        full.node[n][N_KLEN +: 8] = 8'(key.size());
+        full.node[n][N_LAST] = (n == MAX_NODES - 1);
+        full.node[n][N_LEAF] = 1'b1;
+        full.node[n][N_COL +: 5] = 5'(n % 32);
+      end
+      load_query(full);
+      wait_status(32'h1 << S_IDLE, 32'h1 << S_IDLE, 100, "idle before BIST left mid-run", s);
+
+      // enter bist mode
+      if (!mbist_done) fail("mbist_done low before BIST left mid-run");
+      @(core_drive);
+      mbist_mode = 1'b1;
+      ->pins_changed;
+      rise = cycle;
+      while (mbist_done && cycle - rise < 20) @(core_drive);
+      if (mbist_done) fail("mbist_done stays high after mbist_mode rose");
+      start = int'(cycle - rise);
+
+      // Both edges of mbist_mode reach the macros by the same path, and the run has
+      // issued its first write by the time mbist_done falls. Leaving bist mode drop
+      // cycles after the rise therefore stops up (w0) after (drop - start) / step to
+      // drop / step writes, which must fall between 36 and 60.
+      step = run_cycles / 2560;
+      drop = 48 * step + start / 2;
+      lowest = (step == 0) ? 0 : (drop - start + step - 1) / step;
+      highest = (step == 0) ? 0 : (drop + step - 1) / step;
+      if (lowest < 36 || highest > 60)
+        fail($sformatf("a BIST run of %0d cycles with mbist_done low %0d cycles after the rise leaves no cycle at which to leave bist mode with 36 to 60 trie addresses written",
+                       run_cycles, start));
+
+      // leave it during up (w0)
+      while (cycle - rise < drop) @(core_drive);
+      mbist_mode = 1'b0;
+      ->pins_changed;
+      for (int i = 0; i < 40 && !mbist_done && !mbist_fail; i++) @(core_drive);
+      if (mbist_done || mbist_fail)
+        fail($sformatf("mbist_done %0d and mbist_fail %0d after BIST was left mid-run", mbist_done, mbist_fail));
+      wait_status((32'h1 << S_BIST_BUSY) | (32'h1 << S_BIST_DONE) | (32'h1 << S_BIST_FAIL), 0, 12, "STATUS after BIST left mid-run", s);
+      $display("bist: left %0d cycles after the rise (run %0d cycles, %0d a step, mbist_done low after %0d), trie written below address %0d to %0d",
+               drop, run_cycles, step, start, lowest, highest);
+
+      // commit with no node written
+      begin_load();
+      for (int n = 0; n < (lowest + highest) / 2; n++) dut_trie[n] = 0;
+      commit_load(full, 32);
+
+      // keys at both ends of the upper half
+      for (int n = 32; n < MAX_NODES; n++) if (n < 36 || n >= 60) put_element(d, T_INT32, number_key(n), random_bytes(4));
+      send(make_packet(d, "keys of trie nodes 32 to 35 and 60 to 63 after BIST left mid-run", 0, 0));
+      wait_rows(2000, "BIST left mid-run");
     endtask
 
     // An 8 KB document offered in the cycle in which mbist_mode rises must wait
