@@ -42,8 +42,9 @@ CI_SIGNOFF_CORES ?= 5
 ci-function-lane:
 	signoff run $(LANE_TOML) --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/lane
 
+# The top also plants its [[fault]] entries, each of which its bench must catch
 ci-function-top:
-	signoff run $(TOP_TOML) --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/cluster
+	signoff run $(TOP_TOML) --only $(CI_CHECKS),faults -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/cluster
 
 # The lane's constraints and taps on the database that ci-flow placed
 ci-early-lane:

@@ -25,6 +25,11 @@ gds = "build/flow/results/asap7/dbmd_cluster/base/6_final.gds"
 [decks]
 own = ["checks/physical/metal_gaps.drc"]
 
+# Faults that the bench must catch
+[[fault]]
+patch = "signoff/faults/bist_trie_half.patch"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"

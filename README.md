@@ -100,17 +100,19 @@ Murphi model needs the Debian package `rumur`, which `make model` does not insta
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane through global placement with its floorplan and scan check, `signoff run --early` on both levels, `make lef-cutout-test`, `make exception-scope` and `make reset-to-ready` |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` on both levels (and faults on the top), the lane through global placement with its floorplan and scan check, `signoff run --early` on both levels, `make lef-cutout-test`, `make exception-scope`, `make reset-to-ready` and `make metal-gaps-test` |
 | `make exception-scope` | the scope of the scan-enable multicycle path in the top's capture and flow SDC on the early netlist: the test controller's registers at one period, the scan-enable loads at two |
 | `make reset-to-ready` | no timed path from `presetn` to PREADY or PSLVERR on the top's early netlist with `test_mode` at 0 or at 1, the proof behind the flow SDC's cut of that path with `test_mode` free |
 | `make final-lane`, `make views-lane` | the lane to GDS (clock tree, routing, the ECO stage `eco-lane`, fill, final report), then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make place-top`, `make cts-top` ... `make final-top` | the top on the routed lane's views (`LANE_VIEWS_FROM=abstract` starts it on the placed lane's) |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the shift workload's power and IR run of each (`-D workload=-shift -D workload_mode=shift --only power,ir`), and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks` (SLVT share, hold buffers, utilization, `make ir-workloads` and `make pin-cutouts`); the lane's runs go beside the top's flow, and the top's whole run beside its shift run and the netlist and timing checks (about 30 GB at the peak) |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the shift workload's power and IR run of each (`-D workload=-shift -D workload_mode=shift --only power,ir`), and the project's checks: `make sim-checks`, `make timing-checks`, `make physical-checks` (SLVT share, hold buffers, utilization, `make ir-workloads`, `make pin-cutouts` and `make metal-gaps`); the lane's runs go beside the top's flow, and the top's whole run beside its shift run and the netlist and timing checks (about 30 GB at the peak) |
 | `make bumps` | the top's bump feed points for the IR check (`signoff/dbmd_cluster_bumps.toml`) |
 | `make handoff` | the hand-off views of both levels and their manifest in build/handoff, from the routed databases (`RUN_LABEL` names the run); `make signoff` ends with it |
 | `make mode-table` | setup and hold by mode and corner and each workload's IR from the last sign-off reports (runs/timing_modes.rst) |
 | `make model` | the Murphi models |
 | `make lef-cutout-test` | the test of the abstracts' pin cut-outs on a small block (one of `make ci`) |
+| `make metal-gaps` | gaps under 18 nm between M1, M2 or M3 edges of any length, over the whole GDS of each level (checks/physical/metal_gaps.drc, which the sign-off runs also use on their DRC windows) |
+| `make metal-gaps-test` | the metal gap deck on a 12 nm gap at a line end on each of M1 to M3, which must fail on each layer, and on the same at 18 nm, which must pass (one of `make ci`) |
 
 `.ci/run` installs what the checks need and calls `make ci`.
 
