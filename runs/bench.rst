@@ -53,16 +53,32 @@ run                               what it checks                                
 ``+test=reset_min``               both resets at their minimum length, alone    64 offsets of each of three reset
                                   and together, from a random state and in      kinds
                                   each cycle of a begin's crossing
-``+test=bist``                    March C- in bist mode, a rerun, start         2,578 cycles a run
-                                  refused outside bist mode, documents held
-                                  off, an 8 KB document offered as mbist_mode
-                                  rises and held until the query is loaded
-                                  again
+``+test=bist``                    March C- in bist mode, a rerun, start         2,596 cycles a run from the rise
+                                  refused outside bist mode, documents held     of ``mbist_mode``; left 49 cycles
+                                  off, bist mode left in up (w0) and a commit   after the rise, trie written below
+                                  with no node written, an 8 KB document        address 46 to 49
+                                  offered as mbist_mode rises and held until
+                                  the query is loaded again
 ``+test=shift``                   chain lengths measured three times, shift     36 chains, 55,119 cycles on the
                                   data, capture out of reset, stagger, three    lane's final netlist
                                   capture sequences, pulse counts, captured
                                   data unloaded
 ================================  ============================================  ==================================
+
+The bist run also checks what BIST writes into the trie, from the ports. It loads
+one root list of 64 leaves (node i a leaf of column i mod 32, only node 63 last),
+enters bist mode and leaves it part-way through up (w0), at a cycle chosen from the
+measured run length (one step a cycle) and from the time ``mbist_done`` takes to
+fall, so that BIST has zeroed the trie below some address between 46 and 49. A
+commit with no node written keeps that trie. A zero word is a valid code word
+whose node has an empty key and an open list, so the root list runs through the
+zeroed nodes into the loaded ones, and a document with the keys of nodes 32 to 35
+and 60 to 63 must give null columns 0 to 3 and filled columns 28 to 31. A trie
+macro that took BIST operations only at addresses 0 to 31 passed every run before
+this test. The top's sign-off configuration plants it as a fault
+(signoff/faults/bist_trie_half.patch), and ``signoff run --only faults`` on commit
+7384695 found it caught by the bist run (columns 0 to 3 filled), as does the CI
+run on that commit.
 
 The held counts are now set by the order FIFO, since a lane holds up to 32
 documents besides its finished rows. The bench asks for at least 128 and no more.
