@@ -144,7 +144,11 @@ Closed:
   mixed stream and the absent-key query keep 100.00% of input beats, and the mixed
   run asserts 99%. The backpressure run asks for rows back to back with one
   lane asked twice in a row, which catches a collector that re-requests a lane
-  early or assigns a merged row to the wrong request (runs/bench.rst).
+  early or assigns a merged row to the wrong request. The bist run leaves bist
+  mode part-way through its first element and checks that BIST zeroed the trie
+  at the addresses it reached, 32 and above included; the top's sign-off
+  configuration plants a trie macro that takes BIST only at addresses 0 to 31 as a
+  fault, which this run catches (`signoff run --only faults`, in CI) (runs/bench.rst).
 - The lane: SIGNOFF PASS in its whole sign-off run (29 checks), in runs 23, 24, 27
   and 28, the last on an empty build of the present tree, and again in run 29 on run
   28's lane (runs/lane_routed.rst).
@@ -167,6 +171,17 @@ Closed:
   are in doc/integration.rst.
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
+
+- Metal gaps at short edges: the flow's deck, which sign-off runs, drops every M1
+  to M3 spacing marker that touches an edge of 36 nm or less, so gaps under 18 nm
+  on M3 at the right edges of lanes 1 and 5 of run 29's top passed sign-off. The
+  deck checks/physical/metal_gaps.drc flags any two edges closer than 18 nm (on
+  a 12 nm gap at a line end it fails on each layer), but it has not yet been run
+  on a top GDS. It is in both sign-off
+  configurations and in `make metal-gaps` over the whole die (`make metal-gaps-test`
+  in CI). Run 30's lane passes it. The top is not measured, because its GDS was not
+  rebuilt in time, and no sign-off run has been made with the deck yet
+  (`signoff/pending`, row metal_gaps, a 'tool:' row).
 
 - The top is not signed off. Run 29's whole sign-off run of the top: SIGNOFF OPEN,
   21 checks passed; open: mutants, routing, IR, DRC, LVS, slack, clocks,
